@@ -38,9 +38,10 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=reset +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
@@ -63,6 +64,8 @@
   },
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "Decorrelating Transforms for Low-Power Digital Filters"
+    ]
   }
 }

@@ -37,9 +37,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=backpressure",
+      "+test=gates",
+      "+test=config",
+      "+test=reset_position",
+      "+test=reset_misc",
+      "+test=parity",
+      "+test=extremes",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
@@ -61,6 +71,8 @@
   },
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "Decorrelating Transforms for Low-Power Digital Filters"
+    ]
   }
 }

@@ -328,7 +328,7 @@ Each residual is stored with an even-parity bit. A parity error is reported when
 Tile-buffer sets
 ----------------
 
-The buffer has two sets. Each holds two CUs, filled in arrival order. A set is closed when its second CU has arrived, or after one CU whose first beat has the last-CU bit set. A closed set drains once all its CUs have records with the CU end bit, and then opens for filling again. The next CU goes to the other set. A CU's first beat waits at the input (``in_ready`` low) while the set it needs is still closed. With ``res_ready`` held low, a set never drains, so the input stops once both sets are closed. The records continue until every candidate taken has its record.
+The buffer has two sets. Each holds two CUs, filled in arrival order. A set is closed when its second CU has arrived, or after one CU whose first beat has the last-CU bit set. A closed set drains once all its CUs have records with the CU end bit. It opens for filling again as soon as its last word has been read from the SRAMs, when at most five of its residual beats are still queued for the link. The next CU goes to the other set. A CU waits at the input (``in_ready`` low) while the set it needs is still closed, after at most the two beats that the input buffer holds. With ``res_ready`` held low, a set never drains, so the input stops once both sets are closed. The records continue until every candidate taken has its record.
 
 Filling one set and draining the other go on at the same time and never meet, since each SRAM belongs to one set and a set is only ever filled or drained.
 
@@ -355,6 +355,8 @@ Shared resources and ordering
      - See Reset
 
 Throughput: a candidate whose TBs all run one path takes 16 cycles at the input, and one with both paths on some TB takes up to 22 cycles. On the sustained workload the average must stay at or below 17.5 cycles per candidate.
+
+Inside the block a candidate is admitted as a whole before its first beat enters the pipeline, and its 16 beats then never wait. The input's two-entry buffer takes up to two beats ahead of that admission, so at the port ``in_ready`` can fall at any beat of a candidate, not only before its first beat.
 
 Reset
 -----

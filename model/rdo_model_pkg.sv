@@ -57,6 +57,7 @@ package rdo_model_pkg;
 
   localparam int PATH_TS = 0;
   localparam int PATH_DCT = 1;
+  localparam int SET_REOPEN_BEATS = 5;  // output queue of two words and the output register
 
   // ARITHMETIC
 
@@ -125,6 +126,7 @@ package rdo_model_pkg;
   function automatic void block_statistics(candidate_t candidate, config_t configuration, int block,
                                            output longint gradient, output longint edges,
                                            output longint distinct);
+    /* verilator no_inline_task */
     int n;
     int x0;
     int y0;
@@ -170,6 +172,7 @@ package rdo_model_pkg;
   function automatic void block_gate(candidate_t candidate, config_t configuration, longint gradient,
                                      longint edges, longint distinct,
                                      output bit ts_live, output bit dct_live);
+    /* verilator no_inline_task */
     longint gradient_threshold;
     gradient_threshold = candidate.size8 ? configuration.gradient_threshold8 : configuration.gradient_threshold4;
     if (candidate.prediction == 3) begin
@@ -195,6 +198,7 @@ package rdo_model_pkg;
   // Filters, Sections II-A and II-D).
   function automatic void ts_block(candidate_t candidate, config_t configuration, int block,
                                    output longint distortion, output longint coded [64]);
+    /* verilator no_inline_task */
     int     n;
     int     x0;
     int     y0;
@@ -255,6 +259,7 @@ package rdo_model_pkg;
 
   function automatic void dct_block(candidate_t candidate, config_t configuration, int block,
                                     output longint distortion, output longint coded [64]);
+    /* verilator no_inline_task */
     int     n;
     int     x0;
     int     y0;
@@ -304,6 +309,7 @@ package rdo_model_pkg;
   // RATE
 
   function automatic longint block_rate(config_t configuration, int path, int n, longint coded [64]);
+    /* verilator no_inline_task */
     longint rate;
     rate = 0;
     for (int y = 0; y < n; y++) begin
@@ -336,6 +342,7 @@ package rdo_model_pkg;
   // CANDIDATE AND CU
 
   function automatic candidate_result_t evaluate_candidate(candidate_t candidate, config_t configuration);
+    /* verilator no_inline_task */
     candidate_result_t result;
     longint            ts_coded [64];
     longint            dct_coded [64];
@@ -370,6 +377,7 @@ package rdo_model_pkg;
 
   // Candidate k of a CU has prediction k / 4; ties go to the lower prediction.
   function automatic int cu_winner(longint costs [16]);
+    /* verilator no_inline_task */
     longint best;
     int     winner;
     best = 0;
@@ -398,6 +406,7 @@ package rdo_model_pkg;
   endfunction
 
   function automatic config_t reset_config();
+    /* verilator no_inline_task */
     config_t configuration;
     configuration.quant_ts = make_quant(1024, 12, 64, 4);
     configuration.quant_dct4 = make_quant(128, 12, 512, 4);
@@ -431,6 +440,7 @@ package rdo_model_pkg;
   endfunction
 
   function automatic config_t write_register(config_t configuration, logic [7:0] address, logic [63:0] data);
+    /* verilator no_inline_task */
     case (address) inside
       8'h00: configuration.quant_ts = decode_quant(data);
       8'h01: configuration.quant_dct4 = decode_quant(data);
@@ -454,6 +464,7 @@ package rdo_model_pkg;
   endfunction
 
   function automatic logic [63:0] register_value(config_t configuration, logic [7:0] address);
+    /* verilator no_inline_task */
     logic [63:0] data;
     data = '0;
     case (address) inside
@@ -481,6 +492,7 @@ package rdo_model_pkg;
   // BEATS AND RECORDS
 
   function automatic logic [95:0] data_beat(candidate_t candidate, int region, int beat, bit last_cu);
+    /* verilator no_inline_task */
     logic [95:0] data;
     int          y;
     int          x;
@@ -502,6 +514,7 @@ package rdo_model_pkg;
   endfunction
 
   function automatic logic [95:0] config_beat(logic [7:0] address, logic [63:0] value, bit start);
+    /* verilator no_inline_task */
     logic [95:0] data;
     data = '0;
     data[63:0] = value;
@@ -513,6 +526,7 @@ package rdo_model_pkg;
 
   function automatic logic [47:0] make_record(candidate_result_t result, candidate_t candidate, int region,
                                               bit cu_end, int winner, bit framing_flag, bit config_flag);
+    /* verilator no_inline_task */
     logic [47:0] record;
     record = '0;
     record[31:0] = result.cost[31:0];
@@ -545,7 +559,7 @@ package rdo_model_pkg;
     bit         candidate_done;
     bit         cu_start;
     int         set_index;
-    bit         set_was_closed;
+    bit         taken_while_closed;   // a beat past the input buffer's two while the CU's set is closed
     int         candidate_number;
     int         beat;
   } beat_outcome_t;
@@ -567,6 +581,20 @@ package rdo_model_pkg;
     int          beat;
   } expected_residual_t;
 
+  // One filling of a tile-buffer set, from opening to the end of its drain.
+  class tile_fill;
+    int set_index;
+    int members [$];
+    bit closed;
+    int outstanding;    // residual beats not yet drained
+
+    function new(int index);
+      set_index = index;
+      closed = 0;
+      outstanding = 0;
+    endfunction
+  endclass
+
   class rdo_stream_model;
     config_t            configuration;
     bit                 hunting;
@@ -582,12 +610,10 @@ package rdo_model_pkg;
     candidate_t         cu_candidates [16];
     bit                 parity_flip [16][8];
     int                 cu_number;
-    int                 cu_set;
     int                 candidate_number;
-    int                 filling_set;
-    bit                 set_closed [2];
-    int                 set_outstanding [2];
-    int                 set_members [2][$];
+    int                 next_set;
+    tile_fill           fills [$];           // oldest first; a set drains before it fills again
+    tile_fill           cu_fill;
     bit                 cu_end_sent [int];
     expected_record_t   records [$];
     expected_residual_t residuals [$];
@@ -609,12 +635,9 @@ package rdo_model_pkg;
       framing_flag = 0;
       config_flag = 0;
       cu_last = 0;
-      filling_set = 0;
-      for (int s = 0; s < 2; s++) begin
-        set_closed[s] = 0;
-        set_outstanding[s] = 0;
-        set_members[s].delete();
-      end
+      next_set = 0;
+      fills.delete();
+      cu_fill = null;
       records.delete();
       residuals.delete();
     endfunction
@@ -623,9 +646,31 @@ package rdo_model_pkg;
       return expected_prediction == 0 && expected_region == 0 && expected_beat == 0;
     endfunction
 
-    // Set that the next CU needs, and whether it is closed.
-    function bit next_cu_blocked();
-      return at_cu_boundary() && !hunting && set_closed[filling_set];
+    // An older fill of the same set has not drained yet.
+    // A set opens again once its last word has been read, with at most
+    // reopen_beats of its residual beats still queued for the link.
+    function bit fill_waiting(tile_fill fill, int reopen_beats);
+      foreach (fills[i]) begin
+        if (fills[i] == fill)
+          return 0;
+        if (fills[i].set_index == fill.set_index)
+          return fills[i].outstanding > reopen_beats;
+      end
+      return 0;
+    endfunction
+
+    // True while the input may rightly hold in_ready low for a closed set: the next
+    // data beat starts a CU whose set is closed, or the current CU still waits for it.
+    function bit input_blocked();
+      if (at_cu_boundary() && !hunting) begin
+        if (fills.size() > 0 && !fills[$].closed)
+          return 0;
+        foreach (fills[i])
+          if (fills[i].set_index == next_set)
+            return 1;
+        return 0;
+      end
+      return cu_fill != null && fill_waiting(cu_fill, 0);
     endfunction
 
     function beat_outcome_t take_beat(logic [95:0] data, longint cycle);
@@ -636,7 +681,7 @@ package rdo_model_pkg;
       outcome.candidate_done = 0;
       outcome.cu_start = 0;
       outcome.set_index = -1;
-      outcome.set_was_closed = 0;
+      outcome.taken_while_closed = 0;
       outcome.candidate_number = -1;
       outcome.beat = -1;
 
@@ -673,16 +718,19 @@ package rdo_model_pkg;
       // first beat of a CU and of a candidate
       if (at_cu_boundary()) begin
         cu_last = data[94];
-        cu_set = filling_set;
-        outcome.cu_start = 1;
-        outcome.set_index = filling_set;
-        outcome.set_was_closed = set_closed[filling_set];
-        set_members[filling_set].push_back(cu_number);
-        set_outstanding[filling_set] += 64;
-        if (cu_last || set_members[filling_set].size() == 2) begin
-          set_closed[filling_set] = 1;
-          filling_set ^= 1;
+        if (fills.size() == 0 || fills[$].closed) begin
+          cu_fill = new(next_set);
+          fills.push_back(cu_fill);
+          next_set ^= 1;
+        end else begin
+          cu_fill = fills[$];
         end
+        outcome.cu_start = 1;
+        outcome.set_index = cu_fill.set_index;
+        cu_fill.members.push_back(cu_number);
+        cu_fill.outstanding += 64;
+        if (cu_last || cu_fill.members.size() == 2)
+          cu_fill.closed = 1;
         for (int k = 0; k < 16; k++)
           for (int y = 0; y < 8; y++)
             parity_flip[k][y] = 0;
@@ -695,6 +743,8 @@ package rdo_model_pkg;
       end
       outcome.candidate_number = candidate_number;
       outcome.beat = expected_beat;
+      if (expected_prediction == 0 && expected_region == 0 && expected_beat >= 2 && fill_waiting(cu_fill, SET_REOPEN_BEATS))
+        outcome.taken_while_closed = 1;
 
       // samples
       for (int i = 0; i < 4; i++) begin
@@ -782,30 +832,27 @@ package rdo_model_pkg;
         residual.data[50] = beat == 0;
         residual.data[51] = beat == 63;
         residual.cu_number = cu_number;
-        residual.set_index = cu_set;
+        residual.set_index = cu_fill.set_index;
         residual.beat = beat;
         residuals.push_back(residual);
       end
     endfunction
 
-    // The drain may start once the set is closed and each CU in it has its CU-end record out.
-    function bit drain_allowed(int set_index);
-      if (!set_closed[set_index])
+    // The oldest fill drains once it is closed and each CU in it has its CU-end record out.
+    function bit drain_allowed();
+      if (fills.size() == 0 || !fills[0].closed)
         return 0;
-      foreach (set_members[set_index][i])
-        if (!cu_end_sent.exists(set_members[set_index][i]))
+      foreach (fills[0].members[i])
+        if (!cu_end_sent.exists(fills[0].members[i]))
           return 0;
       return 1;
     endfunction
 
     function void residual_sent();
-      expected_residual_t residual;
-      residual = residuals.pop_front();
-      set_outstanding[residual.set_index]--;
-      if (set_outstanding[residual.set_index] == 0 && set_closed[residual.set_index]) begin
-        set_closed[residual.set_index] = 0;
-        set_members[residual.set_index].delete();
-      end
+      void'(residuals.pop_front());
+      fills[0].outstanding--;
+      if (fills[0].outstanding == 0)
+        void'(fills.pop_front());
     endfunction
   endclass
 

@@ -1,0 +1,36 @@
+include = "signoff/bergamot_rdo.limits.toml"
+design = "designs/bergamot_rdo.json"
+
+[files]
+synth = "build/flow/bergamot_rdo/results/1_synth.v"
+odb = "build/flow/bergamot_rdo/results/6_final.odb"
+gds = "build/flow/bergamot_rdo/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bergamot_rdo.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bergamot_rdo.sdc"]
+
+# The kit's SRAM model ORs a write into the old word.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+stages = 3
+reason = "rst_n is asynchronous and enters through the three-stage reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after placement"

@@ -1,0 +1,431 @@
+module rdo_column_tb;
+  import rdo_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int PLANES = 3;
+  localparam int WATCHDOG_LIMIT = 4000;
+
+  // PORTS
+
+  logic          clk;
+  logic          rst_n;
+  logic          scan_en;
+  logic [23:0]   scan_in;
+  logic [23:0]   scan_out;
+  logic [2:0]    in_valid;
+  logic [287:0]  in_data;
+  logic [2:0]    in_ready;
+  logic [2:0]    rec_valid;
+  logic [143:0]  rec_data;
+  logic [2:0]    res_valid;
+  logic [155:0]  res_data;
+  logic [2:0]    res_ready;
+  logic [255:0]  pt_in_data;
+  logic [7:0]    pt_in_side;
+  logic [255:0]  pt_out_data;
+  logic [7:0]    pt_out_side;
+
+  rdo_column dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .in_valid    (in_valid),
+    .in_data     (in_data),
+    .in_ready    (in_ready),
+    .rec_valid   (rec_valid),
+    .rec_data    (rec_data),
+    .res_valid   (res_valid),
+    .res_data    (res_data),
+    .res_ready   (res_ready),
+    .pt_in_data  (pt_in_data),
+    .pt_in_side  (pt_in_side),
+    .pt_out_data (pt_out_data),
+    .pt_out_side (pt_out_side)
+  );
+
+  // RUN STATE
+
+  string        test_name;
+  int           seed;
+  real          period_ns;
+  bit           failed;
+  longint       cycle;                  // index of the coming rising edge
+  logic [7:0]   reset_history;          // bit i: rst_n sampled low at edge cycle - 1 - i
+  longint       reset_fall_edge;
+  longint       reset_rise_edge;
+  real          reset_fraction;
+  logic [263:0] pass_through_driven [3];  // index 0 is the most recent
+  int           quiet_cycles;
+
+  function automatic void fail(string message);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL at edge %0d (%0t): %s", cycle, $realtime, message);
+      $finish;
+    end
+  endfunction
+
+  // PLANE LINK
+
+  // One plane's traffic source, residual receiver and stream model.
+  class plane_link;
+    int               plane;
+    longint unsigned  random_state;
+    logic [96:0]      items [$];          // bit 96 marks an idle cycle
+    bit               offering;
+    logic [95:0]      offer;
+    int               ready_percent;
+    rdo_stream_model  model;
+    longint           records_seen;
+    longint           residuals_seen;
+
+    function new(int plane_index, int seed_value);
+      plane = plane_index;
+      random_state = 64'h2545_f491_4f6c_dd1d ^ (longint'(seed_value * 3 + plane_index) * 64'h0000_0100_0000_01b3);
+      offering = 0;
+      offer = '0;
+      ready_percent = 100;
+      model = new();
+      records_seen = 0;
+      residuals_seen = 0;
+    endfunction
+
+    function longint unsigned next_random();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state;
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + int'(next_random() % longint'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return random_range(0, 99) < percent;
+    endfunction
+
+    // Palette, ramp or ramp with a step, with residuals to match.
+    function void make_cu(output candidate_t cu [16]);
+      int samples [4][64];
+      int kinds [4];
+      for (int r = 0; r < 4; r++) begin
+        int base;
+        int slope_x;
+        int slope_y;
+        int second;
+        kinds[r] = random_range(0, 2);
+        base = random_range(100, 700);
+        slope_x = random_range(-6, 6);
+        slope_y = random_range(-6, 6);
+        second = base + random_range(60, 300);
+        for (int y = 0; y < 8; y++) begin
+          for (int x = 0; x < 8; x++) begin
+            case (kinds[r])
+              0: samples[r][8 * y + x] = x + y > random_range(4, 9) ? second : base;
+              1: samples[r][8 * y + x] = base + slope_x * x + slope_y * y + random_range(-2, 2);
+              default: samples[r][8 * y + x] = (x > 2 && x < 6 && y > 2 && y < 6) ? second
+                                              : base + slope_x * x + slope_y * y + random_range(-2, 2);
+            endcase
+          end
+        end
+      end
+      for (int k = 0; k < 16; k++) begin
+        cu[k].prediction = k / 4;
+        cu[k].size8 = chance(50);
+        cu[k].vertical = chance(50);
+        cu[k].sample = samples[k % 4];
+        for (int i = 0; i < 64; i++)
+          cu[k].residual[i] = kinds[k % 4] == 0 ? (chance(80) ? 0 : random_range(-20, 20)) : random_range(-60, 60);
+      end
+    endfunction
+
+    function void send_cu(bit last_cu);
+      candidate_t cu [16];
+      make_cu(cu);
+      if (chance(25)) begin
+        config_t configuration;
+        configuration = reset_config();
+        configuration.lambda = random_range(5, 80);
+        configuration.quant_ts = make_quant(random_range(512, 2048), 12, random_range(32, 96), 4);
+        items.push_back({1'b0, config_beat(8'h00, register_value(configuration, 8'h00), 1'b1)});
+        items.push_back({1'b0, config_beat(8'h03, register_value(configuration, 8'h03), 1'b0)});
+      end
+      for (int k = 0; k < 16; k++) begin
+        if (chance(10))
+          items.push_back({1'b1, 96'b0});
+        for (int beat = 0; beat < 16; beat++)
+          items.push_back({1'b0, data_beat(cu[k], k % 4, beat, k == 0 && beat == 0 && last_cu)});
+      end
+    endfunction
+
+    function bit idle();
+      return items.size() == 0 && !offering && model.records.size() == 0 && model.residuals.size() == 0;
+    endfunction
+  endclass
+
+  plane_link links [PLANES];
+
+  // CLOCK
+
+  task automatic run_clock();
+    real low_ns;
+    low_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(period_ns - low_ns) clk = 1'b0;
+    end
+  endtask
+
+  always @(posedge clk)
+    reset_history <= {reset_history[6:0], !rst_n};
+
+  // CYCLE PROCESS
+
+  // Inputs are driven and outputs sampled at the falling edge, for the next rising edge.
+  always @(negedge clk) begin
+    logic [2:0]   seen_in_ready;
+    logic [2:0]   seen_rec_valid;
+    logic [143:0] seen_rec_data;
+    logic [2:0]   seen_res_valid;
+    logic [155:0] seen_res_data;
+    bit           transfer;
+    bit           pending;
+
+    cycle++;
+    seen_in_ready = in_ready;
+    seen_rec_valid = rec_valid;
+    seen_rec_data = rec_data;
+    seen_res_valid = res_valid;
+    seen_res_data = res_data;
+
+    // pass-through, three registers from north to south
+    if (cycle >= 3 && {pt_out_side, pt_out_data} !== pass_through_driven[2])
+      fail($sformatf("pt_out differs from pt_in of three cycles before: expected %h got %h",
+                     pass_through_driven[2], {pt_out_side, pt_out_data}));
+    pass_through_driven[2] = pass_through_driven[1];
+    pass_through_driven[1] = pass_through_driven[0];
+    pass_through_driven[0] = {links[0].next_random(), links[1].next_random(), links[2].next_random(),
+                              links[0].next_random(), links[1].next_random()};
+    {pt_in_side, pt_in_data} = pass_through_driven[0];
+
+    transfer = 0;
+    pending = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      plane_link link;
+      bit        fire_in;
+      bit        fire_res;
+      link = links[p];
+
+      // drive
+      if (!link.offering && link.items.size() > 0 && cycle >= 3) begin
+        logic [96:0] item;
+        item = link.items.pop_front();
+        if (!item[96]) begin
+          link.offering = 1;
+          link.offer = item[95:0];
+        end
+      end
+      in_valid[p] = link.offering;
+      in_data[96 * p +: 96] = link.offer;
+      res_ready[p] = link.chance(link.ready_percent);
+      fire_in = link.offering && seen_in_ready[p];
+      fire_res = seen_res_valid[p] && res_ready[p];
+
+      // reset edges
+      if (cycle >= 3 && reset_history[2] && seen_in_ready[p])
+        fail($sformatf("plane %0d in_ready high more than two edges after rst_n was sampled low", p));
+      if (cycle >= 4 && reset_history[3] && (seen_rec_valid[p] || seen_res_valid[p]))
+        fail($sformatf("plane %0d rec_valid or res_valid high while the logic is in reset", p));
+
+      if (cycle >= 4) begin
+        if (seen_rec_valid[p]) begin
+          expected_record_t expected;
+          if (link.model.records.size() == 0)
+            fail($sformatf("plane %0d record with no candidate outstanding", p));
+          else begin
+            expected = link.model.records.pop_front();
+            if (seen_rec_data[48 * p +: 48] !== expected.data)
+              fail($sformatf("plane %0d record of candidate %0d: expected %h got %h", p,
+                             expected.candidate_number, expected.data, seen_rec_data[48 * p +: 48]));
+            if (expected.cu_end)
+              link.model.cu_end_sent[expected.cu_number] = 1;
+            link.records_seen++;
+          end
+        end
+        if (fire_in) begin
+          void'(link.model.take_beat(link.offer, cycle));
+          link.offering = 0;
+        end
+        if (fire_res) begin
+          if (link.model.residuals.size() == 0)
+            fail($sformatf("plane %0d residual beat with no winner outstanding", p));
+          else if (seen_res_data[52 * p +: 52] !== link.model.residuals[0].data)
+            fail($sformatf("plane %0d residual beat %0d of CU %0d: expected %h got %h", p,
+                           link.model.residuals[0].beat, link.model.residuals[0].cu_number,
+                           link.model.residuals[0].data, seen_res_data[52 * p +: 52]));
+          else begin
+            link.model.residual_sent();
+            link.residuals_seen++;
+          end
+        end
+        transfer |= seen_rec_valid[p] || fire_in || fire_res;
+        pending |= !link.idle();
+      end
+      if (reset_history[2])
+        link.model.reset();
+    end
+
+    // watchdog
+    if (transfer || !pending || reset_history[2])
+      quiet_cycles = 0;
+    else
+      quiet_cycles++;
+    if (quiet_cycles > WATCHDOG_LIMIT)
+      fail($sformatf("watchdog: no transfer for %0d cycles", quiet_cycles));
+
+    // reset pin
+    if (cycle == reset_fall_edge) begin
+      fork
+        begin
+          #(reset_fraction * period_ns) rst_n = 1'b0;
+        end
+      join_none
+    end
+    if (cycle == reset_rise_edge) begin
+      fork
+        begin
+          #(reset_fraction * period_ns) rst_n = 1'b1;
+        end
+      join_none
+    end
+  end
+
+  bit pass_through_started;
+  bit pass_through_checked;
+
+  always @(posedge clk) begin
+    pass_through_started <= 1'b1;
+    pass_through_checked <= pass_through_started;
+  end
+
+  property pass_through_three_cycles;
+    @(posedge clk) disable iff (!pass_through_checked)
+      {pt_out_side, pt_out_data} == $past({pt_in_side, pt_in_data}, 3);
+  endproperty
+
+  assert property (pass_through_three_cycles)
+    else fail("pass-through assertion: pt_out is not pt_in of three cycles before");
+
+  // WAITS
+
+  task automatic wait_drained();
+    bit busy;
+    do begin
+      @(negedge clk);
+      busy = 0;
+      for (int p = 0; p < PLANES; p++)
+        if (!links[p].idle())
+          busy = 1;
+    end while (busy);
+  endtask
+
+  task automatic wait_input_below(int beats);
+    bit busy;
+    do begin
+      @(negedge clk);
+      busy = 0;
+      for (int p = 0; p < PLANES; p++)
+        if (links[p].items.size() > beats)
+          busy = 1;
+    end while (busy);
+  endtask
+
+  // TESTS
+
+  task automatic test_workload();
+    for (int p = 0; p < PLANES; p++) begin
+      links[p].ready_percent = p == 1 ? 40 : 100;
+      for (int n = 0; n < 6 + 2 * p; n++)
+        links[p].send_cu(n == 5 + 2 * p);
+    end
+    wait_drained();
+  endtask
+
+  // A reset in mid-traffic reaches all three planes; each hunts for its next CU.
+  task automatic test_reset();
+    for (int p = 0; p < PLANES; p++) begin
+      links[p].ready_percent = 30 + 30 * p;
+      for (int n = 0; n < 5; n++)
+        links[p].send_cu(0);
+    end
+    wait_input_below(700);
+    reset_fraction = 0.3;
+    reset_fall_edge = cycle + 2;
+    reset_rise_edge = reset_fall_edge + 3;
+    wait_input_below(300);
+    for (int p = 0; p < PLANES; p++)
+      links[p].send_cu(1);
+    wait_drained();
+  endtask
+
+  // MAIN
+
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    in_valid = '0;
+    in_data = '0;
+    res_ready = '1;
+    pt_in_data = '0;
+    pt_in_side = '0;
+    failed = 0;
+    cycle = -1;
+    reset_history = 8'hff;
+    reset_fall_edge = -1;
+    reset_rise_edge = 4;
+    reset_fraction = 0.25;
+    quiet_cycles = 0;
+    pass_through_started = 0;
+    pass_through_checked = 0;
+    for (int i = 0; i < 3; i++)
+      pass_through_driven[i] = '0;
+    test_name = "workload";
+    seed = 1;
+    period_ns = 0.909;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    for (int p = 0; p < PLANES; p++)
+      links[p] = new(p, seed);
+    fork
+      run_clock();
+      begin
+        #(200000.0 * period_ns);
+        fail("run exceeded its time limit");
+      end
+    join_none
+
+    // rst_n rises before edge 4, so the first beat can go at edge 7
+    while (cycle < 9)
+      @(negedge clk);
+    case (test_name)
+      "workload": test_workload();
+      "reset": test_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (!failed) begin
+      for (int p = 0; p < PLANES; p++)
+        $display("plane %0d: records %0d, residual beats %0d", p, links[p].records_seen, links[p].residuals_seen);
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
