@@ -51,7 +51,9 @@ module rdo_dct_path (
     return sum;
   endfunction
 
-  // Add-half rounding term of a sign-magnitude rounding done on a two's complement product
+  // Rounding term for a two's complement product: half of the shift for a positive value
+  // and half less one for a negative one, so that the arithmetic shift that follows gives
+  // the sign times the add-half rounding of the magnitude
   function automatic logic [14:0] rounding_offset(input logic [3:0] shift, input logic negative);
     logic [14:0] offset;
     for (int i = 0; i < 15; i++) begin
@@ -129,7 +131,9 @@ module rdo_dct_path (
   end
 
   always_ff @(posedge clk) begin
-    row_operand <= row_input;
+    for (int i = 0; i < 8; i++) begin
+      row_operand[i] <= row_input[i];
+    end
     row_operand_y <= beat_index[3:1];
     row_operand_right <= beat_index[0];
     row_operand_half <= beat_seq[0];
@@ -138,7 +142,7 @@ module rdo_dct_path (
 
   // ROW PARTIAL SUMS
 
-  // Part 0 holds the terms of inputs 0 and 1 with the rounding, part 1 those of inputs 2 and 3
+  // Each output is summed in two parts of at most seven shifted terms, one with the rounding
   logic signed [19:0] row_even_part [4][2];
   logic signed [19:0] row_odd_part [4][2];
   logic signed [19:0] row_rounding;
@@ -154,14 +158,14 @@ module rdo_dct_path (
     row_even_part[2][1] = -row_product(row_operand[2], 7'd64) + row_product(row_operand[3], 7'd64);
     row_even_part[3][0] = row_product(row_operand[0], 7'd36) - row_product(row_operand[1], 7'd83) + row_rounding;
     row_even_part[3][1] = row_product(row_operand[2], 7'd83) - row_product(row_operand[3], 7'd36);
-    row_odd_part[0][0] = row_product(row_operand[4], 7'd89) + row_product(row_operand[5], 7'd75) + 20'sd16;
-    row_odd_part[0][1] = row_product(row_operand[6], 7'd50) + row_product(row_operand[7], 7'd18);
+    row_odd_part[0][0] = row_product(row_operand[4], 7'd89) + row_product(row_operand[7], 7'd18) + 20'sd16;
+    row_odd_part[0][1] = row_product(row_operand[5], 7'd75) + row_product(row_operand[6], 7'd50);
     row_odd_part[1][0] = row_product(row_operand[4], 7'd75) - row_product(row_operand[5], 7'd18) + 20'sd16;
     row_odd_part[1][1] = -row_product(row_operand[6], 7'd89) - row_product(row_operand[7], 7'd50);
-    row_odd_part[2][0] = row_product(row_operand[4], 7'd50) - row_product(row_operand[5], 7'd89) + 20'sd16;
-    row_odd_part[2][1] = row_product(row_operand[6], 7'd18) + row_product(row_operand[7], 7'd75);
-    row_odd_part[3][0] = row_product(row_operand[4], 7'd18) - row_product(row_operand[5], 7'd50) + 20'sd16;
-    row_odd_part[3][1] = row_product(row_operand[6], 7'd75) - row_product(row_operand[7], 7'd89);
+    row_odd_part[2][0] = row_product(row_operand[4], 7'd50) - row_product(row_operand[5], 7'd89);
+    row_odd_part[2][1] = row_product(row_operand[6], 7'd18) + row_product(row_operand[7], 7'd75) + 20'sd16;
+    row_odd_part[3][0] = row_product(row_operand[4], 7'd18) - row_product(row_operand[7], 7'd89) + 20'sd16;
+    row_odd_part[3][1] = -row_product(row_operand[5], 7'd50) + row_product(row_operand[6], 7'd75);
   end
 
   logic               row_sum_valid;
@@ -181,8 +185,12 @@ module rdo_dct_path (
   end
 
   always_ff @(posedge clk) begin
-    row_even_sum_part <= row_even_part;
-    row_odd_sum_part <= row_odd_part;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        row_even_sum_part[i][j] <= row_even_part[i][j];
+        row_odd_sum_part[i][j] <= row_odd_part[i][j];
+      end
+    end
     row_sum_y <= row_operand_y;
     row_sum_right <= row_operand_right;
     row_sum_half <= row_operand_half;
@@ -214,7 +222,7 @@ module rdo_dct_path (
 
   // TRANSPOSE BUFFER
 
-  logic [1:0][7:0][7:0][15:0] transpose;          // half, row y, column k
+  logic [15:0] transpose [2][8][8];               // half, row y, column k
 
   assign transpose_enable = row_sum_valid;
 
@@ -222,7 +230,8 @@ module rdo_dct_path (
     for (int h = 0; h < 2; h++) begin
       for (int y = 0; y < 8; y++) begin
         for (int k = 0; k < 8; k++) begin
-          if (row_sum_valid && row_sum_half == h[0] && row_sum_y == y[2:0] && (row_sum_size || row_sum_right == k[2])) begin
+          if (row_sum_valid && row_sum_half == h[0] && row_sum_y == y[2:0]
+              && (row_sum_size || row_sum_right == k[2])) begin
             transpose[h][y][k] <= row_result[k];
           end
         end
@@ -233,7 +242,7 @@ module rdo_dct_path (
   // CANDIDATES AND COLUMN ORDER
 
   logic [1:0] candidate_size;                     // per transpose half
-  logic [1:0][1:0] candidate_seq;
+  logic [1:0] candidate_seq [2];
 
   always_ff @(posedge clk) begin
     if (beat_valid && beat_index == 4'd0) begin
@@ -252,7 +261,7 @@ module rdo_dct_path (
   logic       column_active;
   logic       column_half;
   logic [2:0] column_index;                       // column k being read
-  logic       column_phase;                       // reading rows 4 to 7
+  logic       column_phase;                       // second cycle of the column
   logic       column_size;
   logic [1:0] column_seq;
   logic       reading;
@@ -267,7 +276,9 @@ module rdo_dct_path (
     end
     column_waiting = column_pending | gate_dct;
 
-    // With both halves waiting, the older candidate goes first
+    // With both halves waiting, the older candidate goes first. A gate comes three cycles
+    // after its candidate's last beat, in the cycle in which row 7 lands, so the first
+    // column can be read in the gate's own cycle.
     if (column_waiting == 2'b11) begin
       start_half = candidate_seq[0] + 2'd1 != candidate_seq[1];
     end else begin
@@ -313,10 +324,10 @@ module rdo_dct_path (
     end
   end
 
-  // A half is released after the read of column 5, two columns before its last read, so
-  // that the candidate after next can start on time. That candidate's first beat comes at
-  // least one cycle after the release, its first row lands three cycles after that beat,
-  // which is after the last read of rows 0 to 3, and its rows 4 to 7 land later still.
+  // A half is released in the second cycle of column 5, two columns before its last read,
+  // so that the candidate after next can start on time. That candidate's first beat comes
+  // at least one cycle after the release and its first row lands three cycles after that
+  // beat, which is after the read of column 7.
   logic [1:0] transpose_busy;
 
   always_ff @(posedge clk) begin
@@ -326,7 +337,8 @@ module rdo_dct_path (
       for (int h = 0; h < 2; h++) begin
         if (beat_valid && beat_index == 4'd0 && beat_seq[0] == h[0]) begin
           transpose_busy[h] <= 1'b1;
-        end else if (gate_skip[h] || (column_active && column_half == h[0] && column_index == 3'd5 && column_phase)) begin
+        end else if (gate_skip[h]
+                     || (column_active && column_half == h[0] && column_index == 3'd5 && column_phase)) begin
           transpose_busy[h] <= 1'b0;
         end
       end
@@ -337,52 +349,60 @@ module rdo_dct_path (
 
   // COLUMN READ
 
-  logic [15:0] read_value [4];
+  // A whole column is read in the first of its two cycles. Its first read of a candidate
+  // has a half select that depends on this cycle's gate, so the read only loads a register.
+  logic [15:0] read_value [8];
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      read_value[i] = transpose[read_half][{column_phase, i[1:0]}][column_index];
+    for (int y = 0; y < 8; y++) begin
+      read_value[y] = transpose[read_half][y][column_index];
     end
   end
 
-  // Every read is held one cycle: a 4x4 column half is transformed from the hold, and an
-  // 8x8 column from the hold (rows 0 to 3) and the read of rows 4 to 7, so both sizes
-  // deliver a column's two groups of four coefficients in the same two cycles
-  logic        hold_valid;
-  logic [15:0] column_hold [4];
-  logic [2:0]  hold_index;
-  logic        hold_phase;
-  logic        hold_size;
-  logic [1:0]  hold_seq;
+  logic        column_read_valid;
+  logic [15:0] column_read [8];
+  logic [2:0]  column_read_index;
+  logic        column_read_size;
+  logic [1:0]  column_read_seq;
+  logic        bottom_valid;                      // rows 4 to 7 of a 4x4 column next
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_valid <= 1'b0;
+      column_read_valid <= 1'b0;
+      bottom_valid <= 1'b0;
     end else begin
-      hold_valid <= reading;
+      column_read_valid <= reading && !column_phase;
+      bottom_valid <= column_read_valid && !column_read_size;
     end
   end
 
   always_ff @(posedge column_clock) begin
-    column_hold <= read_value;
-    hold_index <= column_index;
-    hold_phase <= column_phase;
-    hold_size <= read_size;
-    hold_seq <= read_seq;
+    if (reading && !column_phase) begin
+      for (int i = 0; i < 8; i++) begin
+        column_read[i] <= read_value[i];
+      end
+      column_read_index <= column_index;
+      column_read_size <= read_size;
+      column_read_seq <= read_seq;
+    end
   end
 
   // COLUMN BUTTERFLY
 
+  // An 8x8 column enters as its butterfly, a 4x4 column as rows 0 to 3 and then rows 4 to 7,
+  // so both sizes deliver a column's two groups of four coefficients in the same two cycles
   logic signed [16:0] column_input [8];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      if (hold_size) begin
-        column_input[j] = 17'($signed(column_hold[j])) + 17'($signed(read_value[3-j]));
+      if (column_read_size) begin
+        column_input[j] = 17'($signed(column_read[j])) + 17'($signed(column_read[7-j]));
+      end else if (bottom_valid) begin
+        column_input[j] = 17'($signed(column_read[4+j]));
       end else begin
-        column_input[j] = 17'($signed(column_hold[j]));
+        column_input[j] = 17'($signed(column_read[j]));
       end
-      column_input[4+j] = 17'($signed(column_hold[j])) - 17'($signed(read_value[3-j]));
+      column_input[4+j] = 17'($signed(column_read[j])) - 17'($signed(column_read[7-j]));
     end
   end
 
@@ -397,45 +417,59 @@ module rdo_dct_path (
     if (!rst_n) begin
       operand_valid <= 1'b0;
     end else begin
-      operand_valid <= hold_valid && (!hold_size || !hold_phase);
+      operand_valid <= column_read_valid || bottom_valid;
     end
   end
 
   always_ff @(posedge column_clock) begin
-    column_operand <= column_input;
-    operand_index <= hold_index;
-    operand_phase <= hold_phase;
-    operand_size <= hold_size;
-    operand_seq <= hold_seq;
+    for (int i = 0; i < 8; i++) begin
+      column_operand[i] <= column_input[i];
+    end
+    operand_index <= column_read_index;
+    operand_phase <= bottom_valid;
+    operand_size <= column_read_size;
+    operand_seq <= column_read_seq;
   end
 
   // COLUMN PARTIAL SUMS
 
-  logic signed [24:0] column_even_part [4][2];
-  logic signed [24:0] column_odd_part [4][2];
+  // Each output is summed in three parts of at most five shifted terms, one with the rounding
+  logic signed [24:0] column_even_part [4][3];
+  logic signed [24:0] column_odd_part [4][3];
 
   always_comb begin
-    column_even_part[0][0] = column_product(column_operand[0], 7'd64) + column_product(column_operand[1], 7'd64) + 25'sd128;
-    column_even_part[0][1] = column_product(column_operand[2], 7'd64) + column_product(column_operand[3], 7'd64);
-    column_even_part[1][0] = column_product(column_operand[0], 7'd83) + column_product(column_operand[1], 7'd36) + 25'sd128;
-    column_even_part[1][1] = -column_product(column_operand[2], 7'd36) - column_product(column_operand[3], 7'd83);
-    column_even_part[2][0] = column_product(column_operand[0], 7'd64) - column_product(column_operand[1], 7'd64) + 25'sd128;
-    column_even_part[2][1] = -column_product(column_operand[2], 7'd64) + column_product(column_operand[3], 7'd64);
-    column_even_part[3][0] = column_product(column_operand[0], 7'd36) - column_product(column_operand[1], 7'd83) + 25'sd128;
-    column_even_part[3][1] = column_product(column_operand[2], 7'd83) - column_product(column_operand[3], 7'd36);
-    column_odd_part[0][0] = column_product(column_operand[4], 7'd89) + column_product(column_operand[5], 7'd75) + 25'sd128;
-    column_odd_part[0][1] = column_product(column_operand[6], 7'd50) + column_product(column_operand[7], 7'd18);
-    column_odd_part[1][0] = column_product(column_operand[4], 7'd75) - column_product(column_operand[5], 7'd18) + 25'sd128;
-    column_odd_part[1][1] = -column_product(column_operand[6], 7'd89) - column_product(column_operand[7], 7'd50);
-    column_odd_part[2][0] = column_product(column_operand[4], 7'd50) - column_product(column_operand[5], 7'd89) + 25'sd128;
-    column_odd_part[2][1] = column_product(column_operand[6], 7'd18) + column_product(column_operand[7], 7'd75);
-    column_odd_part[3][0] = column_product(column_operand[4], 7'd18) - column_product(column_operand[5], 7'd50) + 25'sd128;
-    column_odd_part[3][1] = column_product(column_operand[6], 7'd75) - column_product(column_operand[7], 7'd89);
+    column_even_part[0][0] = column_product(column_operand[0], 7'd64) + column_product(column_operand[1], 7'd64)
+                           + 25'sd128;
+    column_even_part[0][1] = column_product(column_operand[2], 7'd64);
+    column_even_part[0][2] = column_product(column_operand[3], 7'd64);
+    column_even_part[1][0] = column_product(column_operand[0], 7'd83) + 25'sd128;
+    column_even_part[1][1] = column_product(column_operand[1], 7'd36) - column_product(column_operand[2], 7'd36);
+    column_even_part[1][2] = -column_product(column_operand[3], 7'd83);
+    column_even_part[2][0] = column_product(column_operand[0], 7'd64) - column_product(column_operand[1], 7'd64)
+                           + 25'sd128;
+    column_even_part[2][1] = -column_product(column_operand[2], 7'd64);
+    column_even_part[2][2] = column_product(column_operand[3], 7'd64);
+    column_even_part[3][0] = column_product(column_operand[0], 7'd36) - column_product(column_operand[3], 7'd36)
+                           + 25'sd128;
+    column_even_part[3][1] = -column_product(column_operand[1], 7'd83);
+    column_even_part[3][2] = column_product(column_operand[2], 7'd83);
+    column_odd_part[0][0] = column_product(column_operand[4], 7'd89) + 25'sd128;
+    column_odd_part[0][1] = column_product(column_operand[5], 7'd75);
+    column_odd_part[0][2] = column_product(column_operand[6], 7'd50) + column_product(column_operand[7], 7'd18);
+    column_odd_part[1][0] = column_product(column_operand[4], 7'd75) + 25'sd128;
+    column_odd_part[1][1] = -column_product(column_operand[6], 7'd89);
+    column_odd_part[1][2] = -column_product(column_operand[5], 7'd18) - column_product(column_operand[7], 7'd50);
+    column_odd_part[2][0] = -column_product(column_operand[5], 7'd89) + 25'sd128;
+    column_odd_part[2][1] = column_product(column_operand[7], 7'd75);
+    column_odd_part[2][2] = column_product(column_operand[4], 7'd50) + column_product(column_operand[6], 7'd18);
+    column_odd_part[3][0] = -column_product(column_operand[7], 7'd89) + 25'sd128;
+    column_odd_part[3][1] = column_product(column_operand[6], 7'd75);
+    column_odd_part[3][2] = column_product(column_operand[4], 7'd18) - column_product(column_operand[5], 7'd50);
   end
 
   logic               part_valid;
-  logic signed [24:0] column_even_sum_part [4][2];
-  logic signed [24:0] column_odd_sum_part [4][2];
+  logic signed [24:0] column_even_sum_part [4][3];
+  logic signed [24:0] column_odd_sum_part [4][3];
   logic [2:0]         part_index;
   logic               part_phase;
   logic               part_size;
@@ -450,12 +484,37 @@ module rdo_dct_path (
   end
 
   always_ff @(posedge column_clock) begin
-    column_even_sum_part <= column_even_part;
-    column_odd_sum_part <= column_odd_part;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        column_even_sum_part[i][j] <= column_even_part[i][j];
+        column_odd_sum_part[i][j] <= column_odd_part[i][j];
+      end
+    end
     part_index <= operand_index;
     part_phase <= operand_phase;
     part_size <= operand_size;
     part_seq <= operand_seq;
+  end
+
+  // QUANTIZATION SETTINGS
+
+  // Registered copies of the quantization registers, per TB size. The registers change only
+  // while no candidate is in flight, and the column stage first uses them more than 20
+  // cycles after a candidate's first beat.
+  logic [11:0] setting_quant_scale [2];
+  logic [3:0]  setting_quant_shift [2];
+  logic [11:0] setting_dequant_scale [2];
+  logic [3:0]  setting_dequant_shift [2];
+
+  always_ff @(posedge clk) begin
+    setting_quant_scale[0] <= quant_dct4[11:0];
+    setting_quant_shift[0] <= quant_dct4[15:12];
+    setting_dequant_scale[0] <= quant_dct4[27:16];
+    setting_dequant_shift[0] <= quant_dct4[31:28];
+    setting_quant_scale[1] <= quant_dct8[11:0];
+    setting_quant_shift[1] <= quant_dct8[15:12];
+    setting_dequant_scale[1] <= quant_dct8[27:16];
+    setting_dequant_shift[1] <= quant_dct8[31:28];
   end
 
   // COEFFICIENTS
@@ -465,18 +524,23 @@ module rdo_dct_path (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      column_even[i] = column_even_sum_part[i][0] + column_even_sum_part[i][1];
-      column_odd[i] = column_odd_sum_part[i][0] + column_odd_sum_part[i][1];
+      column_even[i] = column_even_sum_part[i][0] + column_even_sum_part[i][1] + column_even_sum_part[i][2];
+      column_odd[i] = column_odd_sum_part[i][0] + column_odd_sum_part[i][1] + column_odd_sum_part[i][2];
     end
   end
 
-  // Lanes 0 to 3 hold the 4-point outputs (8x8: m = 0, 2, 4, 6), lanes 4 to 7 the odd outputs
+  // Lanes 0 to 3 hold the first group of four (4x4: the 4-point outputs; 8x8: m = 0, 2, 1, 3)
+  // and lanes 4 to 7 the second group of an 8x8 column (m = 4, 6, 5, 7)
   logic               coefficient_valid;
   logic signed [16:0] coefficient [8];
   logic [2:0]         coefficient_index;
   logic               coefficient_phase;
   logic               coefficient_size;
   logic [1:0]         coefficient_seq;
+  logic [11:0]        coefficient_scale;          // quantization settings of the TB size
+  logic [3:0]         coefficient_shift;
+  logic [14:0]        coefficient_offset_up;      // rounding of positive values
+  logic [14:0]        coefficient_offset_down;    // rounding of negative values
   logic               second_valid;               // second group of an 8x8 column
 
   always_ff @(posedge clk) begin
@@ -491,68 +555,58 @@ module rdo_dct_path (
 
   always_ff @(posedge column_clock) begin
     if (part_valid) begin
-      for (int i = 0; i < 4; i++) begin
-        coefficient[i] <= column_even[i][24:8];
-        coefficient[4+i] <= column_odd[i][24:8];
-      end
+      coefficient[0] <= column_even[0][24:8];
+      coefficient[1] <= column_even[1][24:8];
+      coefficient[2] <= part_size ? column_odd[0][24:8] : column_even[2][24:8];
+      coefficient[3] <= part_size ? column_odd[1][24:8] : column_even[3][24:8];
+      coefficient[4] <= column_even[2][24:8];
+      coefficient[5] <= column_even[3][24:8];
+      coefficient[6] <= column_odd[2][24:8];
+      coefficient[7] <= column_odd[3][24:8];
       coefficient_index <= part_index;
       coefficient_phase <= part_phase;
       coefficient_size <= part_size;
       coefficient_seq <= part_seq;
+      coefficient_scale <= setting_quant_scale[part_size];
+      coefficient_shift <= setting_quant_shift[part_size];
+      coefficient_offset_up <= rounding_offset(setting_quant_shift[part_size], 1'b0);
+      coefficient_offset_down <= rounding_offset(setting_quant_shift[part_size], 1'b1);
     end
   end
 
   // QUANTIZATION PRODUCTS
 
-  // Groups of four: 4x4 lanes 0 to 3 (positions y0 + 0 to 3), 8x8 first (a0, a1, b0, b1 at
-  // positions 0, 2, 1, 3) and second (a2, a3, b2, b3 at positions 4, 6, 5, 7)
   logic               group_valid;
   logic signed [16:0] group_value [4];
   logic               group_high;
   logic [1:0]         group_tb;
   logic               group_first;
   logic               group_last;
-  logic [11:0]        group_scale;
-  logic [3:0]         group_shift;
   logic [14:0]        group_offset [4];
-  logic signed [21:0] group_third [4][3];
+  logic signed [20:0] group_third [4][3];
 
   always_comb begin
     group_valid = coefficient_valid || second_valid;
-    if (second_valid) begin
-      group_value[0] = coefficient[2];
-      group_value[1] = coefficient[3];
-      group_value[2] = coefficient[6];
-      group_value[3] = coefficient[7];
-    end else if (coefficient_size) begin
-      group_value[0] = coefficient[0];
-      group_value[1] = coefficient[1];
-      group_value[2] = coefficient[4];
-      group_value[3] = coefficient[5];
-    end else begin
-      group_value[0] = coefficient[0];
-      group_value[1] = coefficient[1];
-      group_value[2] = coefficient[2];
-      group_value[3] = coefficient[3];
+    for (int i = 0; i < 4; i++) begin
+      group_value[i] = second_valid ? coefficient[4+i] : coefficient[i];
     end
     group_high = second_valid || (!coefficient_size && coefficient_phase);
     group_tb = coefficient_size ? 2'd0 : {coefficient_phase, coefficient_index[2]};
     group_first = coefficient_size ? (coefficient_index == 3'd0 && !second_valid) : (coefficient_index[1:0] == 2'd0);
     group_last = coefficient_index == 3'd7 && group_high;
-    group_scale = coefficient_size ? quant_dct8[11:0] : quant_dct4[11:0];
-    group_shift = coefficient_size ? quant_dct8[15:12] : quant_dct4[15:12];
 
     // The scale is split in thirds so that each product fits one cycle
     for (int i = 0; i < 4; i++) begin
-      group_offset[i] = rounding_offset(group_shift, group_value[i][16]);
-      group_third[i][0] = group_value[i] * $signed({1'b0, group_scale[3:0]}) + 22'($signed({1'b0, group_offset[i]}));
-      group_third[i][1] = group_value[i] * $signed({1'b0, group_scale[7:4]});
-      group_third[i][2] = group_value[i] * $signed({1'b0, group_scale[11:8]});
+      group_offset[i] = group_value[i][16] ? coefficient_offset_down : coefficient_offset_up;
+      group_third[i][0] = group_value[i] * $signed({1'b0, coefficient_scale[3:0]});
+      group_third[i][1] = group_value[i] * $signed({1'b0, coefficient_scale[7:4]});
+      group_third[i][2] = group_value[i] * $signed({1'b0, coefficient_scale[11:8]});
     end
   end
 
   logic               product_valid;
-  logic signed [21:0] product_third [4][3];
+  logic signed [20:0] product_third [4][3];
+  logic [14:0]        product_offset [4];
   logic signed [16:0] product_value [4];
   logic               product_size;
   logic               product_high;
@@ -561,6 +615,7 @@ module rdo_dct_path (
   logic [1:0]         product_tb;
   logic               product_first;
   logic               product_last;
+  logic [3:0]         product_shift;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -571,8 +626,13 @@ module rdo_dct_path (
   end
 
   always_ff @(posedge column_clock) begin
-    product_third <= group_third;
-    product_value <= group_value;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        product_third[i][j] <= group_third[i][j];
+      end
+      product_offset[i] <= group_offset[i];
+      product_value[i] <= group_value[i];
+    end
     product_size <= coefficient_size;
     product_high <= group_high;
     product_index <= coefficient_index;
@@ -580,32 +640,49 @@ module rdo_dct_path (
     product_tb <= group_tb;
     product_first <= group_first;
     product_last <= group_last;
+    product_shift <= coefficient_shift;
   end
 
   // LEVELS
 
-  logic [3:0]         product_shift;
+  // The clip tests look at the product bits above the shifted window, beside the shifter
+  logic [27:0]        level_above;                // bits that set a magnitude of 2048 or more
+  logic [27:0]        level_window;               // bits that land in level bits 10 to 0
+  logic [27:0]        bin_above;                  // bits that set a magnitude of 16 or more
+  logic [27:0]        bin_window;                 // bits that land in level bits 3 to 0
   logic signed [28:0] quant_product [4];
   logic signed [28:0] quant_shifted [4];
+  logic [3:0]         quant_clip;
+  logic [3:0]         quant_big;
   logic signed [11:0] quant_level [4];
   logic [3:0]         quant_bin [4];
 
-  // Bins come from the shifted value directly: the level clip at 2047 is far above 15
   always_comb begin
-    product_shift = product_size ? quant_dct8[15:12] : quant_dct4[15:12];
+    for (int b = 0; b < 28; b++) begin
+      level_above[b] = b >= 11 + int'(product_shift);
+      level_window[b] = b >= int'(product_shift) && b <= 10 + int'(product_shift);
+      bin_above[b] = b >= 4 + int'(product_shift);
+      bin_window[b] = b >= int'(product_shift) && b <= 3 + int'(product_shift);
+    end
     for (int i = 0; i < 4; i++) begin
-      quant_product[i] = 29'(product_third[i][0]) + (29'(product_third[i][1]) <<< 4) + (29'(product_third[i][2]) <<< 8);
+      quant_product[i] = 29'(product_third[i][0]) + (29'(product_third[i][1]) <<< 4) + (29'(product_third[i][2]) <<< 8)
+                       + 29'($signed({1'b0, product_offset[i]}));
       quant_shifted[i] = quant_product[i] >>> product_shift;
-      if (quant_shifted[i] > 29'sd2047) begin
-        quant_level[i] = 12'sd2047;
-      end else if (quant_shifted[i] < -29'sd2047) begin
-        quant_level[i] = -12'sd2047;
+      if (quant_product[i][28]) begin
+        quant_clip[i] = !(&(quant_product[i][27:0] | ~level_above)) || !(|(quant_product[i][27:0] & level_window));
+        quant_big[i] = !(&(quant_product[i][27:0] | ~bin_above)) || !(|(quant_product[i][27:0] & bin_window));
+      end else begin
+        quant_clip[i] = |(quant_product[i][27:0] & level_above);
+        quant_big[i] = |(quant_product[i][27:0] & bin_above);
+      end
+      if (quant_clip[i]) begin
+        quant_level[i] = quant_product[i][28] ? -12'sd2047 : 12'sd2047;
       end else begin
         quant_level[i] = quant_shifted[i][11:0];
       end
-      if (quant_shifted[i] > 29'sd15 || quant_shifted[i] < -29'sd15) begin
+      if (quant_big[i]) begin
         quant_bin[i] = 4'd15;
-      end else if (quant_shifted[i][28]) begin
+      end else if (quant_product[i][28]) begin
         quant_bin[i] = 4'd0 - quant_shifted[i][3:0];
       end else begin
         quant_bin[i] = quant_shifted[i][3:0];
@@ -620,6 +697,8 @@ module rdo_dct_path (
   logic [1:0]         level_tb;
   logic               level_first;
   logic               level_last;
+  logic [11:0]        level_scale;
+  logic [3:0]         level_shift;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -638,13 +717,17 @@ module rdo_dct_path (
     end else begin
       dct_wr_bins <= {quant_bin[3], quant_bin[2], quant_bin[1], quant_bin[0]};
     end
-    level <= quant_level;
-    level_value <= product_value;
+    for (int i = 0; i < 4; i++) begin
+      level[i] <= quant_level[i];
+      level_value[i] <= product_value[i];
+    end
     level_size <= product_size;
     level_seq <= product_seq;
     level_tb <= product_tb;
     level_first <= product_first;
     level_last <= product_last;
+    level_scale <= setting_dequant_scale[product_size];
+    level_shift <= setting_dequant_shift[product_size];
   end
 
   always_ff @(posedge clk) begin
@@ -663,23 +746,19 @@ module rdo_dct_path (
 
   // DEQUANTIZATION PRODUCTS
 
-  logic [11:0]        level_scale;
-  logic [3:0]         level_shift;
-  logic [14:0]        level_offset [4];
-  logic signed [18:0] level_half [4][2];
+  logic signed [17:0] level_half [4][2];
 
   always_comb begin
-    level_scale = level_size ? quant_dct8[27:16] : quant_dct4[27:16];
-    level_shift = level_size ? quant_dct8[31:28] : quant_dct4[31:28];
     for (int i = 0; i < 4; i++) begin
-      level_offset[i] = rounding_offset(level_shift, level[i][11]);
-      level_half[i][0] = level[i] * $signed({1'b0, level_scale[5:0]}) + 19'($signed({1'b0, level_offset[i]}));
+      level_half[i][0] = level[i] * $signed({1'b0, level_scale[5:0]});
       level_half[i][1] = level[i] * $signed({1'b0, level_scale[11:6]});
     end
   end
 
   logic               dequant_valid;
-  logic signed [18:0] dequant_half [4][2];
+  logic signed [17:0] dequant_half [4][2];
+  logic [14:0]        dequant_offset [4];
+  logic [3:0]         dequant_shift;
   logic signed [16:0] dequant_value [4];
   logic               dequant_size;
   logic [1:0]         dequant_seq;
@@ -696,29 +775,42 @@ module rdo_dct_path (
   end
 
   always_ff @(posedge column_clock) begin
-    dequant_half <= level_half;
-    dequant_value <= level_value;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        dequant_half[i][j] <= level_half[i][j];
+      end
+      dequant_offset[i] <= rounding_offset(level_shift, level[i][11]);
+      dequant_value[i] <= level_value[i];
+    end
     dequant_size <= level_size;
     dequant_seq <= level_seq;
     dequant_tb <= level_tb;
     dequant_first <= level_first;
     dequant_last <= level_last;
+    dequant_shift <= level_shift;
   end
 
   // RECONSTRUCTION
 
-  logic [3:0]         dequant_shift;
+  // A reconstruction outside 18 bits is more than 16383 away from any coefficient
+  logic [23:0]        far_above;                  // bits that land above reconstruction bit 17
   logic signed [24:0] dequant_product [4];
   logic signed [24:0] dequant_shifted [4];
   logic [3:0]         dequant_far;
 
-  // A reconstruction outside 18 bits is more than 16383 away from any coefficient
   always_comb begin
-    dequant_shift = dequant_size ? quant_dct8[31:28] : quant_dct4[31:28];
+    for (int b = 0; b < 24; b++) begin
+      far_above[b] = b >= 17 + int'(dequant_shift);
+    end
     for (int i = 0; i < 4; i++) begin
-      dequant_product[i] = 25'(dequant_half[i][0]) + (25'(dequant_half[i][1]) <<< 6);
+      dequant_product[i] = 25'(dequant_half[i][0]) + (25'(dequant_half[i][1]) <<< 6)
+                         + 25'($signed({1'b0, dequant_offset[i]}));
       dequant_shifted[i] = dequant_product[i] >>> dequant_shift;
-      dequant_far[i] = dequant_shifted[i] > 25'sd131071 || dequant_shifted[i] < -25'sd131072;
+      if (dequant_product[i][24]) begin
+        dequant_far[i] = !(&(dequant_product[i][23:0] | ~far_above));
+      end else begin
+        dequant_far[i] = |(dequant_product[i][23:0] & far_above);
+      end
     end
   end
 
@@ -745,7 +837,9 @@ module rdo_dct_path (
       reconstruction[i] <= dequant_shifted[i][17:0];
     end
     reconstruction_far <= dequant_far;
-    reconstruction_value <= dequant_value;
+    for (int i = 0; i < 4; i++) begin
+      reconstruction_value[i] <= dequant_value[i];
+    end
     reconstruction_size <= dequant_size;
     reconstruction_seq <= dequant_seq;
     reconstruction_tb <= dequant_tb;
@@ -790,7 +884,9 @@ module rdo_dct_path (
   end
 
   always_ff @(posedge column_clock) begin
-    error <= error_clipped;
+    for (int i = 0; i < 4; i++) begin
+      error[i] <= error_clipped[i];
+    end
     error_size <= reconstruction_size;
     error_seq <= reconstruction_seq;
     error_tb <= reconstruction_tb;
@@ -828,18 +924,19 @@ module rdo_dct_path (
     square_last <= error_last;
   end
 
-  // GROUP SUM
+  // PAIR SUMS
 
-  logic [29:0] square_sum;
+  logic [28:0] square_pair [2];
 
   always_comb begin
-    square_sum = 30'(square_half[0][0]) + 30'(square_half[1][0]) + 30'(square_half[2][0]) + 30'(square_half[3][0])
-               + (30'(square_half[0][1]) << 7) + (30'(square_half[1][1]) << 7)
-               + (30'(square_half[2][1]) << 7) + (30'(square_half[3][1]) << 7);
+    for (int k = 0; k < 2; k++) begin
+      square_pair[k] = 29'(square_half[2*k][0]) + 29'(square_half[2*k+1][0])
+                     + (29'(square_half[2*k][1]) << 7) + (29'(square_half[2*k+1][1]) << 7);
+    end
   end
 
   logic        sum_valid;
-  logic [29:0] group_sum;
+  logic [28:0] pair_sum [2];
   logic        sum_size;
   logic [1:0]  sum_seq;
   logic [1:0]  sum_tb;
@@ -855,7 +952,9 @@ module rdo_dct_path (
   end
 
   always_ff @(posedge column_clock) begin
-    group_sum <= square_sum;
+    for (int i = 0; i < 2; i++) begin
+      pair_sum[i] <= square_pair[i];
+    end
     sum_size <= square_size;
     sum_seq <= square_seq;
     sum_tb <= square_tb;
@@ -863,42 +962,70 @@ module rdo_dct_path (
     sum_last <= square_last;
   end
 
+  // GROUP TOTAL
+
+  logic        total_valid;
+  logic [29:0] total_sum;
+  logic        total_size;
+  logic [1:0]  total_seq;
+  logic [3:0]  total_tb;                   // one-hot TB of the group of four
+  logic        total_first;                       // first group of its TB
+  logic        total_last;                         // last group of the candidate
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      total_valid <= 1'b0;
+    end else begin
+      total_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge column_clock) begin
+    total_sum <= 30'(pair_sum[0]) + 30'(pair_sum[1]);
+    total_size <= sum_size;
+    total_seq <= sum_seq;
+    total_tb <= 4'b0001 << sum_tb;
+    total_first <= sum_first;
+    total_last <= sum_last;
+  end
+
   // DISTORTION
 
-  // Each sum starts at the rounding half of its final shift (8x8: 4, 4x4: 6)
+  // Each sum starts at the rounding half of its final shift (8x8: 4, 4x4: 6), and each TB
+  // has its own adder so that no select sits in front of the carry chain
   logic [33:0] energy_8x8;                        // TB 0 of either size
   logic [31:0] energy_right;                      // TB 1
   logic [31:0] energy_bottom;                     // TB 2
   logic [31:0] energy_corner;                     // TB 3
-  logic [33:0] energy_base;
-  logic [33:0] energy_next;
+  logic [33:0] energy_8x8_next;
+  logic [31:0] energy_right_next;
+  logic [31:0] energy_bottom_next;
+  logic [31:0] energy_corner_next;
   logic        distortion_size;
 
   always_comb begin
-    case (sum_tb)
-      2'd0: energy_base = energy_8x8;
-      2'd1: energy_base = 34'(energy_right);
-      2'd2: energy_base = 34'(energy_bottom);
-      default: energy_base = 34'(energy_corner);
-    endcase
-    if (sum_first) begin
-      energy_base = sum_size ? 34'd8 : 34'd32;
-    end
-    energy_next = energy_base + 34'(group_sum);
+    energy_8x8_next = (total_first ? (total_size ? 34'd8 : 34'd32) : energy_8x8) + 34'(total_sum);
+    energy_right_next = (total_first ? 32'd32 : energy_right) + 32'(total_sum);
+    energy_bottom_next = (total_first ? 32'd32 : energy_bottom) + 32'(total_sum);
+    energy_corner_next = (total_first ? 32'd32 : energy_corner) + 32'(total_sum);
   end
 
   always_ff @(posedge column_clock) begin
-    if (sum_valid) begin
-      case (sum_tb)
-        2'd0: energy_8x8 <= energy_next;
-        2'd1: energy_right <= energy_next[31:0];
-        2'd2: energy_bottom <= energy_next[31:0];
-        default: energy_corner <= energy_next[31:0];
-      endcase
+    if (total_valid && total_tb[0]) begin
+      energy_8x8 <= energy_8x8_next;
     end
-    if (sum_valid && sum_last) begin
-      dct_dist_seq <= sum_seq;
-      distortion_size <= sum_size;
+    if (total_valid && total_tb[1]) begin
+      energy_right <= energy_right_next;
+    end
+    if (total_valid && total_tb[2]) begin
+      energy_bottom <= energy_bottom_next;
+    end
+    if (total_valid && total_tb[3]) begin
+      energy_corner <= energy_corner_next;
+    end
+    if (total_valid && total_last) begin
+      dct_dist_seq <= total_seq;
+      distortion_size <= total_size;
     end
   end
 
@@ -906,7 +1033,7 @@ module rdo_dct_path (
     if (!rst_n) begin
       dct_dist_valid <= 1'b0;
     end else begin
-      dct_dist_valid <= sum_valid && sum_last;
+      dct_dist_valid <= total_valid && total_last;
     end
   end
 
@@ -914,22 +1041,23 @@ module rdo_dct_path (
     if (distortion_size) begin
       dct_dist = {90'd0, energy_8x8[33:4]};
     end else begin
-      dct_dist = {4'd0, energy_corner[31:6], 4'd0, energy_bottom[31:6], 4'd0, energy_right[31:6], 4'd0, energy_8x8[31:6]};
+      dct_dist = {4'd0, energy_corner[31:6], 4'd0, energy_bottom[31:6],
+                  4'd0, energy_right[31:6], 4'd0, energy_8x8[31:6]};
     end
   end
 
   // COLUMN CLOCK
 
-  assign column_enable = reading || hold_valid || operand_valid || part_valid || coefficient_valid || second_valid
-                       || product_valid || dct_wr_valid || dequant_valid || reconstruction_valid || error_valid
-                       || square_valid || sum_valid;
+  assign column_enable = reading || column_read_valid || bottom_valid || operand_valid || part_valid
+                       || coefficient_valid || second_valid || product_valid || dct_wr_valid || dequant_valid
+                       || reconstruction_valid || error_valid || square_valid || sum_valid || total_valid;
 
   // CHECKS
 
   // No row lands in a half before its last read, and gates follow the beats
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && row_sum_valid && column_active && column_half == row_sum_half) begin
-      assert (!row_sum_y[2] && column_index == 3'd7 && column_phase);
+      assert (column_index == 3'd7 && column_phase);
     end
     if (rst_n) begin
       assert (!gate_valid || gate_seq == candidate_seq[gate_seq[0]]);

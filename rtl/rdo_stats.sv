@@ -55,8 +55,10 @@ module rdo_stats (
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin
-      sample_previous <= sample;
-      sample_up <= sample_previous;
+      for (int i = 0; i < 4; i++) begin
+        sample_previous[i] <= sample[i];
+        sample_up[i] <= sample_previous[i];
+      end
     end
   end
 
@@ -68,6 +70,8 @@ module rdo_stats (
   logic [7:0] pair_inside;
   logic [9:0] pair_difference [8];
   logic [7:0] pair_sharp;
+  logic signed [11:0] pair_step_up [8];           // difference minus the step, less one
+  logic signed [11:0] pair_step_down [8];
 
   always_comb begin
     pair_first[0] = sample_previous[3];
@@ -83,7 +87,12 @@ module rdo_stats (
       pair_second[4+i] = sample[i];
       pair_inside[4+i] = !beat_top_edge;
     end
+    // A pair is sharp when either difference minus the step, less one, is not negative
     for (int p = 0; p < 8; p++) begin
+      pair_step_up[p] = $signed({2'b00, pair_first[p]}) - $signed({2'b00, pair_second[p]})
+                      - $signed({2'b00, step_threshold}) - 12'sd1;
+      pair_step_down[p] = $signed({2'b00, pair_second[p]}) - $signed({2'b00, pair_first[p]})
+                        - $signed({2'b00, step_threshold}) - 12'sd1;
       if (!pair_inside[p]) begin
         pair_difference[p] = 10'd0;
       end else if (pair_first[p] > pair_second[p]) begin
@@ -91,36 +100,93 @@ module rdo_stats (
       end else begin
         pair_difference[p] = pair_second[p] - pair_first[p];
       end
-      pair_sharp[p] = pair_difference[p] > step_threshold;
+      pair_sharp[p] = pair_inside[p] && (pair_step_up[p][11] == 1'b0 || pair_step_down[p][11] == 1'b0);
     end
   end
 
   // DISTINCT VALUES
 
   // Two sets of up to eight values: the left TB column (and the 8x8 TB) and the right one.
-  // A new sample is one that matches neither a stored value nor an earlier sample of the beat.
-  logic [1:0][7:0][9:0] distinct_value;
-  logic [1:0][3:0] distinct_count;
-  logic       side;
+  // A new sample is one that matches neither a stored value nor an earlier sample of the
+  // beat. The samples are compared in one cycle and inserted in the next; an 8x8 beat is
+  // also compared with the previous beat, whose new values are not yet stored.
+  logic [9:0]           distinct_value [2][8];
+  logic [3:0]           distinct_count [2];
+  logic [3:0]           tb_distinct [4];          // distinct values per TB
+  logic                 side;
+  logic [7:0]           stored_match [4];
+  logic [3:0]           previous_match [4];
+  logic [3:0]           beat_match [4];
+
+  always_comb begin
+    side = !beat_size && beat_index[0];
+    for (int j = 0; j < 4; j++) begin
+      for (int p = 0; p < 8; p++) begin
+        stored_match[j][p] = distinct_value[side][p] == sample[j];
+      end
+      for (int i = 0; i < 4; i++) begin
+        previous_match[j][i] = sample_previous[i] == sample[j];
+        beat_match[j][i] = i < j && sample[i] == sample[j];
+      end
+    end
+  end
+
+  logic                 compare_valid;
+  logic                 compare_side;
+  logic                 compare_first;
+  logic                 compare_follows;          // the previous beat filled the same set
+  logic [1:0]           compare_tb;
+  logic [3:0]           compare_count;            // stored values already compared
+  logic [9:0]           compare_sample [4];
+  logic [7:0]           compare_stored [4];
+  logic [3:0]           compare_previous [4];
+  logic [3:0]           compare_beat [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_side <= side;
+    compare_first <= beat_first;
+    compare_follows <= beat_size && !beat_first;
+    compare_tb <= beat_tb;
+    if (beat_first || (beat_size && beat_index == 4'd1)) begin
+      compare_count <= 4'd0;
+    end else begin
+      compare_count <= distinct_count[side];
+    end
+    for (int j = 0; j < 4; j++) begin
+      compare_sample[j] <= sample[j];
+    end
+    for (int i = 0; i < 4; i++) begin
+      compare_stored[i] <= stored_match[i];
+      compare_previous[i] <= previous_match[i];
+      compare_beat[i] <= beat_match[i];
+    end
+  end
+
+  logic [3:0] insert_new;                         // new samples of the previous insert
   logic [3:0] count_current;
   logic [3:0] sample_new;
   logic [3:0] sample_position [4];
   logic [3:0] count_next;
 
   always_comb begin
-    side = !beat_size && beat_index[0];
-    count_current = beat_first ? 4'd0 : distinct_count[side];
+    count_current = compare_first ? 4'd0 : distinct_count[compare_side];
     for (int j = 0; j < 4; j++) begin
-      sample_new[j] = 1'b1;
+      sample_new[j] = !(|compare_beat[j]);
       for (int p = 0; p < 8; p++) begin
-        if (p < int'(count_current) && distinct_value[side][p] == sample[j]) begin
+        if (p < int'(compare_count) && compare_stored[j][p]) begin
           sample_new[j] = 1'b0;
         end
       end
-      for (int i = 0; i < j; i++) begin
-        if (sample[i] == sample[j]) begin
-          sample_new[j] = 1'b0;
-        end
+      if (compare_follows && |(compare_previous[j] & insert_new)) begin
+        sample_new[j] = 1'b0;
       end
     end
     sample_position[0] = count_current;
@@ -134,12 +200,14 @@ module rdo_stats (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      distinct_count[side] <= count_next;
+    insert_new <= sample_new;
+    if (compare_valid) begin
+      distinct_count[compare_side] <= count_next;
+      tb_distinct[compare_tb] <= count_next;
       for (int p = 0; p < 8; p++) begin
         for (int j = 0; j < 4; j++) begin
           if (sample_new[j] && int'(sample_position[j]) == p) begin
-            distinct_value[side][p] <= sample[j];
+            distinct_value[compare_side][p] <= compare_sample[j];
           end
         end
       end
@@ -157,7 +225,6 @@ module rdo_stats (
   logic       pair_size;
   logic       pair_bdpcm;
   logic [1:0] pair_seq;
-  logic [3:0][3:0] tb_distinct;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,7 +235,9 @@ module rdo_stats (
   end
 
   always_ff @(posedge clk) begin
-    difference <= pair_difference;
+    for (int i = 0; i < 8; i++) begin
+      difference[i] <= pair_difference[i];
+    end
     sharp <= pair_sharp;
     pair_tb <= beat_tb;
     pair_first_beat <= beat_first;
@@ -176,15 +245,12 @@ module rdo_stats (
     pair_size <= beat_size;
     pair_bdpcm <= beat_pred == 2'd3;
     pair_seq <= beat_seq;
-    if (beat_valid) begin
-      tb_distinct[beat_tb] <= count_next;
-    end
   end
 
   // GRADIENT AND EDGE SUMS
 
-  logic [3:0][16:0] gradient;
-  logic [3:0][6:0]  edges;
+  logic [16:0] gradient [4];
+  logic [6:0]  edges [4];
   logic [16:0] gradient_next;
   logic [6:0]  edges_next;
 

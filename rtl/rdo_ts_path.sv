@@ -21,7 +21,9 @@ module rdo_ts_path (
   output logic [119:0] ts_dist
 );
 
-  // Add-half rounding term of a sign-magnitude rounding done on a two's complement product
+  // Rounding term for a two's complement product: half of the shift for a positive value
+  // and half less one for a negative one, so that the arithmetic shift that follows gives
+  // the sign times the add-half rounding of the magnitude
   function automatic logic [14:0] rounding_offset(input logic [3:0] shift, input logic negative);
     logic [14:0] offset;
     for (int i = 0; i < 15; i++) begin
@@ -44,19 +46,19 @@ module rdo_ts_path (
 
   // The scale is split in halves so that each product fits one cycle
   logic signed [10:0] residual [4];
-  logic signed [17:0] residual_half [4][2];
+  logic signed [16:0] residual_half [4][2];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       residual[i] = beat_residual[11*i +: 11];
-      residual_half[i][0] = residual[i] * $signed({1'b0, quant_scale[5:0]})
-                          + 18'($signed({1'b0, rounding_offset(quant_shift, residual[i][10])}));
+      residual_half[i][0] = residual[i] * $signed({1'b0, quant_scale[5:0]});
       residual_half[i][1] = residual[i] * $signed({1'b0, quant_scale[11:6]});
     end
   end
 
   logic               product_valid;
-  logic signed [17:0] product_half [4][2];
+  logic signed [16:0] product_half [4][2];
+  logic [14:0]        product_offset [4];
   logic [43:0]        product_residual;
   logic [3:0]         product_index;
   logic               product_size;
@@ -73,7 +75,12 @@ module rdo_ts_path (
   end
 
   always_ff @(posedge clk) begin
-    product_half <= residual_half;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        product_half[i][j] <= residual_half[i][j];
+      end
+      product_offset[i] <= rounding_offset(quant_shift, residual[i][10]);
+    end
     product_residual <= beat_residual;
     product_index <= beat_index;
     product_size <= beat_size;
@@ -84,18 +91,30 @@ module rdo_ts_path (
 
   // LEVELS
 
+  // The clip test looks at the product bits above the shifted window, beside the shifter
+  logic [22:0]        level_above;                // bits that set a magnitude of 2048 or more
+  logic [22:0]        level_window;               // bits that land in level bits 10 to 0
   logic signed [23:0] quant_product [4];
   logic signed [23:0] quant_shifted [4];
+  logic [3:0]         quant_clip;
   logic signed [11:0] quant_level [4];
 
   always_comb begin
+    for (int b = 0; b < 23; b++) begin
+      level_above[b] = b >= 11 + int'(quant_shift);
+      level_window[b] = b >= int'(quant_shift) && b <= 10 + int'(quant_shift);
+    end
     for (int i = 0; i < 4; i++) begin
-      quant_product[i] = 24'(product_half[i][0]) + (24'(product_half[i][1]) <<< 6);
+      quant_product[i] = 24'(product_half[i][0]) + (24'(product_half[i][1]) <<< 6)
+                       + 24'($signed({1'b0, product_offset[i]}));
       quant_shifted[i] = quant_product[i] >>> quant_shift;
-      if (quant_shifted[i] > 24'sd2047) begin
-        quant_level[i] = 12'sd2047;
-      end else if (quant_shifted[i] < -24'sd2047) begin
-        quant_level[i] = -12'sd2047;
+      if (quant_product[i][23]) begin
+        quant_clip[i] = !(&(quant_product[i][22:0] | ~level_above)) || !(|(quant_product[i][22:0] & level_window));
+      end else begin
+        quant_clip[i] = |(quant_product[i][22:0] & level_above);
+      end
+      if (quant_clip[i]) begin
+        quant_level[i] = quant_product[i][23] ? -12'sd2047 : 12'sd2047;
       end else begin
         quant_level[i] = quant_shifted[i][11:0];
       end
@@ -121,10 +140,15 @@ module rdo_ts_path (
     end
   end
 
+  // The neighbor rows move only with valid beats, so gaps inside a candidate keep them
   always_ff @(posedge clk) begin
-    level <= quant_level;
-    level_previous <= level;
-    level_up <= level_previous;
+    for (int i = 0; i < 4; i++) begin
+      level[i] <= quant_level[i];
+      if (level_valid) begin
+        level_previous[i] <= level[i];
+        level_up[i] <= level_previous[i];
+      end
+    end
     level_residual <= product_residual;
     level_index <= product_index;
     level_size <= product_size;
@@ -187,7 +211,9 @@ module rdo_ts_path (
     ts_wr_y <= level_index[3:1];
     ts_wr_x0 <= {level_index[0], 2'b00};
     ts_wr_bins <= {coded_bin[3], coded_bin[2], coded_bin[1], coded_bin[0]};
-    coded_value <= coded;
+    for (int i = 0; i < 4; i++) begin
+      coded_value[i] <= coded[i];
+    end
     coded_residual <= level_residual;
     coded_index <= level_index;
     coded_size <= level_size;
@@ -247,8 +273,12 @@ module rdo_ts_path (
   end
 
   always_ff @(posedge clk) begin
-    recovered <= recovered_next;
-    recovered_previous <= recovered;
+    for (int i = 0; i < 4; i++) begin
+      if (ts_wr_valid) begin
+        recovered[i] <= recovered_next[i];
+        recovered_previous[i] <= recovered[i];
+      end
+    end
     recovered_residual <= coded_residual;
     recovered_index <= coded_index;
     recovered_size <= coded_size;
@@ -257,18 +287,18 @@ module rdo_ts_path (
 
   // DEQUANTIZATION PRODUCTS
 
-  logic signed [18:0] recovered_half [4][2];
+  logic signed [17:0] recovered_half [4][2];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      recovered_half[i][0] = $signed(recovered[i][11:0]) * $signed({1'b0, dequant_scale[5:0]})
-                           + 19'($signed({1'b0, rounding_offset(dequant_shift, recovered[i][12])}));
+      recovered_half[i][0] = $signed(recovered[i][11:0]) * $signed({1'b0, dequant_scale[5:0]});
       recovered_half[i][1] = $signed(recovered[i][11:0]) * $signed({1'b0, dequant_scale[11:6]});
     end
   end
 
   logic               dequant_valid;
-  logic signed [18:0] dequant_half [4][2];
+  logic signed [17:0] dequant_half [4][2];
+  logic [14:0]        dequant_offset [4];
   logic [43:0]        dequant_residual;
   logic [3:0]         dequant_index;
   logic               dequant_size;
@@ -283,7 +313,12 @@ module rdo_ts_path (
   end
 
   always_ff @(posedge clk) begin
-    dequant_half <= recovered_half;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        dequant_half[i][j] <= recovered_half[i][j];
+      end
+      dequant_offset[i] <= rounding_offset(dequant_shift, recovered[i][12]);
+    end
     dequant_residual <= recovered_residual;
     dequant_index <= recovered_index;
     dequant_size <= recovered_size;
@@ -292,16 +327,25 @@ module rdo_ts_path (
 
   // RECONSTRUCTION
 
+  // A reconstruction outside 14 bits is more than 4095 away from any residual
+  logic [23:0]        far_above;                  // bits that land above reconstruction bit 13
   logic signed [24:0] dequant_product [4];
   logic signed [24:0] dequant_shifted [4];
   logic [3:0]         dequant_far;
 
-  // A reconstruction outside 14 bits is more than 4095 away from any residual
   always_comb begin
+    for (int b = 0; b < 24; b++) begin
+      far_above[b] = b >= 13 + int'(dequant_shift);
+    end
     for (int i = 0; i < 4; i++) begin
-      dequant_product[i] = 25'(dequant_half[i][0]) + (25'(dequant_half[i][1]) <<< 6);
+      dequant_product[i] = 25'(dequant_half[i][0]) + (25'(dequant_half[i][1]) <<< 6)
+                         + 25'($signed({1'b0, dequant_offset[i]}));
       dequant_shifted[i] = dequant_product[i] >>> dequant_shift;
-      dequant_far[i] = dequant_shifted[i] > 25'sd8191 || dequant_shifted[i] < -25'sd8192;
+      if (dequant_product[i][24]) begin
+        dequant_far[i] = !(&(dequant_product[i][23:0] | ~far_above));
+      end else begin
+        dequant_far[i] = |(dequant_product[i][23:0] & far_above);
+      end
     end
   end
 
@@ -369,7 +413,9 @@ module rdo_ts_path (
   end
 
   always_ff @(posedge clk) begin
-    error <= error_clipped;
+    for (int i = 0; i < 4; i++) begin
+      error[i] <= error_clipped[i];
+    end
     error_index <= reconstruction_index;
     error_size <= reconstruction_size;
     error_seq <= reconstruction_seq;
@@ -401,19 +447,22 @@ module rdo_ts_path (
     square_seq <= error_seq;
   end
 
-  // BEAT SUM
+  // PAIR SUMS
 
-  logic [25:0] square_sum;
+  logic [24:0] square_pair [2];
 
   always_comb begin
-    square_sum = 26'(square_half[0][0]) + 26'(square_half[1][0]) + 26'(square_half[2][0]) + 26'(square_half[3][0])
-               + (26'(square_half[0][1]) << 6) + (26'(square_half[1][1]) << 6)
-               + (26'(square_half[2][1]) << 6) + (26'(square_half[3][1]) << 6);
+    for (int k = 0; k < 2; k++) begin
+      square_pair[k] = 25'(square_half[2*k][0]) + 25'(square_half[2*k+1][0])
+                     + (25'(square_half[2*k][1]) << 6) + (25'(square_half[2*k+1][1]) << 6);
+    end
   end
 
   logic        sum_valid;
-  logic [25:0] beat_sum;
-  logic [3:0]  sum_index;
+  logic [24:0] pair_sum [2];
+  logic [3:0]  sum_tb;                            // one-hot TB of the beat
+  logic        sum_first;                         // first beat of its TB
+  logic        sum_last;
   logic        sum_size;
   logic [1:0]  sum_seq;
 
@@ -426,20 +475,23 @@ module rdo_ts_path (
   end
 
   always_ff @(posedge clk) begin
-    beat_sum <= square_sum;
-    sum_index <= square_index;
+    for (int i = 0; i < 2; i++) begin
+      pair_sum[i] <= square_pair[i];
+    end
+    sum_tb <= square_size ? 4'b0001 : 4'b0001 << {square_index[3], square_index[0]};
+    sum_first <= square_size ? square_index == 4'd0 : square_index[2:1] == 2'd0;
+    sum_last <= square_index == 4'd15;
     sum_size <= square_size;
     sum_seq <= square_seq;
   end
 
   // DISTORTION
 
-  logic        energy_clock;
-  logic [3:0][29:0] energy;
-  logic [1:0]  sum_tb;
-  logic        sum_first;
-  logic [29:0] energy_next;
-  logic        distortion_size;
+  // Each TB has its own adder so that no select sits in front of the carry chain
+  logic            energy_clock;
+  logic [29:0]     energy [4];
+  logic [29:0]     energy_next [4];
+  logic            distortion_size;
 
   rdo_clock_gate u_energy_gate (
     .clk         (clk),
@@ -449,16 +501,18 @@ module rdo_ts_path (
   );
 
   always_comb begin
-    sum_tb = sum_size ? 2'd0 : {sum_index[3], sum_index[0]};
-    sum_first = sum_size ? sum_index == 4'd0 : sum_index[2:1] == 2'd0;
-    energy_next = (sum_first ? 30'd0 : energy[sum_tb]) + 30'(beat_sum);
+    for (int t = 0; t < 4; t++) begin
+      energy_next[t] = (sum_first ? 30'd0 : energy[t]) + 30'(pair_sum[0]) + 30'(pair_sum[1]);
+    end
   end
 
   always_ff @(posedge energy_clock) begin
-    if (sum_valid) begin
-      energy[sum_tb] <= energy_next;
+    for (int t = 0; t < 4; t++) begin
+      if (sum_valid && sum_tb[t]) begin
+        energy[t] <= energy_next[t];
+      end
     end
-    if (sum_valid && sum_index == 4'd15) begin
+    if (sum_valid && sum_last) begin
       ts_dist_seq <= sum_seq;
       distortion_size <= sum_size;
     end
@@ -468,7 +522,7 @@ module rdo_ts_path (
     if (!rst_n) begin
       ts_dist_valid <= 1'b0;
     end else begin
-      ts_dist_valid <= sum_valid && sum_index == 4'd15;
+      ts_dist_valid <= sum_valid && sum_last;
     end
   end
 
@@ -476,7 +530,7 @@ module rdo_ts_path (
 
   // CHECKS
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && recovered_valid) begin
       for (int i = 0; i < 4; i++) begin
         assert (recovered[i] >= -13'sd2047 && recovered[i] <= 13'sd2047);
