@@ -2,9 +2,9 @@ include = "signoff/bergamot_rdo.limits.toml"
 design = "designs/bergamot_rdo.json"
 
 [files]
-synth = "build/flow/bergamot_rdo/results/1_synth.v"
-odb = "build/flow/bergamot_rdo/results/6_final.odb"
-gds = "build/flow/bergamot_rdo/results/6_final.gds"
+synth = "build/flow/results/asap7/bergamot_rdo/lanes6/1_2_yosys.v"
+odb = "build/flow/results/asap7/bergamot_rdo/lanes6/6_final.odb"
+gds = "build/flow/results/asap7/bergamot_rdo/lanes6/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -9,10 +9,23 @@ sdc = ["constraints/rdo_column.sdc"]
 name = "shift"
 sdc = ["constraints/rdo_column.sdc"]
 
+# The copies' mean register arrival, as a virtual clock for the port budgets
+[[timing.clock]]
+name = ["clk_copies"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["clk_copies"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
 [[macro]]
 name = "bergamot_rdo"
 lef = "build/views/bergamot_rdo.lef"
-gds = "build/flow/bergamot_rdo/results/6_final.gds"
+gds = "build/flow/results/asap7/bergamot_rdo/lanes6/6_final.gds"
 lib = { slow = "build/views/bergamot_rdo_ss.lib", typical = "build/views/bergamot_rdo_tt.lib", fast = "build/views/bergamot_rdo_ff.lib" }
 
 [[macro]]
