@@ -21,7 +21,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - The tables' clock gate opens only on configuration writes, so the synchronous reset never reaches them, and a candidate right after reset reads power-up contents. A drain-side gate can hold a stale ``res_valid`` the same way.
      - high
      - Every clock gate is enabled while the internal reset is asserted. Control registers and tables have reset values. Port valid flags sit on the free-running clock.
-     - ``reset``: a candidate with no configuration right after reset, reset during a configuration load; four-state Icarus run with no control output unknown after reset
+     - ``reset_misc``: a random start state, then reset and a CU with no configuration; reset during a configuration load; four-state Icarus run with no control output unknown after reset
    * - R3
      - A configuration beat inside a candidate either hangs the link or changes scales under a candidate in flight. A packet between candidates of one CU compares its predictions under two lambdas.
      - high
@@ -41,7 +41,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - A reset of the block alone in mid-candidate, with the upstream still sending, leaves the input counting beats from the wrong place, so every later candidate straddles two real ones.
      - medium
      - The tag carries beat index, prediction and region. After reset the input drops data beats until the first beat of a CU, and flags a beat whose position does not follow.
-     - ``reset``: reset in mid-candidate with the upstream resuming where it stopped
+     - ``reset_position``: reset in mid-candidate with the upstream resuming where it stopped
    * - R7
      - Liberty views written from an SDC with ``set_driving_cell`` on ``clk`` put about 25 ps into every arc, against the 5 ps target, and hide hold at the column.
      - medium
@@ -61,24 +61,24 @@ The plan was reviewed before design work by readers who had only the requirement
      - With one synchronized reset for every register, ``in_ready`` clears one edge after the others start their reset, so a beat offered in that cycle is taken and cleared by the same edge and lost.
      - high
      - ``in_ready`` resets from one synchronizer stage earlier than the rest.
-     - ``reset``: reset asserted at every cycle position of a candidate, with no taken beat lost without a record of the drop
+     - ``reset_position``: reset asserted at 44 cycle positions around a candidate, each beat checked against the model
    * - S1
      - After reset the input drops beats until the first beat of a CU. Read literally, that also drops the first configuration load, so the first tile is coded with the reset values.
      - medium
      - Hunting drops only data beats. A configuration packet is applied from its marked start beat, and the rest of a packet cut by the reset is dropped and flagged.
-     - ``config``: configuration load right after reset, packet cut by a reset
+     - ``config``: first load offered from the first cycle after reset, packet cut by a reset with the upstream going on
    * - S2
      - ``in_ready`` was reset from the first synchronizer stage, which can go metastable. It can then rise while the other registers still see reset, and the first beat of a CU is lost.
      - high
      - A third synchronizer stage. ``in_ready`` resets from stage 2, everything else from stage 3, and stage 1 drives only stage 2.
-     - ``reset``: first beat offered as soon as ``in_ready`` rises after reset; crossings check of the synchronizer
+     - ``reset_misc`` and ``reset_position``: a beat offered through the whole reset is taken at edge r + 3 and processed; crossings check of the synchronizer
    * - S3
      - A set drains only after its second CU. With one CU and then no more input, all records appear but none of the winner's residuals do, and a core that waits for them hangs.
      - medium
      - Tag bit 94 marks the last CU of a sequence. It closes a half-filled set, which then drains its one CU, and the next CU starts the other set.
-     - ``extremes``: single-CU sequence with the last-CU bit
+     - ``config``: the tile start after a last CU; ``backpressure`` and ``random``: sequences closed by the last-CU bit
    * - S4
      - Nothing tells the block whether a BDPCM candidate is horizontal or vertical, so differencing in a fixed direction gives far too high a rate for the other one.
      - medium
      - Tag bit 93 carries the BDPCM direction, and the TS path and the model difference along it.
-     - ``extremes`` and ``workload``: BDPCM candidates in both directions
+     - ``extremes``: BDPCM with levels of +-2047 alternating along each direction; ``workload``: BDPCM candidates in both directions

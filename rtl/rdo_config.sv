@@ -1,4 +1,4 @@
-// Configuration registers and bit-cost tables written by in-band packets.
+// Configuration registers and bit-cost tables.
 module rdo_config (
   input  logic          clk,
   input  logic          rst_n,
@@ -16,100 +16,84 @@ module rdo_config (
   output logic [2047:0] tables
 );
 
-  localparam logic [7:0] ADDR_QUANT_TS   = 8'h00;
-  localparam logic [7:0] ADDR_QUANT_DCT4 = 8'h01;
-  localparam logic [7:0] ADDR_QUANT_DCT8 = 8'h02;
-  localparam logic [7:0] ADDR_LAMBDA     = 8'h03;
-  localparam logic [7:0] ADDR_GATE       = 8'h04;
-  localparam logic [7:0] ADDR_TEST       = 8'h05;
+  localparam logic [31:0] QUANT_TS_RESET = {4'd4, 12'd64, 4'd12, 12'd1024};
+  localparam logic [31:0] QUANT_DCT4_RESET = {4'd4, 12'd512, 4'd12, 12'd128};
+  localparam logic [31:0] QUANT_DCT8_RESET = {4'd4, 12'd256, 4'd12, 12'd256};
+  localparam logic [15:0] LAMBDA_RESET = 16'd20;
+  localparam logic [48:0] GATE_RESET = {17'd1792, 12'd384, 7'd1, 10'd24, 3'd6};
 
-  // {dshift, dscale, qshift, qscale}
-  localparam logic [31:0] RESET_QUANT_TS   = {4'd4, 12'd64, 4'd12, 12'd1024};
-  localparam logic [31:0] RESET_QUANT_DCT4 = {4'd4, 12'd512, 4'd12, 12'd128};
-  localparam logic [31:0] RESET_QUANT_DCT8 = {4'd4, 12'd256, 4'd12, 12'd256};
-  localparam logic [15:0] RESET_LAMBDA     = 16'd20;
-
-  // {T_grad8, T_grad4, T_edges, T_step, T_distinct}
-  localparam logic [48:0] RESET_GATE = {17'd1792, 12'd384, 7'd1, 10'd24, 3'd6};
-
-  function automatic logic [2047:0] reset_tables();
+  // Entry (path, context, bin) at byte 128 * path + 16 * context + bin
+  function automatic logic [2047:0] table_reset();
     logic [2047:0] entries;
     for (int path = 0; path < 2; path++) begin
       for (int context_index = 0; context_index < 8; context_index++) begin
         for (int bin = 0; bin < 16; bin++) begin
-          if (bin == 0) begin
-            entries[8 * ((path * 8 + context_index) * 16 + bin) +: 8] = 8'(2 + 3 * context_index);
-          end else begin
-            entries[8 * ((path * 8 + context_index) * 16 + bin) +: 8] = 8'(16 + 10 * bin - context_index + 4 * path);
-          end
+          entries[8 * (128 * path + 16 * context_index + bin) +: 8] = 8'(bin == 0 ? 2 + 3 * context_index : 16 + 10 * bin - context_index + 4 * path);
         end
       end
     end
     return entries;
   endfunction
 
+  localparam logic [2047:0] TABLE_RESET = table_reset();
+
   // REGISTERS
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      quant_ts <= RESET_QUANT_TS;
-      quant_dct4 <= RESET_QUANT_DCT4;
-      quant_dct8 <= RESET_QUANT_DCT8;
-      lambda <= RESET_LAMBDA;
-      gate_cfg <= RESET_GATE;
-    end else if (cfg_write) begin
-      if (cfg_addr == ADDR_QUANT_TS) begin
+      quant_ts <= QUANT_TS_RESET;
+      quant_dct4 <= QUANT_DCT4_RESET;
+      quant_dct8 <= QUANT_DCT8_RESET;
+      lambda <= LAMBDA_RESET;
+      gate_cfg <= GATE_RESET;
+      inject_armed <= 1'b0;
+    end else begin
+      if (cfg_write && cfg_addr == 8'h00) begin
         quant_ts <= cfg_data[31:0];
       end
-      if (cfg_addr == ADDR_QUANT_DCT4) begin
+      if (cfg_write && cfg_addr == 8'h01) begin
         quant_dct4 <= cfg_data[31:0];
       end
-      if (cfg_addr == ADDR_QUANT_DCT8) begin
+      if (cfg_write && cfg_addr == 8'h02) begin
         quant_dct8 <= cfg_data[31:0];
       end
-      if (cfg_addr == ADDR_LAMBDA) begin
+      if (cfg_write && cfg_addr == 8'h03) begin
         lambda <= cfg_data[15:0];
       end
-      if (cfg_addr == ADDR_GATE) begin
+      if (cfg_write && cfg_addr == 8'h04) begin
         gate_cfg <= cfg_data[48:0];
       end
-    end
-  end
-
-  // PARITY INJECTION
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      inject_armed <= 1'b0;
-    end else if (cfg_write && cfg_addr == ADDR_TEST) begin
-      inject_armed <= cfg_data[0];
-    end else if (inject_taken) begin
-      inject_armed <= 1'b0;
+      if (cfg_write && cfg_addr == 8'h05) begin
+        inject_armed <= cfg_data[0];
+      end else if (inject_taken) begin
+        inject_armed <= 1'b0;
+      end
     end
   end
 
   // BIT-COST TABLES
-  // The table clock runs only for table writes and while reset is asserted,
-  // so that the reset values reach every entry.
 
-  logic table_write;
-  logic table_clk;
+  // One gate per 64-bit word, so a word's flops need no load enable
+  for (genvar word = 0; word < 32; word++) begin : g_word
+    logic        word_clk;
+    logic [63:0] entries;
 
-  assign table_write = cfg_write && cfg_addr[7:5] == 3'b100;
+    rdo_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      ((cfg_write & (cfg_addr == 8'(8'h80 + word))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
 
-  rdo_clock_gate u_table_gate (
-    .clk         (clk),
-    .enable      (table_write || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (table_clk)
-  );
-
-  always_ff @(posedge table_clk) begin
-    if (!rst_n) begin
-      tables <= reset_tables();
-    end else if (table_write) begin
-      tables[128 * cfg_addr[4:1] + 64 * cfg_addr[0] +: 64] <= cfg_data;
+    always_ff @(posedge word_clk) begin
+      if (!rst_n) begin
+        entries <= TABLE_RESET[64*word +: 64];
+      end else begin
+        entries <= cfg_data;
+      end
     end
+
+    assign tables[64*word +: 64] = entries;
   end
 
 endmodule

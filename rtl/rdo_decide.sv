@@ -1,4 +1,4 @@
-// Cost per transform block, TS or DCT choice, decision record and CU winner.
+// TB costs and choices, decision records and the CU winner.
 module rdo_decide (
   input  logic          clk,
   input  logic          rst_n,
@@ -32,15 +32,17 @@ module rdo_decide (
   output logic [1:0]    win_pred
 );
 
-  // ENTRIES, ONE PER SEQUENCE NUMBER
+  // ENTRIES, ONE PER SEQ
 
-  logic [3:0]  info_ok;
-  logic [3:0]  gate_ok;
-  logic [3:0]  ts_dist_ok;
-  logic [3:0]  dct_dist_ok;
-  logic [3:0]  ts_rate_ok;
-  logic [3:0]  dct_rate_ok;
-
+  // A cost register holds the distortion or the rate term, whichever came
+  // first, and then their sum. dct_lower compares the two paths' costs of a TB
+  // and is written by the update that completes the later path.
+  logic [3:0]  info_in;
+  logic [3:0]  gate_in;
+  logic [3:0]  ts_dist_in;
+  logic [3:0]  ts_rate_in;
+  logic [3:0]  dct_dist_in;
+  logic [3:0]  dct_rate_in;
   logic [1:0]  entry_pred [4];
   logic [1:0]  entry_region [4];
   logic        entry_size [4];
@@ -49,37 +51,149 @@ module rdo_decide (
   logic        entry_cfg [4];
   logic [3:0]  entry_ts_live [4];
   logic [3:0]  entry_dct_live [4];
-  logic [29:0] entry_ts_dist [4][4];
-  logic [29:0] entry_dct_dist [4][4];
-  logic [29:0] entry_ts_product [4][4];   // lambda * R
-  logic [29:0] entry_dct_product [4][4];
+  logic [30:0] entry_ts_cost [4][4];
+  logic [30:0] entry_dct_cost [4][4];
+  logic [3:0]  entry_dct_lower [4];
 
-  logic       info_now;
-  logic [1:0] head;
-  logic       head_ready;
-  logic       retire;
+  logic        info_now;
+  logic [1:0]  head;
+  logic        issue;
 
   assign info_now = beat_valid && beat_index == 4'd15;
 
-  // Rate terms: the multiply sits between the estimator's output flops and the entry.
+  // RATE TERMS
+
+  logic        product_valid;
+  logic        product_path;
+  logic [1:0]  product_seq;
+  logic [29:0] product [4];  // lambda * R
+
   always_ff @(posedge clk) begin
-    if (rate_valid) begin
-      for (int tb = 0; tb < 4; tb++) begin
-        if (rate_path) begin
-          entry_dct_product[rate_seq][tb] <= lambda * rate_tb[14 * tb +: 14];
-        end else begin
-          entry_ts_product[rate_seq][tb] <= lambda * rate_tb[14 * tb +: 14];
-        end
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= rate_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_path <= rate_path;
+    product_seq <= rate_seq;
+    for (int t = 0; t < 4; t++) begin
+      product[t] <= lambda * rate_tb[14*t +: 14];
+    end
+  end
+
+  // DISTORTIONS
+
+  // A distortion waits here for a cycle. It is stored as it is when its
+  // rate has not been added yet, merges with a rate term being added for the
+  // same entry, or else takes the adder in a cycle without a rate term.
+  logic [1:0]   dist_arrive;
+  logic [1:0]   dist_arrive_seq [2];
+  logic [1:0]   dist_pending;
+  logic [1:0]   dist_seq [2];
+  logic [119:0] dist_value [2];
+  logic [1:0]   dist_rate_in;
+  logic [1:0]   dist_merge;
+  logic [1:0]   dist_add;
+  logic [1:0]   dist_store;
+
+  assign dist_arrive = {dct_dist_valid, ts_dist_valid};
+  assign dist_arrive_seq[0] = ts_dist_seq;
+  assign dist_arrive_seq[1] = dct_dist_seq;
+  assign dist_rate_in[0] = ts_rate_in[dist_seq[0]];
+  assign dist_rate_in[1] = dct_rate_in[dist_seq[1]];
+
+  for (genvar p = 0; p < 2; p++) begin : g_dist
+    assign dist_merge[p] = dist_pending[p] && product_valid && product_path == p[0] && product_seq == dist_seq[p];
+    assign dist_store[p] = dist_pending[p] && !dist_merge[p] && !dist_rate_in[p];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        dist_pending[p] <= 1'b0;
+      end else begin
+        dist_pending[p] <= dist_arrive[p] || (dist_pending[p] && !dist_merge[p] && !dist_add[p] && !dist_store[p]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (dist_arrive[p]) begin
+        dist_seq[p] <= dist_arrive_seq[p];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (ts_dist_valid) begin
+      dist_value[0] <= ts_dist;
+    end
+    if (dct_dist_valid) begin
+      dist_value[1] <= dct_dist;
+    end
+  end
+
+  assign dist_add[0] = dist_pending[0] && dist_rate_in[0] && !product_valid;
+  assign dist_add[1] = dist_pending[1] && dist_rate_in[1] && !product_valid && !dist_add[0];
+
+  // COST UPDATE
+
+  // round(lambda * R, 4) is the product shifted right by 4 with bit 3 as
+  // carry in. The update also finds whether the DCT cost is now the lower.
+  logic        update_valid;
+  logic        update_path;
+  logic [1:0]  update_seq;
+  logic [30:0] update_cost [4];
+  logic [3:0]  update_lower;
+
+  assign update_valid = product_valid || dist_add[0] || dist_add[1];
+  assign update_path = product_valid ? product_path : !dist_add[0];
+  assign update_seq = product_valid ? product_seq : dist_seq[update_path];
+
+  for (genvar t = 0; t < 4; t++) begin : g_update
+    logic [30:0] own;
+    logic [30:0] other;
+    logic        own_in;
+    logic [30:0] base;
+    logic [30:0] addend;
+    logic        carry_in;
+
+    assign own = update_path ? entry_dct_cost[update_seq][t] : entry_ts_cost[update_seq][t];
+    assign other = update_path ? entry_ts_cost[update_seq][t] : entry_dct_cost[update_seq][t];
+    assign own_in = update_path ? dct_dist_in[update_seq] : ts_dist_in[update_seq];
+
+    always_comb begin
+      if (product_valid) begin
+        base = own_in ? own : dist_merge[update_path] ? 31'(dist_value[update_path][30*t +: 30]) : 31'd0;
+        addend = 31'(product[t][29:4]);
+        carry_in = product[t][3];
+      end else begin
+        base = own;
+        addend = 31'(dist_value[update_path][30*t +: 30]);
+        carry_in = 1'b0;
+      end
+    end
+
+    assign update_cost[t] = base + addend + 31'(carry_in);
+
+    // Equal costs keep TS, so a TS update needs the DCT cost strictly lower
+    always_comb begin
+      if (update_path) begin
+        update_lower[t] = 32'(base) + 32'(addend) + 32'(carry_in) < 32'(other);
+      end else begin
+        update_lower[t] = 32'(other) < 32'(base) + 32'(addend) + 32'(carry_in);
+      end
+    end
+  end
+
+  // ENTRY WRITES
 
   always_ff @(posedge clk) begin
     if (info_now) begin
       entry_pred[beat_seq] <= beat_pred;
       entry_region[beat_seq] <= beat_region;
       entry_size[beat_seq] <= beat_size;
-      entry_dir[beat_seq] <= beat_dir;
+      entry_dir[beat_seq] <= beat_dir && beat_pred == 2'd3;
       entry_frame[beat_seq] <= beat_frame_flag;
       entry_cfg[beat_seq] <= beat_cfg_flag;
     end
@@ -87,198 +201,206 @@ module rdo_decide (
       entry_ts_live[gate_seq] <= gate_ts_live;
       entry_dct_live[gate_seq] <= gate_dct_live;
     end
-    if (ts_dist_valid) begin
-      for (int tb = 0; tb < 4; tb++) begin
-        entry_ts_dist[ts_dist_seq][tb] <= ts_dist[30 * tb +: 30];
+    for (int seq = 0; seq < 4; seq++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (update_valid && update_seq == seq[1:0] && !update_path) begin
+          entry_ts_cost[seq][t] <= update_cost[t];
+        end else if (dist_store[0] && dist_seq[0] == seq[1:0]) begin
+          entry_ts_cost[seq][t] <= 31'(dist_value[0][30*t +: 30]);
+        end
+        if (update_valid && update_seq == seq[1:0] && update_path) begin
+          entry_dct_cost[seq][t] <= update_cost[t];
+        end else if (dist_store[1] && dist_seq[1] == seq[1:0]) begin
+          entry_dct_cost[seq][t] <= 31'(dist_value[1][30*t +: 30]);
+        end
       end
-    end
-    if (dct_dist_valid) begin
-      for (int tb = 0; tb < 4; tb++) begin
-        entry_dct_dist[dct_dist_seq][tb] <= dct_dist[30 * tb +: 30];
+      if (update_valid && update_seq == seq[1:0]) begin
+        entry_dct_lower[seq] <= update_lower;
       end
     end
   end
+
+  logic [3:0] ts_dist_next;
+  logic [3:0] ts_rate_next;
+  logic [3:0] dct_dist_next;
+  logic [3:0] dct_rate_next;
+
+  for (genvar seq = 0; seq < 4; seq++) begin : g_flags
+    assign ts_dist_next[seq] = ts_dist_in[seq] || ((dist_merge[0] || dist_add[0] || dist_store[0]) && dist_seq[0] == seq[1:0]);
+    assign ts_rate_next[seq] = ts_rate_in[seq] || (product_valid && !product_path && product_seq == seq[1:0]);
+    assign dct_dist_next[seq] = dct_dist_in[seq] || ((dist_merge[1] || dist_add[1] || dist_store[1]) && dist_seq[1] == seq[1:0]);
+    assign dct_rate_next[seq] = dct_rate_in[seq] || (product_valid && product_path && product_seq == seq[1:0]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || (issue && head == seq[1:0])) begin
+        info_in[seq] <= 1'b0;
+        gate_in[seq] <= 1'b0;
+        ts_dist_in[seq] <= 1'b0;
+        ts_rate_in[seq] <= 1'b0;
+        dct_dist_in[seq] <= 1'b0;
+        dct_rate_in[seq] <= 1'b0;
+      end else begin
+        info_in[seq] <= info_in[seq] || (info_now && beat_seq == seq[1:0]);
+        gate_in[seq] <= gate_in[seq] || (gate_valid && gate_seq == seq[1:0]);
+        ts_dist_in[seq] <= ts_dist_next[seq];
+        ts_rate_in[seq] <= ts_rate_next[seq];
+        dct_dist_in[seq] <= dct_dist_next[seq];
+        dct_rate_in[seq] <= dct_rate_next[seq];
+      end
+    end
+  end
+
+  // HEAD COPY
+
+  // The record stage reads a copy of the oldest entry, so that no select by
+  // the head stands before its adders. An update of the head entry writes the
+  // copy too, and the copy is reloaded in the cycle after the head moves.
+  logic        copy_valid;
+  logic        copy_ready;
+  logic [1:0]  copy_pred;
+  logic [1:0]  copy_region;
+  logic        copy_size;
+  logic        copy_dir;
+  logic        copy_frame;
+  logic        copy_cfg;
+  logic [3:0]  copy_ts_live;
+  logic [3:0]  copy_dct_live;
+  logic [30:0] copy_ts_cost [4];
+  logic [30:0] copy_dct_cost [4];
+  logic [3:0]  copy_dct_lower;
+  logic        head_ready;
+  logic        head_update;
+
+  // Ready once every input of the live paths is in, counting the update that
+  // writes the copy in this cycle. The TS distortion comes for every
+  // candidate, and is awaited so that none arrives after its record.
+  assign head_ready = info_in[head] && gate_in[head] && ts_dist_next[head]
+                      && (entry_ts_live[head] == 4'd0 || ts_rate_next[head])
+                      && (entry_dct_live[head] == 4'd0 || (dct_dist_next[head] && dct_rate_next[head]));
+  assign head_update = update_valid && update_seq == head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      info_ok <= 4'd0;
-      gate_ok <= 4'd0;
-      ts_dist_ok <= 4'd0;
-      dct_dist_ok <= 4'd0;
-      ts_rate_ok <= 4'd0;
-      dct_rate_ok <= 4'd0;
+      copy_valid <= 1'b0;
+      copy_ready <= 1'b0;
     end else begin
-      for (int seq = 0; seq < 4; seq++) begin
-        if (retire && head == seq[1:0]) begin
-          info_ok[seq] <= 1'b0;
-          gate_ok[seq] <= 1'b0;
-          ts_dist_ok[seq] <= 1'b0;
-          dct_dist_ok[seq] <= 1'b0;
-          ts_rate_ok[seq] <= 1'b0;
-          dct_rate_ok[seq] <= 1'b0;
-        end else begin
-          if (info_now && beat_seq == seq[1:0]) begin
-            info_ok[seq] <= 1'b1;
-          end
-          if (gate_valid && gate_seq == seq[1:0]) begin
-            gate_ok[seq] <= 1'b1;
-          end
-          if (ts_dist_valid && ts_dist_seq == seq[1:0]) begin
-            ts_dist_ok[seq] <= 1'b1;
-          end
-          if (dct_dist_valid && dct_dist_seq == seq[1:0]) begin
-            dct_dist_ok[seq] <= 1'b1;
-          end
-          if (rate_valid && !rate_path && rate_seq == seq[1:0]) begin
-            ts_rate_ok[seq] <= 1'b1;
-          end
-          if (rate_valid && rate_path && rate_seq == seq[1:0]) begin
-            dct_rate_ok[seq] <= 1'b1;
-          end
-        end
-      end
+      copy_valid <= !issue;
+      copy_ready <= !issue && head_ready;
     end
   end
 
-  // HEAD OF LINE
-  // Records leave in candidate order, so only the oldest entry is judged.
+  // Candidate fields are in well before the costs, so they are copied every cycle
+  always_ff @(posedge clk) begin
+    copy_pred <= entry_pred[head];
+    copy_region <= entry_region[head];
+    copy_size <= entry_size[head];
+    copy_dir <= entry_dir[head];
+    copy_frame <= entry_frame[head];
+    copy_cfg <= entry_cfg[head];
+    copy_ts_live <= entry_ts_live[head];
+    copy_dct_live <= entry_dct_live[head];
+    for (int t = 0; t < 4; t++) begin
+      if (head_update && !update_path) begin
+        copy_ts_cost[t] <= update_cost[t];
+      end else if (!copy_valid) begin
+        copy_ts_cost[t] <= entry_ts_cost[head][t];
+      end
+      if (head_update && update_path) begin
+        copy_dct_cost[t] <= update_cost[t];
+      end else if (!copy_valid) begin
+        copy_dct_cost[t] <= entry_dct_cost[head][t];
+      end
+    end
+    if (head_update) begin
+      copy_dct_lower <= update_lower;
+    end else if (!copy_valid) begin
+      copy_dct_lower <= entry_dct_lower[head];
+    end
+  end
 
-  logic ts_needed;
-  logic dct_needed;
+  // RECORD STAGE
 
-  assign ts_needed = entry_ts_live[head] != 4'd0;
-  assign dct_needed = entry_dct_live[head] != 4'd0;
-  assign head_ready = info_ok[head] && gate_ok[head] && (!ts_needed || (ts_dist_ok[head] && ts_rate_ok[head])) && (!dct_needed || (dct_dist_ok[head] && dct_rate_ok[head]));
-  assign retire = head_ready;
+  // Sum of the prediction so far and the lowest full sum of the CU; four
+  // candidate costs fit 33 bits
+  logic [32:0] run;
+  logic [32:0] best;
+  logic [1:0]  best_pred;
+  logic        record_take;
+  logic [32:0] run_total;
+
+  // The CU state settles over the two cycles after a record, so records
+  // leave at most every third cycle.
+  logic [1:0]  hold;
+  logic [3:0]  choose_dct;
+  logic [30:0] chosen [4];
+  logic [30:0] candidate_cost;
+  logic [34:0] threshold;  // best - run, signed
+  logic        lower;
+  logic        cu_end;
+  logic        take;
+  logic [1:0]  winner;
+
+  assign issue = copy_ready && hold == 2'd0;
+
+  for (genvar t = 0; t < 4; t++) begin : g_choose
+    assign choose_dct[t] = copy_dct_live[t] && (!copy_ts_live[t] || copy_dct_lower[t]);
+    assign chosen[t] = choose_dct[t] ? copy_dct_cost[t] : copy_ts_live[t] ? copy_ts_cost[t] : 31'd0;
+  end
+
+  // Every candidate cost fits 31 bits
+  assign candidate_cost = chosen[0] + chosen[1] + chosen[2] + chosen[3];
+  assign lower = $signed(35'(chosen[0]) + 35'(chosen[1]) + 35'(chosen[2]) + 35'(chosen[3]) - threshold) < 35'sd0;
+  assign cu_end = copy_pred == 2'd3 && copy_region == 2'd3;
+  assign take = copy_pred == 2'd0 || lower;
+  assign winner = take ? copy_pred : best_pred;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= 2'd0;
-    end else if (retire) begin
-      head <= head + 2'd1;
-    end
-  end
-
-  // COST AND CHOICE PER TB
-  // round(lambda * R, 4) is the product shifted right by 4 with bit 3 as the carry in.
-
-  logic [30:0] ts_cost [4];
-  logic [30:0] dct_cost [4];
-  logic [3:0]  choose_dct;
-
-  always_comb begin
-    for (int tb = 0; tb < 4; tb++) begin
-      ts_cost[tb] = 31'(entry_ts_dist[head][tb]) + 31'(entry_ts_product[head][tb][29:4]) + 31'(entry_ts_product[head][tb][3]);
-      dct_cost[tb] = 31'(entry_dct_dist[head][tb]) + 31'(entry_dct_product[head][tb][29:4]) + 31'(entry_dct_product[head][tb][3]);
-      choose_dct[tb] = entry_dct_live[head][tb] && (!entry_ts_live[head][tb] || dct_cost[tb] < ts_cost[tb]);
-    end
-  end
-
-  logic        chosen_valid;
-  logic [30:0] chosen_cost [4];
-  logic [3:0]  chosen_mode;
-  logic        chosen_both;
-  logic [1:0]  chosen_pred;
-  logic [1:0]  chosen_region;
-  logic        chosen_size;
-  logic        chosen_dir;
-  logic        chosen_frame;
-  logic        chosen_cfg;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      chosen_valid <= 1'b0;
-    end else begin
-      chosen_valid <= retire;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (retire) begin
-      for (int tb = 0; tb < 4; tb++) begin
-        if (choose_dct[tb]) begin
-          chosen_cost[tb] <= dct_cost[tb];
-        end else if (entry_ts_live[head][tb]) begin
-          chosen_cost[tb] <= ts_cost[tb];
-        end else begin
-          chosen_cost[tb] <= 31'd0;
-        end
-      end
-      chosen_mode <= choose_dct;
-      chosen_both <= (entry_ts_live[head] & entry_dct_live[head]) != 4'd0;
-      chosen_pred <= entry_pred[head];
-      chosen_region <= entry_region[head];
-      chosen_size <= entry_size[head];
-      chosen_dir <= entry_dir[head] && entry_pred[head] == 2'd3;
-      chosen_frame <= entry_frame[head];
-      chosen_cfg <= entry_cfg[head];
-    end
-  end
-
-  // CANDIDATE COST AND CU WINNER
-  // The best of predictions 0 to 2 is settled before the last prediction
-  // starts, so the last record needs one add and one compare.
-
-  logic [31:0] candidate_cost;
-  logic [33:0] prediction_sum;
-  logic [33:0] partial_sum;
-  logic [33:0] best_sum;
-  logic [1:0]  best_pred;
-  logic        cu_end;
-  logic        prediction_end;
-  logic        take_best;
-
-  assign candidate_cost = 32'(chosen_cost[0]) + 32'(chosen_cost[1]) + 32'(chosen_cost[2]) + 32'(chosen_cost[3]);
-  assign prediction_sum = (chosen_region == 2'd0 ? 34'd0 : partial_sum) + 34'(candidate_cost);
-  assign prediction_end = chosen_region == 2'd3;
-  assign cu_end = prediction_end && chosen_pred == 2'd3;
-  assign take_best = chosen_pred == 2'd0 || prediction_sum < best_sum;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      partial_sum <= 34'd0;
-      best_sum <= 34'd0;
-      best_pred <= 2'd0;
-    end else if (chosen_valid) begin
-      partial_sum <= prediction_sum;
-      if (prediction_end && take_best) begin
-        best_sum <= prediction_sum;
-        best_pred <= chosen_pred;
-      end
-    end
-  end
-
-  // RECORD
-
-  logic [1:0] winner;
-
-  assign winner = take_best ? chosen_pred : best_pred;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+      hold <= 2'd0;
       rec_valid <= 1'b0;
       win_valid <= 1'b0;
     end else begin
-      rec_valid <= chosen_valid;
-      win_valid <= chosen_valid && cu_end;
+      if (issue) begin
+        head <= head + 2'd1;
+      end
+      hold <= issue ? 2'd2 : hold - 2'(hold != 2'd0);
+      rec_valid <= issue;
+      win_valid <= issue && cu_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (chosen_valid) begin
-      rec_data[31:0] <= candidate_cost;
-      rec_data[35:32] <= chosen_mode;
-      rec_data[36] <= chosen_size;
-      rec_data[38:37] <= chosen_region;
-      rec_data[40:39] <= chosen_pred;
+    if (issue) begin
+      rec_data[31:0] <= 32'(candidate_cost);
+      rec_data[35:32] <= choose_dct;
+      rec_data[36] <= copy_size;
+      rec_data[38:37] <= copy_region;
+      rec_data[40:39] <= copy_pred;
       rec_data[41] <= cu_end;
       rec_data[43:42] <= cu_end ? winner : 2'd0;
-      rec_data[44] <= chosen_frame;
-      rec_data[45] <= chosen_cfg;
-      rec_data[46] <= chosen_both;
-      rec_data[47] <= chosen_dir;
+      rec_data[44] <= copy_frame;
+      rec_data[45] <= copy_cfg;
+      rec_data[46] <= (copy_ts_live & copy_dct_live) != 4'd0;
+      rec_data[47] <= copy_dir;
       win_pred <= winner;
+      record_take <= take;
     end
+  end
+
+  // CU SUMS
+
+  assign run_total = (rec_data[38:37] == 2'd0 ? 33'd0 : run) + 33'(rec_data[30:0]);
+
+  always_ff @(posedge clk) begin
+    if (rec_valid) begin
+      run <= run_total;
+      if (rec_data[38:37] == 2'd3 && record_take) begin
+        best <= run_total;
+        best_pred <= rec_data[40:39];
+      end
+    end
+    threshold <= {2'b00, best} - {2'b00, run};
   end
 
 endmodule

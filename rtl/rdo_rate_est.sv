@@ -93,6 +93,7 @@ module rdo_rate_est #(
 
   logic [1:0] ts_busy;
   logic [3:0] ts_fill_count [2];
+  logic [1:0] ts_fill_last;  // the next write completes the slot
   logic [1:0] ts_filled;
   logic [1:0] ts_gated;
   logic [1:0] ts_gated_seq_high;
@@ -106,7 +107,7 @@ module rdo_rate_est #(
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_ts_slot
     assign ts_gate_now[slot] = gate_valid && gate_seq[0] == slot[0];
-    assign ts_fill_now[slot] = ts_wr_valid && ts_wr_slot == slot[0] && ts_fill_count[slot] == 4'd15;
+    assign ts_fill_now[slot] = ts_wr_valid && ts_wr_slot == slot[0] && ts_fill_last[slot];
     assign ts_first_write[slot] = ts_wr_valid && ts_wr_slot == slot[0] && ts_fill_count[slot] == 4'd0;
     assign ts_take[slot] = (ts_gated[slot] || ts_gate_now[slot]) && (ts_filled[slot] || ts_fill_now[slot]);
 
@@ -114,6 +115,7 @@ module rdo_rate_est #(
       if (!rst_n) begin
         ts_busy[slot] <= 1'b0;
         ts_fill_count[slot] <= 4'd0;
+        ts_fill_last[slot] <= 1'b0;
         ts_filled[slot] <= 1'b0;
         ts_gated[slot] <= 1'b0;
       end else begin
@@ -124,6 +126,7 @@ module rdo_rate_est #(
         end
         if (ts_wr_valid && ts_wr_slot == slot[0]) begin
           ts_fill_count[slot] <= ts_fill_count[slot] + 4'd1;
+          ts_fill_last[slot] <= ts_fill_count[slot] == 4'd14;
         end
         ts_filled[slot] <= !ts_take[slot] && (ts_filled[slot] || ts_fill_now[slot]);
         ts_gated[slot] <= !ts_take[slot] && (ts_gated[slot] || ts_gate_now[slot]);
@@ -199,9 +202,17 @@ module rdo_rate_est #(
 
   // PATH SCAN STATE
 
+  // Each path keeps the lane positions of its next grant and of the grant
+  // after it, so the read address of a cycle comes from a register and the
+  // scan table lookup has a whole cycle.
+  logic [1:0]       grant;  // one-hot path of this cycle's read
   logic             grant_valid;
   logic             grant_path;
-  logic [3:0]       read_select;  // one-hot {path, slot} of the granted job
+  logic             grant_path_next;
+  logic [1:0]       last_gate;
+  logic [1:0]       latest_gate;
+  logic [1:0]       source_age [2];
+  logic [1:0]       held_age [2];
   logic [4*LANES-1:0] read_bins;
 
   logic [1:0]       run_valid;
@@ -212,44 +223,43 @@ module rdo_rate_est #(
   logic [1:0]       finish;
   logic [1:0]       load;
   logic [1:0]       run_next;
-  logic [1:0]       next_seq [2];
-  logic [1:0]       scan_size;
-  logic [1:0]       scan_tb [2];
-  logic [3:0]       scan_rest [2];
-  logic [1:0]       scan_seq [2];
-  logic [1:0]       scan_first;
-  logic [1:0]       scan_last;
-  logic [LANES-1:0] lane_valid [2];
-  logic [LANES-1:0] lane_cross [2];
-  logic [2:0]       lane_x [2][LANES];
-  logic [2:0]       lane_y [2][LANES];
+  logic [1:0]       job_seq_next [2];
+  logic [1:0]       job_size_next;
+  logic [1:0]       first_next;
+  logic [1:0]       last_next;
+  logic [LANES-1:0] lane_valid_next [2];
+  logic [1:0]       lane_tb_next [2][LANES];
+  logic [5:0]       lane_position_next [2][LANES];  // {y, x}
   logic [31:0]      history [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_path
     localparam logic [767:0] SCAN = scan_table(p == 1);
 
-    logic       granted;
-    logic       path_clk;
-    logic [1:0] source_seq;
-    logic       source_size;
-    logic [3:0] source_live;
-    logic [5:0] advance;
-    logic       next_size;
-    logic [1:0] next_tb;
-    logic [3:0] next_rest;
-    logic [5:0] next_offset;
-    logic       next_last;
+    logic        granted;
+    logic        path_clk;
+    logic [1:0]  source_seq;
+    logic        source_size;
+    logic [3:0]  source_live;
+    logic [1:0]  source_tb;
+    logic [3:0]  source_rest;
+    logic [5:0]  advance;
+    logic        state_size_next;
+    logic [1:0]  state_tb_next;
+    logic [3:0]  state_rest_next;
+    logic [5:0]  state_offset_next;
+    logic        ahead_last_next;
     logic [31:0] history_next;
-    logic [1:0] seq_q;
-    logic       size_q;
-    logic [1:0] tb_q;
-    logic [3:0] rest_q;
-    logic [5:0] offset_q;
-    logic       first_q;
-    logic       last_q;
+    logic [1:0]  seq_q;
+    logic        size_q;
+    logic [1:0]  tb_q;
+    logic [3:0]  rest_q;
+    logic [5:0]  offset_q;
+    logic        first_q;
+    logic        last_q;
+    logic        ahead_last_q;
     logic [31:0] history_q;
 
-    assign granted = grant_valid && grant_path == p[0];
+    assign granted = grant[p];
     assign finish[p] = granted && last_q;
     assign load[p] = (!run_valid[p] || finish[p]) && (wait_valid[p] || new_valid[p]);
     assign run_next[p] = (run_valid[p] && !finish[p]) || wait_valid[p] || new_valid[p];
@@ -257,6 +267,10 @@ module rdo_rate_est #(
     assign source_seq = wait_valid[p] ? wait_seq[p] : new_seq[p];
     assign source_size = wait_valid[p] ? wait_size[p] : new_size[p];
     assign source_live = wait_valid[p] ? wait_live[p] : new_live[p];
+    assign source_tb = source_size ? 2'd0 : first_live(source_live);
+    assign source_rest = source_size ? 4'd0 : source_live & (source_live - 4'd1);
+    assign source_age[p] = latest_gate - source_seq;
+    assign held_age[p] = latest_gate - seq_q;
 
     // Job queue
     always_ff @(posedge clk) begin
@@ -281,31 +295,37 @@ module rdo_rate_est #(
       end
     end
 
-    // Next position of lane 0: a new job, or LANES positions on
+    // Lane 0 of the grant after next: LANES on for a new job, else LANES
+    // further on, crossing into the next live 4x4 TB
     assign advance = offset_q + 6'(LANES);
 
     always_comb begin
       if (load[p]) begin
-        next_seq[p] = source_seq;
-        next_size = source_size;
-        next_tb = source_size ? 2'd0 : first_live(source_live);
-        next_rest = source_size ? 4'd0 : source_live & (source_live - 4'd1);
-        next_offset = 6'd0;
+        state_size_next = source_size;
+        state_tb_next = source_tb;
+        state_rest_next = source_rest;
+        state_offset_next = 6'(LANES);
       end else begin
-        next_seq[p] = seq_q;
-        next_size = size_q;
-        next_tb = tb_q;
-        next_rest = rest_q;
-        next_offset = advance;
+        state_size_next = size_q;
+        state_tb_next = tb_q;
+        state_rest_next = rest_q;
+        state_offset_next = advance;
         if (!size_q && advance[4]) begin
-          next_tb = first_live(rest_q);
-          next_rest = rest_q & (rest_q - 4'd1);
-          next_offset = {2'b00, advance[3:0]};
+          state_tb_next = first_live(rest_q);
+          state_rest_next = rest_q & (rest_q - 4'd1);
+          state_offset_next = {2'b00, advance[3:0]};
         end
       end
     end
 
-    assign next_last = next_size ? next_offset >= 6'(64 - LANES) : next_offset >= 6'(16 - LANES) && next_rest == 4'd0;
+    assign ahead_last_next = state_size_next ? state_offset_next >= 6'(64 - LANES) : state_offset_next >= 6'(16 - LANES) && state_rest_next == 4'd0;
+
+    // Next grant: a new job starts at 0, and a job that runs on takes the
+    // positions computed for it a cycle earlier
+    assign job_seq_next[p] = load[p] ? source_seq : seq_q;
+    assign job_size_next[p] = load[p] ? source_size : size_q;
+    assign first_next[p] = load[p] || (first_q && !granted);
+    assign last_next[p] = load[p] ? 1'b0 : granted ? ahead_last_q : last_q;
 
     if (LANES >= HISTORY) begin : g_history_lanes
       assign history_next = read_bins[4*LANES-32 +: 32];
@@ -321,89 +341,149 @@ module rdo_rate_est #(
     );
 
     always_ff @(posedge path_clk) begin
-      seq_q <= next_seq[p];
-      size_q <= next_size;
-      tb_q <= next_tb;
-      rest_q <= next_rest;
-      offset_q <= next_offset;
-      first_q <= load[p];
-      last_q <= next_last;
+      seq_q <= job_seq_next[p];
+      size_q <= state_size_next;
+      tb_q <= state_tb_next;
+      rest_q <= state_rest_next;
+      offset_q <= state_offset_next;
+      first_q <= first_next[p];
+      last_q <= last_next[p];
+      ahead_last_q <= ahead_last_next;
       history_q <= history_next;
     end
 
-    assign scan_seq[p] = seq_q;
-    assign scan_size[p] = size_q;
-    assign scan_tb[p] = tb_q;
-    assign scan_rest[p] = rest_q;
-    assign scan_first[p] = first_q;
-    assign scan_last[p] = last_q;
     assign history[p] = history_q;
 
-    // Lane positions, crossing at most once into the next live 4x4 TB
     for (genvar k = 0; k < LANES; k++) begin : g_lane
       logic [6:0] index;
       logic [6:0] address;
       logic [5:0] entry;
+      logic [5:0] start_entry;
+      logic [5:0] ahead_entry;
       logic [1:0] tb;
-      logic       valid_q;
-      logic       cross_q;
-      logic [2:0] x_q;
-      logic [2:0] y_q;
+      logic       valid;
+      logic       lane_valid_q;
+      logic [1:0] lane_tb_q;
+      logic [5:0] lane_position_q;
+      logic       ahead_valid_q;
+      logic [1:0] ahead_tb_q;
+      logic [5:0] ahead_position_q;
 
-      assign index = 7'(next_offset) + 7'(k);
-      assign address = next_size ? {1'b1, index[5:0]} : {3'b000, index[3:0]};
-      assign entry = SCAN[6 * address +: 6];
-      assign tb = index[4] ? first_live(next_rest) : next_tb;
+      assign index = 7'(offset_q) + 7'(LANES + k);
+      assign address = size_q ? {1'b1, index[5:0]} : {3'b000, index[3:0]};
+      assign start_entry = source_size ? SCAN[6 * (64 + k) +: 6] : SCAN[6 * k +: 6];
+      assign ahead_entry = source_size ? SCAN[6 * (64 + LANES + k) +: 6] : SCAN[6 * (LANES + k) +: 6];
 
-      always_ff @(posedge path_clk) begin
-        valid_q <= next_size ? !index[6] : !index[4] || next_rest != 4'd0;
-        cross_q <= !next_size && index[4];
-        x_q <= next_size ? entry[2:0] : {tb[0], entry[1:0]};
-        y_q <= next_size ? entry[5:3] : {tb[1], entry[4:3]};
+      // A new job stays in its first TB for two grants, since LANES is at most 8
+      always_comb begin
+        if (load[p]) begin
+          entry = ahead_entry;
+          tb = source_tb;
+          valid = 1'b1;
+        end else begin
+          entry = SCAN[6 * address +: 6];
+          tb = !size_q && index[4] ? first_live(rest_q) : tb_q;
+          valid = size_q ? !index[6] : !index[4] || rest_q != 4'd0;
+        end
       end
 
-      assign lane_valid[p][k] = valid_q;
-      assign lane_cross[p][k] = cross_q;
-      assign lane_x[p][k] = x_q;
-      assign lane_y[p][k] = y_q;
+      always_comb begin
+        if (load[p]) begin
+          lane_valid_next[p][k] = 1'b1;
+          lane_tb_next[p][k] = source_tb;
+          lane_position_next[p][k] = source_size ? start_entry : {source_tb[1], start_entry[4:3], source_tb[0], start_entry[1:0]};
+        end else if (granted) begin
+          lane_valid_next[p][k] = ahead_valid_q;
+          lane_tb_next[p][k] = ahead_tb_q;
+          lane_position_next[p][k] = ahead_position_q;
+        end else begin
+          lane_valid_next[p][k] = lane_valid_q;
+          lane_tb_next[p][k] = lane_tb_q;
+          lane_position_next[p][k] = lane_position_q;
+        end
+      end
+
+      always_ff @(posedge path_clk) begin
+        lane_valid_q <= lane_valid_next[p][k];
+        lane_tb_q <= lane_tb_next[p][k];
+        lane_position_q <= lane_position_next[p][k];
+        ahead_valid_q <= valid;
+        ahead_tb_q <= tb;
+        ahead_position_q <= state_size_next ? entry : {tb[1], entry[4:3], tb[0], entry[1:0]};
+      end
     end
   end
 
   // GRANT
 
   // Age counts back from the latest gate: every candidate with a job is at most
-  // three behind it, because at most four candidates are in flight.
-  logic [1:0] last_gate;
-  logic [1:0] latest_gate;
-  logic [1:0] ts_age;
-  logic [1:0] dct_age;
-  logic       grant_path_next;
+  // three behind it, because at most four candidates are in flight. The four
+  // age orders are compared before the loads that pick one of them are known.
+  logic [3:0] dct_older;  // by {DCT loads, TS loads}
+  logic       dct_first;
 
   assign latest_gate = gate_valid ? gate_seq : last_gate;
-  assign ts_age = latest_gate - next_seq[0];
-  assign dct_age = latest_gate - next_seq[1];
-  assign grant_path_next = run_next[1] && (!run_next[0] || dct_age > ts_age);
+
+  for (genvar combination = 0; combination < 4; combination++) begin : g_order
+    localparam bit TS_LOADS = combination % 2 == 1;
+    localparam bit DCT_LOADS = combination / 2 == 1;
+
+    assign dct_older[combination] = (DCT_LOADS ? source_age[1] : held_age[1]) > (TS_LOADS ? source_age[0] : held_age[0]);
+  end
+
+  assign dct_first = dct_older[{load[1], load[0]}];
+  assign grant_path_next = run_next[1] && (!run_next[0] || dct_first);
 
   always_ff @(posedge clk) begin
     last_gate <= latest_gate;
-    grant_path <= grant_path_next;
-    read_select <= 4'b0001 << {grant_path_next, next_seq[grant_path_next][0]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_valid <= 1'b0;
+      grant <= 2'b00;
     end else begin
-      grant_valid <= run_next[0] || run_next[1];
+      grant[0] <= run_next[0] && !grant_path_next;
+      grant[1] <= grant_path_next;
     end
+  end
+
+  assign grant_valid = grant[0] || grant[1];
+  assign grant_path = grant[1];
+
+  // READ REGISTERS
+
+  logic               pipe_clk;
+  logic               context_valid;
+  logic [3:0]         read_select;  // one-hot {path, slot} of the granted job
+  logic [1:0]         read_seq;
+  logic               read_size;
+  logic               read_first;
+  logic               read_last;
+  logic [LANES-1:0]   read_lane_valid;
+  logic [1:0]         read_tb [LANES];
+  logic [5:0]         read_position [LANES];
+
+  rdo_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (run_next[0] | run_next[1] | grant_valid | context_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
+    read_select <= 4'b0001 << {grant_path_next, job_seq_next[grant_path_next][0]};
+    read_seq <= job_seq_next[grant_path_next];
+    read_size <= job_size_next[grant_path_next];
+    read_first <= first_next[grant_path_next];
+    read_last <= last_next[grant_path_next];
+    read_lane_valid <= lane_valid_next[grant_path_next];
+    read_tb <= lane_tb_next[grant_path_next];
+    read_position <= lane_position_next[grant_path_next];
   end
 
   // LOOP CYCLE: BUFFER READ
 
   logic [255:0] selected;
-  logic         read_size;
-  logic [1:0]   read_tb;
-  logic [3:0]   read_rest;
 
   always_comb begin
     for (int position = 0; position < 64; position++) begin
@@ -413,10 +493,6 @@ module rdo_rate_est #(
       end
     end
   end
-
-  assign read_size = scan_size[grant_path];
-  assign read_tb = scan_tb[grant_path];
-  assign read_rest = scan_rest[grant_path];
 
   // Neighbor a is left (TS) or right (DCT), b is above (TS) or below (DCT).
   // A select of 8 - d picks the bin d positions back in the scan.
@@ -437,9 +513,9 @@ module rdo_rate_est #(
     logic [3:0] distance_a;
     logic [3:0] distance_b;
 
-    assign x = lane_x[grant_path][k];
-    assign y = lane_y[grant_path][k];
-    assign read_bins[4*k +: 4] = selected[4 * {y, x} +: 4];
+    assign x = read_position[k][2:0];
+    assign y = read_position[k][5:3];
+    assign read_bins[4*k +: 4] = selected[4 * read_position[k] +: 4];
 
     assign x_in = read_size ? x : {1'b0, x[1:0]};
     assign y_in = read_size ? y : {1'b0, y[1:0]};
@@ -467,28 +543,17 @@ module rdo_rate_est #(
 
   // CONTEXT STAGE
 
-  logic               pipe_clk;
-  logic               context_valid;
   logic               context_path;
   logic [1:0]         context_seq;
   logic               context_first;
   logic               context_last;
   logic [4*WINDOW-1:0] context_window;  // history then this cycle's bins, oldest first
   logic [LANES-1:0]   context_lane_valid;
-  logic [LANES-1:0]   context_cross;
+  logic [1:0]         context_tb [LANES];
   logic [LANES-1:0]   context_a_enable;
   logic [LANES-1:0]   context_b_enable;
   logic [2:0]         context_a_select [LANES];
   logic [2:0]         context_b_select [LANES];
-  logic [1:0]         context_tb_current;
-  logic [1:0]         context_tb_next;
-
-  rdo_clock_gate u_pipe_gate (
-    .clk         (clk),
-    .enable      (grant_valid | context_valid | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (pipe_clk)
-  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -500,63 +565,70 @@ module rdo_rate_est #(
 
   always_ff @(posedge pipe_clk) begin
     context_path <= grant_path;
-    context_seq <= scan_seq[grant_path];
-    context_first <= scan_first[grant_path];
-    context_last <= scan_last[grant_path];
+    context_seq <= read_seq;
+    context_first <= read_first;
+    context_last <= read_last;
     context_window <= {read_bins, history[grant_path]};
-    context_lane_valid <= lane_valid[grant_path];
-    context_cross <= lane_cross[grant_path];
+    context_lane_valid <= read_lane_valid;
+    context_tb <= read_tb;
     context_a_enable <= near_a_enable;
     context_b_enable <= near_b_enable;
     context_a_select <= near_a_select;
     context_b_select <= near_b_select;
-    context_tb_current <= read_tb;
-    context_tb_next <= first_live(read_rest);
   end
 
   // COST STAGE
 
-  logic [1023:0]      path_table;
-  logic [7:0]         lane_cost [LANES];
-  logic               cost_valid;
-  logic               cost_path;
-  logic [1:0]         cost_seq;
-  logic               cost_first;
-  logic               cost_last;
-  logic [7:0]         cost_lane [LANES];
-  logic [LANES-1:0]   cost_current;
-  logic [LANES-1:0]   cost_next;
-  logic [1:0]         cost_tb_current;
-  logic [1:0]         cost_tb_next;
+  logic [1023:0]    path_table;
+  logic [2:0]       window_term [WINDOW];
+  logic [7:0]       lane_cost [LANES];
+  logic [LANES-1:0] lane_in_tb [4];
+  logic             cost_valid;
+  logic             cost_path;
+  logic [1:0]       cost_seq;
+  logic             cost_first;
+  logic             cost_last;
+  logic [7:0]       cost_lane [LANES];
+  logic [LANES-1:0] cost_in_tb [4];
 
   assign path_table = context_path ? tables[2047:1024] : tables[1023:0];
 
+  for (genvar i = 0; i < WINDOW; i++) begin : g_term
+    assign window_term[i] = context_window[4*i+2 +: 2] != 2'd0 ? 3'd4 : context_window[4*i +: 3];
+  end
+
   for (genvar k = 0; k < LANES; k++) begin : g_cost
-    logic [31:0] near;
-    logic [3:0]  bin;
-    logic [3:0]  a;
-    logic [3:0]  b;
-    logic [2:0]  a_term;
-    logic [2:0]  b_term;
-    logic [3:0]  sum;
-    logic [2:0]  context_index;
-    logic [7:0]  row_cost [8];
-
-    assign near = context_window[4*k +: 32];
+    logic [3:0] bin;
+    logic [2:0] a_term;
+    logic [2:0] b_term;
+    logic [3:0] sum;
+    logic [7:0] context_hot;
+    logic [7:0] row_cost [8];
     assign bin = context_window[4*(HISTORY+k) +: 4];
-    assign a = context_a_enable[k] ? near[4*context_a_select[k] +: 4] : 4'd0;
-    assign b = context_b_enable[k] ? near[4*context_b_select[k] +: 4] : 4'd0;
-    assign a_term = a > 4'd4 ? 3'd4 : a[2:0];
-    assign b_term = b > 4'd4 ? 3'd4 : b[2:0];
+    assign a_term = context_a_enable[k] ? window_term[k + 32'(context_a_select[k])] : 3'd0;
+    assign b_term = context_b_enable[k] ? window_term[k + 32'(context_b_select[k])] : 3'd0;
     assign sum = 4'(a_term) + 4'(b_term);
-    assign context_index = sum > 4'd7 ? 3'd7 : sum[2:0];
 
-    // The bin select runs while the context is still being formed
+    // One-hot context, the bin select of each row runs in parallel
     for (genvar c = 0; c < 8; c++) begin : g_row
+      if (c < 7) begin : g_exact
+        assign context_hot[c] = sum == 4'(c);
+      end else begin : g_saturated
+        assign context_hot[c] = sum >= 4'd7;
+      end
       assign row_cost[c] = path_table[128*c + 8*bin +: 8];
     end
 
-    assign lane_cost[k] = row_cost[context_index];
+    always_comb begin
+      lane_cost[k] = 8'd0;
+      for (int c = 0; c < 8; c++) begin
+        lane_cost[k] = lane_cost[k] | (context_hot[c] ? row_cost[c] : 8'd0);
+      end
+    end
+
+    for (genvar t = 0; t < 4; t++) begin : g_in_tb
+      assign lane_in_tb[t][k] = context_lane_valid[k] && context_tb[k] == 2'(t);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -573,34 +645,78 @@ module rdo_rate_est #(
     cost_first <= context_first;
     cost_last <= context_last;
     cost_lane <= lane_cost;
-    cost_current <= context_lane_valid & ~context_cross;
-    cost_next <= context_lane_valid & context_cross;
-    cost_tb_current <= context_tb_current;
-    cost_tb_next <= context_tb_next;
+    cost_in_tb <= lane_in_tb;
   end
 
   // RATE SUMS
 
-  logic [10:0] sum_current;
-  logic [10:0] sum_next;
-  logic [13:0] tb_add [4];
-  logic [55:0] rate_sum [2];
-
-  always_comb begin
-    sum_current = 11'd0;
-    sum_next = 11'd0;
-    for (int k = 0; k < LANES; k++) begin
-      sum_current = sum_current + (cost_current[k] ? 11'(cost_lane[k]) : 11'd0);
-      sum_next = sum_next + (cost_next[k] ? 11'(cost_lane[k]) : 11'd0);
+  // The lane costs of each TB are reduced in carry-save form, and each path
+  // then adds its own sum, so that only the last adder propagates a carry.
+  // Every sum fits 14 bits, so carries out of bit 13 are dropped.
+  function automatic int terms_after(input int terms, input int steps);
+    int count;
+    count = terms;
+    for (int step = 0; step < steps; step++) begin
+      if (count > 2) begin
+        count = 2 * (count / 3) + count % 3;
+      end
     end
+    return count;
+  endfunction
+
+  function automatic int steps_to_two(input int terms);
+    int steps;
+    steps = 0;
+    while (terms_after(terms, steps) > 2) begin
+      steps++;
+    end
+    return steps;
+  endfunction
+
+  localparam int STEPS = steps_to_two(LANES);
+
+  function automatic logic [13:0] carry_of(input logic [12:0] a, input logic [12:0] b, input logic [12:0] c);
+    return {(a & b) | (a & c) | (b & c), 1'b0};
+  endfunction
+
+  logic [13:0] lane_sum [4];
+  logic [13:0] lane_carry [4];
+
+  for (genvar t = 0; t < 4; t++) begin : g_tree
+    logic [LANES-1:0][13:0] terms [STEPS+1] /* verilator split_var */;
+
+    for (genvar k = 0; k < LANES; k++) begin : g_term
+      assign terms[0][k] = cost_in_tb[t][k] ? 14'(cost_lane[k]) : 14'd0;
+    end
+
+    for (genvar step = 0; step < STEPS; step++) begin : g_step
+      localparam int IN = terms_after(LANES, step);
+      localparam int GROUPS = IN > 2 ? IN / 3 : 0;
+      localparam int OUT = terms_after(LANES, step + 1);
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_adder
+        assign terms[step+1][2*g] = terms[step][3*g] ^ terms[step][3*g+1] ^ terms[step][3*g+2];
+        assign terms[step+1][2*g+1] = carry_of(terms[step][3*g][12:0], terms[step][3*g+1][12:0], terms[step][3*g+2][12:0]);
+      end
+
+      for (genvar r = 3 * GROUPS; r < IN; r++) begin : g_pass
+        assign terms[step+1][r - GROUPS] = terms[step][r];
+      end
+
+      for (genvar u = OUT; u < LANES; u++) begin : g_unused
+        assign terms[step+1][u] = 14'd0;
+      end
+    end
+
+    assign lane_sum[t] = terms[STEPS][0];
+    assign lane_carry[t] = terms[STEPS][1];
   end
 
-  for (genvar t = 0; t < 4; t++) begin : g_tb_add
-    assign tb_add[t] = (cost_tb_current == 2'(t) ? 14'(sum_current) : 14'd0) | (cost_tb_next == 2'(t) ? 14'(sum_next) : 14'd0);
-  end
+  logic [55:0] rate_sum [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_sum
     logic        sum_clk;
+    logic [55:0] sum_next;
     logic [55:0] sum_q;
 
     rdo_clock_gate u_sum_gate (
@@ -611,10 +727,19 @@ module rdo_rate_est #(
     );
 
     // The first cycle of a job clears every TB, so TBs that are not live report 0
+    for (genvar t = 0; t < 4; t++) begin : g_tb
+      logic [13:0] previous;
+      logic [13:0] partial;
+      logic [13:0] carry;
+
+      assign previous = cost_first ? 14'd0 : sum_q[14*t +: 14];
+      assign partial = previous ^ lane_sum[t] ^ lane_carry[t];
+      assign carry = carry_of(previous[12:0], lane_sum[t][12:0], lane_carry[t][12:0]);
+      assign sum_next[14*t +: 14] = partial + carry;
+    end
+
     always_ff @(posedge sum_clk) begin
-      for (int t = 0; t < 4; t++) begin
-        sum_q[14*t +: 14] <= (cost_first ? 14'd0 : sum_q[14*t +: 14]) + tb_add[t];
-      end
+      sum_q <= sum_next;
     end
 
     assign rate_sum[p] = sum_q;
