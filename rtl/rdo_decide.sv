@@ -117,6 +117,9 @@ module rdo_decide (
       end
     end
 
+    // Distortions of one path come a candidate apart, far more than the wait
+    assert property (@(posedge clk) disable iff (!rst_n) !(dist_arrive[p] && dist_pending[p] && !dist_merge[p] && !dist_add[p] && !dist_store[p]));
+
     always_ff @(posedge clk) begin
       if (dist_arrive[p]) begin
         dist_seq[p] <= dist_arrive_seq[p];

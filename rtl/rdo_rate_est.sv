@@ -163,7 +163,14 @@ module rdo_rate_est #(
     end
   end
 
-  assign dct_slot_free = ~dct_busy;
+  // The oldest DCT job runs without a break, so a slot whose job reads for at
+  // most one more cycle can be handed to the column stage: its first level
+  // write comes several cycles after its first column read.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_dct_free
+    assign dct_slot_free[slot] = !dct_busy[slot] || (dct_near_finish && running_seq[1][0] == slot[0]);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(dct_wr_valid && run_valid[1] && !finish[1] && running_seq[1][0] == dct_wr_slot));
 
   // The gate of a candidate can come while its DCT slot still holds the candidate before last
   always_ff @(posedge clk) begin
@@ -174,6 +181,9 @@ module rdo_rate_est #(
   end
 
   // NEW JOBS
+
+  // The two TS slots fill 16 beats apart, so their jobs never start together
+  assert property (@(posedge clk) disable iff (!rst_n) !(ts_take[0] && ts_take[1]));
 
   logic [1:0] new_valid;
   logic [1:0] new_seq [2];
@@ -221,6 +231,8 @@ module rdo_rate_est #(
   logic [1:0]       wait_size;
   logic [3:0]       wait_live [2];
   logic [1:0]       finish;
+  logic [1:0]       running_seq [2];
+  logic             dct_near_finish;
   logic [1:0]       load;
   logic [1:0]       run_next;
   logic [1:0]       job_seq_next [2];
@@ -261,6 +273,10 @@ module rdo_rate_est #(
 
     assign granted = grant[p];
     assign finish[p] = granted && last_q;
+    assign running_seq[p] = seq_q;
+    if (p == 1) begin : g_near_finish
+      assign dct_near_finish = granted && (last_q || ahead_last_q);
+    end
     assign load[p] = (!run_valid[p] || finish[p]) && (wait_valid[p] || new_valid[p]);
     assign run_next[p] = (run_valid[p] && !finish[p]) || wait_valid[p] || new_valid[p];
 
@@ -286,6 +302,9 @@ module rdo_rate_est #(
         end
       end
     end
+
+    // Each slot holds one job, so a path never has more than two
+    assert property (@(posedge clk) disable iff (!rst_n) !(new_valid[p] && wait_valid[p] && !load[p]));
 
     always_ff @(posedge clk) begin
       if (new_valid[p] && (wait_valid[p] || !load[p])) begin
@@ -515,7 +534,17 @@ module rdo_rate_est #(
 
     assign x = read_position[k][2:0];
     assign y = read_position[k][5:3];
-    assign read_bins[4*k +: 4] = selected[4 * read_position[k] +: 4];
+    logic [63:0] position_hot;
+
+    // Decoded select, so the read is an AND-OR rather than a mux tree
+    assign position_hot = 64'd1 << read_position[k];
+
+    always_comb begin
+      read_bins[4*k +: 4] = 4'd0;
+      for (int position = 0; position < 64; position++) begin
+        read_bins[4*k +: 4] = read_bins[4*k +: 4] | (position_hot[position] ? selected[4*position +: 4] : 4'd0);
+      end
+    end
 
     assign x_in = read_size ? x : {1'b0, x[1:0]};
     assign y_in = read_size ? y : {1'b0, y[1:0]};
@@ -591,7 +620,7 @@ module rdo_rate_est #(
   logic [7:0]       cost_lane [LANES];
   logic [LANES-1:0] cost_in_tb [4];
 
-  assign path_table = context_path ? tables[2047:1024] : tables[1023:0];
+  assign path_table = (tables[2047:1024] & {1024{context_path}}) | (tables[1023:0] & {1024{!context_path}});
 
   for (genvar i = 0; i < WINDOW; i++) begin : g_term
     assign window_term[i] = context_window[4*i+2 +: 2] != 2'd0 ? 3'd4 : context_window[4*i +: 3];
@@ -603,20 +632,29 @@ module rdo_rate_est #(
     logic [2:0] b_term;
     logic [3:0] sum;
     logic [7:0] context_hot;
+    logic [15:0] bin_hot;
     logic [7:0] row_cost [8];
     assign bin = context_window[4*(HISTORY+k) +: 4];
     assign a_term = context_a_enable[k] ? window_term[k + 32'(context_a_select[k])] : 3'd0;
     assign b_term = context_b_enable[k] ? window_term[k + 32'(context_b_select[k])] : 3'd0;
     assign sum = 4'(a_term) + 4'(b_term);
 
-    // One-hot context, the bin select of each row runs in parallel
+    // One-hot context and bin, the bin select of each row runs in parallel
+    assign bin_hot = 16'd1 << bin;
+
     for (genvar c = 0; c < 8; c++) begin : g_row
       if (c < 7) begin : g_exact
         assign context_hot[c] = sum == 4'(c);
       end else begin : g_saturated
         assign context_hot[c] = sum >= 4'd7;
       end
-      assign row_cost[c] = path_table[128*c + 8*bin +: 8];
+
+      always_comb begin
+        row_cost[c] = 8'd0;
+        for (int n = 0; n < 16; n++) begin
+          row_cost[c] = row_cost[c] | (bin_hot[n] ? path_table[128*c + 8*n +: 8] : 8'd0);
+        end
+      end
     end
 
     always_comb begin
@@ -748,8 +786,8 @@ module rdo_rate_est #(
   // RATE RESULT
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_send
-    assign ts_send[slot] = cost_valid && cost_last && !cost_path && cost_seq[0] == slot[0];
-    assign dct_send[slot] = cost_valid && cost_last && cost_path && cost_seq[0] == slot[0];
+    assign ts_send[slot] = finish[0] && running_seq[0][0] == slot[0];
+    assign dct_send[slot] = finish[1] && running_seq[1][0] == slot[0];
   end
 
   always_ff @(posedge clk) begin
