@@ -1,0 +1,69 @@
+# DESIGN
+export DESIGN_NAME = bergamot_rdo
+export DESIGN_NICKNAME = bergamot_rdo
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(BLOCK_RTL_FILES)
+export SDC_FILE = $(BLOCK_ROOT)/constraints/bergamot_rdo.sdc
+export BLOCK_SDC = $(SDC_FILE)
+export BLOCK_FLOW_DIR = $(BLOCK_ROOT)/flow/bergamot_rdo
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# CORNERS
+# Synthesis maps at the slow corner. Placement and repair see both corners,
+# each with the SRAM views, which are typical only.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The stock adder map (FAx1, HAxp5) and the pre-mapping in synth are slow at
+# the slow corner, so both are left out and ABC maps the arithmetic.
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA ?= 0
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+ifneq ($(wildcard $(BLOCK_OUTLINE)),)
+include $(BLOCK_OUTLINE)
+endif
+export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(BLOCK_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_FLOW_DIR)/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(BLOCK_FLOW_DIR)/regions.tcl
+export POST_PDN_TCL = $(BLOCK_FLOW_DIR)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# improve_placement moves cells across the estimator's fence, which the
+# legality check then rejects, so the detailed placer runs without it.
+export ENABLE_DPO = 0
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/post_place.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_L

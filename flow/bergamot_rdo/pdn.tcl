@@ -1,0 +1,29 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# CORE GRID
+# M7 straps are the block's supply pins. The column joins them from M8.
+define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M7}
+add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.48} -pitch {10.8} -offset {1.2}
+add_pdn_connect -grid {core} -layers {M1 M2}
+add_pdn_connect -grid {core} -layers {M2 M5}
+add_pdn_connect -grid {core} -layers {M5 M6}
+
+# The stock via array between M6 and M7 puts cuts 34 nm apart, under the
+# 45 nm that the V6 spacing rule needs.
+add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAM GRID
+# The SRAM supply pins are M4 bars across the macro. The core grid's M5
+# straps run over the SRAMs and drop vias onto them.
+define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -cells {fakeram_256x64 fakeram7_256x32} \
+  -orient {R0 MX} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid {sram} -layers {M4 M5}

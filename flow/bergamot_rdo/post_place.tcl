@@ -1,0 +1,2 @@
+# Port buffers and repair buffers come without supply connections.
+global_connect

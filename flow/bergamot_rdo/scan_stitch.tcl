@@ -1,0 +1,121 @@
+source [file join $::env(BLOCK_FLOW_DIR) scan_lib.tcl]
+
+# SCAN CHAINS
+# Eight chains of equal length, cut from the placement in horizontal bands
+# from south to north. Each chain runs east along the lower half of its band
+# and back west along the upper half, so both ends lie near the west pins.
+set block [ord::get_db_block]
+set flops [rdo::scan_flops]
+set total [llength $flops]
+lassign [rdo::reset_stages $flops] reset_first reset_second
+
+# The first reset stage travels with the second and directly ahead of it,
+# so it never ends a chain.
+set units {}
+foreach inst $flops {
+    if {$inst eq $reset_first} continue
+    set location [$inst getLocation]
+    if {$inst eq $reset_second} {
+        lappend units [list [lindex $location 1] [lindex $location 0] [list $reset_first $inst]]
+    } else {
+        lappend units [list [lindex $location 1] [lindex $location 0] [list $inst]]
+    }
+}
+set units [lsort -integer -index 0 $units]
+
+set chains {}
+for {set k 0} {$k < $rdo::chain_count} {incr k} {
+    lappend chains {}
+}
+set done 0
+foreach unit $units {
+    set size [llength [lindex $unit 2]]
+    set k [expr {min($rdo::chain_count - 1, int(($done + $size / 2.0) * $rdo::chain_count / $total))}]
+    lset chains $k [concat [lindex $chains $k] [list $unit]]
+    incr done $size
+}
+
+proc chain_order {band} {
+    set half [expr {[llength $band] / 2}]
+    set outward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set inward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    set order {}
+    foreach unit [concat $outward $inward] {
+        lappend order {*}[lindex $unit 2]
+    }
+    return $order
+}
+
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The net that loads of an input port see, past its port buffer.
+proc scan_input_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [rdo::is_repeater [[lindex $loads 0] getInst]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    return $net
+}
+
+# Walk back from an output port through its port buffer to the tie cell that
+# the RTL left there, and hang the chain end in its place.
+proc drive_scan_output {name net} {
+    set block [ord::get_db_block]
+    set consumer [$block findBTerm $name]
+    set current [$consumer getNet]
+    set tie NULL
+    while {$current ne "NULL"} {
+        set driver [rdo::driver_of $current]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[rdo::is_repeater $inst]} {
+            set consumer [$inst findITerm A]
+            set current [$consumer getNet]
+            continue
+        }
+        if {![string match TIE* [[$inst getMaster] getName]]} {
+            error "$name is driven by [$inst getName], not by a tie cell"
+        }
+        set tie $inst
+        break
+    }
+    $consumer disconnect
+    $consumer connect $net
+    if {$tie ne "NULL" && $current ne "NULL" && [llength [$current getITerms]] == 1 && [llength [$current getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $current
+    }
+}
+
+set chain_file [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
+puts $chain_file "# chain position instance"
+for {set k 0} {$k < $rdo::chain_count} {incr k} {
+    set order [chain_order [lindex $chains $k]]
+    set previous [scan_input_net "scan_in\[$k\]"]
+    set position 0
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $inst]
+        puts $chain_file "$k $position [$inst getName]"
+        incr position
+    }
+    drive_scan_output "scan_out\[$k\]" $previous
+    puts "scan_stitch: chain $k has [llength $order] flops"
+}
+close $chain_file
+puts "scan_stitch: $total flops in $rdo::chain_count chains"

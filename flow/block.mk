@@ -1,0 +1,117 @@
+# BLOCK FLOW SETTINGS
+BLOCK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+LANES ?= 6
+BLOCK_CORES ?= 8
+BLOCK_DESIGN ?= $(BLOCK_ROOT)/designs/bergamot_rdo.json
+BLOCK_VARIANT ?= lanes$(LANES)
+BLOCK_WORK = $(BLOCK_ROOT)/build/flow
+BLOCK_RESULTS = $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(BLOCK_VARIANT)
+BLOCK_REPORTS = $(BLOCK_WORK)/reports/asap7/bergamot_rdo/$(BLOCK_VARIANT)
+BLOCK_LOGS = $(BLOCK_WORK)/logs/asap7/bergamot_rdo/$(BLOCK_VARIANT)
+
+BLOCK_RTL_FILES = $(addprefix $(BLOCK_ROOT)/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BLOCK_DESIGN)))
+
+# The platform sets DONT_USE_CELLS after the design config, so it is given
+# here on the command line. Synthesis must not pick DFFHQx4, which has no
+# scan twin, nor scan flops and clock gates. It maps to LVT alone: with RVT
+# offered, ABC took RVT for three quarters of the cells, and SLVT is capped
+# at 32% of the cells, so only timing repair brings it in where a path needs
+# it. RVT stays in the libraries for leakage recovery after the tree. After synthesis the resizer may
+# size the scan flops and the clock gates that the RTL instantiates.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL SDF* ICG* DFFHQx4*
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG*DC* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(BLOCK_ROOT)/flow/bergamot_rdo/config.mk \
+	WORK_HOME=$(BLOCK_WORK) FLOW_VARIANT=$(BLOCK_VARIANT) NUM_CORES=$(BLOCK_CORES) \
+	BLOCK_ROOT=$(BLOCK_ROOT) BLOCK_RTL_FILES="$(BLOCK_RTL_FILES)" LANES=$(LANES) \
+	BLOCK_OUTLINE=$(BLOCK_RESULTS)/outline.mk
+ORFS_SYNTH = $(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+.PHONY: synth outline floorplan place place-repair cts flow-ci lanes-count \
+	check-floorplan check-floorplan-negative check-flow slvt-share place-picture clean-flow flow-script
+
+# STAGES
+synth:
+	@test -f $(BLOCK_DESIGN) || { echo "missing $(BLOCK_DESIGN)"; exit 1; }
+	$(ORFS_SYNTH) synth
+	@grep -E "Chip area|cells$$" $(BLOCK_REPORTS)/synth_stat.txt | tail -2
+
+outline: synth
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/outline.tcl RUN_LOG_NAME_STEM=1_3_outline
+	@test -s $(BLOCK_RESULTS)/outline.mk
+
+floorplan: outline
+	$(ORFS_LAYOUT) floorplan
+
+place: floorplan
+	$(ORFS_LAYOUT) place
+
+place-repair: place
+	$(ORFS_LAYOUT) place_repair_timing
+
+cts: place-repair
+	$(ORFS_LAYOUT) cts
+
+# CHECKS
+check-flow:
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=3_9_check_flow_flow CHECK_MODE=flow
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=3_9_check_flow_func CHECK_MODE=func
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=3_9_check_flow_shift CHECK_MODE=shift
+
+check-floorplan:
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_check_floorplan
+
+slvt-share:
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/slvt_share.tcl RUN_LOG_NAME_STEM=3_9_slvt_share
+
+# The checker must reject a placed design whose pt_out_data[5] lost its
+# twin position. The case moves the pin in a copy of the database.
+check-floorplan-negative:
+	@if $(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=3_9_check_floorplan_negative \
+		CHECK_FLOORPLAN_CASE=$(BLOCK_ROOT)/tests/cases/floorplan_moved_pin.tcl \
+		> $(BLOCK_LOGS)/check_floorplan_negative.out 2>&1; then \
+		echo "check-floorplan-negative: the moved pin was not detected"; exit 1; \
+	fi
+	@grep -q "FAIL pins: pt_in_data\[5\]" $(BLOCK_LOGS)/check_floorplan_negative.out || \
+		{ echo "check-floorplan-negative: the checker failed for another reason"; \
+		  tail -20 $(BLOCK_LOGS)/check_floorplan_negative.out; exit 1; }
+	@echo "check-floorplan-negative: moved twin pin detected"
+
+PICTURE_STAGE ?= 3_place
+
+place-picture:
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/place_picture.tcl RUN_LOG_NAME_STEM=3_9_picture PICTURE_STAGE=$(PICTURE_STAGE)
+	$(PYTHON) $(BLOCK_ROOT)/scripts/place_picture.py $(BLOCK_RESULTS)/$(PICTURE_STAGE).boxes.tsv \
+		$(BLOCK_WORK)/bergamot_rdo_$(BLOCK_VARIANT)_$(PICTURE_STAGE).png
+
+flow-ci: place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flow check-floorplan check-floorplan-negative slvt-share
+
+# LANE COUNT
+# Each lane count synthesizes into a variant of its own, apart from the
+# layout's variant. Run with -j4 to take the four at once from one RTL state.
+LANE_COUNTS = 4 5 6 8
+
+lanes-count: $(addprefix lanes-synth-,$(LANE_COUNTS))
+	@for lanes in $(LANE_COUNTS); do \
+		stat=$(BLOCK_WORK)/reports/asap7/bergamot_rdo/count_lanes$$lanes/synth_stat.txt; \
+		test -f $$stat || { echo "missing $$stat"; exit 1; }; \
+		printf "LANES=%s cells %s area %s um2\n" $$lanes \
+			"$$(grep -A6 'design hierarchy' $$stat | awk '$$3 == "bergamot_rdo" {print $$1}')" \
+			"$$(grep 'Chip area for top module' $$stat | awk '{print $$NF}')"; \
+	done
+
+lanes-synth-%:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth LANES=$* BLOCK_VARIANT=count_lanes$*
+
+clean-flow:
+	rm -rf $(BLOCK_WORK)/*/asap7/bergamot_rdo/$(BLOCK_VARIANT)
+
+# Any openroad script in the flow's environment: make flow-script SCRIPT=path
+flow-script:
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=9_$(basename $(notdir $(SCRIPT)))
