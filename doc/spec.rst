@@ -1,7 +1,7 @@
 Bergamot-RDO specification
 ==========================
 
-Bergamot-RDO decides, for every 64-sample candidate of a screen-content VVC encoder, whether transform skip (TS) or the DCT codes each transform block of the residual at the lower rate-distortion cost, and which of a coding unit's four predictions wins. It keeps every candidate's residuals in a tile buffer until the CU's winner is known, and then streams the winner east. The block runs at 1.1 GHz (909 ps) on ASAP7 as a hard macro of about 50,000 cells and four SRAMs. A core stacks three copies, one per color plane, in an abutted column, and a 264-bit bus of the core crosses every copy from north to south.
+Bergamot-RDO decides, for every 64-sample candidate of a screen-content VVC encoder, whether transform skip (TS) or the DCT codes each transform block of the residual at the lower rate-distortion cost, and which of a coding unit's four predictions wins. It keeps every candidate's residuals in a tile buffer until the CU's winner is known, and then streams the winner east. The block runs at 1.1 GHz (909 ps) on ASAP7 as a hard macro of about 137,000 cells and four SRAMs (planned at 50,000, corrected after the first synthesis, see Sizing). A core stacks three copies, one per color plane, in an abutted column, and a 264-bit bus of the core crosses every copy from north to south.
 
 The ports, beat formats, registers, record and ordering rules are in doc/interface.rst. This document gives the arithmetic that the reference model and the RTL share, the units and pipeline, the memories, clocking and reset, the floorplan and the budgets.
 
@@ -13,6 +13,32 @@ The clock follows from the plane rate. A 4K120 4:4:4 plane is 995 Msamples/s, an
 A candidate is 16 beats, so 16 cycles is the floor. The estimator takes ``LANES`` levels per cycle from one path, so a candidate costs ``ceil(TS levels / LANES) + ceil(DCT levels / LANES)`` estimator cycles and holds the input for the larger of that and 16. At six lanes one path takes 11 cycles (hidden under 16) and both take 22. With a share ``s`` of both-path candidates the average is ``16 + 6s`` cycles, so 17.5 holds while ``s`` is at most 25%. At five lanes the bound is 15% and at four 9%. Seven lanes are excluded: a per-cycle grant that never mixes paths gives ``2 * ceil(64/7) = 20`` cycles where the requirement allows ``ceil(128/7) = 19``.
 
 The workload has about 15% both-path candidates (the mixed regions of the three non-BDPCM predictions), which gives about 16.9 cycles at six lanes before turnarounds.
+
+Cell count and lane count
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the whole block (ORFS, Yosys and ABC at the slow corner, LVT, before the scan swap) gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Both-path share allowed at 17.5
+   * - 4
+     - 134,681
+     - 9%
+   * - 5
+     - 138,825
+     - 15%
+   * - 6
+     - 137,085
+     - 25%
+   * - 8
+     - 145,365
+     - any (16 cycles, but a four-deep lane chain)
+
+The counts barely move with ``LANES``, because the transforms, quantizers and squarers of both paths at four samples per cycle dominate (DCT path about 42,000 cells, TS path about 16,000, estimator about 27,000). Four and five lanes do not meet 17.5 with margin at the workload's 15% both-path share, so ``LANES`` is 6, the count nearest 50,000 among the rest. The planned size of 50,000 cells is corrected to about 137,000. Nothing is padded or cut to reach a size.
 
 Arithmetic
 ----------
@@ -213,7 +239,7 @@ Every flop is a scan flop, in eight chains of about equal length, ordered by pla
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as wide as tall, sized for 52% utilization of standard cells and SRAMs over the core, on the netlist with its flops already swapped to scan flops, as it is first placed. For 50,000 cells (about 6,500 um2 with scan) and 2,107 um2 of SRAM this is about 158 x 105 um. The outline is fixed at RTL freeze.
+The outline is a rectangle 1.5 times as wide as tall, sized for 52% utilization of standard cells and SRAMs over the core, on the netlist with its flops already swapped to scan flops, as it is first placed. For the corrected size (about 18,100 um2 of cells with 14,300 scan flops swapped in, and 2,107 um2 of SRAM) this is about 241 x 161 um, from the outline calculator of the flow. The outline is fixed at RTL freeze.
 
 - Data flows west to east. Input, configuration and statistics sit along the west edge. The TS path lies north of the center, and the DCT path with its transpose buffer south of it.
 - The estimator and its tables take the center, with nothing else placed there.

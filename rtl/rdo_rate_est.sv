@@ -147,6 +147,8 @@ module rdo_rate_est #(
   // DCT SLOTS
 
   logic [1:0] dct_busy;
+  logic [1:0] running_seq [2];  // sequence number of each path's job
+  logic       dct_near_finish;
   logic [1:0] dct_send;
   logic [3:0] seq_size;
   logic [3:0] seq_dct_live [4];
@@ -231,8 +233,6 @@ module rdo_rate_est #(
   logic [1:0]       wait_size;
   logic [3:0]       wait_live [2];
   logic [1:0]       finish;
-  logic [1:0]       running_seq [2];
-  logic             dct_near_finish;
   logic [1:0]       load;
   logic [1:0]       run_next;
   logic [1:0]       job_seq_next [2];
