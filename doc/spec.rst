@@ -1,7 +1,7 @@
 Bergamot-RDO specification
 ==========================
 
-Bergamot-RDO decides, for every 64-sample candidate of a screen-content VVC encoder, whether transform skip (TS) or the DCT codes each transform block of the residual at the lower rate-distortion cost, and which of a coding unit's four predictions wins. It keeps every candidate's residuals in a tile buffer until the CU's winner is known, and then streams the winner east. The block runs at 1.1 GHz (909 ps) on ASAP7 as a hard macro of about 137,000 cells and four SRAMs (planned at 50,000, corrected after the first synthesis, see Sizing). A core stacks three copies, one per color plane, in an abutted column, and a 264-bit bus of the core crosses every copy from north to south.
+Bergamot-RDO decides, for every 64-sample candidate of a screen-content VVC encoder, whether transform skip (TS) or the DCT codes each transform block of the residual at the lower rate-distortion cost, and which of a coding unit's four predictions wins. It keeps every candidate's residuals in a tile buffer until the CU's winner is known, and then streams the winner east. The block runs at 1.1 GHz (909 ps) on ASAP7 as a hard macro of about 126,000 cells and four SRAMs (planned at 50,000, corrected after the first synthesis, see Sizing). A core stacks three copies, one per color plane, in an abutted column, and a 264-bit bus of the core crosses every copy from north to south.
 
 The ports, beat formats, registers, record and ordering rules are in doc/interface.rst. This document gives the arithmetic that the reference model and the RTL share, the units and pipeline, the memories, clocking and reset, the floorplan and the budgets.
 
@@ -17,7 +17,7 @@ The workload has about 15% both-path candidates (the mixed regions of the three 
 Cell count and lane count
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first synthesis of the whole block (ORFS, Yosys and ABC at the slow corner, LVT, before the scan swap) gave these counts:
+Synthesis of the whole block (ORFS, Yosys and ABC at the slow corner, LVT only, before the scan swap; runs count_lanes4 to count_lanes8 of ``make lanes-count`` on the RTL of commit 3fbbc9c) gave these counts:
 
 .. list-table::
    :header-rows: 1
@@ -26,19 +26,19 @@ The first synthesis of the whole block (ORFS, Yosys and ABC at the slow corner, 
      - Cells
      - Both-path share allowed at 17.5
    * - 4
-     - 134,681
+     - 123,549
      - 9%
    * - 5
-     - 138,825
+     - 125,948
      - 15%
    * - 6
-     - 137,085
+     - 126,442
      - 25%
    * - 8
-     - 145,365
+     - 130,841
      - any (16 cycles, but a four-deep lane chain)
 
-The counts barely move with ``LANES``, because the transforms, quantizers and squarers of both paths at four samples per cycle dominate (DCT path about 42,000 cells, TS path about 16,000, estimator about 27,000). Four and five lanes do not meet 17.5 with margin at the workload's 15% both-path share, so ``LANES`` is 6, the count nearest 50,000 among the rest. The planned size of 50,000 cells is corrected to about 137,000. Nothing is padded or cut to reach a size.
+The counts barely move with ``LANES``, because the transforms, quantizers and squarers of both paths at four samples per cycle dominate (in the first synthesis the DCT path had about 49,000 cells, the estimator 27,000 and the TS path 21,000). Four and five lanes do not meet 17.5 with margin at the workload's 15% both-path share, so ``LANES`` is 6, the count nearest 50,000 among the rest. The planned size of 50,000 cells is corrected to about 126,000. Nothing is padded or cut to reach a size.
 
 Arithmetic
 ----------
@@ -239,7 +239,7 @@ Every flop is a scan flop, in eight chains of about equal length, ordered by pla
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as wide as tall, sized for 52% utilization of standard cells and SRAMs over the core, on the netlist with its flops already swapped to scan flops, as it is first placed. For the corrected size (about 18,100 um2 of cells with 14,300 scan flops swapped in, and 2,107 um2 of SRAM) this is about 241 x 161 um, from the outline calculator of the flow. The outline is fixed at RTL freeze.
+The outline is a rectangle 1.5 times as wide as tall, sized for 52% utilization of standard cells and SRAMs over the core, on the netlist with its flops already swapped to scan flops, as it is first placed. For the corrected size (16,674 um2 of cells with 14,010 scan flops swapped in, and 2,107 um2 of SRAM) this is 232.9 x 155.3 um, from the flow's outline calculator on the same synthesis at six lanes. The outline is fixed at RTL freeze.
 
 - Data flows west to east. Input, configuration and statistics sit along the west edge. The TS path lies north of the center, and the DCT path with its transpose buffer south of it.
 - The estimator and its tables take the center, with nothing else placed there.

@@ -13,6 +13,11 @@ BLOCK_LOGS = $(BLOCK_WORK)/logs/asap7/bergamot_rdo/$(BLOCK_VARIANT)
 
 BLOCK_RTL_FILES = $(addprefix $(BLOCK_ROOT)/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BLOCK_DESIGN)))
 
+# Synthesis reads a copy of the RTL taken by 'make synth', so that later
+# stages do not start synthesis again when a source changes under a run.
+BLOCK_SNAPSHOT = $(BLOCK_RESULTS)/rtl
+BLOCK_SNAPSHOT_FILES = $(addprefix $(BLOCK_SNAPSHOT)/,$(notdir $(BLOCK_RTL_FILES)))
+
 # The platform sets DONT_USE_CELLS after the design config, so it is given
 # here on the command line. Synthesis must not pick DFFHQx4, which has no
 # scan twin, nor scan flops and clock gates. It maps to LVT alone: with RVT
@@ -26,7 +31,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG*DC* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(BLOCK_ROOT)/flow/bergamot_rdo/config.mk \
 	WORK_HOME=$(BLOCK_WORK) FLOW_VARIANT=$(BLOCK_VARIANT) NUM_CORES=$(BLOCK_CORES) \
-	BLOCK_ROOT=$(BLOCK_ROOT) BLOCK_RTL_FILES="$(BLOCK_RTL_FILES)" LANES=$(LANES) \
+	BLOCK_ROOT=$(BLOCK_ROOT) BLOCK_RTL_FILES="$(BLOCK_SNAPSHOT_FILES)" LANES=$(LANES) \
 	BLOCK_OUTLINE=$(BLOCK_RESULTS)/outline.mk
 ORFS_SYNTH = $(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
@@ -37,12 +42,21 @@ ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 # STAGES
 synth:
 	@test -f $(BLOCK_DESIGN) || { echo "missing $(BLOCK_DESIGN)"; exit 1; }
+	@mkdir -p $(BLOCK_SNAPSHOT)
+	@for file in $(BLOCK_RTL_FILES); do \
+		cmp -s $$file $(BLOCK_SNAPSHOT)/$$(basename $$file) || cp -p $$file $(BLOCK_SNAPSHOT)/; \
+	done
 	$(ORFS_SYNTH) synth
-	@grep -E "Chip area|cells$$" $(BLOCK_REPORTS)/synth_stat.txt | tail -2
+	@grep 'Chip area for top module' $(BLOCK_REPORTS)/synth_stat.txt
 
-outline: synth
+$(BLOCK_RESULTS)/1_synth.odb:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth
+
+$(BLOCK_RESULTS)/outline.mk: $(BLOCK_RESULTS)/1_synth.odb
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/outline.tcl RUN_LOG_NAME_STEM=1_3_outline
-	@test -s $(BLOCK_RESULTS)/outline.mk
+	@test -s $@
+
+outline: $(BLOCK_RESULTS)/outline.mk
 
 floorplan: outline
 	$(ORFS_LAYOUT) floorplan

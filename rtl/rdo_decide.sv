@@ -146,24 +146,38 @@ module rdo_decide (
   logic        update_valid;
   logic        update_path;
   logic [1:0]  update_seq;
+  logic [7:0]  update_hot;  // one-hot {path, seq} of the entry updated
   logic [30:0] update_cost [4];
+  logic [30:0] update_other [4];
   logic [3:0]  update_lower;
 
   assign update_valid = product_valid || dist_add[0] || dist_add[1];
   assign update_path = product_valid ? product_path : !dist_add[0];
   assign update_seq = product_valid ? product_seq : dist_seq[update_path];
+  assign update_hot = 8'd1 << {update_path, update_seq};
 
   for (genvar t = 0; t < 4; t++) begin : g_update
     logic [30:0] own;
-    logic [30:0] other;
     logic        own_in;
     logic [30:0] base;
     logic [30:0] addend;
     logic        carry_in;
+    logic [32:0] new_term;
+    logic [32:0] addend_term;
+    logic [32:0] other_term;
+    logic [1:0]  constant_term;
 
-    assign own = update_path ? entry_dct_cost[update_seq][t] : entry_ts_cost[update_seq][t];
-    assign other = update_path ? entry_ts_cost[update_seq][t] : entry_dct_cost[update_seq][t];
-    assign own_in = update_path ? dct_dist_in[update_seq] : ts_dist_in[update_seq];
+    // Entry reads as AND-OR on the decoded select
+    always_comb begin
+      own = 31'd0;
+      update_other[t] = 31'd0;
+      own_in = 1'b0;
+      for (int seq = 0; seq < 4; seq++) begin
+        own = own | (update_hot[seq] ? entry_ts_cost[seq][t] : 31'd0) | (update_hot[4 + seq] ? entry_dct_cost[seq][t] : 31'd0);
+        update_other[t] = update_other[t] | (update_hot[seq] ? entry_dct_cost[seq][t] : 31'd0) | (update_hot[4 + seq] ? entry_ts_cost[seq][t] : 31'd0);
+        own_in = own_in | (update_hot[seq] && ts_dist_in[seq]) | (update_hot[4 + seq] && dct_dist_in[seq]);
+      end
+    end
 
     always_comb begin
       if (product_valid) begin
@@ -179,14 +193,14 @@ module rdo_decide (
 
     assign update_cost[t] = base + addend + 31'(carry_in);
 
-    // Equal costs keep TS, so a TS update needs the DCT cost strictly lower
-    always_comb begin
-      if (update_path) begin
-        update_lower[t] = 32'(base) + 32'(addend) + 32'(carry_in) < 32'(other);
-      end else begin
-        update_lower[t] = 32'(other) < 32'(base) + 32'(addend) + 32'(carry_in);
-      end
-    end
+    // DCT lower when the DCT cost is strictly below the TS cost, so equal
+    // costs keep TS: the sign of new - other for a DCT update and of
+    // other - new for a TS one, with the operands inverted in place.
+    assign new_term = update_path ? {2'b00, base} : {2'b11, ~base};
+    assign addend_term = update_path ? {2'b00, addend} : {2'b11, ~addend};
+    assign other_term = update_path ? {2'b11, ~update_other[t]} : {2'b00, update_other[t]};
+    assign constant_term = update_path ? 2'd1 + 2'(carry_in) : 2'd2 - 2'(carry_in);
+    assign update_lower[t] = $signed(new_term + addend_term + other_term + 33'(constant_term)) < 33'sd0;
   end
 
   // ENTRY WRITES
@@ -255,9 +269,10 @@ module rdo_decide (
 
   // HEAD COPY
 
-  // The record stage reads a copy of the oldest entry, so that no select by
-  // the head stands before its adders. An update of the head entry writes the
-  // copy too, and the copy is reloaded in the cycle after the head moves.
+  // The record stage reads a copy of the oldest entry with its TB choices
+  // made, so that no select by the head stands before its adders. An update
+  // of the head entry writes the copy too, and the copy is reloaded in the
+  // cycle after the head moves or its gate comes.
   logic        copy_valid;
   logic        copy_ready;
   logic [1:0]  copy_pred;
@@ -266,20 +281,22 @@ module rdo_decide (
   logic        copy_dir;
   logic        copy_frame;
   logic        copy_cfg;
-  logic [3:0]  copy_ts_live;
-  logic [3:0]  copy_dct_live;
-  logic [30:0] copy_ts_cost [4];
-  logic [30:0] copy_dct_cost [4];
-  logic [3:0]  copy_dct_lower;
+  logic        copy_both;
+  logic [3:0]  copy_dct;
+  logic [30:0] copy_cost [4];
   logic        head_ready;
   logic        head_update;
+  logic [3:0]  head_ts_live;
+  logic [3:0]  head_dct_live;
 
   // Ready once every input of the live paths is in, counting the update that
   // writes the copy in this cycle. The TS distortion comes for every
   // candidate, and is awaited so that none arrives after its record.
+  assign head_ts_live = entry_ts_live[head];
+  assign head_dct_live = entry_dct_live[head];
   assign head_ready = info_in[head] && gate_in[head] && ts_dist_next[head]
-                      && (entry_ts_live[head] == 4'd0 || ts_rate_next[head])
-                      && (entry_dct_live[head] == 4'd0 || (dct_dist_next[head] && dct_rate_next[head]));
+                      && (head_ts_live == 4'd0 || ts_rate_next[head])
+                      && (head_dct_live == 4'd0 || (dct_dist_next[head] && dct_rate_next[head]));
   assign head_update = update_valid && update_seq == head;
 
   always_ff @(posedge clk) begin
@@ -287,7 +304,7 @@ module rdo_decide (
       copy_valid <= 1'b0;
       copy_ready <= 1'b0;
     end else begin
-      copy_valid <= !issue;
+      copy_valid <= !issue && !(gate_valid && gate_seq == head);
       copy_ready <= !issue && head_ready;
     end
   end
@@ -300,24 +317,28 @@ module rdo_decide (
     copy_dir <= entry_dir[head];
     copy_frame <= entry_frame[head];
     copy_cfg <= entry_cfg[head];
-    copy_ts_live <= entry_ts_live[head];
-    copy_dct_live <= entry_dct_live[head];
-    for (int t = 0; t < 4; t++) begin
-      if (head_update && !update_path) begin
-        copy_ts_cost[t] <= update_cost[t];
+    copy_both <= (head_ts_live & head_dct_live) != 4'd0;
+  end
+
+  for (genvar t = 0; t < 4; t++) begin : g_copy
+    logic        update_dct;
+    logic [30:0] update_ts_cost;
+    logic [30:0] update_dct_cost;
+    logic        entry_dct;
+
+    assign update_dct = head_dct_live[t] && (!head_ts_live[t] || update_lower[t]);
+    assign update_ts_cost = update_path ? update_other[t] : update_cost[t];
+    assign update_dct_cost = update_path ? update_cost[t] : update_other[t];
+    assign entry_dct = head_dct_live[t] && (!head_ts_live[t] || entry_dct_lower[head][t]);
+
+    always_ff @(posedge clk) begin
+      if (head_update) begin
+        copy_dct[t] <= update_dct;
+        copy_cost[t] <= update_dct ? update_dct_cost : head_ts_live[t] ? update_ts_cost : 31'd0;
       end else if (!copy_valid) begin
-        copy_ts_cost[t] <= entry_ts_cost[head][t];
+        copy_dct[t] <= entry_dct;
+        copy_cost[t] <= entry_dct ? entry_dct_cost[head][t] : head_ts_live[t] ? entry_ts_cost[head][t] : 31'd0;
       end
-      if (head_update && update_path) begin
-        copy_dct_cost[t] <= update_cost[t];
-      end else if (!copy_valid) begin
-        copy_dct_cost[t] <= entry_dct_cost[head][t];
-      end
-    end
-    if (head_update) begin
-      copy_dct_lower <= update_lower;
-    end else if (!copy_valid) begin
-      copy_dct_lower <= entry_dct_lower[head];
     end
   end
 
@@ -334,8 +355,6 @@ module rdo_decide (
   // The CU state settles over the two cycles after a record, so records
   // leave at most every third cycle.
   logic [1:0]  hold;
-  logic [3:0]  choose_dct;
-  logic [30:0] chosen [4];
   logic [30:0] candidate_cost;
   logic [34:0] threshold;  // best - run, signed
   logic        lower;
@@ -345,14 +364,9 @@ module rdo_decide (
 
   assign issue = copy_ready && hold == 2'd0;
 
-  for (genvar t = 0; t < 4; t++) begin : g_choose
-    assign choose_dct[t] = copy_dct_live[t] && (!copy_ts_live[t] || copy_dct_lower[t]);
-    assign chosen[t] = choose_dct[t] ? copy_dct_cost[t] : copy_ts_live[t] ? copy_ts_cost[t] : 31'd0;
-  end
-
   // Every candidate cost fits 31 bits
-  assign candidate_cost = chosen[0] + chosen[1] + chosen[2] + chosen[3];
-  assign lower = $signed(35'(chosen[0]) + 35'(chosen[1]) + 35'(chosen[2]) + 35'(chosen[3]) - threshold) < 35'sd0;
+  assign candidate_cost = copy_cost[0] + copy_cost[1] + copy_cost[2] + copy_cost[3];
+  assign lower = $signed(35'(copy_cost[0]) + 35'(copy_cost[1]) + 35'(copy_cost[2]) + 35'(copy_cost[3]) - threshold) < 35'sd0;
   assign cu_end = copy_pred == 2'd3 && copy_region == 2'd3;
   assign take = copy_pred == 2'd0 || lower;
   assign winner = take ? copy_pred : best_pred;
@@ -376,7 +390,7 @@ module rdo_decide (
   always_ff @(posedge clk) begin
     if (issue) begin
       rec_data[31:0] <= 32'(candidate_cost);
-      rec_data[35:32] <= choose_dct;
+      rec_data[35:32] <= copy_dct;
       rec_data[36] <= copy_size;
       rec_data[38:37] <= copy_region;
       rec_data[40:39] <= copy_pred;
@@ -384,7 +398,7 @@ module rdo_decide (
       rec_data[43:42] <= cu_end ? winner : 2'd0;
       rec_data[44] <= copy_frame;
       rec_data[45] <= copy_cfg;
-      rec_data[46] <= (copy_ts_live & copy_dct_live) != 4'd0;
+      rec_data[46] <= copy_both;
       rec_data[47] <= copy_dir;
       win_pred <= winner;
       record_take <= take;

@@ -139,7 +139,42 @@ foreach blockage [$block getBlockages] {
 if {$channel_blockages != 2} {
     lappend problems "expected two soft blockages over the SRAM channels, found $channel_blockages"
 }
-verdict srams $problems "four SRAMs R0 with pins west, flush north-east and south-east, channels $rdo::channel_um um, keep-outs clear"
+# Pass-through registers sit in the gap between the two sets, so the bus
+# crosses the SRAM column and stays out of the center.
+proc port_source {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [rdo::driver_of $net]
+        if {$driver eq "NULL" || ![rdo::is_repeater [$driver getInst]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+set gap_x0 [expr {[lindex [rdo::box_of [lindex $sets 0 0]] 0] - [rdo::dbu $rdo::channel_um]}]
+set gap_y0 [lindex [rdo::box_of [lindex $sets 1 0]] 3]
+set gap_y1 [lindex [rdo::box_of [lindex $sets 0 0]] 1]
+set passthrough 0
+set outside 0
+foreach inst [rdo::scan_flops] {
+    if {![string match pt_in_* [port_source [[$inst findITerm D] getNet]]]} continue
+    incr passthrough
+    lassign [rdo::box_of $inst] x0 y0 x1 y1
+    if {$x0 < $gap_x0 || $y0 < $gap_y0 || $y1 > $gap_y1} {
+        incr outside
+    }
+}
+if {$passthrough != 264} {
+    lappend problems "found $passthrough pass-through registers, not 264"
+}
+if {$outside > 264 / 20} {
+    lappend problems "$outside pass-through registers lie outside the gap between the SRAM sets"
+}
+
+verdict srams $problems "four SRAMs R0 with pins west, flush north-east and south-east, channels $rdo::channel_um um, keep-outs clear, $passthrough pass-through registers with $outside outside the gap"
 
 # PINS
 set sides {}
