@@ -1,0 +1,61 @@
+Runs
+====
+
+Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps setup uncertainty unless noted. A dash is a stage the run did not reach. The SRAM timing rests on typical-only views, so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 9 10 7 9 6 12 7
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - flow bring-up (flow_bringup.rst)
+     - before a59bc7c
+     - detailed placement
+     - placeholder netlist, no figures kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lanes6, first synthesis
+     - a59bc7c
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 138,902
+     - 18,649
+   * - count_lanes4, 5, 6, 8 (rtl_sizing.rst)
+     - 3fbbc9c
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 123,549 / 125,948 / 126,442 / 130,841
+     - 17,400 to 18,300
+   * - ci, LANES 6 (rtl_sizing.rst)
+     - 3fbbc9c
+     - floorplan repair
+     - -141 (floorplan, no wires)
+     - -18.9
+     - 
+     - 
+     - 
+     - 126,442
+     - 17,717
+
+Bench runs on the RTL are recorded in bench.rst.

@@ -1,0 +1,51 @@
+Bench on the RTL
+================
+
+``signoff run signoff/bergamot_rdo.toml --only lock,design,bench`` runs the eleven runs of the block bench under Verilator. The column bench (two runs) passed from its first run.
+
+BDPCM rows across gaps
+----------------------
+
+The first run on the full RTL (a59bc7c) failed four runs, all on BDPCM candidates with a gap in ``in_valid`` inside the candidate::
+
+   fail run/test=config: BENCH FAIL at edge 675 (614484): record of candidate 31 (CU 1) differs
+   fail run/test=random,seed=1: BENCH FAIL at edge 293 (267246): record of candidate 12 (CU 0) differs
+
+The TS path shifted its level row and its running-sum row on every clock, so after a gap a vertical difference was taken against the wrong row. The rows now move only with valid beats (5aef771). After the fix 13 of 14 bench items pass.
+
+Sustained throughput
+--------------------
+
+The workload run measures every cycle from the first beat to the last record of two tiles (2,048 candidates, 14.9% of them with both paths on some TB)::
+
+   fail run/test=workload: BENCH FAIL at edge 38888 (35351010): sustained 18.983 cycles per 64 samples, limit 17.5
+
+Streams of one content class showed where the cycles went (64 candidates each, own scratch bench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - a59bc7c
+     - 3fbbc9c
+   * - screen content, TS only
+     - 16.81, 31 stall cycles
+     - 16.33, no stall
+   * - natural content, DCT only
+     - 18.44, 135 stall cycles
+     - 17.02, 44 stall cycles
+   * - mixed, both paths
+     - 21.25
+     - 21.08
+
+The estimator held each level slot until the rates left its cost stage, three cycles after the last read of the slot, and the column stage could not start while the DCT slot of the candidate before last was still being read. In 3fbbc9c a slot is freed at its job's last read, and a DCT slot whose job reads for at most one more cycle is offered to the column stage. An assertion checks that no level write meets a slot still being read. The workload figure fell from 18.98 to 18.50 cycles per candidate, still over 17.5. It is listed in signoff/pending.
+
+Decision latency
+----------------
+
+The latency run sends isolated candidates and prints the worst delay from the last beat to the record: 44 cycles, exactly the limit. The DCT path delivers its last levels at cycle 40 instead of about 36, and the gate arrives at cycle 18, so the record has no margin left.
+
+Mutants
+-------
+
+``--only mutants`` stops before drawing any mutant: with no mutant on, the workload run fails on the RTL as Yosys reads it, at the winner field of the third residual beat. Under Verilator on the hierarchical RTL the same run matches every beat and record and fails only at its end, on throughput. The tile buffer's drain registers sit behind a clock gate and sample registers of the free-running clock that change on the same edge, and the flattened simulation orders them the other way. This is listed in signoff/pending and is not yet fixed.

@@ -2,24 +2,29 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The block is synthesized and placed. Clock tree, routing, GDS, the column's layout and the full sign-off run are open, and each miss is listed in `signoff/pending`.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column are in, and the block's flow runs through synthesis and floorplan at full size. The sustained-throughput target is missed (18.50 cycles per 64 samples against 17.5), and placement, clock tree, routing, GDS, the column's layout and a full sign-off run are still to come. Every miss stands in `signoff/pending` with its figure.
 
-![Placed block](runs/place.png)
+The layout picture is added once the block has a placed database of the current RTL.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock period, setup at SS with 5% OCV and 27 ps uncertainty | 909 ps | see runs/README.rst | runs/README.rst |
-| Sustained cycles per 64 samples | at most 17.5 | see runs/README.rst | bench `workload` |
-| Decision latency, uncontended | at most 44 cycles | see runs/README.rst | bench `latency` |
-| Pass-through latency | exactly 1 cycle | 1 cycle (assertion) | bench, every run |
-| Cells | about 50,000 | see runs/README.rst | synthesis |
+| Sustained cycles per 64 samples | at most 17.5 | 18.50 (miss) | bench `workload`, 3fbbc9c (runs/bench.rst) |
+| Decision latency, uncontended | at most 44 cycles | 44 | bench `latency`, 3fbbc9c |
+| Pass-through latency | exactly 1 cycle per copy | 1 cycle, 3 in the column | bench assertion, every run |
+| Bench on the RTL, block and column | every run passes | 10 of 11 block runs, 2 of 2 column runs | signoff `bench`, 3fbbc9c |
+| Cells | about 50,000 (plan) | 126,442 at six lanes; planned size corrected | count_lanes6, 3fbbc9c (runs/rtl_sizing.rst) |
+| Outline, 1.5:1 at 52% with scan flops | from the netlist | 232.9 x 155.3 um, 51.94% | ci, 3fbbc9c |
+| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | not yet placed; -141 ps at the floorplan repair, no wires (estimate) | ci, 3fbbc9c |
+| Hold at SS and FF | 0 ps slack | not yet measured | |
 | Clock insertion, skew at SS | 350 ps, 80 ps | not yet measured | |
-| SLVT share of cells | at most 32% | see runs/README.rst | `scripts/slvt_share.tcl` |
+| SLVT share of cells | at most 32% | not yet measured (synthesis maps to LVT only) | |
 | Static IR drop | 0.5% block, 1.5% column | not yet measured | |
-| Twin pins north and south | every pin | see runs/README.rst | `scripts/check_floorplan.tcl` |
+| North and south twin pins | every pin | placed stub only | runs/flow_bringup.rst |
 | Liberty views within 5 ps of the block's STA | SS, TT, FF | not yet built | |
+
+Slack figures rest on the SRAMs' typical-only views and are estimates.
 
 ## Layout of the repository
 
@@ -31,7 +36,7 @@ Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-co
 | `tb/` | the block and column benches and the bench models of the SRAMs and the clock gate |
 | `constraints/` | SDC of the block and the column, both modes |
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks: floorplan, pins, power grid, scan, placement, clock tree |
-| `scripts/` | own checks: floorplan and scan settings, SLVT share, outline |
+| `scripts/` | own checks: floorplan and scan settings, SLVT share, outline; the CI steps |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `runs/` | run table, run records, the layout picture |
 
