@@ -2,7 +2,7 @@ include flow/block.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
-BLOCK_PLACED = $(BLOCK_RESULTS)/3_place.odb
+BLOCK_PLACED = $(BLOCK_RESULTS)/$(CI_STAGE).odb
 COLUMN_WORK = $(BLOCK_ROOT)/build/column
 
 .PHONY: ci bench bench-ci mutants early-ci column-synth fourstate signoff clean

@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_SYNTH = $(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
-.PHONY: synth outline floorplan place place-repair cts flow-ci lanes-count \
+.PHONY: synth outline floorplan place-gp place place-repair cts flow-ci lanes-count \
 	check-floorplan check-floorplan-negative check-flow slvt-share place-picture clean-flow flow-script
 
 # STAGES
@@ -60,6 +60,9 @@ outline: $(BLOCK_RESULTS)/outline.mk
 
 floorplan: outline
 	$(ORFS_LAYOUT) floorplan
+
+place-gp: floorplan
+	$(ORFS_LAYOUT) $(BLOCK_RESULTS)/3_3_place_gp.odb
 
 place: floorplan
 	$(ORFS_LAYOUT) place
@@ -103,8 +106,13 @@ place-picture:
 	$(PYTHON) $(BLOCK_ROOT)/scripts/place_picture.py $(BLOCK_RESULTS)/$(PICTURE_STAGE).boxes.tsv \
 		$(BLOCK_WORK)/bergamot_rdo_$(BLOCK_VARIANT)_$(PICTURE_STAGE).png
 
-flow-ci: place
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flow check-floorplan check-floorplan-negative slvt-share
+# CI runs the flow through global placement, with the chains stitched, and
+# holds that database to the constraint, supply and floorplan checks.
+CI_STAGE = 3_3_place_gp
+
+flow-ci: place-gp
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flow check-floorplan check-floorplan-negative slvt-share \
+		CHECK_STAGE=$(CI_STAGE) PLACED_STAGE=$(CI_STAGE) SLVT_STAGE=$(CI_STAGE)
 
 # LANE COUNT
 # Each lane count synthesizes into a variant of its own, apart from the

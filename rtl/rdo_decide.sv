@@ -84,47 +84,86 @@ module rdo_decide (
     end
   end
 
-  // DISTORTIONS
+  // DISTORTIONS AND UPDATE CONTROL
 
-  // A distortion waits here for a cycle. It is stored as it is when its
-  // rate has not been added yet, merges with a rate term being added for the
-  // same entry, or else takes the adder in a cycle without a rate term.
+  // A distortion waits here for at least a cycle. It is stored as it is when
+  // its rate has not been added yet, merges with a rate term being added for
+  // the same entry, or else takes the adder in a cycle without a rate term.
+  // Each cycle's update is chosen in the cycle before, so that its entry
+  // selects come from registers.
   logic [1:0]   dist_arrive;
   logic [1:0]   dist_arrive_seq [2];
   logic [1:0]   dist_pending;
   logic [1:0]   dist_seq [2];
   logic [119:0] dist_value [2];
-  logic [1:0]   dist_rate_in;
   logic [1:0]   dist_merge;
   logic [1:0]   dist_add;
   logic [1:0]   dist_store;
+  logic         update_valid;
+  logic         update_path;
+  logic [1:0]   update_seq;
+  logic [7:0]   update_hot;  // one-hot {path, seq} of the entry updated
+  logic         update_own_in;  // the entry holds this path's distortion
+
+  logic [3:0]   ts_dist_kept;
+  logic [3:0]   ts_rate_kept;
+  logic [3:0]   dct_dist_kept;
+  logic [3:0]   dct_rate_kept;
+  logic [1:0]   pending_next;
+  logic [1:0]   seq_next [2];
+  logic [1:0]   rate_in_next;
+  logic [1:0]   merge_next;
+  logic [1:0]   add_next;
+  logic [1:0]   store_next;
+  logic         update_valid_next;
+  logic         update_path_next;
+  logic [1:0]   update_seq_next;
 
   assign dist_arrive = {dct_dist_valid, ts_dist_valid};
   assign dist_arrive_seq[0] = ts_dist_seq;
   assign dist_arrive_seq[1] = dct_dist_seq;
-  assign dist_rate_in[0] = ts_rate_in[dist_seq[0]];
-  assign dist_rate_in[1] = dct_rate_in[dist_seq[1]];
 
   for (genvar p = 0; p < 2; p++) begin : g_dist
-    assign dist_merge[p] = dist_pending[p] && product_valid && product_path == p[0] && product_seq == dist_seq[p];
-    assign dist_store[p] = dist_pending[p] && !dist_merge[p] && !dist_rate_in[p];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        dist_pending[p] <= 1'b0;
-      end else begin
-        dist_pending[p] <= dist_arrive[p] || (dist_pending[p] && !dist_merge[p] && !dist_add[p] && !dist_store[p]);
-      end
-    end
+    assign pending_next[p] = dist_arrive[p] || (dist_pending[p] && !dist_merge[p] && !dist_add[p] && !dist_store[p]);
+    assign seq_next[p] = dist_arrive[p] ? dist_arrive_seq[p] : dist_seq[p];
+    assign merge_next[p] = pending_next[p] && rate_valid && rate_path == p[0] && rate_seq == seq_next[p];
+    assign store_next[p] = pending_next[p] && !merge_next[p] && !rate_in_next[p];
 
     // Distortions of one path come a candidate apart, far more than the wait
     assert property (@(posedge clk) disable iff (!rst_n) !(dist_arrive[p] && dist_pending[p] && !dist_merge[p] && !dist_add[p] && !dist_store[p]));
+  end
 
-    always_ff @(posedge clk) begin
-      if (dist_arrive[p]) begin
-        dist_seq[p] <= dist_arrive_seq[p];
-      end
+  assign rate_in_next[0] = ts_rate_kept[seq_next[0]];
+  assign rate_in_next[1] = dct_rate_kept[seq_next[1]];
+  assign add_next[0] = pending_next[0] && rate_in_next[0] && !rate_valid;
+  assign add_next[1] = pending_next[1] && rate_in_next[1] && !rate_valid && !add_next[0];
+  assign update_valid_next = rate_valid || add_next[0] || add_next[1];
+  assign update_path_next = rate_valid ? rate_path : !add_next[0];
+  assign update_seq_next = rate_valid ? rate_seq : seq_next[update_path_next];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dist_pending <= 2'b00;
+      dist_merge <= 2'b00;
+      dist_add <= 2'b00;
+      dist_store <= 2'b00;
+      update_valid <= 1'b0;
+    end else begin
+      dist_pending <= pending_next;
+      dist_merge <= merge_next;
+      dist_add <= add_next;
+      dist_store <= store_next;
+      update_valid <= update_valid_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    dist_seq[0] <= seq_next[0];
+    dist_seq[1] <= seq_next[1];
+    update_path <= update_path_next;
+    update_seq <= update_seq_next;
+    update_hot <= 8'd1 << {update_path_next, update_seq_next};
+    update_own_in <= update_path_next ? dct_dist_kept[update_seq_next] : ts_dist_kept[update_seq_next];
   end
 
   always_ff @(posedge clk) begin
@@ -136,29 +175,16 @@ module rdo_decide (
     end
   end
 
-  assign dist_add[0] = dist_pending[0] && dist_rate_in[0] && !product_valid;
-  assign dist_add[1] = dist_pending[1] && dist_rate_in[1] && !product_valid && !dist_add[0];
-
   // COST UPDATE
 
   // round(lambda * R, 4) is the product shifted right by 4 with bit 3 as
   // carry in. The update also finds whether the DCT cost is now the lower.
-  logic        update_valid;
-  logic        update_path;
-  logic [1:0]  update_seq;
-  logic [7:0]  update_hot;  // one-hot {path, seq} of the entry updated
   logic [30:0] update_cost [4];
   logic [30:0] update_other [4];
   logic [3:0]  update_lower;
 
-  assign update_valid = product_valid || dist_add[0] || dist_add[1];
-  assign update_path = product_valid ? product_path : !dist_add[0];
-  assign update_seq = product_valid ? product_seq : dist_seq[update_path];
-  assign update_hot = 8'd1 << {update_path, update_seq};
-
   for (genvar t = 0; t < 4; t++) begin : g_update
     logic [30:0] own;
-    logic        own_in;
     logic [30:0] base;
     logic [30:0] addend;
     logic        carry_in;
@@ -171,17 +197,15 @@ module rdo_decide (
     always_comb begin
       own = 31'd0;
       update_other[t] = 31'd0;
-      own_in = 1'b0;
       for (int seq = 0; seq < 4; seq++) begin
         own = own | (update_hot[seq] ? entry_ts_cost[seq][t] : 31'd0) | (update_hot[4 + seq] ? entry_dct_cost[seq][t] : 31'd0);
         update_other[t] = update_other[t] | (update_hot[seq] ? entry_dct_cost[seq][t] : 31'd0) | (update_hot[4 + seq] ? entry_ts_cost[seq][t] : 31'd0);
-        own_in = own_in | (update_hot[seq] && ts_dist_in[seq]) | (update_hot[4 + seq] && dct_dist_in[seq]);
       end
     end
 
     always_comb begin
       if (product_valid) begin
-        base = own_in ? own : dist_merge[update_path] ? 31'(dist_value[update_path][30*t +: 30]) : 31'd0;
+        base = update_own_in ? own : dist_merge[update_path] ? 31'(dist_value[update_path][30*t +: 30]) : 31'd0;
         addend = 31'(product[t][29:4]);
         carry_in = product[t][3];
       end else begin
@@ -243,26 +267,39 @@ module rdo_decide (
   logic [3:0] dct_rate_next;
 
   for (genvar seq = 0; seq < 4; seq++) begin : g_flags
+    logic retire;
+
+    assign retire = issue && head == seq[1:0];
     assign ts_dist_next[seq] = ts_dist_in[seq] || ((dist_merge[0] || dist_add[0] || dist_store[0]) && dist_seq[0] == seq[1:0]);
     assign ts_rate_next[seq] = ts_rate_in[seq] || (product_valid && !product_path && product_seq == seq[1:0]);
     assign dct_dist_next[seq] = dct_dist_in[seq] || ((dist_merge[1] || dist_add[1] || dist_store[1]) && dist_seq[1] == seq[1:0]);
     assign dct_rate_next[seq] = dct_rate_in[seq] || (product_valid && product_path && product_seq == seq[1:0]);
+    assign ts_dist_kept[seq] = ts_dist_next[seq] && !retire;
+    assign ts_rate_kept[seq] = ts_rate_next[seq] && !retire;
+    assign dct_dist_kept[seq] = dct_dist_next[seq] && !retire;
+    assign dct_rate_kept[seq] = dct_rate_next[seq] && !retire;
 
     always_ff @(posedge clk) begin
-      if (!rst_n || (issue && head == seq[1:0])) begin
+      if (!rst_n || retire) begin
         info_in[seq] <= 1'b0;
         gate_in[seq] <= 1'b0;
+      end else begin
+        info_in[seq] <= info_in[seq] || (info_now && beat_seq == seq[1:0]);
+        gate_in[seq] <= gate_in[seq] || (gate_valid && gate_seq == seq[1:0]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
         ts_dist_in[seq] <= 1'b0;
         ts_rate_in[seq] <= 1'b0;
         dct_dist_in[seq] <= 1'b0;
         dct_rate_in[seq] <= 1'b0;
       end else begin
-        info_in[seq] <= info_in[seq] || (info_now && beat_seq == seq[1:0]);
-        gate_in[seq] <= gate_in[seq] || (gate_valid && gate_seq == seq[1:0]);
-        ts_dist_in[seq] <= ts_dist_next[seq];
-        ts_rate_in[seq] <= ts_rate_next[seq];
-        dct_dist_in[seq] <= dct_dist_next[seq];
-        dct_rate_in[seq] <= dct_rate_next[seq];
+        ts_dist_in[seq] <= ts_dist_kept[seq];
+        ts_rate_in[seq] <= ts_rate_kept[seq];
+        dct_dist_in[seq] <= dct_dist_kept[seq];
+        dct_rate_in[seq] <= dct_rate_kept[seq];
       end
     end
   end
@@ -352,8 +389,8 @@ module rdo_decide (
   logic        record_take;
   logic [32:0] run_total;
 
-  // The CU state settles over the two cycles after a record, so records
-  // leave at most every third cycle.
+  // The CU state settles over the three cycles after a record, so records
+  // leave at most every fourth cycle.
   logic [1:0]  hold;
   logic [30:0] candidate_cost;
   logic [34:0] threshold;  // best - run, signed
@@ -381,7 +418,7 @@ module rdo_decide (
       if (issue) begin
         head <= head + 2'd1;
       end
-      hold <= issue ? 2'd2 : hold - 2'(hold != 2'd0);
+      hold <= issue ? 2'd3 : hold - 2'(hold != 2'd0);
       rec_valid <= issue;
       win_valid <= issue && cu_end;
     end
@@ -407,15 +444,27 @@ module rdo_decide (
 
   // CU SUMS
 
+  // The prediction sum is taken in the cycle after the record, the best sum
+  // in the next and the threshold for the next region 3 in the one after.
+  logic record_end;
+
   assign run_total = (rec_data[38:37] == 2'd0 ? 33'd0 : run) + 33'(rec_data[30:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_end <= 1'b0;
+    end else begin
+      record_end <= rec_valid && rec_data[38:37] == 2'd3 && record_take;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rec_valid) begin
       run <= run_total;
-      if (rec_data[38:37] == 2'd3 && record_take) begin
-        best <= run_total;
-        best_pred <= rec_data[40:39];
-      end
+    end
+    if (record_end) begin
+      best <= run;
+      best_pred <= rec_data[40:39];
     end
     threshold <= {2'b00, best} - {2'b00, run};
   end

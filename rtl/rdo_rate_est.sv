@@ -165,15 +165,6 @@ module rdo_rate_est #(
     end
   end
 
-  // The oldest DCT job runs without a break, so a slot whose job reads for at
-  // most one more cycle can be handed to the column stage: its first level
-  // write comes several cycles after its first column read.
-  for (genvar slot = 0; slot < 2; slot++) begin : g_dct_free
-    assign dct_slot_free[slot] = !dct_busy[slot] || (dct_near_finish && running_seq[1][0] == slot[0]);
-  end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !(dct_wr_valid && run_valid[1] && !finish[1] && running_seq[1][0] == dct_wr_slot));
-
   // The gate of a candidate can come while its DCT slot still holds the candidate before last
   always_ff @(posedge clk) begin
     if (gate_valid) begin
@@ -433,6 +424,15 @@ module rdo_rate_est #(
     end
   end
 
+  // DCT SLOT HAND-OFF
+
+  // The oldest DCT job runs without a break, so a slot whose job reads for at
+  // most one more cycle can be handed to the column stage: its first level
+  // write comes several cycles after its first column read.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_dct_free
+    assign dct_slot_free[slot] = !dct_busy[slot] || (dct_near_finish && running_seq[1][0] == slot[0]);
+  end
+
   // GRANT
 
   // Age counts back from the latest gate: every candidate with a job is at most
@@ -496,8 +496,10 @@ module rdo_rate_est #(
     read_first <= first_next[grant_path_next];
     read_last <= last_next[grant_path_next];
     read_lane_valid <= lane_valid_next[grant_path_next];
-    read_tb <= lane_tb_next[grant_path_next];
-    read_position <= lane_position_next[grant_path_next];
+    for (int k = 0; k < LANES; k++) begin
+      read_tb[k] <= lane_tb_next[grant_path_next][k];
+      read_position[k] <= lane_position_next[grant_path_next][k];
+    end
   end
 
   // LOOP CYCLE: BUFFER READ
@@ -599,11 +601,13 @@ module rdo_rate_est #(
     context_last <= read_last;
     context_window <= {read_bins, history[grant_path]};
     context_lane_valid <= read_lane_valid;
-    context_tb <= read_tb;
     context_a_enable <= near_a_enable;
     context_b_enable <= near_b_enable;
-    context_a_select <= near_a_select;
-    context_b_select <= near_b_select;
+    for (int k = 0; k < LANES; k++) begin
+      context_tb[k] <= read_tb[k];
+      context_a_select[k] <= near_a_select[k];
+      context_b_select[k] <= near_b_select[k];
+    end
   end
 
   // COST STAGE
@@ -682,8 +686,12 @@ module rdo_rate_est #(
     cost_seq <= context_seq;
     cost_first <= context_first;
     cost_last <= context_last;
-    cost_lane <= lane_cost;
-    cost_in_tb <= lane_in_tb;
+    for (int k = 0; k < LANES; k++) begin
+      cost_lane[k] <= lane_cost[k];
+    end
+    for (int t = 0; t < 4; t++) begin
+      cost_in_tb[t] <= lane_in_tb[t];
+    end
   end
 
   // RATE SUMS
@@ -804,5 +812,8 @@ module rdo_rate_est #(
   end
 
   assign rate_tb = rate_path ? rate_sum[1] : rate_sum[0];
+
+  // No level write meets a DCT slot that its job still reads
+  assert property (@(posedge clk) disable iff (!rst_n) !(dct_wr_valid && run_valid[1] && !finish[1] && running_seq[1][0] == dct_wr_slot));
 
 endmodule

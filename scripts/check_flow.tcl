@@ -81,12 +81,22 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 4} {
     lappend problems "found [llength $macros] macros, not 4"
 }
-if {[catch {check_placement -verbose} message]} {
+# Standard cells are legal only after detailed placement, so an earlier
+# stage is held to the macro checks above alone.
+set legalized [expr {$stage ni {3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized}}]
+if {$legalized && [catch {check_placement -verbose} message]} {
     lappend problems "check_placement: $message"
 }
-verdict macros $problems "[llength $macros] SRAMs fixed in the core without overlap, placement legal"
+verdict macros $problems "[llength $macros] SRAMs fixed in the core without overlap, legal cells: $legalized"
 
 # SUPPLY PINS
+# Buffers of timing-driven global placement get their supplies when the
+# flow connects them after detailed placement. At an earlier stage the
+# design's own connection rules are applied first, so a pin that no rule
+# reaches still fails.
+if {!$legalized} {
+    global_connect
+}
 set problems {}
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

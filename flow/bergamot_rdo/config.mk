@@ -58,6 +58,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # legality check then rejects, so the detailed placer runs without it.
 export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/post_place.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
