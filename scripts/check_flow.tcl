@@ -108,7 +108,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach net {VDD VSS} {
+# The grid check needs legal rows (PSM-0069 before detailed placement).
+foreach net [expr {$legalized ? {VDD VSS} : {}}] {
     if {[catch {check_power_grid -net $net} message]} {
         lappend problems "check_power_grid $net: $message"
     }

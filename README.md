@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The RTL, reference model and benches of the block and the column are in, and the block's flow runs through synthesis and floorplan at full size. The sustained-throughput target is missed (18.50 cycles per 64 samples against 17.5), and placement, clock tree, routing, GDS, the column's layout and a full sign-off run are still to come. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column are in, and CI runs the block's flow through global placement (3_3_place_gp) at full size. At global placement (b710ff2) setup WNS is -219 ps at SS and hold -14 ps at FF, estimated without a clock tree or routing. The sustained-throughput target is missed (18.50 cycles per 64 samples against 17.5), detailed placement fails on the estimator fence (DPL-0036), and the clock tree, routing, GDS, the column layout and a full sign-off run are still to come. The grid check runs only on legalized stages. Every miss stands in `signoff/pending` with its figure.
 
 The layout picture is added once the block has a placed database of the current RTL.
 
