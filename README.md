@@ -4,7 +4,7 @@ Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-co
 
 **Status: not signed off.** The RTL, reference model and benches of the block and the column are in, and CI runs the block's flow through global placement (3_3_place_gp) at full size. At global placement (b710ff2) setup WNS is -219 ps at SS and hold -14 ps at FF, estimated without a clock tree or routing. The sustained-throughput target is missed (18.50 cycles per 64 samples against 17.5), detailed placement fails on the estimator fence (DPL-0036), and the clock tree, routing, GDS, the column layout and a full sign-off run are still to come. The grid check runs only on legalized stages. Every miss stands in `signoff/pending` with its figure.
 
-The layout picture is added once the block has a placed database of the current RTL.
+![Placed block, LANES 6 (runs/first_placement.rst)](runs/place.png)
 
 ## Targets and results
 
