@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_SYNTH = $(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
-.PHONY: synth outline floorplan place-gp place place-repair cts flow-ci lanes-count \
+.PHONY: synth outline floorplan place-gp place place-repair cts grt route finish clock-tree clock-tree-negative flow-ci lanes-count \
 	check-floorplan check-floorplan-negative check-flow slvt-share place-picture clean-flow flow-script
 
 # STAGES
@@ -70,8 +70,17 @@ place: floorplan
 place-repair: place
 	$(ORFS_LAYOUT) place_repair_timing
 
-cts: place-repair
+cts: place
 	$(ORFS_LAYOUT) cts
+
+grt: cts
+	$(ORFS_LAYOUT) grt
+
+route: grt
+	$(ORFS_LAYOUT) route
+
+finish: route
+	$(ORFS_LAYOUT) finish
 
 # CHECKS
 check-flow:
@@ -84,6 +93,24 @@ check-floorplan:
 
 slvt-share:
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/slvt_share.tcl RUN_LOG_NAME_STEM=3_9_slvt_share
+
+CLOCK_STAGE ?= 6_final
+
+clock-tree:
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=9_clock_tree_$(CLOCK_STAGE) CLOCK_STAGE=$(CLOCK_STAGE)
+
+# The skew check must fail where one leaf buffer is made slow.
+clock-tree-negative:
+	@if $(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/clock_tree.tcl \
+		RUN_LOG_NAME_STEM=9_clock_tree_negative CLOCK_STAGE=$(CLOCK_STAGE) \
+		CLOCK_TREE_CASE=$(BLOCK_ROOT)/tests/cases/clock_tree_slow_leaf.tcl \
+		> $(BLOCK_LOGS)/clock_tree_negative.out 2>&1; then \
+		echo "clock-tree-negative: the slow leaf was not detected"; exit 1; \
+	fi
+	@grep -q "^FAIL skew" $(BLOCK_LOGS)/clock_tree_negative.out || \
+		{ echo "clock-tree-negative: the check failed for another reason"; \
+		  tail -20 $(BLOCK_LOGS)/clock_tree_negative.out; exit 1; }
+	@echo "clock-tree-negative: slow leaf detected"
 
 # The checker must reject a placed design whose pt_out_data[5] lost its
 # twin position. The case moves the pin in a copy of the database.

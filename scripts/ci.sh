@@ -55,15 +55,31 @@ own_check() {
     grep -E "^(PASS|FAIL) " "build/ci/$name.log" | sed 's/^/   /' || true
 }
 
-CHECK_ARGS="CHECK_STAGE=3_3_place_gp PLACED_STAGE=3_3_place_gp SLVT_STAGE=3_3_place_gp"
+CHECK_ARGS="BLOCK_VARIANT=ci CHECK_STAGE=3_3_place_gp PLACED_STAGE=3_3_place_gp SLVT_STAGE=3_3_place_gp"
 
-step bench make bench-ci
-step place make place-gp
+# The benches and mutants need only the sources and one core each, so they
+# run beside the flow, which is mostly single-threaded until placement.
+( step bench make bench-ci > build/ci/bench.summary 2>&1; echo "$passed $failed" > build/ci/bench.count ) &
+bench_job=$!
+
+step place make place-gp BLOCK_VARIANT=ci CI_PLACEMENT=1
 own_check check-flow check_flow make check-flow $CHECK_ARGS
 own_check check-floorplan check_floorplan make check-floorplan $CHECK_ARGS
 step check-floorplan-negative make check-floorplan-negative $CHECK_ARGS
 own_check slvt-share slvt_share make slvt-share $CHECK_ARGS
-step early make early-ci
+step early make early-ci BLOCK_VARIANT=ci
+
+wait $bench_job
+cat build/ci/bench.summary
+if [ -f build/ci/bench.count ]; then
+    read -r bench_passed bench_failed < build/ci/bench.count
+    passed=$((passed + bench_passed))
+    failed=$((failed + bench_failed))
+    [ "$bench_failed" -eq 0 ] || failures="$failures bench"
+else
+    failed=$((failed + 1))
+    failures="$failures bench"
+fi
 
 echo "ci: $passed passed, $failed failed, $open open"
 [ "$failed" -eq 0 ] || { echo "failed steps:$failures"; exit 1; }

@@ -53,6 +53,12 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY ?= 0.62
 export GPL_TIMING_DRIVEN = 1
+# CI places only for the structural checks, without the timing-driven
+# passes, which take most of its placement time. Timing is judged on the
+# full flow.
+ifeq ($(CI_PLACEMENT),1)
+export GPL_TIMING_DRIVEN = 0
+endif
 export GPL_ROUTABILITY_DRIVEN = 1
 # improve_placement moves cells across the estimator's fence, which the
 # legality check then rejects, so the detailed placer runs without it.
@@ -68,3 +74,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_L
+# The tree is routed on M5 to M7, whose resistance the estimate above uses.
+export MIN_CLK_ROUTING_LAYER = M5
+
+# GLOBAL ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE AND FINISH
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
