@@ -30,7 +30,7 @@ module rdo_tile_buf (
   logic [1:0] set_done;    // every CU of the set has its winner
   logic       win_set;
   logic       win_cu;
-  logic [7:0] winner;      // prediction of set s, slot c at [2*(2*s+c) +: 2]
+  logic [1:0] winner [4];  // prediction of set s, slot c at entry 2*s+c
   logic       drain_set;
   logic       drain_cu;
   logic [4:0] drain_word;  // {region, row}
@@ -81,7 +81,7 @@ module rdo_tile_buf (
 
   always_ff @(posedge clk) begin
     if (win_valid) begin
-      winner[2 * {win_set, win_cu} +: 2] <= win_pred;
+      winner[{win_set, win_cu}] <= win_pred;
     end
   end
 
@@ -163,7 +163,7 @@ module rdo_tile_buf (
 
   // At most two words queued or in the SRAM, which keeps one beat per cycle with two beats per word
   assign read_issue = reading & (buffer_count + {1'b0, read_pending} <= 2'd1);
-  assign read_winner = winner[2 * {drain_set, drain_cu} +: 2];
+  assign read_winner = winner[{drain_set, drain_cu}];
   assign read_addr = {drain_cu, read_winner, drain_word};
 
   always_ff @(posedge clk) begin
@@ -265,7 +265,7 @@ module rdo_tile_buf (
   logic [31:0] queue_high [2];
   logic [1:0]  queue_first;
   logic [1:0]  queue_last;
-  logic [3:0]  queue_pred;    // entry e at [2e +: 2]
+  logic [1:0]  queue_pred [2];
   logic        queue_write;   // entry that the next word fills
   logic        queue_read;    // entry that the next beat comes from
   logic        out_half;      // 1 for columns 4 to 7 of the head word
@@ -283,7 +283,7 @@ module rdo_tile_buf (
       queue_high[queue_write] <= read_high[read_set];
       queue_first[queue_write] <= read_first;
       queue_last[queue_write] <= read_last;
-      queue_pred[2 * queue_write +: 2] <= read_pred;
+      queue_pred[queue_write] <= read_pred;
     end
   end
 
@@ -336,7 +336,7 @@ module rdo_tile_buf (
   always_ff @(posedge drain_clk) begin
     if (beat_out) begin
       res_data <= {queue_last[queue_read] & out_half, queue_first[queue_read] & ~out_half,
-                   queue_pred[2 * queue_read +: 2], out_error, out_residual};
+                   queue_pred[queue_read], out_error, out_residual};
     end
   end
 
