@@ -48,4 +48,4 @@ The latency run sends isolated candidates and prints the worst delay from the la
 Mutants
 -------
 
-``--only mutants`` stops before drawing any mutant: with no mutant on, the workload run fails on the RTL as Yosys reads it, at the winner field of the third residual beat. Under Verilator on the hierarchical RTL the same run matches every beat and record and fails only at its end, on throughput. The tile buffer's drain registers sit behind a clock gate and sample registers of the free-running clock that change on the same edge, and the flattened simulation orders them the other way. This is listed in signoff/pending and is not yet fixed.
+``--only mutants`` stopped before drawing any mutant: with no mutant on, the workload and latency runs failed on the RTL as Yosys reads it, at the winner field of the third residual beat. The cause was a Verilator misreading of the part-selects that Yosys emits for the tile buffer's indexed writes, not the drain clock gate. The run record Mutants gives the diagnosis and the fix.
