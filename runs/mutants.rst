@@ -25,7 +25,7 @@ Verilator 5.046 reads this part-select as if its base were zero. A three-line ca
 Fix
 ---
 
-The tile buffer now keeps the winners and the queue predictions in unpacked arrays indexed by entry, like the queue data (5ea6ccb). The logic is the same. The synthesized netlist is built from cells and never had the negative part-select. The gatesim check on the synthesized netlist of d23c083, before the fix, passed all ten runs other than the workload from all four starts (``--only gatesim`` from the same local copy; the final netlist was not there, so that half did not run). The gated-clock registers in rdo_config, rdo_rate_est and rdo_dct_path also sample free-running registers, and they simulate correctly in both forms.
+The tile buffer now keeps the winners and the queue predictions in unpacked arrays indexed by entry, like the queue data (5ea6ccb). The logic is the same. The synthesized netlist is built from cells and never had the negative part-select. The gatesim check on the synthesized netlist of b710ff2, whose tile buffer is that of d23c083, passed all ten runs other than the workload from all four starts. So did the synthesized netlist of 5ea6ccb (``make synth``, then ``--only gatesim`` from the local copy of the design description described below). The final netlist was not there, so that half of gatesim did not run. The gated-clock registers in rdo_config, rdo_rate_est and rdo_dct_path also sample free-running registers, and they simulate correctly in both forms.
 
 .. list-table::
    :header-rows: 1
