@@ -20,7 +20,7 @@ The clock gate is not the cause. We wrote the Yosys netlist out with its names a
    assign _04598_ = - { \u_tile_buf.queue_write , 1'h0 };
    assign _04599_ = _21930_[$signed(_04598_) +: 4];
 
-Verilator 5.046 reads this part-select as if its base were zero. A three-line case gives ``0001`` in Verilator where Icarus gives ``01xx``. So entry 1 of the queue got entry 0's prediction, and the winners of CU slots other than set 0, slot 0 were lost in the same way. These two writes were the only part-selects with a negative base in the whole Yosys output.
+Verilator 5.046 reads this part-select as if its base were zero. A small case with a 2-bit vector and a base of -2 gives ``0001`` in Verilator where Icarus gives ``01xx``. The write mask was right, so entry 1 of the queue was written with 0 instead of its prediction, and so was every winner slot other than set 0, slot 0. These two writes were the only part-selects with a negative base in the whole Yosys output.
 
 Fix
 ---
