@@ -3,6 +3,9 @@ set skew_limit 80.0
 
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
 set odb_file [file join $::env(RESULTS_DIR) $stage.odb]
+if {[info exists ::env(CLOCK_ODB)]} {
+    set odb_file $::env(CLOCK_ODB)
+}
 if {![file exists $odb_file]} {
     error "clock_tree: missing $odb_file"
 }
@@ -26,8 +29,9 @@ if {[file exists $spef]} {
     read_spef $spef
     set parasitics "extracted ([file tail $spef])"
 } else {
+    set_wire_rc -clock -layers {M5 M6}
     estimate_parasitics -placement
-    set parasitics "estimated from placement"
+    set parasitics "estimated from placement, clock wires as M5 and M6"
 }
 if {[info exists ::env(CLOCK_TREE_CASE)]} {
     source $::env(CLOCK_TREE_CASE)

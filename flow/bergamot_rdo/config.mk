@@ -73,7 +73,12 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/post_cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_L
+# The tree is built in SLVT, whose buffers are about a fifth faster than
+# LVT at the slow corner, and leaves take up to 30 registers within 40 um, so
+# that the tree needs fewer levels.
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 40
 # The tree is routed on M5 to M7, whose resistance the estimate above uses.
 export MIN_CLK_ROUTING_LAYER = M5
 
