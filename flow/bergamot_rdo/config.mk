@@ -35,6 +35,11 @@ export ABC_AREA ?= 0
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# REPORTS
+# The stock metric reports take minutes a stage at this size. Timing and
+# clock figures come from the project's own report scripts.
+export SKIP_REPORT_METRICS = 1
+
 # FLOORPLAN
 ifneq ($(wildcard $(BLOCK_OUTLINE)),)
 include $(BLOCK_OUTLINE)
