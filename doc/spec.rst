@@ -193,6 +193,8 @@ Cycle numbers count from a candidate's first beat, which is cycle 0. Beat 15 is 
 
 Admission. The first beat of a candidate is taken only when its TS level buffer and its half of the transpose buffer are free, and, for the first candidate of a CU, when its tile-buffer set is open. A candidate then never stalls inside its 16 beats. The column transform waits for a free DCT level buffer, which holds the transpose half and so, in turn, the admission of the candidate after next. Records leave in candidate order.
 
+The TS path has three level buffers, which the candidates take in turn, and the DCT path has two. A candidate's TS levels are ready at about cycle 19, but the DCT levels of the candidate before it arrive at about cycle 25 and, being older, take the estimator for 11 cycles, so the TS job can end as late as cycle 41. With two TS buffers the candidate after next, due at cycle 32, waited for that buffer. With three, a buffer is next needed by the candidate three places later, due at cycle 48. A TS job whose gate and levels are in while the estimator already queues two TS jobs stays in its buffer until one of them starts.
+
 The estimator loop (grant, select of the granted path's context state, lanes, write-back of the state and of the rate sums) closes in one cycle. Within one cycle the lanes depend on each other only across a diagonal boundary, which is at most three deep up to six lanes and four deep at eight.
 
 Memories
@@ -215,7 +217,7 @@ Memories
      - 2 x 64 x 16 bits
      - Flops: row results of one candidate while the previous one is read by columns
    * - Level buffers
-     - 2 paths x 2 candidates x 64 x 4 bits
+     - TS 3 and DCT 2 candidates x 64 x 4 bits
      - Flops: ``min(|v|, 15)`` of each coded value, all the estimator needs
    * - Bit-cost tables
      - 2 x 8 x 16 x 8 bits

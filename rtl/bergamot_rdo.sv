@@ -76,7 +76,7 @@ module bergamot_rdo #(
 
   // TS PATH
   logic         ts_wr_valid;
-  logic         ts_wr_slot;
+  logic [1:0]   ts_wr_seq;
   logic [2:0]   ts_wr_y;
   logic [2:0]   ts_wr_x0;
   logic [15:0]  ts_wr_bins;
@@ -98,7 +98,7 @@ module bergamot_rdo #(
   logic [119:0] dct_dist;
 
   // RATES
-  logic [1:0]  ts_slot_free;
+  logic        ts_slot_free;
   logic [1:0]  dct_slot_free;
   logic        rate_valid;
   logic        rate_path;
@@ -187,7 +187,7 @@ module bergamot_rdo #(
     .beat_seq      (beat_seq),
     .quant_ts      (quant_ts),
     .ts_wr_valid   (ts_wr_valid),
-    .ts_wr_slot    (ts_wr_slot),
+    .ts_wr_seq     (ts_wr_seq),
     .ts_wr_y       (ts_wr_y),
     .ts_wr_x0      (ts_wr_x0),
     .ts_wr_bins    (ts_wr_bins),
@@ -231,8 +231,11 @@ module bergamot_rdo #(
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .tables         (tables),
+    .beat_valid     (beat_valid),
+    .beat_index     (beat_index),
+    .beat_seq       (beat_seq),
     .ts_wr_valid    (ts_wr_valid),
-    .ts_wr_slot     (ts_wr_slot),
+    .ts_wr_seq      (ts_wr_seq),
     .ts_wr_y        (ts_wr_y),
     .ts_wr_x0       (ts_wr_x0),
     .ts_wr_bins     (ts_wr_bins),

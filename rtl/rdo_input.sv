@@ -6,7 +6,7 @@ module rdo_input (
   input  logic        in_valid,
   input  logic [95:0] in_data,
   output logic        in_ready,
-  input  logic [1:0]  ts_slot_free,
+  input  logic        ts_slot_free,
   input  logic [1:0]  transpose_free,
   input  logic        set_ready,
   input  logic        rec_valid,
@@ -105,7 +105,7 @@ module rdo_input (
   assign at_boundary = position == 8'd0;
   assign first_beat = position[3:0] == 4'd0;
   assign last_beat = position[3:0] == 4'd15;
-  assign admit = ts_slot_free[seq[0]] & transpose_free[seq[0]] & ~inflight[2] & (~at_boundary | set_ready);
+  assign admit = ts_slot_free & transpose_free[seq[0]] & ~inflight[2] & (~at_boundary | set_ready);
 
   // Hunting implies a CU boundary, so a mismatch there is a beat to drop
   assign data_beat = head_valid & ~head_config;

@@ -6,8 +6,11 @@ module rdo_rate_est #(
   input  logic          rst_n,
   input  logic          scan_en,
   input  logic [2047:0] tables,
+  input  logic          beat_valid,
+  input  logic [3:0]    beat_index,
+  input  logic [1:0]    beat_seq,
   input  logic          ts_wr_valid,
-  input  logic          ts_wr_slot,
+  input  logic [1:0]    ts_wr_seq,
   input  logic [2:0]    ts_wr_y,
   // Halves start at 0 or 4, so only bit 2 of x0 and y0 is read
   /* verilator lint_off UNUSEDSIGNAL */
@@ -26,7 +29,7 @@ module rdo_rate_est #(
   input  logic [3:0]    gate_dct_live,
   input  logic          dct_done_valid,
   input  logic [1:0]    dct_done_seq,
-  output logic [1:0]    ts_slot_free,
+  output logic          ts_slot_free,
   output logic [1:0]    dct_slot_free,
   output logic          rate_valid,
   output logic          rate_path,
@@ -72,44 +75,92 @@ module rdo_rate_est #(
     return tb;
   endfunction
 
-  // LEVEL BUFFERS
+  // TRANSFORM-SKIP SLOT ALLOCATION
 
-  logic [3:0] level [4][64];  // {path, slot}, position 8 * y + x
+  // The candidates take three TS slots in turn. A TS job can wait behind the
+  // DCT job of the candidate before it, and the third slot keeps that wait
+  // away from the admission of the next candidates.
+  logic [2:0] ts_next_slot;      // one-hot slot of the next candidate
+  logic [2:0] ts_slot_hot [4];   // one-hot slot of each sequence number
+  logic       candidate_start;
+  logic [2:0] ts_write_hot;
+  logic [2:0] ts_gate_hot;
+
+  assign candidate_start = beat_valid && beat_index == 4'd0;
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      for (int position = 0; position < 64; position++) begin
-        if (ts_wr_valid && ts_wr_slot == slot[0] && ts_wr_y == position[5:3] && ts_wr_x0[2] == position[2]) begin
+    if (!rst_n) begin
+      ts_next_slot <= 3'b001;
+    end else if (candidate_start) begin
+      ts_next_slot <= {ts_next_slot[1:0], ts_next_slot[2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (candidate_start) begin
+      ts_slot_hot[beat_seq] <= ts_next_slot;
+    end
+  end
+
+  assign ts_write_hot = ts_wr_valid ? ts_slot_hot[ts_wr_seq] : 3'b000;
+  assign ts_gate_hot = gate_valid ? ts_slot_hot[gate_seq] : 3'b000;
+
+  // LEVEL BUFFERS
+
+  logic [3:0] level [5][64];  // TS slots 0 to 2, DCT slots 3 and 4, position 8 * y + x
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < 64; position++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        if (ts_write_hot[slot] && ts_wr_y == position[5:3] && ts_wr_x0[2] == position[2]) begin
           level[slot][position] <= ts_wr_bins[4 * position[1:0] +: 4];
         end
+      end
+      for (int slot = 0; slot < 2; slot++) begin
         if (dct_wr_valid && dct_wr_slot == slot[0] && dct_wr_x == position[2:0] && dct_wr_y0[2] == position[5]) begin
-          level[2 + slot][position] <= dct_wr_bins[4 * position[4:3] +: 4];
+          level[3 + slot][position] <= dct_wr_bins[4 * position[4:3] +: 4];
         end
       end
     end
   end
 
+  // JOB QUEUE STATE
+
+  logic [1:0] run_valid;
+  logic [1:0] wait_valid;
+  logic [1:0] wait_seq [2];
+  logic [1:0] wait_size;
+  logic [3:0] wait_live [2];
+  logic [1:0] finish;
+  logic [1:0] load;
+
   // TRANSFORM-SKIP SLOTS
 
-  logic [1:0] ts_busy;
-  logic [3:0] ts_fill_count [2];
-  logic [1:0] ts_fill_last;  // the next write completes the slot
-  logic [1:0] ts_filled;
-  logic [1:0] ts_gated;
-  logic [1:0] ts_gated_seq_high;
-  logic [1:0] ts_gated_size;
-  logic [3:0] ts_gated_live [2];
-  logic [1:0] ts_gate_now;
-  logic [1:0] ts_fill_now;
-  logic [1:0] ts_take;
-  logic [1:0] ts_first_write;
-  logic [1:0] ts_send;
+  logic [2:0] ts_busy;
+  logic [3:0] ts_fill_count [3];
+  logic [2:0] ts_fill_last;  // the next write completes the slot
+  logic [2:0] ts_filled;
+  logic [2:0] ts_gated;
+  logic [1:0] ts_gated_seq [3];
+  logic [2:0] ts_gated_size;
+  logic [3:0] ts_gated_live [3];
+  logic [2:0] ts_gated_job;  // some TB is TS-live
+  logic [2:0] ts_fill_now;
+  logic [2:0] ts_take;
+  logic [2:0] ts_new;
+  logic [2:0] ts_first_write;
+  logic [2:0] ts_send;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_ts_slot
-    assign ts_gate_now[slot] = gate_valid && gate_seq[0] == slot[0];
-    assign ts_fill_now[slot] = ts_wr_valid && ts_wr_slot == slot[0] && ts_fill_last[slot];
-    assign ts_first_write[slot] = ts_wr_valid && ts_wr_slot == slot[0] && ts_fill_count[slot] == 4'd0;
-    assign ts_take[slot] = (ts_gated[slot] || ts_gate_now[slot]) && (ts_filled[slot] || ts_fill_now[slot]);
+  for (genvar slot = 0; slot < 3; slot++) begin : g_ts_slot
+    assign ts_fill_now[slot] = ts_write_hot[slot] && ts_fill_last[slot];
+    assign ts_first_write[slot] = ts_write_hot[slot] && ts_fill_count[slot] == 4'd0;
+
+    // A job is taken from registers only, a cycle after its gate and last
+    // write, to keep the slot selects out of the estimator loop. It waits in
+    // its slot while the TS queue is full. Only one slot can wait this way,
+    // because the queued jobs hold the other two.
+    assign ts_take[slot] = ts_gated[slot] && ts_filled[slot] && (!wait_valid[0] || !ts_gated_job[slot]);
+    assign ts_new[slot] = ts_take[slot] && ts_gated_job[slot];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -119,30 +170,31 @@ module rdo_rate_est #(
         ts_filled[slot] <= 1'b0;
         ts_gated[slot] <= 1'b0;
       end else begin
-        if (ts_send[slot] || (ts_gate_now[slot] && gate_ts_live == 4'd0)) begin
+        if (ts_send[slot] || (ts_gate_hot[slot] && gate_ts_live == 4'd0)) begin
           ts_busy[slot] <= 1'b0;
         end else if (ts_first_write[slot]) begin
           ts_busy[slot] <= 1'b1;
         end
-        if (ts_wr_valid && ts_wr_slot == slot[0]) begin
+        if (ts_write_hot[slot]) begin
           ts_fill_count[slot] <= ts_fill_count[slot] + 4'd1;
           ts_fill_last[slot] <= ts_fill_count[slot] == 4'd14;
         end
         ts_filled[slot] <= !ts_take[slot] && (ts_filled[slot] || ts_fill_now[slot]);
-        ts_gated[slot] <= !ts_take[slot] && (ts_gated[slot] || ts_gate_now[slot]);
+        ts_gated[slot] <= !ts_take[slot] && (ts_gated[slot] || ts_gate_hot[slot]);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (ts_gate_now[slot]) begin
-        ts_gated_seq_high[slot] <= gate_seq[1];
+      if (ts_gate_hot[slot]) begin
+        ts_gated_seq[slot] <= gate_seq;
         ts_gated_size[slot] <= gate_size;
         ts_gated_live[slot] <= gate_ts_live;
+        ts_gated_job[slot] <= gate_ts_live != 4'd0;
       end
     end
   end
 
-  assign ts_slot_free = ~ts_busy;
+  assign ts_slot_free = |(ts_next_slot & ~ts_busy);
 
   // DCT SLOTS
 
@@ -175,8 +227,7 @@ module rdo_rate_est #(
 
   // NEW JOBS
 
-  // The two TS slots fill 16 beats apart, so their jobs never start together
-  assert property (@(posedge clk) disable iff (!rst_n) !(ts_take[0] && ts_take[1]));
+  assert property (@(posedge clk) disable iff (!rst_n) (ts_new & (ts_new - 3'd1)) == 3'd0);
 
   logic [1:0] new_valid;
   logic [1:0] new_seq [2];
@@ -188,12 +239,12 @@ module rdo_rate_est #(
     new_seq[0] = 2'd0;
     new_size[0] = 1'b0;
     new_live[0] = 4'd0;
-    for (int slot = 0; slot < 2; slot++) begin
-      if (ts_take[slot]) begin
-        new_seq[0] = ts_gate_now[slot] ? gate_seq : {ts_gated_seq_high[slot], slot[0]};
-        new_size[0] = ts_gate_now[slot] ? gate_size : ts_gated_size[slot];
-        new_live[0] = ts_gate_now[slot] ? gate_ts_live : ts_gated_live[slot];
-        new_valid[0] = new_live[0] != 4'd0;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (ts_new[slot]) begin
+        new_valid[0] = 1'b1;
+        new_seq[0] = ts_gated_seq[slot];
+        new_size[0] = ts_gated_size[slot];
+        new_live[0] = ts_gated_live[slot];
       end
     end
   end
@@ -217,14 +268,8 @@ module rdo_rate_est #(
   logic [1:0]       source_age [2];
   logic [1:0]       held_age [2];
   logic [4*LANES-1:0] read_bins;
+  logic [2:0]       ts_read_hot;
 
-  logic [1:0]       run_valid;
-  logic [1:0]       wait_valid;
-  logic [1:0]       wait_seq [2];
-  logic [1:0]       wait_size;
-  logic [3:0]       wait_live [2];
-  logic [1:0]       finish;
-  logic [1:0]       load;
   logic [1:0]       run_next;
   logic [1:0]       job_seq_next [2];
   logic [1:0]       job_size_next;
@@ -263,6 +308,9 @@ module rdo_rate_est #(
     logic [31:0] history_q;
 
     assign granted = grant[p];
+    if (p == 0) begin : g_read_slot
+      assign ts_read_hot = load[p] ? ts_slot_hot[source_seq] : ts_slot_hot[seq_q];
+    end
     assign finish[p] = granted && last_q;
     assign running_seq[p] = seq_q;
     if (p == 1) begin : g_near_finish
@@ -294,7 +342,7 @@ module rdo_rate_est #(
       end
     end
 
-    // Each slot holds one job, so a path never has more than two
+    // A path queues at most two jobs: one per DCT slot, and TS jobs wait for room
     assert property (@(posedge clk) disable iff (!rst_n) !(new_valid[p] && wait_valid[p] && !load[p]));
 
     always_ff @(posedge clk) begin
@@ -473,7 +521,7 @@ module rdo_rate_est #(
 
   logic               pipe_clk;
   logic               context_valid;
-  logic [3:0]         read_select;  // one-hot {path, slot} of the granted job
+  logic [4:0]         read_select;  // one-hot buffer of the granted job
   logic [1:0]         read_seq;
   logic               read_size;
   logic               read_first;
@@ -490,7 +538,7 @@ module rdo_rate_est #(
   );
 
   always_ff @(posedge pipe_clk) begin
-    read_select <= 4'b0001 << {grant_path_next, job_seq_next[grant_path_next][0]};
+    read_select <= grant_path_next ? {job_seq_next[1][0], !job_seq_next[1][0], 3'b000} : {2'b00, ts_read_hot};
     read_seq <= job_seq_next[grant_path_next];
     read_size <= job_size_next[grant_path_next];
     read_first <= first_next[grant_path_next];
@@ -509,7 +557,7 @@ module rdo_rate_est #(
   always_comb begin
     for (int position = 0; position < 64; position++) begin
       selected[4 * position +: 4] = 4'd0;
-      for (int buffer = 0; buffer < 4; buffer++) begin
+      for (int buffer = 0; buffer < 5; buffer++) begin
         selected[4 * position +: 4] = selected[4 * position +: 4] | (read_select[buffer] ? level[buffer][position] : 4'd0);
       end
     end
@@ -793,8 +841,9 @@ module rdo_rate_est #(
 
   // RATE RESULT
 
+  assign ts_send = finish[0] ? ts_slot_hot[running_seq[0]] : 3'b000;
+
   for (genvar slot = 0; slot < 2; slot++) begin : g_send
-    assign ts_send[slot] = finish[0] && running_seq[0][0] == slot[0];
     assign dct_send[slot] = finish[1] && running_seq[1][0] == slot[0];
   end
 

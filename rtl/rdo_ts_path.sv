@@ -12,7 +12,7 @@ module rdo_ts_path (
   input  logic [1:0]   beat_seq,
   input  logic [31:0]  quant_ts,
   output logic         ts_wr_valid,
-  output logic         ts_wr_slot,
+  output logic [1:0]   ts_wr_seq,
   output logic [2:0]   ts_wr_y,
   output logic [2:0]   ts_wr_x0,
   output logic [15:0]  ts_wr_bins,
@@ -207,7 +207,7 @@ module rdo_ts_path (
   end
 
   always_ff @(posedge clk) begin
-    ts_wr_slot <= level_seq[0];
+    ts_wr_seq <= level_seq;
     ts_wr_y <= level_index[3:1];
     ts_wr_x0 <= {level_index[0], 2'b00};
     ts_wr_bins <= {coded_bin[3], coded_bin[2], coded_bin[1], coded_bin[0]};
