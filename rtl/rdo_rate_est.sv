@@ -658,6 +658,38 @@ module rdo_rate_est #(
     end
   end
 
+  // CARRY-SAVE REDUCTION
+
+  // The lane costs of each TB are reduced in carry-save form, and each path
+  // then adds its own sum, so that only the last adder propagates a carry.
+  // Every sum fits 14 bits, so carries out of bit 13 are dropped.
+  function automatic int terms_after(input int terms, input int steps);
+    int count;
+    count = terms;
+    for (int step = 0; step < steps; step++) begin
+      if (count > 2) begin
+        count = 2 * (count / 3) + count % 3;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int steps_to_two(input int terms);
+    int steps;
+    steps = 0;
+    while (terms_after(terms, steps) > 2) begin
+      steps++;
+    end
+    return steps;
+  endfunction
+
+  localparam int STEPS = steps_to_two(LANES);
+  localparam int FIRST = terms_after(LANES, 1);  // terms left after the step in the cost stage
+
+  function automatic logic [13:0] carry_of(input logic [12:0] a, input logic [12:0] b, input logic [12:0] c);
+    return {(a & b) | (a & c) | (b & c), 1'b0};
+  endfunction
+
   // COST STAGE
 
   logic [1023:0]    path_table;
@@ -669,8 +701,8 @@ module rdo_rate_est #(
   logic [1:0]       cost_seq;
   logic             cost_first;
   logic             cost_last;
-  logic [7:0]       cost_lane [LANES];
-  logic [LANES-1:0] cost_in_tb [4];
+  logic [LANES-1:0][13:0] lane_reduced [4];
+  logic [8:0]       cost_term [4][FIRST];  // the first reduction step of each TB
 
   assign path_table = (tables[2047:1024] & {1024{context_path}}) | (tables[1023:0] & {1024{!context_path}});
 
@@ -721,6 +753,31 @@ module rdo_rate_est #(
     end
   end
 
+  // The first carry-save step of every TB is taken here, where the cycle has
+  // room, to shorten the rate sums. Its terms fit 9 bits.
+  for (genvar t = 0; t < 4; t++) begin : g_first
+    localparam int GROUPS = LANES / 3;
+
+    logic [LANES-1:0][13:0] masked;
+
+    for (genvar k = 0; k < LANES; k++) begin : g_mask
+      assign masked[k] = lane_in_tb[t][k] ? 14'(lane_cost[k]) : 14'd0;
+    end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_adder
+      assign lane_reduced[t][2*g] = masked[3*g] ^ masked[3*g+1] ^ masked[3*g+2];
+      assign lane_reduced[t][2*g+1] = carry_of(masked[3*g][12:0], masked[3*g+1][12:0], masked[3*g+2][12:0]);
+    end
+
+    for (genvar r = 3 * GROUPS; r < LANES; r++) begin : g_pass
+      assign lane_reduced[t][r - GROUPS] = masked[r];
+    end
+
+    for (genvar u = FIRST; u < LANES; u++) begin : g_unused
+      assign lane_reduced[t][u] = 14'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cost_valid <= 1'b0;
@@ -734,56 +791,30 @@ module rdo_rate_est #(
     cost_seq <= context_seq;
     cost_first <= context_first;
     cost_last <= context_last;
-    for (int k = 0; k < LANES; k++) begin
-      cost_lane[k] <= lane_cost[k];
-    end
     for (int t = 0; t < 4; t++) begin
-      cost_in_tb[t] <= lane_in_tb[t];
+      for (int j = 0; j < FIRST; j++) begin
+        cost_term[t][j] <= lane_reduced[t][j][8:0];
+      end
     end
   end
 
   // RATE SUMS
 
-  // The lane costs of each TB are reduced in carry-save form, and each path
-  // then adds its own sum, so that only the last adder propagates a carry.
-  // Every sum fits 14 bits, so carries out of bit 13 are dropped.
-  function automatic int terms_after(input int terms, input int steps);
-    int count;
-    count = terms;
-    for (int step = 0; step < steps; step++) begin
-      if (count > 2) begin
-        count = 2 * (count / 3) + count % 3;
-      end
-    end
-    return count;
-  endfunction
-
-  function automatic int steps_to_two(input int terms);
-    int steps;
-    steps = 0;
-    while (terms_after(terms, steps) > 2) begin
-      steps++;
-    end
-    return steps;
-  endfunction
-
-  localparam int STEPS = steps_to_two(LANES);
-
-  function automatic logic [13:0] carry_of(input logic [12:0] a, input logic [12:0] b, input logic [12:0] c);
-    return {(a & b) | (a & c) | (b & c), 1'b0};
-  endfunction
-
   logic [13:0] lane_sum [4];
   logic [13:0] lane_carry [4];
 
   for (genvar t = 0; t < 4; t++) begin : g_tree
-    logic [LANES-1:0][13:0] terms [STEPS+1] /* verilator split_var */;
+    logic [LANES-1:0][13:0] terms [1:STEPS] /* verilator split_var */;
 
     for (genvar k = 0; k < LANES; k++) begin : g_term
-      assign terms[0][k] = cost_in_tb[t][k] ? 14'(cost_lane[k]) : 14'd0;
+      if (k < FIRST) begin : g_kept
+        assign terms[1][k] = 14'(cost_term[t][k]);
+      end else begin : g_empty
+        assign terms[1][k] = 14'd0;
+      end
     end
 
-    for (genvar step = 0; step < STEPS; step++) begin : g_step
+    for (genvar step = 1; step < STEPS; step++) begin : g_step
       localparam int IN = terms_after(LANES, step);
       localparam int GROUPS = IN > 2 ? IN / 3 : 0;
       localparam int OUT = terms_after(LANES, step + 1);
