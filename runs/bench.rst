@@ -70,16 +70,16 @@ The deadline order only moves the wait to the transpose buffer, because the dela
 
 Two further commits shorten paths and latency. The first carry-save step of the rate sums moved into the cost stage (5ff450a). A DCT job now starts with the 16th level write of its slot instead of a cycle later on ``dct_done_valid``, which an assertion holds to the same cycle and sequence number (f8b8829).
 
-To leave margin for a DCT path that delivers its levels later, we delayed every DCT output by two cycles in a scratch copy of the top on f8b8829. The workload run then gave 16.280 cycles and the latency run 45 cycles, one over the limit. With one cycle of delay the latency is 44.
+To leave margin for a DCT path that delivers its levels later, we delayed every DCT output by two cycles in a scratch copy of the top on a750eab, with the statistics fault below repaired in the same copy. The workload run then gave 16.280 cycles and the latency run 45 cycles, one over the limit. With one cycle of delay the latency is 44.
 
-The estimator loop and its neighbors were checked by ``scripts/estimator_timing.sh``: Yosys with ``read_slang``, ``synth -flatten`` and ABC with the flow's speed script at 909 ps on the ASAP7 LVT libraries at SS (NLDM), then OpenSTA with a 909 ps clock and 27 ps of uncertainty. The script prints the worst endpoints. The loop and cost-stage rows below are the worst paths into the read registers and into the cost registers of the same netlists. The estimate has no wires, and ABC moved single paths by up to about 70 ps between runs of unrelated changes.
+The estimator loop and its neighbors were checked by ``scripts/estimator_timing.sh``: Yosys with ``read_slang``, ``synth -flatten`` and ABC with the flow's speed script at 909 ps on the ASAP7 LVT libraries at SS (NLDM), then OpenSTA with a 909 ps clock and 27 ps of uncertainty. The script prints the worst endpoints. The loop row below is the worst path into the read registers of the same netlists. The worst path stays in the rate-sum stage and is above the 650 ps that placement leaves room for in the last estimate, so it remains open. The estimate has no wires, and ABC moved single paths by up to about 75 ps between runs of small unrelated changes, so the table also gives the range over the last three estimates (5ff450a, f8b8829, a750eab).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - d23c083
-     - f8b8829
+     - a750eab
    * - ``cycles_per_64_samples``, workload run
      - 18.500
      - 16.216
@@ -91,23 +91,20 @@ The estimator loop and its neighbors were checked by ``scripts/estimator_timing.
      - 43
    * - Worst register-to-register path of ``rdo_rate_est`` (rate sums)
      - 765 ps
-     - 605 ps
+     - 680 ps (605 to 680)
    * - Estimator loop, grant to read registers
      - 537 ps
-     - 568 ps
-   * - Cost stage
-     - 518 ps
-     - 584 ps
+     - 641 ps (568 to 648)
    * - Area of ``rdo_rate_est``
      - 2,364 um2
-     - 2,573 um2
+     - 2,561 um2
 
 The bench figures come from ``signoff run signoff/bergamot_rdo.toml --only lock,design,bench`` on each commit. The workload row in signoff/pending no longer fails and can go.
 
 Distinct values across a gap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the input no longer stalled, gaps in ``in_valid`` reach the inside of more candidates, and ``reset_misc`` now fails on f8b8829::
+With the input no longer stalled, gaps in ``in_valid`` reach the inside of more candidates, and ``reset_misc`` fails from 4096911 on::
 
    fail run/test=reset_misc: BENCH FAIL at edge 900 (819009): record of candidate 42 (CU 2) differs
      expected ... size8=1 ... both=0
@@ -116,13 +113,12 @@ With the input no longer stalled, gaps in ``in_valid`` reach the inside of more 
 
 The statistics count distinct values of an 8x8 TB by comparing each beat with the beat before it, whose new values are not yet stored, and they start beat 1 from an empty count. After a gap between two beats of an 8x8 candidate the previous beat is already stored, so its values count twice and ``V`` comes out too high. The same fault shows on d23c083 with ``+test=random +seed=14``, which no bench run uses. In a scratch copy, taking the previous-beat comparison and the empty start of beat 1 only when beat 1 follows beat 0 in the next cycle made every run pass. The fix belongs in ``rdo_stats``, which is being reworked elsewhere, so it is not made here and ``reset_misc`` stays a listed miss.
 
-
 Decision latency
 ----------------
 
-The latency run sends isolated candidates and prints the worst delay from the last beat to the record: 44 cycles on d23c083, exactly the limit, and 43 on f8b8829, where the DCT job starts with its last level write. The DCT path delivers its last levels at cycle 40 instead of about 36, and the gate arrives at cycle 18, so the record has one cycle of margin.
+The latency run sends isolated candidates and prints the worst delay from the last beat to the record: 44 cycles on d23c083, exactly the limit, and 43 on f8b8829 and a750eab, where the DCT job starts with its last level write. The DCT path delivers its last levels at cycle 40 instead of about 36, and the gate arrives at cycle 18, so the record has one cycle of margin.
 
 Mutants
 -------
 
-``--only mutants`` stops before drawing any mutant: with no mutant on, the workload run fails on the RTL as Yosys reads it, at the winner field of the third residual beat. Under Verilator on the hierarchical RTL the same run matches every beat and record and fails only at its end, on throughput. The tile buffer's drain registers sit behind a clock gate and sample registers of the free-running clock that change on the same edge, and the flattened simulation orders them the other way. This is listed in signoff/pending and is not yet fixed. On f8b8829 the hierarchical workload run passes, and ``--only mutants`` was not run on it.
+``--only mutants`` stops before drawing any mutant: with no mutant on, the workload run fails on the RTL as Yosys reads it, at the winner field of the third residual beat. Under Verilator on the hierarchical RTL the same run matches every beat and record and fails only at its end, on throughput. The tile buffer's drain registers sit behind a clock gate and sample registers of the free-running clock that change on the same edge, and the flattened simulation orders them the other way. This is listed in signoff/pending and is not yet fixed. On a750eab the hierarchical workload run passes, and ``--only mutants`` was not run on it.
