@@ -228,11 +228,11 @@ module rdo_rate_est #(
   // DCT JOB START
 
   // A DCT job starts with the 16th and last level write of its slot, a cycle
-  // ahead of dct_done_valid, which only checks it. The job belongs to the one
-  // candidate of the slot that waits for its levels: the candidate two later
-  // is admitted only after the slot's transpose half is released, and its
-  // gate comes at least 19 cycles after that, when the last write is done.
-  // The choice is registered, since it settles long before the write.
+  // ahead of dct_done_valid, which only checks it. A slot's candidates finish
+  // in order, so the job is the older of the two candidates of the slot that
+  // wait for their levels. The choice is registered, since it settles at
+  // least 16 cycles before the write that uses it.
+  logic [1:0] last_gate;
   logic [3:0] dct_pending;  // by sequence number, gated DCT-live and not yet started
   logic [3:0] dct_fill_count [2];
   logic [1:0] dct_fill_last;  // the next write completes the slot
@@ -249,7 +249,7 @@ module rdo_rate_est #(
     localparam logic [1:0] LOW = {1'b0, slot[0]};
     localparam logic [1:0] HIGH = {1'b1, slot[0]};
 
-    logic [1:0] waiting;
+    logic [1:0] oldest;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -261,14 +261,18 @@ module rdo_rate_est #(
       end
     end
 
-    assign waiting = dct_pending[HIGH] ? HIGH : LOW;
-
-    assert property (@(posedge clk) disable iff (!rst_n) !(dct_pending[LOW] && dct_pending[HIGH]));
+    always_comb begin
+      if (dct_pending[LOW] && dct_pending[HIGH]) begin
+        oldest = last_gate - LOW > last_gate - HIGH ? LOW : HIGH;
+      end else begin
+        oldest = dct_pending[HIGH] ? HIGH : LOW;
+      end
+    end
 
     always_ff @(posedge clk) begin
-      dct_next_seq[slot] <= waiting;
-      dct_next_size[slot] <= seq_size[waiting];
-      dct_next_live[slot] <= seq_dct_live[waiting];
+      dct_next_seq[slot] <= oldest;
+      dct_next_size[slot] <= seq_size[oldest];
+      dct_next_live[slot] <= seq_dct_live[oldest];
     end
   end
 
@@ -339,7 +343,6 @@ module rdo_rate_est #(
   logic             grant_valid;
   logic             grant_path;
   logic             grant_path_next;
-  logic [1:0]       last_gate;
   logic [1:0]       latest_gate;
   logic [1:0]       source_age [2];
   logic [1:0]       held_age [2];
