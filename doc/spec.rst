@@ -188,12 +188,12 @@ Cycle numbers count from a candidate's first beat, which is cycle 0. Beat 15 is 
 
 - Cycles 0 to 15. Beats are taken at one per cycle. The statistics accumulate, TS quantization and the TS distortion run on every beat, and the row transform runs on every completed row (beats ``2y`` and ``2y + 1``). Both paths start speculatively, so no sample waits for the gate. The tile buffer writes one word per two beats.
 - Cycle 17. The gate of each TB is known. A path that is off for every TB of the candidate stops its column transform, quantization and distortion by clock gates, and the estimator skips every TB whose path is off.
-- Cycles 17 to about 51. The estimator takes ``LANES`` levels per cycle from the granted path. TS levels are ready from cycle 17. The column transform reads one column every two cycles from cycle 17 and the last column's levels are written at about cycle 40. The DCT job starts in the cycle of the slot's last level write, because the reverse diagonal scan begins in the last column, so its first read comes in the next cycle. When both paths have levels ready, the older candidate wins the grant, and within one candidate TS goes first.
-- About cycle 58. The decision sums the TB costs and sends the record. The bench's latency run measures 43 cycles after the last beat, within the limit of 44.
+- Cycles 17 to about 49. The estimator takes ``LANES`` levels per cycle from the granted path. TS levels are ready from cycle 17. The column transform reads one column every two cycles from cycle 17 and the last column's levels are written by about cycle 36, after which the DCT levels go to the estimator in reverse diagonal order. When both paths have levels ready, the older candidate wins the grant, and within one candidate TS goes first.
+- About cycle 51. The decision sums the TB costs and sends the record, about 36 cycles after the last beat, within the limit of 44.
 
 Admission. The first beat of a candidate is taken only when its TS level buffer and its half of the transpose buffer are free, and, for the first candidate of a CU, when its tile-buffer set is open. A candidate then never stalls inside its 16 beats. The column transform waits for a free DCT level buffer, which holds the transpose half and so, in turn, the admission of the candidate after next. Records leave in candidate order.
 
-The TS path has three level buffers, which the candidates take in turn, and the DCT path has two. A candidate's TS job is ready a few cycles after its last beat, but the DCT job of the candidate before it becomes ready about six cycles later and, being older, takes the estimator for 11 cycles. The TS job can then end as late as cycle 41, after the first beat of the candidate after next is due (cycle 32). With three buffers, a buffer is next needed by the candidate three places later, due at cycle 48. A TS job is taken from its buffer in the cycle after both its gate and its last level write are in, and it stays there while the estimator already queues two TS jobs.
+The TS path has three level buffers, which the candidates take in turn, and the DCT path has two. A candidate's TS levels are ready at about cycle 19, but the DCT levels of the candidate before it arrive at about cycle 25 and, being older, take the estimator for 11 cycles, so the TS job can end as late as cycle 41. With two TS buffers the candidate after next, due at cycle 32, waited for that buffer. With three, a buffer is next needed by the candidate three places later, due at cycle 48. A TS job whose gate and levels are in while the estimator already queues two TS jobs stays in its buffer until one of them starts.
 
 The estimator loop (grant, select of the granted path's context state, lanes, write-back of the state and of the rate sums) closes in one cycle. Within one cycle the lanes depend on each other only across a diagonal boundary, which is at most three deep up to six lanes and four deep at eight.
 

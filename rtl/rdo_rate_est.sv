@@ -225,86 +225,6 @@ module rdo_rate_est #(
     end
   end
 
-  // DCT JOB START
-
-  // A DCT job starts with the 16th and last level write of its slot, a cycle
-  // ahead of dct_done_valid, which only checks it. A slot's candidates finish
-  // in order, so the job is the older of the two candidates of the slot that
-  // wait for their levels. The choice is registered, since it settles at
-  // least 16 cycles before the write that uses it.
-  logic [1:0] last_gate;
-  logic [3:0] dct_pending;  // by sequence number, gated DCT-live and not yet started
-  logic [3:0] dct_fill_count [2];
-  logic [1:0] dct_fill_last;  // the next write completes the slot
-  logic [1:0] dct_next_seq [2];
-  logic [1:0] dct_next_size;
-  logic [3:0] dct_next_live [2];
-  logic       dct_start;
-  logic [1:0] dct_start_seq;
-
-  assign dct_start = dct_wr_valid && dct_fill_last[dct_wr_slot];
-  assign dct_start_seq = dct_next_seq[dct_wr_slot];
-
-  for (genvar slot = 0; slot < 2; slot++) begin : g_dct_start
-    localparam logic [1:0] LOW = {1'b0, slot[0]};
-    localparam logic [1:0] HIGH = {1'b1, slot[0]};
-
-    logic [1:0] oldest;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        dct_fill_count[slot] <= 4'd0;
-        dct_fill_last[slot] <= 1'b0;
-      end else if (dct_wr_valid && dct_wr_slot == slot[0]) begin
-        dct_fill_count[slot] <= dct_fill_count[slot] + 4'd1;
-        dct_fill_last[slot] <= dct_fill_count[slot] == 4'd14;
-      end
-    end
-
-    always_comb begin
-      if (dct_pending[LOW] && dct_pending[HIGH]) begin
-        oldest = last_gate - LOW > last_gate - HIGH ? LOW : HIGH;
-      end else begin
-        oldest = dct_pending[HIGH] ? HIGH : LOW;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      dct_next_seq[slot] <= oldest;
-      dct_next_size[slot] <= seq_size[oldest];
-      dct_next_live[slot] <= seq_dct_live[oldest];
-    end
-  end
-
-  for (genvar seq = 0; seq < 4; seq++) begin : g_dct_pending
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        dct_pending[seq] <= 1'b0;
-      end else if (dct_start && dct_start_seq == seq[1:0]) begin
-        dct_pending[seq] <= 1'b0;
-      end else if (gate_valid && gate_seq == seq[1:0] && gate_dct_live != 4'd0) begin
-        dct_pending[seq] <= 1'b1;
-      end
-    end
-  end
-
-  logic       dct_started;
-  logic [1:0] dct_started_seq;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dct_started <= 1'b0;
-    end else begin
-      dct_started <= dct_start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    dct_started_seq <= dct_start_seq;
-  end
-
-  assert property (@(posedge clk) disable iff (!rst_n) dct_done_valid == dct_started && (!dct_done_valid || dct_done_seq == dct_started_seq));
-
   // NEW JOBS
 
   assert property (@(posedge clk) disable iff (!rst_n) (ts_new & (ts_new - 3'd1)) == 3'd0);
@@ -329,10 +249,10 @@ module rdo_rate_est #(
     end
   end
 
-  assign new_valid[1] = dct_start;
-  assign new_seq[1] = dct_start_seq;
-  assign new_size[1] = dct_next_size[dct_wr_slot];
-  assign new_live[1] = dct_next_live[dct_wr_slot];
+  assign new_valid[1] = dct_done_valid;
+  assign new_seq[1] = dct_done_seq;
+  assign new_size[1] = seq_size[dct_done_seq];
+  assign new_live[1] = seq_dct_live[dct_done_seq];
 
   // PATH SCAN STATE
 
@@ -343,6 +263,7 @@ module rdo_rate_est #(
   logic             grant_valid;
   logic             grant_path;
   logic             grant_path_next;
+  logic [1:0]       last_gate;
   logic [1:0]       latest_gate;
   logic [1:0]       source_age [2];
   logic [1:0]       held_age [2];
