@@ -347,62 +347,31 @@ module rdo_dct_path (
 
   assign transpose_free = ~transpose_busy;
 
-  // COLUMN READ
+  // COLUMN READ AND BUTTERFLY
 
-  // A whole column is read in the first of its two cycles. Its first read of a candidate
-  // has a half select that depends on this cycle's gate, so the read only loads a register.
-  logic [15:0] read_value [8];
+  // A column is read straight into its butterfly. An 8x8 column is read once, a 4x4 column
+  // twice, rows 0 to 3 in the first cycle and rows 4 to 7 in the second, so both sizes
+  // deliver a column's two groups of four coefficients in the same two cycles. The first
+  // read of a candidate has a half select that depends on this cycle's gate.
+  logic [15:0]        read_value [8];
+  logic               read_bottom;
+  logic signed [16:0] column_input [8];
+
+  assign read_bottom = column_phase && !read_size;
 
   always_comb begin
     for (int y = 0; y < 8; y++) begin
       read_value[y] = transpose[read_half][y][column_index];
     end
-  end
-
-  logic        column_read_valid;
-  logic [15:0] column_read [8];
-  logic [2:0]  column_read_index;
-  logic        column_read_size;
-  logic [1:0]  column_read_seq;
-  logic        bottom_valid;                      // rows 4 to 7 of a 4x4 column next
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      column_read_valid <= 1'b0;
-      bottom_valid <= 1'b0;
-    end else begin
-      column_read_valid <= reading && !column_phase;
-      bottom_valid <= column_read_valid && !column_read_size;
-    end
-  end
-
-  always_ff @(posedge column_clock) begin
-    if (reading && !column_phase) begin
-      for (int i = 0; i < 8; i++) begin
-        column_read[i] <= read_value[i];
-      end
-      column_read_index <= column_index;
-      column_read_size <= read_size;
-      column_read_seq <= read_seq;
-    end
-  end
-
-  // COLUMN BUTTERFLY
-
-  // An 8x8 column enters as its butterfly, a 4x4 column as rows 0 to 3 and then rows 4 to 7,
-  // so both sizes deliver a column's two groups of four coefficients in the same two cycles
-  logic signed [16:0] column_input [8];
-
-  always_comb begin
     for (int j = 0; j < 4; j++) begin
-      if (column_read_size) begin
-        column_input[j] = 17'($signed(column_read[j])) + 17'($signed(column_read[7-j]));
-      end else if (bottom_valid) begin
-        column_input[j] = 17'($signed(column_read[4+j]));
+      if (read_size) begin
+        column_input[j] = 17'($signed(read_value[j])) + 17'($signed(read_value[7-j]));
+      end else if (column_phase) begin
+        column_input[j] = 17'($signed(read_value[4+j]));
       end else begin
-        column_input[j] = 17'($signed(column_read[j]));
+        column_input[j] = 17'($signed(read_value[j]));
       end
-      column_input[4+j] = 17'($signed(column_read[j])) - 17'($signed(column_read[7-j]));
+      column_input[4+j] = 17'($signed(read_value[j])) - 17'($signed(read_value[7-j]));
     end
   end
 
@@ -417,7 +386,7 @@ module rdo_dct_path (
     if (!rst_n) begin
       operand_valid <= 1'b0;
     end else begin
-      operand_valid <= column_read_valid || bottom_valid;
+      operand_valid <= reading && (!column_phase || !read_size);
     end
   end
 
@@ -425,10 +394,10 @@ module rdo_dct_path (
     for (int i = 0; i < 8; i++) begin
       column_operand[i] <= column_input[i];
     end
-    operand_index <= column_read_index;
-    operand_phase <= bottom_valid;
-    operand_size <= column_read_size;
-    operand_seq <= column_read_seq;
+    operand_index <= column_index;
+    operand_phase <= read_bottom;
+    operand_size <= read_size;
+    operand_seq <= read_seq;
   end
 
   // COLUMN PARTIAL SUMS
@@ -730,17 +699,19 @@ module rdo_dct_path (
     level_shift <= setting_dequant_shift[product_size];
   end
 
+  // Done goes out with the last write. The estimator loads the job in that cycle and
+  // reads its first levels in the next one at the earliest, after the write has landed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dct_done_valid <= 1'b0;
     end else begin
-      dct_done_valid <= dct_wr_valid && level_last;
+      dct_done_valid <= product_valid && product_last;
     end
   end
 
   always_ff @(posedge column_clock) begin
-    if (dct_wr_valid && level_last) begin
-      dct_done_seq <= level_seq;
+    if (product_valid && product_last) begin
+      dct_done_seq <= product_seq;
     end
   end
 
@@ -1048,7 +1019,7 @@ module rdo_dct_path (
 
   // COLUMN CLOCK
 
-  assign column_enable = reading || column_read_valid || bottom_valid || operand_valid || part_valid
+  assign column_enable = reading || operand_valid || part_valid
                        || coefficient_valid || second_valid || product_valid || dct_wr_valid || dequant_valid
                        || reconstruction_valid || error_valid || square_valid || sum_valid || total_valid;
 
