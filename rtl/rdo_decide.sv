@@ -63,10 +63,16 @@ module rdo_decide (
 
   // RATE TERMS
 
+  // lambda * R is kept in carry-save form, a sum and a carry vector, so that
+  // the late rate input sees no carry chain before its register. The update
+  // adds both vectors. Every vector of the tree is at most the product, which
+  // is below 2^30, so no bit is lost at 30 bits.
   logic        product_valid;
   logic        product_path;
   logic [1:0]  product_seq;
-  logic [29:0] product [4];  // lambda * R
+  logic [25:0] product_sum [4];    // bits 29:4 of the sum vector
+  logic [25:0] product_carry [4];  // bits 29:4 of the carry vector
+  logic [1:0]  product_round [4];  // carry of bits 3:0 with the rounding half
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,12 +82,63 @@ module rdo_decide (
     end
   end
 
+  for (genvar t = 0; t < 4; t++) begin : g_product
+    logic [13:0] rate;
+    logic [29:0] partial [14];
+    logic [29:0] level1 [10];
+    logic [29:0] level2 [7];
+    logic [29:0] level3 [5];
+    logic [29:0] level4 [4];
+    logic [29:0] level5 [3];
+    logic [29:0] level6 [2];
+    logic [5:0]  low;
+
+    assign rate = rate_tb[14*t +: 14];
+
+    // Partial products and 3:2 compressor levels
+    always_comb begin
+      for (int i = 0; i < 14; i++) begin
+        partial[i] = rate[i] ? 30'(lambda) << i : 30'd0;
+      end
+      for (int g = 0; g < 4; g++) begin
+        level1[2*g] = partial[3*g] ^ partial[3*g+1] ^ partial[3*g+2];
+        level1[2*g+1] = ((partial[3*g] & partial[3*g+1]) | (partial[3*g] & partial[3*g+2]) | (partial[3*g+1] & partial[3*g+2])) << 1;
+      end
+      level1[8] = partial[12];
+      level1[9] = partial[13];
+      for (int g = 0; g < 3; g++) begin
+        level2[2*g] = level1[3*g] ^ level1[3*g+1] ^ level1[3*g+2];
+        level2[2*g+1] = ((level1[3*g] & level1[3*g+1]) | (level1[3*g] & level1[3*g+2]) | (level1[3*g+1] & level1[3*g+2])) << 1;
+      end
+      level2[6] = level1[9];
+      for (int g = 0; g < 2; g++) begin
+        level3[2*g] = level2[3*g] ^ level2[3*g+1] ^ level2[3*g+2];
+        level3[2*g+1] = ((level2[3*g] & level2[3*g+1]) | (level2[3*g] & level2[3*g+2]) | (level2[3*g+1] & level2[3*g+2])) << 1;
+      end
+      level3[4] = level2[6];
+      level4[0] = level3[0] ^ level3[1] ^ level3[2];
+      level4[1] = ((level3[0] & level3[1]) | (level3[0] & level3[2]) | (level3[1] & level3[2])) << 1;
+      level4[2] = level3[3];
+      level4[3] = level3[4];
+      level5[0] = level4[0] ^ level4[1] ^ level4[2];
+      level5[1] = ((level4[0] & level4[1]) | (level4[0] & level4[2]) | (level4[1] & level4[2])) << 1;
+      level5[2] = level4[3];
+      level6[0] = level5[0] ^ level5[1] ^ level5[2];
+      level6[1] = ((level5[0] & level5[1]) | (level5[0] & level5[2]) | (level5[1] & level5[2])) << 1;
+    end
+
+    assign low = 6'(level6[0][3:0]) + 6'(level6[1][3:0]) + 6'd8;
+
+    always_ff @(posedge clk) begin
+      product_sum[t] <= level6[0][29:4];
+      product_carry[t] <= level6[1][29:4];
+      product_round[t] <= low[5:4];
+    end
+  end
+
   always_ff @(posedge clk) begin
     product_path <= rate_path;
     product_seq <= rate_seq;
-    for (int t = 0; t < 4; t++) begin
-      product[t] <= lambda * rate_tb[14*t +: 14];
-    end
   end
 
   // DISTORTIONS AND UPDATE CONTROL
@@ -177,8 +234,9 @@ module rdo_decide (
 
   // COST UPDATE
 
-  // round(lambda * R, 4) is the product shifted right by 4 with bit 3 as
-  // carry in. The update also finds whether the DCT cost is now the lower.
+  // round(lambda * R, 4) is the sum of the two vectors' bits 29:4 and the
+  // carry out of their bits 3:0 with 8 added. The update also finds whether
+  // the DCT cost is now the lower.
   logic [30:0] update_cost [4];
   logic [30:0] update_other [4];
   logic [3:0]  update_lower;
@@ -187,9 +245,11 @@ module rdo_decide (
     logic [30:0] own;
     logic [30:0] base;
     logic [30:0] addend;
-    logic        carry_in;
+    logic [30:0] second;
+    logic [1:0]  carry_in;
     logic [32:0] new_term;
     logic [32:0] addend_term;
+    logic [32:0] second_term;
     logic [32:0] other_term;
     logic [1:0]  constant_term;
 
@@ -206,25 +266,28 @@ module rdo_decide (
     always_comb begin
       if (product_valid) begin
         base = update_own_in ? own : dist_merge[update_path] ? 31'(dist_value[update_path][30*t +: 30]) : 31'd0;
-        addend = 31'(product[t][29:4]);
-        carry_in = product[t][3];
+        addend = 31'(product_sum[t]);
+        second = 31'(product_carry[t]);
+        carry_in = product_round[t];
       end else begin
         base = own;
         addend = 31'(dist_value[update_path][30*t +: 30]);
-        carry_in = 1'b0;
+        second = 31'd0;
+        carry_in = 2'd0;
       end
     end
 
-    assign update_cost[t] = base + addend + 31'(carry_in);
+    assign update_cost[t] = base + addend + second + 31'(carry_in);
 
     // DCT lower when the DCT cost is strictly below the TS cost, so equal
     // costs keep TS: the sign of new - other for a DCT update and of
     // other - new for a TS one, with the operands inverted in place.
     assign new_term = update_path ? {2'b00, base} : {2'b11, ~base};
     assign addend_term = update_path ? {2'b00, addend} : {2'b11, ~addend};
+    assign second_term = update_path ? {2'b00, second} : {2'b11, ~second};
     assign other_term = update_path ? {2'b11, ~update_other[t]} : {2'b00, update_other[t]};
-    assign constant_term = update_path ? 2'd1 + 2'(carry_in) : 2'd2 - 2'(carry_in);
-    assign update_lower[t] = $signed(new_term + addend_term + other_term + 33'(constant_term)) < 33'sd0;
+    assign constant_term = update_path ? 2'd1 + carry_in : 2'd3 - carry_in;
+    assign update_lower[t] = $signed(new_term + addend_term + second_term + other_term + 33'(constant_term)) < 33'sd0;
   end
 
   // ENTRY WRITES
