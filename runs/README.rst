@@ -58,4 +58,4 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 126,442
      - 17,717
 
-Bench runs on the RTL are recorded in bench.rst.
+Bench runs on the RTL are recorded in bench.rst. Unit timing estimates on the RTL are in the record "Logic depth of the decision and DCT units".
