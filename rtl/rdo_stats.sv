@@ -199,9 +199,11 @@ module rdo_stats (
     end
   end
 
+  // The new samples of a beat stay until the next beat, so that a gap inside
+  // the candidate does not lose them before the follow-on compare.
   always_ff @(posedge clk) begin
-    insert_new <= sample_new;
     if (compare_valid) begin
+      insert_new <= sample_new;
       distinct_count[compare_side] <= count_next;
       tb_distinct[compare_tb] <= count_next;
       for (int p = 0; p < 8; p++) begin
