@@ -369,10 +369,12 @@ module rdo_decide (
 
   // HEAD COPY
 
-  // The record stage reads a copy of the oldest entry with its TB choices
+  // The sum stage reads a copy of the oldest entry with its TB choices
   // made, so that no select by the head stands before its adders. An update
   // of the head entry writes the copy too, and the copy is reloaded in the
-  // cycle after the head moves or its gate comes.
+  // cycle after the head moves or its gate comes. The copy keeps both costs
+  // of a TB beside its choice, so the compare in the update drives only the
+  // choice bit.
   logic        copy_valid;
   logic        copy_ready;
   logic [1:0]  copy_pred;
@@ -383,7 +385,8 @@ module rdo_decide (
   logic        copy_cfg;
   logic        copy_both;
   logic [3:0]  copy_dct;
-  logic [30:0] copy_cost [4];
+  logic [30:0] copy_ts_cost [4];   // 0 when TS is off
+  logic [30:0] copy_dct_cost [4];
   logic        head_ready;
   logic        head_update;
   logic [3:0]  head_ts_live;
@@ -434,11 +437,64 @@ module rdo_decide (
     always_ff @(posedge clk) begin
       if (head_update) begin
         copy_dct[t] <= update_dct;
-        copy_cost[t] <= update_dct ? update_dct_cost : head_ts_live[t] ? update_ts_cost : 31'd0;
+        copy_ts_cost[t] <= head_ts_live[t] ? update_ts_cost : 31'd0;
+        copy_dct_cost[t] <= update_dct_cost;
       end else if (!copy_valid) begin
         copy_dct[t] <= entry_dct;
-        copy_cost[t] <= entry_dct ? entry_dct_cost[head][t] : head_ts_live[t] ? entry_ts_cost[head][t] : 31'd0;
+        copy_ts_cost[t] <= head_ts_live[t] ? entry_ts_cost[head][t] : 31'd0;
+        copy_dct_cost[t] <= entry_dct_cost[head][t];
       end
+    end
+  end
+
+  // SUM STAGE
+
+  // The issue takes the copy into pair sums, and the record follows a cycle
+  // later.
+  logic [1:0]  hold;
+  logic [30:0] chosen_cost [4];
+  logic        sum_valid;
+  logic        sum_cu_end;
+  logic [31:0] sum_low;    // TBs 0 and 1
+  logic [31:0] sum_high;   // TBs 2 and 3
+  logic [1:0]  sum_pred;
+  logic [1:0]  sum_region;
+  logic        sum_size;
+  logic        sum_dir;
+  logic        sum_frame;
+  logic        sum_cfg;
+  logic        sum_both;
+  logic [3:0]  sum_dct;
+
+  assign issue = copy_ready && hold == 2'd0;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      chosen_cost[t] = copy_dct[t] ? copy_dct_cost[t] : copy_ts_cost[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      sum_low <= 32'(chosen_cost[0]) + 32'(chosen_cost[1]);
+      sum_high <= 32'(chosen_cost[2]) + 32'(chosen_cost[3]);
+      sum_cu_end <= copy_pred == 2'd3 && copy_region == 2'd3;
+      sum_pred <= copy_pred;
+      sum_region <= copy_region;
+      sum_size <= copy_size;
+      sum_dir <= copy_dir;
+      sum_frame <= copy_frame;
+      sum_cfg <= copy_cfg;
+      sum_both <= copy_both;
+      sum_dct <= copy_dct;
     end
   end
 
@@ -452,24 +508,19 @@ module rdo_decide (
   logic        record_take;
   logic [32:0] run_total;
 
-  // The CU state settles over the three cycles after a record, so records
-  // leave at most every fourth cycle.
-  logic [1:0]  hold;
-  logic [30:0] candidate_cost;
-  logic [34:0] threshold;  // best - run, signed
+  // The CU state settles over the three cycles after a record, so issues
+  // come at most every fourth cycle.
+  logic [31:0] candidate_cost;
   logic        lower;
-  logic        cu_end;
   logic        take;
   logic [1:0]  winner;
-
-  assign issue = copy_ready && hold == 2'd0;
+  logic [34:0] threshold;  // best - run, signed
 
   // Every candidate cost fits 31 bits
-  assign candidate_cost = copy_cost[0] + copy_cost[1] + copy_cost[2] + copy_cost[3];
-  assign lower = $signed(35'(copy_cost[0]) + 35'(copy_cost[1]) + 35'(copy_cost[2]) + 35'(copy_cost[3]) - threshold) < 35'sd0;
-  assign cu_end = copy_pred == 2'd3 && copy_region == 2'd3;
-  assign take = copy_pred == 2'd0 || lower;
-  assign winner = take ? copy_pred : best_pred;
+  assign candidate_cost = sum_low + sum_high;
+  assign lower = $signed(35'(sum_low) + 35'(sum_high) - threshold) < 35'sd0;
+  assign take = sum_pred == 2'd0 || lower;
+  assign winner = take ? sum_pred : best_pred;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -482,24 +533,24 @@ module rdo_decide (
         head <= head + 2'd1;
       end
       hold <= issue ? 2'd3 : hold - 2'(hold != 2'd0);
-      rec_valid <= issue;
-      win_valid <= issue && cu_end;
+      rec_valid <= sum_valid;
+      win_valid <= sum_valid && sum_cu_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      rec_data[31:0] <= 32'(candidate_cost);
-      rec_data[35:32] <= copy_dct;
-      rec_data[36] <= copy_size;
-      rec_data[38:37] <= copy_region;
-      rec_data[40:39] <= copy_pred;
-      rec_data[41] <= cu_end;
-      rec_data[43:42] <= cu_end ? winner : 2'd0;
-      rec_data[44] <= copy_frame;
-      rec_data[45] <= copy_cfg;
-      rec_data[46] <= copy_both;
-      rec_data[47] <= copy_dir;
+    if (sum_valid) begin
+      rec_data[31:0] <= candidate_cost;
+      rec_data[35:32] <= sum_dct;
+      rec_data[36] <= sum_size;
+      rec_data[38:37] <= sum_region;
+      rec_data[40:39] <= sum_pred;
+      rec_data[41] <= sum_cu_end;
+      rec_data[43:42] <= sum_cu_end ? winner : 2'd0;
+      rec_data[44] <= sum_frame;
+      rec_data[45] <= sum_cfg;
+      rec_data[46] <= sum_both;
+      rec_data[47] <= sum_dir;
       win_pred <= winner;
       record_take <= take;
     end
