@@ -763,24 +763,63 @@ module rdo_dct_path (
 
   // RECONSTRUCTION
 
+  // The dequantization sum is registered before its shift, because the
+  // distortion reaches the decision well ahead of the DCT rate.
+  logic signed [24:0] dequant_sum [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      dequant_sum[i] = 25'(dequant_half[i][0]) + (25'(dequant_half[i][1]) <<< 6)
+                     + 25'($signed({1'b0, dequant_offset[i]}));
+    end
+  end
+
+  logic               shift_valid;
+  logic signed [24:0] shift_product [4];
+  logic [3:0]         shift_amount;
+  logic signed [16:0] shift_value [4];
+  logic               shift_size;
+  logic [1:0]         shift_seq;
+  logic [1:0]         shift_tb;
+  logic               shift_first;
+  logic               shift_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= dequant_valid;
+    end
+  end
+
+  always_ff @(posedge column_clock) begin
+    for (int i = 0; i < 4; i++) begin
+      shift_product[i] <= dequant_sum[i];
+      shift_value[i] <= dequant_value[i];
+    end
+    shift_amount <= dequant_shift;
+    shift_size <= dequant_size;
+    shift_seq <= dequant_seq;
+    shift_tb <= dequant_tb;
+    shift_first <= dequant_first;
+    shift_last <= dequant_last;
+  end
+
   // A reconstruction outside 18 bits is more than 16383 away from any coefficient
   logic [23:0]        far_above;                  // bits that land above reconstruction bit 17
-  logic signed [24:0] dequant_product [4];
   logic signed [24:0] dequant_shifted [4];
   logic [3:0]         dequant_far;
 
   always_comb begin
     for (int b = 0; b < 24; b++) begin
-      far_above[b] = b >= 17 + int'(dequant_shift);
+      far_above[b] = b >= 17 + int'(shift_amount);
     end
     for (int i = 0; i < 4; i++) begin
-      dequant_product[i] = 25'(dequant_half[i][0]) + (25'(dequant_half[i][1]) <<< 6)
-                         + 25'($signed({1'b0, dequant_offset[i]}));
-      dequant_shifted[i] = dequant_product[i] >>> dequant_shift;
-      if (dequant_product[i][24]) begin
-        dequant_far[i] = !(&(dequant_product[i][23:0] | ~far_above));
+      dequant_shifted[i] = shift_product[i] >>> shift_amount;
+      if (shift_product[i][24]) begin
+        dequant_far[i] = !(&(shift_product[i][23:0] | ~far_above));
       end else begin
-        dequant_far[i] = |(dequant_product[i][23:0] & far_above);
+        dequant_far[i] = |(shift_product[i][23:0] & far_above);
       end
     end
   end
@@ -799,7 +838,7 @@ module rdo_dct_path (
     if (!rst_n) begin
       reconstruction_valid <= 1'b0;
     end else begin
-      reconstruction_valid <= dequant_valid;
+      reconstruction_valid <= shift_valid;
     end
   end
 
@@ -809,13 +848,13 @@ module rdo_dct_path (
     end
     reconstruction_far <= dequant_far;
     for (int i = 0; i < 4; i++) begin
-      reconstruction_value[i] <= dequant_value[i];
+      reconstruction_value[i] <= shift_value[i];
     end
-    reconstruction_size <= dequant_size;
-    reconstruction_seq <= dequant_seq;
-    reconstruction_tb <= dequant_tb;
-    reconstruction_first <= dequant_first;
-    reconstruction_last <= dequant_last;
+    reconstruction_size <= shift_size;
+    reconstruction_seq <= shift_seq;
+    reconstruction_tb <= shift_tb;
+    reconstruction_first <= shift_first;
+    reconstruction_last <= shift_last;
   end
 
   // ERROR
@@ -897,13 +936,35 @@ module rdo_dct_path (
 
   // PAIR SUMS
 
-  logic [28:0] square_pair [2];
+  // The low and high halves of the squares are summed across each pair
+  // first, and the pair sums follow a cycle later.
+  logic        half_valid;
+  logic [21:0] half_low [2];
+  logic [21:0] half_high [2];
+  logic        half_size;
+  logic [1:0]  half_seq;
+  logic [1:0]  half_tb;
+  logic        half_first;
+  logic        half_last;
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      square_pair[k] = 29'(square_half[2*k][0]) + 29'(square_half[2*k+1][0])
-                     + (29'(square_half[2*k][1]) << 7) + (29'(square_half[2*k+1][1]) << 7);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_valid <= 1'b0;
+    end else begin
+      half_valid <= square_valid;
     end
+  end
+
+  always_ff @(posedge column_clock) begin
+    for (int k = 0; k < 2; k++) begin
+      half_low[k] <= 22'(square_half[2*k][0]) + 22'(square_half[2*k+1][0]);
+      half_high[k] <= 22'(square_half[2*k][1]) + 22'(square_half[2*k+1][1]);
+    end
+    half_size <= square_size;
+    half_seq <= square_seq;
+    half_tb <= square_tb;
+    half_first <= square_first;
+    half_last <= square_last;
   end
 
   logic        sum_valid;
@@ -918,19 +979,19 @@ module rdo_dct_path (
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= square_valid;
+      sum_valid <= half_valid;
     end
   end
 
   always_ff @(posedge column_clock) begin
-    for (int i = 0; i < 2; i++) begin
-      pair_sum[i] <= square_pair[i];
+    for (int k = 0; k < 2; k++) begin
+      pair_sum[k] <= 29'(half_low[k]) + (29'(half_high[k]) << 7);
     end
-    sum_size <= square_size;
-    sum_seq <= square_seq;
-    sum_tb <= square_tb;
-    sum_first <= square_first;
-    sum_last <= square_last;
+    sum_size <= half_size;
+    sum_seq <= half_seq;
+    sum_tb <= half_tb;
+    sum_first <= half_first;
+    sum_last <= half_last;
   end
 
   // GROUP TOTAL
@@ -1021,7 +1082,8 @@ module rdo_dct_path (
 
   assign column_enable = reading || operand_valid || part_valid
                        || coefficient_valid || second_valid || product_valid || dct_wr_valid || dequant_valid
-                       || reconstruction_valid || error_valid || square_valid || sum_valid || total_valid;
+                       || shift_valid || reconstruction_valid || error_valid || square_valid || half_valid
+                       || sum_valid || total_valid;
 
   // CHECKS
 

@@ -327,24 +327,59 @@ module rdo_ts_path (
 
   // RECONSTRUCTION
 
+  // The dequantization sum is registered before its shift, because the
+  // distortion reaches the decision well ahead of the TS rate.
+  logic signed [24:0] dequant_sum [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      dequant_sum[i] = 25'(dequant_half[i][0]) + (25'(dequant_half[i][1]) <<< 6)
+                     + 25'($signed({1'b0, dequant_offset[i]}));
+    end
+  end
+
+  logic               shift_valid;
+  logic signed [24:0] shift_product [4];
+  logic [3:0]         shift_amount;
+  logic [43:0]        shift_residual;
+  logic [3:0]         shift_index;
+  logic               shift_size;
+  logic [1:0]         shift_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= dequant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      shift_product[i] <= dequant_sum[i];
+    end
+    shift_amount <= dequant_shift;
+    shift_residual <= dequant_residual;
+    shift_index <= dequant_index;
+    shift_size <= dequant_size;
+    shift_seq <= dequant_seq;
+  end
+
   // A reconstruction outside 14 bits is more than 4095 away from any residual
   logic [23:0]        far_above;                  // bits that land above reconstruction bit 13
-  logic signed [24:0] dequant_product [4];
   logic signed [24:0] dequant_shifted [4];
   logic [3:0]         dequant_far;
 
   always_comb begin
     for (int b = 0; b < 24; b++) begin
-      far_above[b] = b >= 13 + int'(dequant_shift);
+      far_above[b] = b >= 13 + int'(shift_amount);
     end
     for (int i = 0; i < 4; i++) begin
-      dequant_product[i] = 25'(dequant_half[i][0]) + (25'(dequant_half[i][1]) <<< 6)
-                         + 25'($signed({1'b0, dequant_offset[i]}));
-      dequant_shifted[i] = dequant_product[i] >>> dequant_shift;
-      if (dequant_product[i][24]) begin
-        dequant_far[i] = !(&(dequant_product[i][23:0] | ~far_above));
+      dequant_shifted[i] = shift_product[i] >>> shift_amount;
+      if (shift_product[i][24]) begin
+        dequant_far[i] = !(&(shift_product[i][23:0] | ~far_above));
       end else begin
-        dequant_far[i] = |(dequant_product[i][23:0] & far_above);
+        dequant_far[i] = |(shift_product[i][23:0] & far_above);
       end
     end
   end
@@ -361,7 +396,7 @@ module rdo_ts_path (
     if (!rst_n) begin
       reconstruction_valid <= 1'b0;
     end else begin
-      reconstruction_valid <= dequant_valid;
+      reconstruction_valid <= shift_valid;
     end
   end
 
@@ -370,10 +405,10 @@ module rdo_ts_path (
       reconstruction[i] <= dequant_shifted[i][13:0];
     end
     reconstruction_far <= dequant_far;
-    reconstruction_residual <= dequant_residual;
-    reconstruction_index <= dequant_index;
-    reconstruction_size <= dequant_size;
-    reconstruction_seq <= dequant_seq;
+    reconstruction_residual <= shift_residual;
+    reconstruction_index <= shift_index;
+    reconstruction_size <= shift_size;
+    reconstruction_seq <= shift_seq;
   end
 
   // ERROR
@@ -485,6 +520,33 @@ module rdo_ts_path (
     sum_seq <= square_seq;
   end
 
+  // BEAT TOTAL
+
+  logic        total_valid;
+  logic [25:0] total_sum;
+  logic [3:0]  total_tb;
+  logic        total_first;
+  logic        total_last;
+  logic        total_size;
+  logic [1:0]  total_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      total_valid <= 1'b0;
+    end else begin
+      total_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    total_sum <= 26'(pair_sum[0]) + 26'(pair_sum[1]);
+    total_tb <= sum_tb;
+    total_first <= sum_first;
+    total_last <= sum_last;
+    total_size <= sum_size;
+    total_seq <= sum_seq;
+  end
+
   // DISTORTION
 
   // Each TB has its own adder so that no select sits in front of the carry chain
@@ -495,26 +557,26 @@ module rdo_ts_path (
 
   rdo_clock_gate u_energy_gate (
     .clk         (clk),
-    .enable      (sum_valid | ~rst_n),
+    .enable      (total_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (energy_clock)
   );
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      energy_next[t] = (sum_first ? 30'd0 : energy[t]) + 30'(pair_sum[0]) + 30'(pair_sum[1]);
+      energy_next[t] = (total_first ? 30'd0 : energy[t]) + 30'(total_sum);
     end
   end
 
   always_ff @(posedge energy_clock) begin
     for (int t = 0; t < 4; t++) begin
-      if (sum_valid && sum_tb[t]) begin
+      if (total_valid && total_tb[t]) begin
         energy[t] <= energy_next[t];
       end
     end
-    if (sum_valid && sum_last) begin
-      ts_dist_seq <= sum_seq;
-      distortion_size <= sum_size;
+    if (total_valid && total_last) begin
+      ts_dist_seq <= total_seq;
+      distortion_size <= total_size;
     end
   end
 
@@ -522,7 +584,7 @@ module rdo_ts_path (
     if (!rst_n) begin
       ts_dist_valid <= 1'b0;
     end else begin
-      ts_dist_valid <= sum_valid && sum_last;
+      ts_dist_valid <= total_valid && total_last;
     end
   end
 
