@@ -29,6 +29,18 @@ early-ci: column-synth
 	$(SIGNOFF) run signoff/bergamot_rdo.toml --early $(BLOCK_PLACED) --out build/signoff/early-bergamot_rdo
 	$(SIGNOFF) run signoff/rdo_column.toml --early $(COLUMN_WORK)/synth.v --out build/signoff/early-rdo_column
 
+# FOUR-STATE RUN
+# Icarus skips the concurrent assertions, which the Verilator benches check.
+FOURSTATE_WORK = $(BLOCK_ROOT)/build/fourstate
+FOURSTATE_MODELS = $(addprefix $(BLOCK_ROOT)/tb/models/,ICGx1_ASAP7_75t_L.sv fakeram_256x64.sv fakeram7_256x32.sv)
+
+fourstate:
+	mkdir -p $(FOURSTATE_WORK)
+	iverilog -g2012 -gsupported-assertions -o $(FOURSTATE_WORK)/sim $(FOURSTATE_MODELS) $(BLOCK_RTL_FILES) $(BLOCK_ROOT)/tb/fourstate_tb.sv
+	vvp -n $(FOURSTATE_WORK)/sim > $(FOURSTATE_WORK)/sim.log
+	grep FOURSTATE $(FOURSTATE_WORK)/sim.log
+	grep -q '^FOURSTATE PASS' $(FOURSTATE_WORK)/sim.log
+
 # CI
 ci:
 	bash scripts/ci.sh

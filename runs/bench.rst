@@ -49,3 +49,12 @@ Mutants
 -------
 
 ``--only mutants`` stopped before drawing any mutant: with no mutant on, the workload and latency runs failed on the RTL as Yosys reads it, at the winner field of the third residual beat. The cause was a Verilator misreading of the part-selects that Yosys emits for the tile buffer's indexed writes, not the drain clock gate. The run record Mutants gives the diagnosis and the fix.
+
+Four-state run
+--------------
+
+``make fourstate`` runs tb/fourstate_tb.sv under Icarus 13 (``-gsupported-assertions``, which skips the concurrent assertions) and passes on 5ea6ccb::
+
+   FOURSTATE PASS: 16 records, no control output unknown
+
+Before that it reported 37 cycles after reset (cycles 4 to 40) as unknown, while printing ``in_ready 1 rec_valid 0 res_valid 0``. Icarus 13 gives 1 for ``$isunknown`` of a concatenation of known bits, so the bench now tests each output alone. A copy of the tile buffer without the reset of ``buffer_count``, built in the build folder, fails as it should (``FOURSTATE FAIL: 655 errors``, ``res_valid x`` from cycle 4). The run is not in CI.

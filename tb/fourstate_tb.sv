@@ -45,7 +45,8 @@ module fourstate_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle >= 4 && rst_n) begin
-      if ($isunknown({in_ready, rec_valid, res_valid})) begin
+      // Icarus 13 reports a known concatenation as unknown, so each output is tested alone
+      if ($isunknown(in_ready) || $isunknown(rec_valid) || $isunknown(res_valid)) begin
         errors = errors + 1;
         $display("FAIL cycle %0d: control output unknown (in_ready %b rec_valid %b res_valid %b)", cycle, in_ready, rec_valid, res_valid);
       end
