@@ -29,4 +29,4 @@ The input admits a candidate only when its resources are free. In every run the 
 
 The column misses more, because its bench loads only registers 0x00 and 0x03 with moderate values. Registers 0x01, 0x02, 0x04 and the parity injection are never written there, and no level of either path is clipped. The block bench covers all of those.
 
-Not run: coverage with the workload run.
+With the workload run, after the throughput fix, ``--only coverage`` gives 99.88% of lines (1,626 of 1,628) and 99.82% of branches (569 of 570) on the block (e7ebef3). Only rdo_dct_path.sv lines 282 and 283 stay unreached, the case of both transpose halves waiting for the column stage at once.

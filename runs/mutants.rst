@@ -71,3 +71,26 @@ No port-level test can catch the four survivors:
 - 94: ``column_size`` inverted in rdo_dct_path. The inverted output also feeds the register's hold path, so the stored value flips every cycle and is right again in the first cycle of every column. That is the only cycle that reads it. The mutant is equivalent, but the proof did not finish within the time allowed.
 
 Not run: the full draw with the workload run, and the column (its configuration has no mutants check).
+
+Full draw after the throughput fix
+----------------------------------
+
+With three TS level slots in the estimator the workload run passes, and ``signoff run signoff/bergamot_rdo.toml --only coverage,mutants -j 3`` ran the whole bench (e7ebef3, 918 s for mutants):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+   * - all modules
+     - 29 of 30 (96.7%), 1 more proved equivalent and replaced
+     - 26
+   * - control logic
+     - 19 of 20 (95%), 1 more proved equivalent and replaced
+     - 14
+
+Two mutants survive:
+
+- 9 (all modules): the clock of configuration word 19 inverted at its clock gate, as above. The word loads half a cycle early while no candidate is in flight, which no output shows.
+- 102 (control logic): the reset of ``ts_filled`` in rdo_rate_est lost. From the bench's start state the flags happen to come up clear, and after a reset in mid-traffic every slot is refilled before it is read. No run starts with a filled flag set and no candidate to clear it. A run that reaches that state from the ports was not found; it stays listed here.
