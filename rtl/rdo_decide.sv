@@ -63,10 +63,16 @@ module rdo_decide (
 
   // RATE TERMS
 
+  // lambda * R is kept in carry-save form, a sum and a carry vector, so that
+  // the late rate input sees no carry chain before its register. The update
+  // adds both vectors. Every vector of the tree is at most the product, which
+  // is below 2^30, so no bit is lost at 30 bits.
   logic        product_valid;
   logic        product_path;
   logic [1:0]  product_seq;
-  logic [29:0] product [4];  // lambda * R
+  logic [25:0] product_sum [4];    // bits 29:4 of the sum vector
+  logic [25:0] product_carry [4];  // bits 29:4 of the carry vector
+  logic [1:0]  product_round [4];  // carry of bits 3:0 with the rounding half
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,12 +82,63 @@ module rdo_decide (
     end
   end
 
+  for (genvar t = 0; t < 4; t++) begin : g_product
+    logic [13:0] rate;
+    logic [29:0] partial [14];
+    logic [29:0] level1 [10];
+    logic [29:0] level2 [7];
+    logic [29:0] level3 [5];
+    logic [29:0] level4 [4];
+    logic [29:0] level5 [3];
+    logic [29:0] level6 [2];
+    logic [5:0]  low;
+
+    assign rate = rate_tb[14*t +: 14];
+
+    // Partial products and 3:2 compressor levels
+    always_comb begin
+      for (int i = 0; i < 14; i++) begin
+        partial[i] = rate[i] ? 30'(lambda) << i : 30'd0;
+      end
+      for (int g = 0; g < 4; g++) begin
+        level1[2*g] = partial[3*g] ^ partial[3*g+1] ^ partial[3*g+2];
+        level1[2*g+1] = ((partial[3*g] & partial[3*g+1]) | (partial[3*g] & partial[3*g+2]) | (partial[3*g+1] & partial[3*g+2])) << 1;
+      end
+      level1[8] = partial[12];
+      level1[9] = partial[13];
+      for (int g = 0; g < 3; g++) begin
+        level2[2*g] = level1[3*g] ^ level1[3*g+1] ^ level1[3*g+2];
+        level2[2*g+1] = ((level1[3*g] & level1[3*g+1]) | (level1[3*g] & level1[3*g+2]) | (level1[3*g+1] & level1[3*g+2])) << 1;
+      end
+      level2[6] = level1[9];
+      for (int g = 0; g < 2; g++) begin
+        level3[2*g] = level2[3*g] ^ level2[3*g+1] ^ level2[3*g+2];
+        level3[2*g+1] = ((level2[3*g] & level2[3*g+1]) | (level2[3*g] & level2[3*g+2]) | (level2[3*g+1] & level2[3*g+2])) << 1;
+      end
+      level3[4] = level2[6];
+      level4[0] = level3[0] ^ level3[1] ^ level3[2];
+      level4[1] = ((level3[0] & level3[1]) | (level3[0] & level3[2]) | (level3[1] & level3[2])) << 1;
+      level4[2] = level3[3];
+      level4[3] = level3[4];
+      level5[0] = level4[0] ^ level4[1] ^ level4[2];
+      level5[1] = ((level4[0] & level4[1]) | (level4[0] & level4[2]) | (level4[1] & level4[2])) << 1;
+      level5[2] = level4[3];
+      level6[0] = level5[0] ^ level5[1] ^ level5[2];
+      level6[1] = ((level5[0] & level5[1]) | (level5[0] & level5[2]) | (level5[1] & level5[2])) << 1;
+    end
+
+    assign low = 6'(level6[0][3:0]) + 6'(level6[1][3:0]) + 6'd8;
+
+    always_ff @(posedge clk) begin
+      product_sum[t] <= level6[0][29:4];
+      product_carry[t] <= level6[1][29:4];
+      product_round[t] <= low[5:4];
+    end
+  end
+
   always_ff @(posedge clk) begin
     product_path <= rate_path;
     product_seq <= rate_seq;
-    for (int t = 0; t < 4; t++) begin
-      product[t] <= lambda * rate_tb[14*t +: 14];
-    end
   end
 
   // DISTORTIONS AND UPDATE CONTROL
@@ -177,8 +234,9 @@ module rdo_decide (
 
   // COST UPDATE
 
-  // round(lambda * R, 4) is the product shifted right by 4 with bit 3 as
-  // carry in. The update also finds whether the DCT cost is now the lower.
+  // round(lambda * R, 4) is the sum of the two vectors' bits 29:4 and the
+  // carry out of their bits 3:0 with 8 added. The update also finds whether
+  // the DCT cost is now the lower.
   logic [30:0] update_cost [4];
   logic [30:0] update_other [4];
   logic [3:0]  update_lower;
@@ -187,9 +245,11 @@ module rdo_decide (
     logic [30:0] own;
     logic [30:0] base;
     logic [30:0] addend;
-    logic        carry_in;
+    logic [30:0] second;
+    logic [1:0]  carry_in;
     logic [32:0] new_term;
     logic [32:0] addend_term;
+    logic [32:0] second_term;
     logic [32:0] other_term;
     logic [1:0]  constant_term;
 
@@ -206,25 +266,28 @@ module rdo_decide (
     always_comb begin
       if (product_valid) begin
         base = update_own_in ? own : dist_merge[update_path] ? 31'(dist_value[update_path][30*t +: 30]) : 31'd0;
-        addend = 31'(product[t][29:4]);
-        carry_in = product[t][3];
+        addend = 31'(product_sum[t]);
+        second = 31'(product_carry[t]);
+        carry_in = product_round[t];
       end else begin
         base = own;
         addend = 31'(dist_value[update_path][30*t +: 30]);
-        carry_in = 1'b0;
+        second = 31'd0;
+        carry_in = 2'd0;
       end
     end
 
-    assign update_cost[t] = base + addend + 31'(carry_in);
+    assign update_cost[t] = base + addend + second + 31'(carry_in);
 
     // DCT lower when the DCT cost is strictly below the TS cost, so equal
     // costs keep TS: the sign of new - other for a DCT update and of
     // other - new for a TS one, with the operands inverted in place.
     assign new_term = update_path ? {2'b00, base} : {2'b11, ~base};
     assign addend_term = update_path ? {2'b00, addend} : {2'b11, ~addend};
+    assign second_term = update_path ? {2'b00, second} : {2'b11, ~second};
     assign other_term = update_path ? {2'b11, ~update_other[t]} : {2'b00, update_other[t]};
-    assign constant_term = update_path ? 2'd1 + 2'(carry_in) : 2'd2 - 2'(carry_in);
-    assign update_lower[t] = $signed(new_term + addend_term + other_term + 33'(constant_term)) < 33'sd0;
+    assign constant_term = update_path ? 2'd1 + carry_in : 2'd3 - carry_in;
+    assign update_lower[t] = $signed(new_term + addend_term + second_term + other_term + 33'(constant_term)) < 33'sd0;
   end
 
   // ENTRY WRITES
@@ -306,10 +369,12 @@ module rdo_decide (
 
   // HEAD COPY
 
-  // The record stage reads a copy of the oldest entry with its TB choices
+  // The sum stage reads a copy of the oldest entry with its TB choices
   // made, so that no select by the head stands before its adders. An update
   // of the head entry writes the copy too, and the copy is reloaded in the
-  // cycle after the head moves or its gate comes.
+  // cycle after the head moves or its gate comes. The copy keeps both costs
+  // of a TB beside its choice, so the compare in the update drives only the
+  // choice bit.
   logic        copy_valid;
   logic        copy_ready;
   logic [1:0]  copy_pred;
@@ -320,7 +385,8 @@ module rdo_decide (
   logic        copy_cfg;
   logic        copy_both;
   logic [3:0]  copy_dct;
-  logic [30:0] copy_cost [4];
+  logic [30:0] copy_ts_cost [4];   // 0 when TS is off
+  logic [30:0] copy_dct_cost [4];
   logic        head_ready;
   logic        head_update;
   logic [3:0]  head_ts_live;
@@ -371,11 +437,64 @@ module rdo_decide (
     always_ff @(posedge clk) begin
       if (head_update) begin
         copy_dct[t] <= update_dct;
-        copy_cost[t] <= update_dct ? update_dct_cost : head_ts_live[t] ? update_ts_cost : 31'd0;
+        copy_ts_cost[t] <= head_ts_live[t] ? update_ts_cost : 31'd0;
+        copy_dct_cost[t] <= update_dct_cost;
       end else if (!copy_valid) begin
         copy_dct[t] <= entry_dct;
-        copy_cost[t] <= entry_dct ? entry_dct_cost[head][t] : head_ts_live[t] ? entry_ts_cost[head][t] : 31'd0;
+        copy_ts_cost[t] <= head_ts_live[t] ? entry_ts_cost[head][t] : 31'd0;
+        copy_dct_cost[t] <= entry_dct_cost[head][t];
       end
+    end
+  end
+
+  // SUM STAGE
+
+  // The issue takes the copy into pair sums, and the record follows a cycle
+  // later.
+  logic [1:0]  hold;
+  logic [30:0] chosen_cost [4];
+  logic        sum_valid;
+  logic        sum_cu_end;
+  logic [31:0] sum_low;    // TBs 0 and 1
+  logic [31:0] sum_high;   // TBs 2 and 3
+  logic [1:0]  sum_pred;
+  logic [1:0]  sum_region;
+  logic        sum_size;
+  logic        sum_dir;
+  logic        sum_frame;
+  logic        sum_cfg;
+  logic        sum_both;
+  logic [3:0]  sum_dct;
+
+  assign issue = copy_ready && hold == 2'd0;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      chosen_cost[t] = copy_dct[t] ? copy_dct_cost[t] : copy_ts_cost[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      sum_low <= 32'(chosen_cost[0]) + 32'(chosen_cost[1]);
+      sum_high <= 32'(chosen_cost[2]) + 32'(chosen_cost[3]);
+      sum_cu_end <= copy_pred == 2'd3 && copy_region == 2'd3;
+      sum_pred <= copy_pred;
+      sum_region <= copy_region;
+      sum_size <= copy_size;
+      sum_dir <= copy_dir;
+      sum_frame <= copy_frame;
+      sum_cfg <= copy_cfg;
+      sum_both <= copy_both;
+      sum_dct <= copy_dct;
     end
   end
 
@@ -389,24 +508,19 @@ module rdo_decide (
   logic        record_take;
   logic [32:0] run_total;
 
-  // The CU state settles over the three cycles after a record, so records
-  // leave at most every fourth cycle.
-  logic [1:0]  hold;
-  logic [30:0] candidate_cost;
-  logic [34:0] threshold;  // best - run, signed
+  // The CU state settles over the three cycles after a record, so issues
+  // come at most every fourth cycle.
+  logic [31:0] candidate_cost;
   logic        lower;
-  logic        cu_end;
   logic        take;
   logic [1:0]  winner;
-
-  assign issue = copy_ready && hold == 2'd0;
+  logic [34:0] threshold;  // best - run, signed
 
   // Every candidate cost fits 31 bits
-  assign candidate_cost = copy_cost[0] + copy_cost[1] + copy_cost[2] + copy_cost[3];
-  assign lower = $signed(35'(copy_cost[0]) + 35'(copy_cost[1]) + 35'(copy_cost[2]) + 35'(copy_cost[3]) - threshold) < 35'sd0;
-  assign cu_end = copy_pred == 2'd3 && copy_region == 2'd3;
-  assign take = copy_pred == 2'd0 || lower;
-  assign winner = take ? copy_pred : best_pred;
+  assign candidate_cost = sum_low + sum_high;
+  assign lower = $signed(35'(sum_low) + 35'(sum_high) - threshold) < 35'sd0;
+  assign take = sum_pred == 2'd0 || lower;
+  assign winner = take ? sum_pred : best_pred;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -419,24 +533,24 @@ module rdo_decide (
         head <= head + 2'd1;
       end
       hold <= issue ? 2'd3 : hold - 2'(hold != 2'd0);
-      rec_valid <= issue;
-      win_valid <= issue && cu_end;
+      rec_valid <= sum_valid;
+      win_valid <= sum_valid && sum_cu_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      rec_data[31:0] <= 32'(candidate_cost);
-      rec_data[35:32] <= copy_dct;
-      rec_data[36] <= copy_size;
-      rec_data[38:37] <= copy_region;
-      rec_data[40:39] <= copy_pred;
-      rec_data[41] <= cu_end;
-      rec_data[43:42] <= cu_end ? winner : 2'd0;
-      rec_data[44] <= copy_frame;
-      rec_data[45] <= copy_cfg;
-      rec_data[46] <= copy_both;
-      rec_data[47] <= copy_dir;
+    if (sum_valid) begin
+      rec_data[31:0] <= candidate_cost;
+      rec_data[35:32] <= sum_dct;
+      rec_data[36] <= sum_size;
+      rec_data[38:37] <= sum_region;
+      rec_data[40:39] <= sum_pred;
+      rec_data[41] <= sum_cu_end;
+      rec_data[43:42] <= sum_cu_end ? winner : 2'd0;
+      rec_data[44] <= sum_frame;
+      rec_data[45] <= sum_cfg;
+      rec_data[46] <= sum_both;
+      rec_data[47] <= sum_dir;
       win_pred <= winner;
       record_take <= take;
     end
