@@ -1,4 +1,5 @@
 include flow/block.mk
+include flow/rdo_column/column.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

@@ -1,0 +1,72 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set corner $::env(VIEW_CORNER)
+set stage_db $::env(BLOCK_VIEW_DB)
+set views $::env(VIEWS_DIR)
+set stage [file rootname [file tail $stage_db]]
+set design $::env(DESIGN_NAME)
+
+# LIBERTY OF ONE CORNER
+# Each view is written in a session of its own. With several corners loaded,
+# every view takes the slow corner's clock-to-output and hides hold at the column.
+switch $corner {
+    slow    { set suffix ss; set cell_libs $::env(WC_NLDM_LIB_FILES) }
+    typical { set suffix tt; set cell_libs $::env(TC_NLDM_LIB_FILES) }
+    fast    { set suffix ff; set cell_libs $::env(BC_NLDM_LIB_FILES) }
+    default { error "VIEW_CORNER must be slow, typical or fast, not $corner" }
+}
+foreach lib [concat $cell_libs $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+
+# DESIGN
+if {![file exists $stage_db]} {
+    error "views: missing $stage_db"
+}
+read_db $stage_db
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The clock is taken without a driving cell, because write_timing_model counts
+# that cell's delay into every arc of the model. scan_en stays free, so the
+# model keeps the shift arcs as well as the functional ones.
+set ::env(SDC_DRIVE_CLOCK) 0
+set tree_built [expr {[scan $stage %d] >= 4}]
+set ::clock_tree_built $tree_built
+read_sdc $::env(BLOCK_SDC)
+
+# PARASITICS
+set spef [file join [file dirname $stage_db] [file rootname [file tail $stage_db]].spef]
+if {[file exists $spef]} {
+    read_spef $spef
+    set parasitics "SPEF $spef"
+} elseif {[scan $stage %d] >= 3} {
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+} else {
+    error "views: $stage is not placed and has no SPEF"
+}
+
+# CLOCK ARRIVAL
+# The column's port budgets count from the copies' mean register arrival. It
+# is taken at the slow corner, where the budgets bind.
+if {$corner eq "slow"} {
+    set arrival [mean_clock_arrival clk]
+    set out [open [file join $views ${design}_arrival.tcl] w]
+    puts $out "# Mean register arrival of clk inside $design, slow corner, from $stage ($parasitics)"
+    puts $out [format "set copy_arrival %.1f" $arrival]
+    close $out
+    puts "views: mean register arrival [format %.1f $arrival] ps at $corner"
+}
+
+# TIMING MODEL
+# write_timing_model adds the source latency into the model, so it is zeroed.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$suffix [file join $views ${design}_$suffix.lib]
+puts "views: ${design}_$suffix.lib from $stage ($parasitics)"
+
+# ABSTRACT AND NETLIST
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
+    write_verilog -remove_cells [find_physical_only_masters] [file join $views $design.v]
+    puts "views: $design.lef and $design.v from $stage"
+}
