@@ -93,7 +93,9 @@ set_output_delay -clock clk_copies -min 0.0 $south_outputs
 
 # RESET
 # rst_n is asynchronous and reaches only the first stage of each copy's
-# reset synchronizer. The bound keeps the pin-to-stage wire short.
+# reset synchronizer. The bound keeps the pin-to-stage wire short. The input
+# delay only gives the path a start, and the bound replaces its check.
+set_input_delay -clock clk_copies 0.0 [get_ports rst_n]
 set_max_delay 455.0 -ignore_clock_latency -from [get_ports rst_n]
 
 # An asynchronous input has no hold relation to clk.

@@ -33,3 +33,106 @@ check-twins-negative:
 		{ echo "check-twins-negative: the checker failed for another reason"; \
 		  cat $(BLOCK_ROOT)/build/check_twins_negative.out; exit 1; }
 	@echo "check-twins-negative: moved twin pin detected"
+
+# COLUMN FLOW
+# Every strip is 8.64 um wide, the least common multiple of the row height
+# and of the track pitches of M1 to M9, so the copies stay on the column's
+# tracks. It holds the port buffers and, in the west strip, the column's clock
+# and reset distribution.
+COLUMN_STRIP_UM ?= 8.64
+COLUMN_VARIANT ?= base
+COLUMN_CORES ?= 2
+COLUMN_RESULTS = $(BLOCK_WORK)/results/asap7/rdo_column/$(COLUMN_VARIANT)
+COLUMN_REPORTS = $(BLOCK_WORK)/reports/asap7/rdo_column/$(COLUMN_VARIANT)
+COLUMN_LOGS = $(BLOCK_WORK)/logs/asap7/rdo_column/$(COLUMN_VARIANT)
+COLUMN_OUTLINE = $(COLUMN_RESULTS)/outline.mk
+COLUMN_NETLIST = $(BLOCK_ROOT)/build/column/synth.v
+BLOCK_GDS = $(BLOCK_VIEW_RESULTS)/6_final.gds
+
+COLUMN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(BLOCK_ROOT)/flow/rdo_column/config.mk \
+	WORK_HOME=$(BLOCK_WORK) FLOW_VARIANT=$(COLUMN_VARIANT) NUM_CORES=$(COLUMN_CORES) \
+	BLOCK_ROOT=$(BLOCK_ROOT) VIEWS_DIR=$(VIEWS_DIR) BLOCK_GDS=$(BLOCK_GDS) \
+	COLUMN_NETLIST=$(COLUMN_NETLIST) COLUMN_OUTLINE=$(COLUMN_OUTLINE) COLUMN_STRIP_UM=$(COLUMN_STRIP_UM) \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+.PHONY: column-outline column-floorplan column-place column-cts column-route column-final
+
+$(COLUMN_OUTLINE): $(VIEWS_DIR)/bergamot_rdo.lef
+	@mkdir -p $(COLUMN_RESULTS)
+	tclsh $(BLOCK_ROOT)/flow/rdo_column/outline.tcl $< $(COLUMN_STRIP_UM) $@
+
+column-outline: $(COLUMN_OUTLINE)
+
+$(COLUMN_NETLIST):
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) column-synth
+
+# ORFS runs no synthesis on a given netlist and so never writes the
+# canonical RTLIL that its later stages depend on. Without it every stage
+# would start again from synthesis, so the netlist is handed over here, with
+# a marker in place of the RTLIL.
+$(COLUMN_RESULTS)/1_2_yosys.v: $(COLUMN_NETLIST) $(BLOCK_ROOT)/constraints/rdo_column.sdc $(VIEWS_DIR)/bergamot_rdo_ss.lib
+	@mkdir -p $(COLUMN_RESULTS)
+	echo "# netlist from make column-synth" > $(COLUMN_RESULTS)/1_1_yosys_canonicalize.rtlil
+	cp $(COLUMN_NETLIST) $@
+	cp $(BLOCK_ROOT)/constraints/rdo_column.sdc $(COLUMN_RESULTS)/1_2_yosys.sdc
+
+column-floorplan: column-outline $(COLUMN_RESULTS)/1_2_yosys.v
+	$(COLUMN_ORFS) floorplan
+
+column-place: column-floorplan
+	$(COLUMN_ORFS) place
+
+column-cts: column-place
+	$(COLUMN_ORFS) cts
+
+column-route: column-cts
+	$(COLUMN_ORFS) route
+
+column-final: column-route
+	$(COLUMN_ORFS) finish
+
+# Any openroad script in the column's flow environment
+column-script:
+	$(COLUMN_ORFS) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=9_$(basename $(notdir $(SCRIPT)))
+
+# FLAT TIMING
+# The block's final netlist three times under the column's, with each copy's
+# SPEF, in both modes at the slow and the fast corner, one corner a session.
+# FLAT_ESTIMATE=1 allows a run without SPEF and trees, as an estimate.
+FLAT_BLOCK_NETLIST ?= $(BLOCK_RESULTS)/6_final.v
+FLAT_COLUMN_NETLIST ?= $(COLUMN_RESULTS)/6_final.v
+FLAT_BLOCK_SPEF ?= $(BLOCK_RESULTS)/6_final.spef
+FLAT_COLUMN_SPEF ?= $(COLUMN_RESULTS)/6_final.spef
+FLAT_ESTIMATE ?= 0
+FLAT_OUT = $(BLOCK_ROOT)/build/flat_timing
+FLAT_RUNS = func-slow func-fast shift-slow shift-fast
+
+FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_COLUMN_NETLIST=$(FLAT_COLUMN_NETLIST) \
+	FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) FLAT_COLUMN_SPEF=$(FLAT_COLUMN_SPEF) FLAT_ESTIMATE=$(FLAT_ESTIMATE)
+
+.PHONY: flat-timing flat-timing-negative
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@failed=""; \
+	for run in $(FLAT_RUNS); do \
+		mode=$${run%-*}; corner=$${run#*-}; \
+		$(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT)/$$run \
+			sta -no_splash -exit $(BLOCK_ROOT)/scripts/flat_timing.tcl > $(FLAT_OUT)/$$run.log 2>&1 || failed="$$failed $$run"; \
+		grep -E '^(PASS|FAIL|note)' $(FLAT_OUT)/$$run.log || echo "FAIL flat_timing: $$run printed no verdict"; \
+		grep -q '^PASS flat_timing' $(FLAT_OUT)/$$run.log || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat-timing failed:$$failed"; exit 1; fi
+
+# The script must refuse a run whose block SPEF is missing.
+flat-timing-negative:
+	@mkdir -p $(FLAT_OUT)
+	@if $(FLAT_ENV) FLAT_BLOCK_SPEF=$(BLOCK_ROOT)/build/missing.spef FLAT_MODE=func FLAT_CORNER=slow \
+		FLAT_OUT=$(FLAT_OUT)/negative sta -no_splash -exit $(BLOCK_ROOT)/scripts/flat_timing.tcl \
+		> $(FLAT_OUT)/negative.log 2>&1; then \
+		echo "flat-timing-negative: the missing SPEF was not detected"; exit 1; \
+	fi
+	@grep -q "^FAIL flat_timing: cannot read '.*missing.spef'" $(FLAT_OUT)/negative.log || \
+		{ echo "flat-timing-negative: the script failed for another reason"; tail -5 $(FLAT_OUT)/negative.log; exit 1; }
+	@echo "flat-timing-negative: missing SPEF detected"

@@ -1,0 +1,112 @@
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set unit [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set pin_length 0.192
+
+proc um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Copy pins that a column port reaches, through its port buffer if it has one.
+proc copy_pins_of {bterm} {
+    set found {}
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $iterm
+            continue
+        }
+        foreach other [$inst getITerms] {
+            if {$other eq $iterm || [$other getSigType] in {POWER GROUND}} continue
+            set next [$other getNet]
+            if {$next eq "NULL"} continue
+            foreach far [$next getITerms] {
+                if {[[[$far getInst] getMaster] isBlock]} {
+                    lappend found $far
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Layer and box of a copy pin, in column coordinates.
+proc pin_shape {iterm} {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} continue
+            set rect [$iterm getBBox]
+            return [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    error "pins: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+}
+
+# Nearest track of a layer to a coordinate, along the layer's track axis.
+proc snap {layer_name axis value} {
+    set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+    set positions [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set best [lindex $positions 0]
+    foreach position $positions {
+        if {abs($position - $value) < abs($best - $value)} {
+            set best $position
+        }
+    }
+    return $best
+}
+
+# COLUMN PINS
+# Each column pin faces the copy pin that it serves, on the same layer and at
+# the same offset, so its port buffer sits in the strip between the two and
+# the wire runs straight. Pins are snapped to the column's tracks, because
+# the copies above u_plane2 are off the horizontal track grid by 12 and 24 nm.
+set placed 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set iterms [copy_pins_of $bterm]
+    if {![llength $iterms]} {
+        error "pins: $name reaches no copy"
+    }
+
+    # Shared ports (clk, rst_n, scan_en) take the middle copy's pin.
+    set chosen [lindex $iterms 0]
+    foreach iterm $iterms {
+        if {[[$iterm getInst] getName] eq "u_plane1"} {
+            set chosen $iterm
+        }
+    }
+    lassign [pin_shape $chosen] layer x0 y0 x1 y1
+    set copy_box [[$chosen getInst] getBBox]
+    set width [um [[$tech findLayer $layer] getWidth]]
+    set center_x [expr {($x0 + $x1) / 2}]
+    set center_y [expr {($y0 + $y1) / 2}]
+    if {$x0 == [$copy_box xMin]} {
+        set y [um [snap $layer y $center_y]]
+        set location [list [expr {[um [$die xMin]] + $pin_length / 2}] $y]
+        set size [list $pin_length $width]
+    } elseif {$x1 == [$copy_box xMax]} {
+        set y [um [snap $layer y $center_y]]
+        set location [list [expr {[um [$die xMax]] - $pin_length / 2}] $y]
+        set size [list $pin_length $width]
+    } elseif {$y1 == [$copy_box yMax]} {
+        set x [um [snap $layer x $center_x]]
+        set location [list $x [expr {[um [$die yMax]] - $pin_length / 2}]]
+        set size [list $width $pin_length]
+    } elseif {$y0 == [$copy_box yMin]} {
+        set x [um [snap $layer x $center_x]]
+        set location [list $x [expr {[um [$die yMin]] + $pin_length / 2}]]
+        set size [list $width $pin_length]
+    } else {
+        error "pins: [[$chosen getInst] getName]/[[$chosen getMTerm] getName] is on no edge of its copy"
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr placed
+}
+puts "pins: $placed column pins placed against their copy pins"
