@@ -32,20 +32,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 
-# The column has no registers of its own, so its port budgets count from the
-# copies' mean register arrival: the column's distribution up to the copies'
-# clk pins plus the insertion delay inside a copy. The block flow writes that
-# figure next to the copy's timing views. Before the views exist it is 0.
-set copy_arrival 0.0
-set arrival_file [file join [file dirname [info script]] .. build views bergamot_rdo_arrival.tcl]
-if {[file exists $arrival_file]} {
-    source $arrival_file
-}
-create_clock -name clk_copies -period $clk_period
-set_clock_latency -source $copy_arrival [get_clocks clk_copies]
-set_clock_uncertainty -setup 27.0 [get_clocks clk_copies]
-set_clock_uncertainty -hold 8.0 [get_clocks clk_copies]
-
 # MODE CASES
 if {$sdc_mode eq "func"} {
     # Functional mode holds the scan enable low.
@@ -66,6 +52,38 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+
+# COPY ARRIVAL
+# The column has no registers of its own, so its port budgets count from the
+# copies' mean register arrival. The block flow writes the insertion delay
+# inside a copy next to its timing views (0 before the views exist). Once
+# the column's tree is built, its delay up to the copies' clk pins is added.
+# In flat timing the copies' registers are in the netlist, and their mean
+# arrival is measured directly instead.
+set copy_arrival 0.0
+set arrival_file [file join [file dirname [info script]] .. build views bergamot_rdo_arrival.tcl]
+if {[file exists $arrival_file]} {
+    source $arrival_file
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set register_arrival [mean_clock_arrival clk]
+    if {$register_arrival > 0.0} {
+        set copy_arrival $register_arrival
+    } else {
+        set pin_arrival 0.0
+        set copy_pins [get_pins {u_plane0/clk u_plane1/clk u_plane2/clk}]
+        foreach pin $copy_pins {
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            set pin_arrival [expr {$pin_arrival + ($early + $late) / 2.0}]
+        }
+        set copy_arrival [expr {$copy_arrival + $pin_arrival / [llength $copy_pins]}]
+    }
+}
+create_clock -name clk_copies -period $clk_period
+set_clock_latency -source $copy_arrival [get_clocks clk_copies]
+set_clock_uncertainty -setup 27.0 [get_clocks clk_copies]
+set_clock_uncertainty -hold 8.0 [get_clocks clk_copies]
 
 # WEST INTERFACE
 set west_inputs [get_ports {in_valid[*] in_data[*] scan_en scan_in[*]}]

@@ -70,9 +70,11 @@ $(COLUMN_NETLIST):
 # ORFS runs no synthesis on a given netlist and so never writes the
 # canonical RTLIL that its later stages depend on. Without it every stage
 # would start again from synthesis, so the netlist is handed over here, with
-# a marker in place of the RTLIL.
+# a marker in place of the RTLIL. The files are written in the order of
+# ORFS's own dependencies (clock period, RTLIL, netlist and SDC).
 $(COLUMN_RESULTS)/1_2_yosys.v: $(COLUMN_NETLIST) $(BLOCK_ROOT)/constraints/rdo_column.sdc $(VIEWS_DIR)/bergamot_rdo_ss.lib
 	@mkdir -p $(COLUMN_RESULTS)
+	echo > $(COLUMN_RESULTS)/clock_period.txt
 	echo "# netlist from make column-synth" > $(COLUMN_RESULTS)/1_1_yosys_canonicalize.rtlil
 	cp $(COLUMN_NETLIST) $@
 	cp $(BLOCK_ROOT)/constraints/rdo_column.sdc $(COLUMN_RESULTS)/1_2_yosys.sdc

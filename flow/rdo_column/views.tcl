@@ -58,6 +58,31 @@ if {$corner eq "slow"} {
     puts "views: mean register arrival [format %.1f $arrival] ps at $corner"
 }
 
+# POWER
+# The column's drop analysis needs each copy's power, which its Liberty
+# model lacks. Until the block's own power run exists, the typical corner's
+# vectorless figure stands in for it.
+if {$corner eq "typical"} {
+    set report [file join $views ${design}_power.rpt]
+    report_power > $report
+    set handle [open $report]
+    set total ""
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage sum]} {
+            set total $sum
+        }
+    }
+    close $handle
+    if {$total eq ""} {
+        error "views: no total in $report"
+    }
+    set out [open [file join $views ${design}_power.tcl] w]
+    puts $out "# Vectorless power of $design, typical corner, from $stage ($parasitics)"
+    puts $out [format "set copy_power_mw %.3f" [expr {$total * 1000.0}]]
+    close $out
+    puts [format "views: %.3f mW at %s" [expr {$total * 1000.0}] $corner]
+}
+
 # TIMING MODEL
 # write_timing_model adds the source latency into the model, so it is zeroed.
 set_clock_latency -source 0 [all_clocks]
