@@ -1,6 +1,4 @@
 #!/usr/bin/env tclsh
-# Usage: check_twins.tcl LEF [MACRO]
-
 if {[llength $argv] < 1 || [llength $argv] > 2} {
     puts stderr "usage: check_twins.tcl LEF \[MACRO\]"
     exit 2

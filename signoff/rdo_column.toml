@@ -1,6 +1,11 @@
 include = "signoff/rdo_column.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/column/synth.v"
+odb = "build/flow/results/asap7/rdo_column/base/6_final.odb"
+gds = "build/flow/results/asap7/rdo_column/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rdo_column.sdc"]

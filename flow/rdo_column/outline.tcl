@@ -1,5 +1,3 @@
-# Usage: tclsh outline.tcl BLOCK_LEF STRIP_UM OUTPUT_MK
-
 lassign $argv lef_file strip output
 set handle [open $lef_file]
 set text [read $handle]
