@@ -49,12 +49,14 @@ COLUMN_OUTLINE = $(COLUMN_RESULTS)/outline.mk
 COLUMN_NETLIST = $(BLOCK_ROOT)/build/column/synth.v
 BLOCK_GDS = $(BLOCK_VIEW_RESULTS)/6_final.gds
 
+# The platform sets MAKE_TRACKS after the design config, so it is given on
+# the command line, as DONT_USE_CELLS is.
 COLUMN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(BLOCK_ROOT)/flow/rdo_column/config.mk \
 	WORK_HOME=$(BLOCK_WORK) FLOW_VARIANT=$(COLUMN_VARIANT) NUM_CORES=$(COLUMN_CORES) \
 	BLOCK_ROOT=$(BLOCK_ROOT) VIEWS_DIR=$(VIEWS_DIR) BLOCK_GDS=$(BLOCK_GDS) \
 	COLUMN_NETLIST=$(COLUMN_NETLIST) COLUMN_OUTLINE=$(COLUMN_OUTLINE) COLUMN_STRIP_UM=$(COLUMN_STRIP_UM) \
-	DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+	MAKE_TRACKS=$(BLOCK_ROOT)/flow/rdo_column/make_tracks.tcl DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 .PHONY: column-outline column-floorplan column-place column-cts column-route column-final
 

@@ -64,8 +64,8 @@ proc snap {layer_name axis value} {
 # COLUMN PINS
 # Each column pin faces the copy pin that it serves, on the same layer and at
 # the same offset, so its port buffer sits in the strip between the two and
-# the wire runs straight. Pins are snapped to the column's tracks, because
-# the copies above u_plane2 are off the horizontal track grid by 12 and 24 nm.
+# the wire runs straight. Each pin is snapped to the nearest track, and the
+# column's tracks include those of every copy.
 set placed 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
