@@ -5,7 +5,8 @@ SIGNOFF_CORES ?= 8
 BLOCK_PLACED = $(BLOCK_RESULTS)/$(CI_STAGE).odb
 COLUMN_WORK = $(BLOCK_ROOT)/build/column
 
-.PHONY: ci bench bench-ci mutants early-ci column-synth fourstate signoff clean
+.PHONY: ci bench bench-ci mutants early-ci column-synth fourstate fourstate-negative \
+	scan-shift scan-shift-negative views compare-views compare-views-negative signoff clean
 
 # BENCHES IN SIGN-OFF
 bench:
@@ -28,6 +29,26 @@ early-ci: column-synth
 	test -f $(BLOCK_PLACED)
 	$(SIGNOFF) run signoff/bergamot_rdo.toml --early $(BLOCK_PLACED) --out build/signoff/early-bergamot_rdo
 	$(SIGNOFF) run signoff/rdo_column.toml --early $(COLUMN_WORK)/synth.v --out build/signoff/early-rdo_column
+
+# SCAN SHIFT
+SCAN_DB ?= $(BLOCK_RESULTS)/6_final.odb
+SCAN_NEGATIVE = $(BLOCK_ROOT)/build/scan_shift_negative
+
+scan-shift:
+	SCAN_DB=$(SCAN_DB) FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh
+
+# The check must reject a netlist in which chains 2 and 5 cross.
+scan-shift-negative:
+	@mkdir -p $(SCAN_NEGATIVE)
+	@if SCAN_DB=$(SCAN_DB) SCAN_WORK=$(SCAN_NEGATIVE) FLOW_HOME=$(FLOW_HOME) \
+		SCAN_CASE=$(BLOCK_ROOT)/tests/cases/scan_crossed_chains.tcl \
+		bash scripts/scan_shift.sh > $(SCAN_NEGATIVE)/run.out 2>&1; then \
+		echo "scan-shift-negative: the crossed chains were not detected"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL)' $(SCAN_NEGATIVE)/run.out
+	@grep -q '^FAIL trace chain 2:' $(SCAN_NEGATIVE)/run.out && grep -q '^FAIL shift chain 5:' $(SCAN_NEGATIVE)/run.out || \
+		{ echo "scan-shift-negative: the check failed for another reason"; tail -20 $(SCAN_NEGATIVE)/run.out; exit 1; }
+	@echo "scan-shift-negative: crossed chains detected"
 
 # CI
 ci:
