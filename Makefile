@@ -30,6 +30,21 @@ early-ci: column-synth
 	$(SIGNOFF) run signoff/bergamot_rdo.toml --early $(BLOCK_PLACED) --out build/signoff/early-bergamot_rdo
 	$(SIGNOFF) run signoff/rdo_column.toml --early $(COLUMN_WORK)/synth.v --out build/signoff/early-rdo_column
 
+# FOUR-STATE RUN
+fourstate:
+	bash scripts/fourstate.sh
+
+# Without a reset pulse every control output must read unknown.
+fourstate-negative:
+	@mkdir -p build/fourstate_negative
+	@if FOURSTATE_DEFINES=-DFOURSTATE_SKIP_RESET FOURSTATE_WORK=$(BLOCK_ROOT)/build/fourstate_negative \
+		bash scripts/fourstate.sh > build/fourstate_negative/run.out 2>&1; then \
+		echo "fourstate-negative: the skipped reset was not detected"; exit 1; \
+	fi
+	@grep -q '^FAIL cycle 4: in_ready is x' build/fourstate_negative/run.out || \
+		{ echo "fourstate-negative: the check failed for another reason"; tail -20 build/fourstate_negative/run.out; exit 1; }
+	@echo "fourstate-negative: unknown in_ready detected without reset"
+
 # SCAN SHIFT
 SCAN_DB ?= $(BLOCK_RESULTS)/6_final.odb
 SCAN_NEGATIVE = $(BLOCK_ROOT)/build/scan_shift_negative

@@ -41,22 +41,43 @@ module fourstate_tb;
   always #1 clk = ~clk;
 
   // CONTROL OUTPUTS
+  // Every bit is checked on its own, because Icarus reported $isunknown of a
+  // concatenation as true while each of its bits was known.
+  task automatic check_bit(input string name, input logic value);
+    if (value !== 1'b0 && value !== 1'b1) begin
+      errors = errors + 1;
+      if (errors <= 20)
+        $display("FAIL cycle %0d: %s is %b", cycle, name, value);
+    end
+  endtask
+
   // Checked from the fourth edge after rst_n rises, when the core has left reset
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle >= 4 && rst_n) begin
-      if ($isunknown({in_ready, rec_valid, res_valid})) begin
-        errors = errors + 1;
-        $display("FAIL cycle %0d: control output unknown (in_ready %b rec_valid %b res_valid %b)", cycle, in_ready, rec_valid, res_valid);
+      check_bit("in_ready", in_ready);
+      check_bit("rec_valid", rec_valid);
+      check_bit("res_valid", res_valid);
+      for (integer i = 0; i < 8; i = i + 1) begin
+        check_bit($sformatf("scan_out[%0d]", i), scan_out[i]);
+        check_bit($sformatf("pt_out_side[%0d]", i), pt_out_side[i]);
       end
       if (rec_valid === 1'b1) begin
         records = records + 1;
-        if ($isunknown(rec_data)) begin
+        if (^rec_data === 1'bx) begin
           errors = errors + 1;
           $display("FAIL cycle %0d: record unknown %h", cycle, rec_data);
         end
       end
     end
+  end
+
+  // WATCHDOG
+  // An unknown in_ready stalls the stimulus, so the run ends here instead.
+  initial begin
+    #10000;
+    $display("FOURSTATE FAIL: timed out after %0d cycles, %0d records, %0d errors", cycle, records, errors);
+    $finish;
   end
 
   // STIMULUS
@@ -65,7 +86,11 @@ module fourstate_tb;
     errors = 0;
     records = 0;
     cycle = -100;
+`ifdef FOURSTATE_SKIP_RESET
+    rst_n = 1'b1;
+`else
     rst_n = 1'b0;
+`endif
     in_valid = 1'b0;
     in_data = 96'd0;
     repeat (3) @(posedge clk);
