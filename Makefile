@@ -65,6 +65,55 @@ scan-shift-negative:
 		{ echo "scan-shift-negative: the check failed for another reason"; tail -20 $(SCAN_NEGATIVE)/run.out; exit 1; }
 	@echo "scan-shift-negative: crossed chains detected"
 
+# LIBERTY VIEWS
+# One openroad session a corner, each reading only its own Liberty: with
+# several corners loaded, write_timing_model mixes them. The SDC leaves the
+# driving cell off clk, which would add its delay to every arc.
+VIEW_DB ?= $(BLOCK_RESULTS)/6_final.odb
+VIEW_DIR ?= $(BLOCK_ROOT)/build/views
+VIEW_CORNERS = slow typical fast
+VIEW_LIBERTY_slow = WC
+VIEW_LIBERTY_typical = TC
+VIEW_LIBERTY_fast = BC
+VIEW_SESSION = $(ORFS_LAYOUT) run CORNERS= VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR)
+
+views: $(addprefix view-,$(VIEW_CORNERS))
+
+view-%:
+	$(VIEW_SESSION) CORNER=$(VIEW_LIBERTY_$*) VIEW_CORNER=$* \
+		RUN_SCRIPT=$(BLOCK_ROOT)/scripts/write_view.tcl RUN_LOG_NAME_STEM=9_view_$*
+
+# The views against the block's own STA, within 5 ps, every corner in a
+# session of its own. Every corner runs before the target fails.
+compare-views:
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+		$(MAKE) --no-print-directory compare-view-$$corner || status=1; \
+	done; \
+	exit $$status
+
+compare-view-%:
+	$(VIEW_SESSION) CORNER=$(VIEW_LIBERTY_$*) VIEW_CORNER=$* \
+		RUN_SCRIPT=$(BLOCK_ROOT)/scripts/compare_views.tcl RUN_LOG_NAME_STEM=9_compare_views_$*
+
+# The comparison must reject a slow view with an edited setup value and an
+# arc of a type that it does not read.
+VIEW_NEGATIVE = $(BLOCK_ROOT)/build/compare_views_negative
+
+compare-views-negative:
+	@mkdir -p $(VIEW_NEGATIVE)
+	$(PYTHON) tests/cases/view_edited_arc.py $(VIEW_DIR)/bergamot_rdo_slow.lib $(VIEW_NEGATIVE)/bergamot_rdo_slow.lib
+	@if $(VIEW_SESSION) CORNER=WC VIEW_CORNER=slow VIEW_FILE=$(VIEW_NEGATIVE)/bergamot_rdo_slow.lib \
+		RUN_SCRIPT=$(BLOCK_ROOT)/scripts/compare_views.tcl RUN_LOG_NAME_STEM=9_compare_views_negative \
+		> $(VIEW_NEGATIVE)/run.out 2>&1; then \
+		echo "compare-views-negative: the edited arcs were not detected"; exit 1; \
+	fi
+	@grep -E '^FAIL (parse|setup: in_valid rise)' $(VIEW_NEGATIVE)/run.out || true
+	@grep -q '^FAIL setup: in_valid rise_constraint: view 999.00 ps' $(VIEW_NEGATIVE)/run.out && \
+		grep -q "^FAIL parse: scan_en: timing type 'removal_rising' is not compared" $(VIEW_NEGATIVE)/run.out || \
+		{ echo "compare-views-negative: the check failed for another reason"; tail -20 $(VIEW_NEGATIVE)/run.out; exit 1; }
+	@echo "compare-views-negative: edited value and unread arc detected"
+
 # CI
 ci:
 	bash scripts/ci.sh

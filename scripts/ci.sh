@@ -64,6 +64,10 @@ own_check check-floorplan check_floorplan make check-floorplan $CHECK_ARGS
 step check-floorplan-negative make check-floorplan-negative $CHECK_ARGS
 own_check slvt-share slvt_share make slvt-share $CHECK_ARGS
 step early make early-ci
+step fourstate make fourstate
+step fourstate-negative make fourstate-negative
+step scan-shift make scan-shift SCAN_DB="$PWD/build/flow/results/asap7/bergamot_rdo/lanes6/3_3_place_gp.odb"
+step scan-shift-negative make scan-shift-negative SCAN_DB="$PWD/build/flow/results/asap7/bergamot_rdo/lanes6/3_3_place_gp.odb"
 
 echo "ci: $passed passed, $failed failed, $open open"
 [ "$failed" -eq 0 ] || { echo "failed steps:$failures"; exit 1; }
