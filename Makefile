@@ -6,7 +6,8 @@ SIGNOFF_CORES ?= 8
 BLOCK_PLACED = $(BLOCK_RESULTS)/$(CI_STAGE).odb
 COLUMN_WORK = $(BLOCK_ROOT)/build/column
 
-.PHONY: ci bench bench-ci mutants early-ci column-synth fourstate signoff clean
+.PHONY: ci bench bench-ci mutants early-ci column-synth fourstate fourstate-negative \
+	scan-shift scan-shift-negative compare-views compare-views-negative signoff clean
 
 # BENCHES IN SIGN-OFF
 bench:
@@ -31,16 +32,84 @@ early-ci: column-synth
 	$(SIGNOFF) run signoff/rdo_column.toml --early $(COLUMN_WORK)/synth.v --out build/signoff/early-rdo_column
 
 # FOUR-STATE RUN
-# Icarus skips the concurrent assertions, which the Verilator benches check.
-FOURSTATE_WORK = $(BLOCK_ROOT)/build/fourstate
-FOURSTATE_MODELS = $(addprefix $(BLOCK_ROOT)/tb/models/,ICGx1_ASAP7_75t_L.sv fakeram_256x64.sv fakeram7_256x32.sv)
-
 fourstate:
-	mkdir -p $(FOURSTATE_WORK)
-	iverilog -g2012 -gsupported-assertions -o $(FOURSTATE_WORK)/sim $(FOURSTATE_MODELS) $(BLOCK_RTL_FILES) $(BLOCK_ROOT)/tb/fourstate_tb.sv
-	vvp -n $(FOURSTATE_WORK)/sim > $(FOURSTATE_WORK)/sim.log
-	grep FOURSTATE $(FOURSTATE_WORK)/sim.log
-	grep -q '^FOURSTATE PASS' $(FOURSTATE_WORK)/sim.log
+	bash scripts/fourstate.sh
+
+# Without a reset pulse every control output must read unknown.
+fourstate-negative:
+	@mkdir -p build/fourstate_negative
+	@if FOURSTATE_DEFINES=-DFOURSTATE_SKIP_RESET FOURSTATE_WORK=$(BLOCK_ROOT)/build/fourstate_negative \
+		bash scripts/fourstate.sh > build/fourstate_negative/run.out 2>&1; then \
+		echo "fourstate-negative: the skipped reset was not detected"; exit 1; \
+	fi
+	@grep -q '^FAIL cycle 4: in_ready is x' build/fourstate_negative/run.out || \
+		{ echo "fourstate-negative: the check failed for another reason"; tail -20 build/fourstate_negative/run.out; exit 1; }
+	@echo "fourstate-negative: unknown in_ready detected without reset"
+
+# SCAN SHIFT
+SCAN_DB ?= $(BLOCK_RESULTS)/6_final.odb
+SCAN_NEGATIVE = $(BLOCK_ROOT)/build/scan_shift_negative
+
+scan-shift:
+	SCAN_DB=$(SCAN_DB) FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh
+
+# The check must reject a netlist in which chains 2 and 5 cross.
+scan-shift-negative:
+	@mkdir -p $(SCAN_NEGATIVE)
+	@if SCAN_DB=$(SCAN_DB) SCAN_WORK=$(SCAN_NEGATIVE) FLOW_HOME=$(FLOW_HOME) \
+		SCAN_CASE=$(BLOCK_ROOT)/tests/cases/scan_crossed_chains.tcl \
+		bash scripts/scan_shift.sh > $(SCAN_NEGATIVE)/run.out 2>&1; then \
+		echo "scan-shift-negative: the crossed chains were not detected"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL)' $(SCAN_NEGATIVE)/run.out
+	@grep -q '^FAIL trace chain 2:' $(SCAN_NEGATIVE)/run.out && grep -q '^FAIL shift chain 5:' $(SCAN_NEGATIVE)/run.out || \
+		{ echo "scan-shift-negative: the check failed for another reason"; tail -20 $(SCAN_NEGATIVE)/run.out; exit 1; }
+	@echo "scan-shift-negative: crossed chains detected"
+
+# LIBERTY VIEWS
+# The hand-off views come from block-views (flow/rdo_column/column.mk), one
+# openroad session a corner. Each comparison reads one corner too.
+VIEW_DB ?= $(BLOCK_RESULTS)/6_final.odb
+VIEW_DIR ?= $(BLOCK_ROOT)/build/views
+VIEW_CORNERS = slow typical fast
+VIEW_LIBERTY_slow = WC
+VIEW_LIBERTY_typical = TC
+VIEW_LIBERTY_fast = BC
+VIEW_SUFFIX_slow = ss
+VIEW_SUFFIX_typical = tt
+VIEW_SUFFIX_fast = ff
+VIEW_SESSION = $(ORFS_LAYOUT) run CORNERS= VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR)
+
+# The views against the block's own STA, within 5 ps, every corner in a
+# session of its own. Every corner runs before the target fails.
+compare-views:
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+		$(MAKE) --no-print-directory compare-view-$$corner || status=1; \
+	done; \
+	exit $$status
+
+compare-view-%:
+	$(VIEW_SESSION) CORNER=$(VIEW_LIBERTY_$*) VIEW_CORNER=$* VIEW_FILE=$(VIEW_DIR)/bergamot_rdo_$(VIEW_SUFFIX_$*).lib \
+		RUN_SCRIPT=$(BLOCK_ROOT)/scripts/compare_views.tcl RUN_LOG_NAME_STEM=9_compare_views_$*
+
+# The comparison must reject a slow view with an edited setup value and an
+# arc of a type that it does not read.
+VIEW_NEGATIVE = $(BLOCK_ROOT)/build/compare_views_negative
+
+compare-views-negative:
+	@mkdir -p $(VIEW_NEGATIVE)
+	$(PYTHON) tests/cases/view_edited_arc.py $(VIEW_DIR)/bergamot_rdo_ss.lib $(VIEW_NEGATIVE)/bergamot_rdo_ss.lib
+	@if $(VIEW_SESSION) CORNER=WC VIEW_CORNER=slow VIEW_FILE=$(VIEW_NEGATIVE)/bergamot_rdo_slow.lib \
+		RUN_SCRIPT=$(BLOCK_ROOT)/scripts/compare_views.tcl RUN_LOG_NAME_STEM=9_compare_views_negative \
+		> $(VIEW_NEGATIVE)/run.out 2>&1; then \
+		echo "compare-views-negative: the edited arcs were not detected"; exit 1; \
+	fi
+	@grep -E '^FAIL (parse|setup: in_valid rise)' $(VIEW_NEGATIVE)/run.out || true
+	@grep -q '^FAIL setup: in_valid rise_constraint: view 999.00 ps' $(VIEW_NEGATIVE)/run.out && \
+		grep -q "^FAIL parse: scan_en: timing type 'removal_rising' is not compared" $(VIEW_NEGATIVE)/run.out || \
+		{ echo "compare-views-negative: the check failed for another reason"; tail -20 $(VIEW_NEGATIVE)/run.out; exit 1; }
+	@echo "compare-views-negative: edited value and unread arc detected"
 
 # CI
 ci:

@@ -68,6 +68,10 @@ own_check check-floorplan check_floorplan make check-floorplan $CHECK_ARGS
 step check-floorplan-negative make check-floorplan-negative $CHECK_ARGS
 own_check slvt-share slvt_share make slvt-share $CHECK_ARGS
 step early make early-ci BLOCK_VARIANT=ci
+step fourstate make fourstate
+step fourstate-negative make fourstate-negative
+step scan-shift make scan-shift BLOCK_VARIANT=ci SCAN_DB="$PWD/build/flow/results/asap7/bergamot_rdo/ci/3_3_place_gp.odb"
+step scan-shift-negative make scan-shift-negative BLOCK_VARIANT=ci SCAN_DB="$PWD/build/flow/results/asap7/bergamot_rdo/ci/3_3_place_gp.odb"
 
 wait $bench_job
 cat build/ci/bench.summary
