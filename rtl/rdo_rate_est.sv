@@ -791,8 +791,11 @@ module rdo_rate_est #(
     cost_seq <= context_seq;
     cost_first <= context_first;
     cost_last <= context_last;
-    for (int t = 0; t < 4; t++) begin
-      for (int j = 0; j < FIRST; j++) begin
+  end
+
+  for (genvar t = 0; t < 4; t++) begin : g_cost_term
+    for (genvar j = 0; j < FIRST; j++) begin : g_term
+      always_ff @(posedge pipe_clk) begin
         cost_term[t][j] <= lane_reduced[t][j][8:0];
       end
     end
