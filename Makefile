@@ -111,6 +111,12 @@ compare-views-negative:
 		{ echo "compare-views-negative: the check failed for another reason"; tail -20 $(VIEW_NEGATIVE)/run.out; exit 1; }
 	@echo "compare-views-negative: edited value and unread arc detected"
 
+# SIGN-OFF
+# Every level from the sources to GDS, the ECO included, then the sign-off
+# command on both levels and the project's own scripts. It takes hours.
+signoff:
+	bash scripts/signoff.sh
+
 # CI
 ci:
 	bash scripts/ci.sh

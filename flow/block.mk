@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_SYNTH = $(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
-.PHONY: synth outline floorplan place-gp place place-repair cts grt route finish clock-tree clock-tree-negative flow-ci lanes-count \
+.PHONY: synth outline floorplan place-gp place place-repair cts grt route finish eco clock-tree clock-tree-negative flow-ci lanes-count \
 	check-floorplan check-floorplan-negative check-flow slvt-share place-picture clean-flow flow-script
 
 # STAGES
@@ -81,6 +81,24 @@ route: grt
 
 finish: route
 	$(ORFS_LAYOUT) finish
+
+# ECO
+# The last violations are repaired on the routed database by a script of
+# its own, in a variant of its own, which then takes the flow's final report
+# and GDS steps. Sign-off reads this variant's database.
+ECO_VARIANT = $(BLOCK_VARIANT)_eco
+ECO_RESULTS = $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(ECO_VARIANT)
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(BLOCK_ROOT)/flow/bergamot_rdo/config.mk \
+	WORK_HOME=$(BLOCK_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(BLOCK_CORES) \
+	BLOCK_ROOT=$(BLOCK_ROOT) BLOCK_RTL_FILES="$(BLOCK_SNAPSHOT_FILES)" LANES=$(LANES) \
+	BLOCK_OUTLINE=$(BLOCK_RESULTS)/outline.mk DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+eco: finish
+	@mkdir -p $(ECO_RESULTS)
+	cp $(BLOCK_RESULTS)/1_2_yosys.v $(BLOCK_RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	$(ORFS_ECO) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(BLOCK_RESULTS)
+	$(ORFS_ECO) do-6_report do-gds
 
 # CHECKS
 check-flow:

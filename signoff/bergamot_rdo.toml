@@ -3,8 +3,8 @@ design = "designs/bergamot_rdo.json"
 
 [files]
 synth = "build/flow/results/asap7/bergamot_rdo/lanes6/1_2_yosys.v"
-odb = "build/flow/results/asap7/bergamot_rdo/lanes6/6_final.odb"
-gds = "build/flow/results/asap7/bergamot_rdo/lanes6/6_final.gds"
+odb = "build/flow/results/asap7/bergamot_rdo/lanes6_eco/6_final.odb"
+gds = "build/flow/results/asap7/bergamot_rdo/lanes6_eco/6_final.gds"
 
 [[mode]]
 name = "func"
