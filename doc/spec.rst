@@ -236,6 +236,8 @@ One clock, ``clk``, in two modes. Mode ``func`` runs it at 909 ps with ``scan_en
 
 Clock gates (``rdo_clock_gate``) sit on the units that idle: the column transform and its quantization, each path's distortion accumulators, the estimator lanes' state, the bit-cost tables (configuration writes only), the transpose buffer and the tile buffer's drain side. Every gate is enabled while the internal reset is asserted, so the reset reaches the registers behind it. The port valid flags sit on the free-running clock. The gates' test enable is ``scan_en``.
 
+The clock tree is planned from the data flow. The clock enters on the west edge, and the tree reaches 41 gates and about 6,300 ungated registers. The large gates (the column transform with 2,450 registers and the transpose buffer with 2,016) would each need a deep subtree, so before the tree is built every gate is cloned by location into clones of at most 160 registers, and each clone is placed at the center of its registers. The tree is then built in SLVT buffers (BUFx16f to BUFx4), with leaves of at most 30 registers within 40 um, and its wires are estimated and routed on M5 to M7. The SRAM clock pins are taken off the net before the tree, because the tree builder would give them a macro tree of their own, and each joins the nearest leaf of the ungated tree afterwards. The targets are 350 ps of insertion and 80 ps of skew at SS, measured by our own script over every register and SRAM clock pin. After the tree the constraints are read again, since the port budgets count from the mean register arrival.
+
 Every flop is a scan flop, in eight chains of about equal length, ordered by placement. The ASAP7 scan flop has only an inverted output and no asynchronous reset, so the swap and the stitching are the flow's own odb scripts and chains may invert. The synchronizer's first stage is directly followed by its second stage in its chain, and never ends a chain.
 
 Floorplan
