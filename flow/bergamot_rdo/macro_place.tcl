@@ -26,17 +26,6 @@ foreach set_index {0 1} srams [rdo::sram_sets] {
         $inst setPlacementStatus FIRM
     }
 
-    # Keep-out
-    # The rows stop a halo short of each SRAM only for the legalizer. Global
-    # placement is kept out of the halo by a hard blockage as well.
-    foreach inst [list $low $high] {
-        lassign [rdo::box_of $inst] x0 y0 x1 y1
-        set halo_x $::env(MACRO_ROWS_HALO_X)
-        set halo_y $::env(MACRO_ROWS_HALO_Y)
-        create_blockage -region [list [expr {[rdo::um $x0] - $halo_x}] [expr {[rdo::um $y0] - $halo_y}] \
-            [expr {[rdo::um $x1] + $halo_x}] [expr {[rdo::um $y1] + $halo_y}]]
-    }
-
     # Routing channel
     # The 256x32 pins face the back of the 256x64, so global placement keeps
     # the channel between them free. The blockage is soft because the
