@@ -31,7 +31,7 @@ With the abstract of the block's first placement (die 236.25 x 158.22 um) this g
    * - Port buffers (BUFx4), west / east / north / south
      - 344 / 309 / 264 / 264
 
-The copy height (158.22 um) is not a multiple of the M4 and M6 pitches, so the horizontal pins of ``u_plane1`` and ``u_plane0`` lie 12 and 24 nm off the column's tracks. The column's own pins are snapped to its tracks, and the router joins the two with a short jog in the strip.
+The copy height (158.22 um) is not a multiple of the M4 and M6 pitches, so the horizontal pins of ``u_plane1`` and ``u_plane0`` lie 12 and 24 nm off the column's base tracks. The column therefore adds each copy's own M4 and M6 track patterns, derived from the copy height and the strip, and its west and east pins sit on the copy's track. Without them the router found no access point on two copies' ``clk`` pins. A block height that is a multiple of 8.64 um would put every copy on the base tracks and is worth choosing when the outline is frozen.
 
 Abutment
 --------

@@ -57,5 +57,15 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 
      - 126,442
      - 17,717
+   * - rdo_column on the 3_place abstract (column_bringup.rst)
+     - 4919895
+     - detailed route, stopped in iteration 2
+     - -7,157 (after the tree, interim clk load, not meaningful)
+     - -648.3
+     - -1,742
+     - 0
+     - 648 after iteration 1
+     - 1,181 port buffers, 5 clock buffers
+     - 124,722 (die)
 
 Bench runs on the RTL are recorded in bench.rst.

@@ -103,7 +103,8 @@ column-script:
 # FLAT TIMING
 # The block's final netlist three times under the column's, with each copy's
 # SPEF, in both modes at the slow and the fast corner, one corner a session.
-# FLAT_ESTIMATE=1 allows a run without SPEF and trees, as an estimate.
+# FLAT_ESTIMATE=1 with both SPEF names empty allows a run without SPEF and
+# trees, as an estimate.
 FLAT_BLOCK_NETLIST ?= $(BLOCK_RESULTS)/6_final.v
 FLAT_COLUMN_NETLIST ?= $(COLUMN_RESULTS)/6_final.v
 FLAT_BLOCK_SPEF ?= $(BLOCK_RESULTS)/6_final.spef
@@ -123,9 +124,9 @@ flat-timing:
 	for run in $(FLAT_RUNS); do \
 		mode=$${run%-*}; corner=$${run#*-}; \
 		$(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT)/$$run \
-			sta -no_splash -exit $(BLOCK_ROOT)/scripts/flat_timing.tcl > $(FLAT_OUT)/$$run.log 2>&1 || failed="$$failed $$run"; \
+			sta -no_splash -exit $(BLOCK_ROOT)/scripts/flat_timing.tcl > $(FLAT_OUT)/$$run.log 2>&1 && \
+			grep -q '^PASS flat_timing' $(FLAT_OUT)/$$run.log || failed="$$failed $$run"; \
 		grep -E '^(PASS|FAIL|note)' $(FLAT_OUT)/$$run.log || echo "FAIL flat_timing: $$run printed no verdict"; \
-		grep -q '^PASS flat_timing' $(FLAT_OUT)/$$run.log || failed="$$failed $$run"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "flat-timing failed:$$failed"; exit 1; fi
 
