@@ -23,7 +23,12 @@ The column's SDC gave ``rst_n`` no input delay, so the copies' ``rst_n`` pins we
      rec_data[127]  rec_data[31]  rec_data[79]
      u_plane0/rst_n  u_plane1/rst_n  u_plane2/rst_n
 
-``rst_n`` now has an input delay of 0 against ``clk_copies``, as in the block's SDC, with the 455 ps bound replacing its check. The three ``rec_data`` bits are bit 31 of each copy's record, which has no arc in the interim model. That is left to the block's routed views.
+``rst_n`` now has an input delay of 0 against ``clk_copies``, as in the block's SDC, with the 455 ps bound replacing its check. The three ``rec_data`` bits are bit 31 of each copy's record, the top bit of the candidate cost, which synthesis ties low (``TIELOx1`` in the block's netlist). The block's model then has no arc to that pin, and the column's early sign-off with the views in place fails on it::
+
+   FAIL  constrained  17 of 19 items passed
+           fail endpoints/func: 3 endpoints are unconstrained: rec_data[127], rec_data[31], rec_data[79]
+
+Without the views (as in CI) the same early run passes, because the copies are then black boxes. The tie will stay in the routed block, so this needs a decision at the block's interface (a cost field that can reach bit 31, or a stated constant bit) before the column can sign off.
 
 The interim view gives ``clk`` the whole unbuffered flop load of a copy (3,096 fF). The column's tree of five buffers then drove 3 pF into each copy pin, and the copies' clocks arrived at 7,371, 8,237 and 8,083 ps, with setup at -7,157 ps and hold at -1,742 ps after the tree. These figures say nothing about the column. A block view from after the block's tree (``4_cts`` at the earliest) is needed before the column's clock and port timing mean anything.
 
