@@ -36,9 +36,10 @@ check-twins-negative:
 
 # COLUMN FLOW
 # Every strip is 8.64 um wide, the least common multiple of the row height
-# and of the track pitches of M1 to M9, so the copies stay on the column's
-# tracks. It holds the port buffers and, in the west strip, the column's clock
-# and reset distribution.
+# and of the track pitches of M1 to M9, so u_plane2 lies on the column's
+# tracks on every layer and the other copies on the vertical layers. A strip
+# holds the port buffers of its edge and, in the west, the column's clock and
+# reset distribution.
 COLUMN_STRIP_UM ?= 8.64
 COLUMN_VARIANT ?= base
 COLUMN_CORES ?= 2
