@@ -11,7 +11,7 @@ The column is built from the block's hand-off abstract. Its outline is derived f
 - The copies sit in one stack, flush with each other.
 - A strip of 8.64 um surrounds the stack on every side. It holds the port buffers of that edge, and the west strip also holds the clock tree and the reset buffer.
 - 8.64 um is the least common multiple of the row height (0.27 um), the site width (0.054 um) and the track pitches of M1 to M9 (0.036, 0.048, 0.064 and 0.08 um). With it, ``u_plane2`` lies on the column's track grid on every layer and every copy lies on it for the vertical layers.
-- The core is the die, because the copies must reach the column's north and south edges through their strips without a margin.
+- The core stops one row (0.27 um) short of the die at the north and south edges, so that the outermost rails lie inside the die and keep their vias. The copies are placed from the die's corner.
 
 With the abstract of the block's first placement (die 236.25 x 158.22 um) this gives:
 
@@ -98,7 +98,7 @@ The chip grid runs over the whole column on M8 (horizontal) and M9 (vertical) an
 
 The via arrays from M6 to M7 use a cut pitch of 0.34 by 0.08 um, and those from M8 to M9 a cut pitch of 0.114 um, because the stock arrays break the kit's cut spacing rules there.
 
-The column is fed at bump feed points on M9. Each bump is a 16 um pad at a pitch of 50 um along the straps and counts as every strap point under its pad, not as one point. The drop analysis in the final report needs two inputs that the kit and the views do not give. M8 and M9 get the extraction rules' sheet resistances (8.4e-3 and 8.9e-3) by ``set_layer_rc``. Each copy draws the power that ``make block-views`` writes (``build/views/bergamot_rdo_power.tcl``), which is a vectorless figure at the typical corner until the block's own power run replaces it. The column's share of the static drop is 1.5% per rail.
+The column is fed at bump feed points on M9. Each bump is a 16 um pad at a pitch of 50 um along the straps and counts as every strap point under its pad, not as one point. The drop analysis in the final report needs two inputs that the kit and the views do not give. M8 and M9 get the extraction rules' sheet resistances (8.4e-3 and 8.9e-3) by ``set_layer_rc``. Each copy draws the power that ``make block-views`` writes (``build/views/bergamot_rdo_power.tcl``), which is a vectorless figure at the typical corner until the block's own power run replaces it. The column's share of the static drop is 1.5% per rail. On the interim views the grid above dropped 6.5% on VDD and 5.5% on VSS at 277 mW a copy, so the strap widths are not settled until the block's own power figure exists.
 
 Port budgets
 ------------

@@ -119,7 +119,32 @@ Detailed routing was stopped by hand after 38 minutes, in its second iteration, 
 
 The second iteration stood at 604 violations halfway. M4 is the layer with the extra track patterns, and its Rect Only and end-of-line keep-out markers point at wires that leave the copies' off-grid pins. The slow progress points at the copies' full-area obstructions on M1 to M7 and the 2 x 2,400 vias of the M7 to M8 and M8 to M9 joins over them. Neither was analysed further in this run.
 
-What was not run: detailed routing to the end, the final report with the drop analysis fed at bumps, the GDS merge, and the column's sign-off. Flat timing ran only as an estimate (below).
+Static drop at the bumps
+------------------------
+
+The final report's hook (``flow/rdo_column/pre_final_report.tcl``) was run on its own on the placed column, since routing did not finish. Its first run stopped on the ground net::
+
+   [WARNING PSM-0038] Unconnected shape on net VSS at (0.000um, -0.009um) - (253.530um, 0.009um), layer: M1.
+   [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The core started on the die edge, so the bottom VSS rail lay half outside the die and the grid generator had dropped its vias (PDN-0195). The core now stops one row short of the die at the north and south edges, with the copies still placed from the die's corner, and the grid then had no dropped via at all. With the copies at 277 mW each (the vectorless TT figure of the interim views) and the supply at 0.63 V, the drop fed at bumps was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst drop
+     - Share of the supply
+   * - VDD
+     - 41.1 mV
+     - 6.53%
+   * - VSS
+     - 34.7 mV
+     - 5.50%
+
+Both are far over the column's 1.5%. The three copies draw 0.83 W over 0.125 mm2 (6.7 W/mm2), about four times the density at which a 50 um bump feed on 1.6 um straps has read 1.3% on this kit, so either the vectorless figure is far too high or M8 and M9 need much wider straps. The block's own power run on the workload must settle the figure first.
+
+What was not run: detailed routing to the end, the final report itself, the GDS merge, and the column's sign-off. Flat timing ran only as an estimate (below).
 
 Results
 -------
