@@ -423,6 +423,10 @@ foreach item {parse missing setup hold output_max output_min latency} {
         if {[llength $lines] > 20} {
             puts "FAIL $item: [expr {[llength $lines] - 20}] more"
         }
+        if {$count > 0} {
+            lassign [dict get $worst $item] off name
+            puts [format "FAIL %s: %d of %d values over %.0f ps, worst %.2f ps (%s)" $item [llength $lines] $count $tolerance $off $name]
+        }
     } elseif {$count > 0} {
         lassign [dict get $worst $item] off name
         puts [format "PASS %s: %d values within %.0f ps, worst %.2f ps (%s)" $item $count $tolerance $off $name]

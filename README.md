@@ -22,7 +22,7 @@ Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-co
 | SLVT share of cells | at most 32% | not yet measured (synthesis maps to LVT only) | |
 | Static IR drop | 0.5% block, 1.5% column | not yet measured | |
 | North and south twin pins | every pin | placed stub only | runs/flow_bringup.rst |
-| Liberty views within 5 ps of the block's STA | SS, TT, FF | not yet built | |
+| Liberty views within 5 ps of the block's STA | SS, TT, FF | miss: interim views from 4_cts.odb are 20 to 35 ps off at SS, because write_timing_model leaves out the 5% OCV and adds the SDC's output load (estimate) | compare-views, runs/compare_views.rst |
 
 Slack figures rest on the SRAMs' typical-only views and are estimates.
 
@@ -52,6 +52,10 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make synth`, `make floorplan`, `make place` | the block's flow up to each stage, in `build/` |
 | `make lanes-count` | synthesis of the block at 4, 5, 6 and 8 estimator lanes, with cell counts |
+| `make fourstate` | the four-state Icarus run of the RTL after reset (`fourstate-negative` skips the reset and must fail) |
+| `make scan-shift SCAN_DB=...` | traces and shifts every scan chain of a database's gate netlist, 6_final.odb by default (`scan-shift-negative` crosses two chains and must fail) |
+| `make views VIEW_DB=...` | the Liberty views at slow, typical and fast, one openroad session a corner, in `build/views` |
+| `make compare-views VIEW_DB=...` | every arc of the three views against the block's own STA, within 5 ps (`compare-views-negative` edits two arcs and must fail) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own scripts (hours) |
 
 `build/` holds every generated file and may be a link to a cache folder.
