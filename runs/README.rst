@@ -59,3 +59,5 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 17,717
 
 Bench runs on the RTL are recorded in bench.rst.
+
+Own checks are recorded in scan_shift.rst, fourstate.rst and compare_views.rst.
