@@ -22,7 +22,7 @@ Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-co
 | SLVT share of cells | at most 32% | not yet measured (synthesis maps to LVT only) | |
 | Static IR drop | 0.5% block, 1.5% column | not yet measured | |
 | North and south twin pins | every pin | placed stub only | runs/flow_bringup.rst |
-| Liberty views within 5 ps of the block's STA | SS, TT, FF | miss: interim views from 4_cts.odb are 20 to 35 ps off at SS, because write_timing_model leaves out the 5% OCV and adds the SDC's output load (estimate) | compare-views, runs/compare_views.rst |
+| Liberty views within 5 ps of the block's STA | SS, TT, FF | miss: interim views from 4_cts.odb are up to 34 ps off at SS (setup), because write_timing_model leaves out the 5% OCV; clock-to-output arcs are also late without it, and each holds only the latest delay (estimate) | compare-views, runs/compare_views.rst |
 
 Slack figures rest on the SRAMs' typical-only views and are estimates.
 
