@@ -68,4 +68,4 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 1,181 port buffers, 5 clock buffers
      - 124,722 (die)
 
-Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst.
+Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.
