@@ -57,6 +57,46 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 
      - 126,442
      - 17,717
+   * - lanes6, first placement (first_placement.rst)
+     - b710ff2
+     - detailed placement
+     - -217
+     - -122.2
+     - -13 (FF)
+     - 
+     - 
+     - 134,334
+     - 53.7% of the core
+   * - lanes6, first tree and routing pass (clock_tree.rst, first_route.rst)
+     - b710ff2 RTL, 662883e flow
+     - clock tree, repair cut short
+     - -146.7
+     - -47.0
+     - 5,499 hold buffers
+     - 
+     - 
+     - 
+     - 55% of the core
+   * - same, global route
+     - 
+     - global route, no incremental repair
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 24.7% of the routing resources
+   * - lanes6, three TS slots and the shorter decision and DCT paths (second_placement.rst)
+     - e7ebef3
+     - floorplan repair
+     - -137.7 before repair, -0.008 after (no wires)
+     - -22.9 before repair
+     - 
+     - 
+     - 
+     - 129,534
+     - 18,208
    * - rdo_column on the 3_place abstract (column_bringup.rst)
      - 4919895
      - detailed route, stopped in iteration 2
