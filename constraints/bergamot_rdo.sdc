@@ -97,6 +97,17 @@ if {$sdc_mode eq "shift"} {
     set_output_delay {*}$outside -min 0.0 $east_outputs
 }
 
+# SCAN ENABLE IN THE FLOW
+# The flow leaves scan_en free, so that repair sees the shift paths for
+# hold. Its setup to the scan flops and clock gates matters only at the
+# shift clock of 10 ns, since func holds it low, so the flow gives it ten
+# cycles of the functional clock. Sign-off's func and shift modes do not
+# carry this exception.
+if {$sdc_mode eq "flow"} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
+
 # RESET
 # rst_n is asynchronous and only feeds the first synchronizer stage, which
 # may go metastable and is resolved by the following stages. The bound keeps
