@@ -97,6 +97,26 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 
      - 129,534
      - 18,208
+   * - lanes6, second placement (second_placement.rst)
+     - e7ebef3
+     - detailed placement, WNS-only repair
+     - -258.4 before repair, -137.2 after
+     - -170.0 before, -116.1 after
+     - 
+     - 
+     - 
+     - 129,534 in synthesis
+     - 18,208 in synthesis
+   * - lanes6, first pass, global route again with per-layer adjustments (first_route.rst)
+     - b710ff2 RTL, this flow
+     - global route
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - M2 58.1%, M3 45.8%, M4 32.9%, M5 18.5% of the adjusted resources
    * - rdo_column on the 3_place abstract (column_bringup.rst)
      - 4919895
      - detailed route, stopped in iteration 2
