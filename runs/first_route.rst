@@ -44,3 +44,15 @@ Fix for the next pass
 ---------------------
 
 The markers sit where global routing packed the demand, on M2 and M3, while M5 to M7 stayed nearly empty. A hook before global routing (pre_global_route.tcl) now offers 55% less capacity on M2, 40% less on M3, 25% less on M4 and 15% less on M5 to M7, in place of a flat 25%, so that longer nets go up. The placer does not see these adjustments. Detailed routing should also run with fewer threads or alone on the machine, since its memory grows with the thread count.
+
+Global routing of the same tree database with these adjustments (20e7b88, 4 threads) again ended with no overflow, and moved the demand up::
+
+   Layer   Resource   Demand   Usage (%)
+   M2        489502   284413     58.10%
+   M3        931866   426667     45.79%
+   M4        934091   307378     32.91%
+   M5       1029351   189886     18.45%
+   M6        692048    52907      7.64%
+   M7        698398    27818      3.98%
+
+M2 carries a third less wire and M4 and M5 about half as much again. Detailed routing was not run on it in this pass.
