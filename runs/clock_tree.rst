@@ -54,3 +54,15 @@ What is open
 
 - Insertion 351.8 ps against 350, skew 88.0 ps against 80, on the estimate of tree a. The routed figures come from the full run.
 - The clock port itself takes 35 to 70 ps, since the BUFx4 that the constraints assume drives about 20 fF of wire to the tree's root. A root buffer at the pin was not tried.
+
+Tree on the second placement
+----------------------------
+
+Tree a, built by the same development script on the second placement (RTL of e7ebef3, 3_place of runs/second_placement.rst), cloned the 41 gates into 91 and measured (``make clock-tree`` with ``CLOCK_ODB`` on that database, slow corner, clock wires as M5 and M6)::
+
+   clock_tree: 14876 clock pins, arrival 243.1 to 337.0 ps, mean 282.3 ps
+   clock_tree: earliest u_dct_path/dequant_value[3][8]$_DFF_P_/CLK, latest u_tile_buf/u_set0_high/u_macro/clk
+   PASS insertion: 337.0 ps, limit 350 ps
+   FAIL skew: 93.9 ps, over 80 ps
+
+99% of the clock pins arrive by 304.6 ps. The latest sink is the north-east 256x32 SRAM, whose clock pin faces the channel between the two SRAMs of its set, 38 to 42 um from the nearest register of any leaf. The SRAMs now join the leaf with the register nearest to their pin, not the leaf whose driver is nearest, which shortened the other three SRAM wires from 15.5, 9.8 and 14.0 um to 12.0, 4.3 and 2.4 um, but left this one. A branch of its own, one level above the leaves, is the next step for that SRAM.

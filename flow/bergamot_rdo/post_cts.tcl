@@ -2,8 +2,10 @@ source [file join $::env(BLOCK_FLOW_DIR) floorplan_lib.tcl]
 source [file join $::env(BLOCK_FLOW_DIR) scan_lib.tcl]
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the leaf net of the ungated register tree whose
-# driver lies nearest to it.
+# Each SRAM clock pin joins the leaf net of the ungated register tree that
+# has a register nearest to it, so the pin adds the least wire to the net.
+# Measured from the leaf's driver, the north-east 256x32 took a leaf 42 um
+# away and was the latest sink of the block.
 set block [ord::get_db_block]
 set clock_root [[$block findBTerm clk] getNet]
 set leaves {}
@@ -12,11 +14,14 @@ foreach net [$block getNets] {
     set driver [rdo::driver_of $net]
     if {$driver eq "NULL" || ![rdo::is_repeater [$driver getInst]]} continue
     if {![rdo::fed_from $net $clock_root]} continue
+    set sinks {}
     foreach iterm [$net getITerms] {
         if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            lappend leaves [list $net [[$driver getInst] getLocation]]
-            break
+            lappend sinks [[$iterm getInst] getLocation]
         }
+    }
+    if {[llength $sinks]} {
+        lappend leaves [list $net $sinks]
     }
 }
 if {![llength $leaves]} {
@@ -28,10 +33,12 @@ foreach srams [rdo::sram_sets] {
         lassign [$iterm getAvgXY] found pin_x pin_y
         set best {}
         foreach leaf $leaves {
-            lassign $leaf net location
-            set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
-            if {$best eq "" || $distance < [lindex $best 1]} {
-                set best [list $net $distance]
+            lassign $leaf net sinks
+            foreach location $sinks {
+                set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+                if {$best eq "" || $distance < [lindex $best 1]} {
+                    set best [list $net $distance]
+                }
             }
         }
         $iterm connect [lindex $best 0]
