@@ -15,7 +15,7 @@ bench:
 	$(SIGNOFF) run signoff/rdo_column.toml --only lock,design,bench --out build/signoff/bench-rdo_column
 
 bench-ci:
-	$(SIGNOFF) run signoff/bergamot_rdo.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci-bergamot_rdo
+	$(SIGNOFF) run signoff/bergamot_rdo.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bergamot_rdo
 	$(SIGNOFF) run signoff/rdo_column.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci-rdo_column
 
 # COLUMN NETLIST
