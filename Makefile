@@ -16,7 +16,7 @@ bench:
 
 bench-ci:
 	$(SIGNOFF) run signoff/bergamot_rdo.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bergamot_rdo
-	$(SIGNOFF) run signoff/rdo_column.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci-rdo_column
+	$(SIGNOFF) run signoff/rdo_column.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/ci-rdo_column
 
 # COLUMN NETLIST
 # The copies stay black boxes: the column's own logic is only its wiring.
