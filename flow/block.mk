@@ -117,7 +117,8 @@ CLOCK_STAGE ?= 6_final
 clock-tree:
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=9_clock_tree_$(CLOCK_STAGE) CLOCK_STAGE=$(CLOCK_STAGE)
 
-# The skew check must fail where one leaf buffer is made slow.
+# The check must fail on insertion and skew where one leaf buffer is made
+# six times slower.
 clock-tree-negative:
 	@if $(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/clock_tree.tcl \
 		RUN_LOG_NAME_STEM=9_clock_tree_negative CLOCK_STAGE=$(CLOCK_STAGE) \
@@ -125,7 +126,7 @@ clock-tree-negative:
 		> $(BLOCK_LOGS)/clock_tree_negative.out 2>&1; then \
 		echo "clock-tree-negative: the slow leaf was not detected"; exit 1; \
 	fi
-	@grep -q "^FAIL skew" $(BLOCK_LOGS)/clock_tree_negative.out || \
+	@grep -q "^FAIL insertion" $(BLOCK_LOGS)/clock_tree_negative.out && grep -q "^FAIL skew" $(BLOCK_LOGS)/clock_tree_negative.out || \
 		{ echo "clock-tree-negative: the check failed for another reason"; \
 		  tail -20 $(BLOCK_LOGS)/clock_tree_negative.out; exit 1; }
 	@echo "clock-tree-negative: slow leaf detected"

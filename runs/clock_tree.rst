@@ -66,3 +66,8 @@ Tree a, built by the same development script on the second placement (RTL of e7e
    FAIL skew: 93.9 ps, over 80 ps
 
 99% of the clock pins arrive by 304.6 ps. The latest sink is the north-east 256x32 SRAM, whose clock pin faces the channel between the two SRAMs of its set, 38 to 42 um from the nearest register of any leaf. The SRAMs now join the leaf with the register nearest to their pin, not the leaf whose driver is nearest, which shortened the other three SRAM wires from 15.5, 9.8 and 14.0 um to 12.0, 4.3 and 2.4 um, but left this one. A branch of its own, one level above the leaves, is the next step for that SRAM.
+
+Negative case
+-------------
+
+``make clock-tree-negative`` on the same database derates the first leaf buffer (``clkbuf_leaf_0_clk``) six times late and must see insertion and skew fail. It did: insertion 439.7 ps (337.0 without the case) and skew 196.6 ps. A derate of three moved insertion only to 347.9 ps, which the case could not tell from a pass, so the derate is six.

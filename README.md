@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The RTL, reference model and benches of the block and the column are in, and CI runs the block's flow through global placement (3_3_place_gp) at full size. At global placement (b710ff2) setup WNS is -219 ps at SS and hold -14 ps at FF, estimated without a clock tree or routing. The sustained-throughput target is missed (18.50 cycles per 64 samples against 17.5), detailed placement fails on the estimator fence (DPL-0036), and the clock tree, routing, GDS, the column layout and a full sign-off run are still to come. The grid check runs only on legalized stages. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The block has been placed twice and taken once through the clock tree and global routing; detailed routing, GDS, the hand-off views from a routed block and a full sign-off run are still to come. Setup misses by 137 ps after placement and repair, in the decision unit and the DCT path. Every miss stands in `signoff/pending` with its figure.
 
 ![Placed block, LANES 6 (runs/first_placement.rst)](runs/place.png)
 
@@ -10,21 +10,25 @@ Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-co
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained cycles per 64 samples | at most 17.5 | 18.50 (miss) | bench `workload`, 3fbbc9c (runs/bench.rst) |
-| Decision latency, uncontended | at most 44 cycles | 44 | bench `latency`, 3fbbc9c |
+| Sustained cycles per 64 samples | at most 17.5 | 16.204 | bench `workload`, 59b2838 (runs/bench.rst) |
+| Decision latency, uncontended | at most 44 cycles | 43 | bench `latency`, 59b2838 |
 | Pass-through latency | exactly 1 cycle per copy | 1 cycle, 3 in the column | bench assertion, every run |
-| Bench on the RTL, block and column | every run passes | 10 of 11 block runs, 2 of 2 column runs | signoff `bench`, 3fbbc9c |
-| Cells | about 50,000 (plan) | 126,442 at six lanes; planned size corrected | count_lanes6, 3fbbc9c (runs/rtl_sizing.rst) |
-| Outline, 1.5:1 at 52% with scan flops | from the netlist | 232.9 x 155.3 um, 51.94% | ci, 3fbbc9c |
-| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | not yet placed; -141 ps at the floorplan repair, no wires (estimate) | ci, 3fbbc9c |
-| Hold at SS and FF | 0 ps slack | not yet measured | |
-| Clock insertion, skew at SS | 350 ps, 80 ps | not yet measured | |
-| SLVT share of cells | at most 32% | not yet measured (synthesis maps to LVT only) | |
-| Static IR drop | 0.5% block, 1.5% column | not yet measured | |
-| North and south twin pins | every pin | placed stub only | runs/flow_bringup.rst |
-| Liberty views within 5 ps of the block's STA | SS, TT, FF | miss: interim views from 4_cts.odb are up to 34 ps off at SS (setup), because write_timing_model leaves out the 5% OCV; clock-to-output arcs are also late without it, and each holds only the latest delay (estimate) | compare-views, runs/compare_views.rst |
+| Bench on the RTL, block and column | every run passes | 11 of 11 block runs, 2 of 2 column runs | signoff `bench`, 59b2838 |
+| Coverage of the RTL | 90% of lines and branches | 99.88% of lines, 99.82% of branches | signoff `coverage`, e7ebef3 (runs/coverage.rst) |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff `mutants`, e7ebef3 (runs/mutants.rst) |
+| Cells | about 50,000 (plan) | 129,534 at six lanes; planned size corrected to about 126,000 | synthesis of e7ebef3 (runs/second_placement.rst, runs/rtl_sizing.rst) |
+| Outline, 1.5:1 at 52% with scan flops | from the netlist | 236.1 x 157.4 um core, 52.3% at first placement | CI run of 222a701 |
+| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | -137.2 ps after placement and repair, ideal clocks (miss, estimate) | second placement, e7ebef3 (runs/second_placement.rst) |
+| Hold at SS and FF | 0 ps slack | not measured on a routed block | |
+| Clock insertion, skew at SS | 350 ps, 80 ps | 337.0 ps, 93.9 ps (skew miss; placement parasitics, estimate) | tree on the second placement (runs/clock_tree.rst) |
+| SLVT share of cells | at most 32% | 2.2% at the first placement; checked at global placement in CI | slvt-share |
+| Static IR drop | 0.5% block, 1.5% column | not measured on a routed block | |
+| North and south twin pins | every pin | 264 twins aligned | check-floorplan in CI, check-twins on the abstract |
+| Liberty views within 5 ps of the block's STA | SS, TT, FF | miss: interim views from the first tree are up to 34 ps off at SS, because write_timing_model leaves out the 5% OCV (estimate) | compare-views (runs/compare_views.rst) |
+| Four-state run, no control output unknown after reset | every control output | passes | fourstate, in CI |
+| Scan shift through every chain | eight chains | eight chains of 1,734 and 1,735 pass on the first placement and tree | scan-shift (runs/scan_shift.rst) |
 
-Slack figures rest on the SRAMs' typical-only views and are estimates.
+Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 48.8 minutes for the run of 222a701 on a loaded machine, against an aim of 20; synthesis alone takes about a quarter of an hour.
 
 ## Layout of the repository
 
@@ -48,14 +52,17 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: bench of both levels in sign-off, mutants, the block's flow through global placement, the early sign-off checks, the floorplan check |
+| `make ci` | the test command of CI: bench, coverage and mutants of both levels in sign-off, the block's flow through global placement (without its timing-driven passes), the flow and floorplan checks, the early sign-off checks, the four-state run |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make synth`, `make floorplan`, `make place` | the block's flow up to each stage, in `build/` |
 | `make lanes-count` | synthesis of the block at 4, 5, 6 and 8 estimator lanes, with cell counts |
 | `make fourstate` | the four-state Icarus run of the RTL after reset (`fourstate-negative` skips the reset and must fail) |
 | `make scan-shift SCAN_DB=...` | traces and shifts every scan chain of a database's gate netlist, 6_final.odb by default (`scan-shift-negative` crosses two chains and must fail) |
-| `make views VIEW_DB=...` | the Liberty views at slow, typical and fast, one openroad session a corner, in `build/views` |
+| `make block-views BLOCK_VIEW_RESULTS=...` | the block's LEF abstract, netlist and Liberty views at slow, typical and fast, one openroad session a corner, in `build/views` |
 | `make compare-views VIEW_DB=...` | every arc of the three views against the block's own STA, within 5 ps (`compare-views-negative` edits two arcs and must fail) |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own scripts (hours) |
+| `make cts`, `make route`, `make finish`, `make eco` | the block's clock tree, routing, final stage and the ECO stage on the routed database |
+| `make clock-tree CLOCK_STAGE=...` | insertion delay and skew of the block's tree at SS (`clock-tree-negative` slows one leaf and must fail) |
+| `make column-final`, `make flat-timing`, `make check-twins` | the column's flow, flat timing across the three copies, the twin-pin check |
+| `make signoff` | every level from a clean checkout to GDS, the ECO included, then the sign-off command and the own scripts (hours) |
 
 `build/` holds every generated file and may be a link to a cache folder.
