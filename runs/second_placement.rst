@@ -56,3 +56,8 @@ What is open
 
 - Setup misses by 137 ps after repair, against the issue's aim of about -45 ps at placement. The fixes are in the RTL: copies of the high-fanout control registers, one-hot selects on the wide multiplexers, and more stages on the distortion products, which arrive five cycles early.
 - The clock tree was not built on this placement, and it was not routed.
+
+Layout
+------
+
+runs/place.png is this placement (``make place-picture`` on 3_place). The estimator keeps its fence at the center and the SRAMs fill the east edge as planned. The DCT path, the largest unit at about 52,000 cells, fills the whole west half north and south of the estimator, the decision unit lies north-east and the TS path south-east, so the TS path is not north of the center as the plan put it. The 264 pass-through registers sit around the gap between the SRAM sets, 33 of them outside it in the CI run's global placement.

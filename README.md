@@ -4,7 +4,7 @@ Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-co
 
 **Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The block has been placed twice and taken once through the clock tree and global routing; detailed routing, GDS, the hand-off views from a routed block and a full sign-off run are still to come. Setup misses by 137 ps after placement and repair, in the decision unit and the DCT path. Every miss stands in `signoff/pending` with its figure.
 
-![Placed block, LANES 6 (runs/first_placement.rst)](runs/place.png)
+![Placed block, LANES 6, second placement (runs/second_placement.rst)](runs/place.png)
 
 ## Targets and results
 
