@@ -107,6 +107,16 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 
      - 129,534 in synthesis
      - 18,208 in synthesis
+   * - lanes6, tree a on the second placement (clock_tree.rst)
+     - e7ebef3 RTL, this flow
+     - clock tree, no repair
+     - 
+     - 
+     - insertion 337.0 ps, skew 93.9 ps
+     - 
+     - 
+     - 91 clock gates after cloning
+     - 
    * - lanes6, first pass, global route again with per-layer adjustments (first_route.rst)
      - b710ff2 RTL, this flow
      - global route
