@@ -243,7 +243,7 @@ Every flop is a scan flop, in eight chains of about equal length, ordered by pla
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as wide as tall, sized for 52% utilization of standard cells and SRAMs over the core, on the netlist with its flops already swapped to scan flops, as it is first placed. For the corrected size (16,674 um2 of cells with 14,010 scan flops swapped in, and 2,107 um2 of SRAM) this is 232.9 x 155.3 um, from the flow's outline calculator on the same synthesis at six lanes. The outline is fixed at RTL freeze.
+The outline is a rectangle 1.5 times as wide as tall, sized for 52% utilization of standard cells and SRAMs over the core, on the netlist with its flops already swapped to scan flops, as it is first placed. For the synthesis of e7ebef3 at six lanes (17,229 um2 of cells with 14,872 scan flops swapped in, and 2,107 um2 of SRAM) the flow's outline calculator gives a core of 236.1 x 157.4 um at 52.0%, in a die of 238.3 x 159.6 um. The first synthesis at six lanes gave 232.9 x 155.3 um. The outline is fixed at RTL freeze.
 
 - Data flows west to east. Input, configuration and statistics sit along the west edge. The TS path lies north of the center, and the DCT path with its transpose buffer south of it.
 - The estimator and its tables take the center, with nothing else placed there.
