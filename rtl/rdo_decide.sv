@@ -53,7 +53,7 @@ module rdo_decide (
   logic [3:0]  entry_dct_live [4];
   logic [30:0] entry_ts_cost [4][4];
   logic [30:0] entry_dct_cost [4][4];
-  logic [3:0]  entry_dct_lower [4];
+  logic        entry_dct_lower [4][4];
 
   logic        info_now;
   logic [1:0]  head;
@@ -147,7 +147,7 @@ module rdo_decide (
   // its rate has not been added yet, merges with a rate term being added for
   // the same entry, or else takes the adder in a cycle without a rate term.
   // Each cycle's update is chosen in the cycle before, so that its entry
-  // selects come from registers.
+  // selects and its distortion operand come from registers.
   logic [1:0]   dist_arrive;
   logic [1:0]   dist_arrive_seq [2];
   logic [1:0]   dist_pending;
@@ -156,11 +156,6 @@ module rdo_decide (
   logic [1:0]   dist_merge;
   logic [1:0]   dist_add;
   logic [1:0]   dist_store;
-  logic         update_valid;
-  logic         update_path;
-  logic [1:0]   update_seq;
-  logic [7:0]   update_hot;  // one-hot {path, seq} of the entry updated
-  logic         update_own_in;  // the entry holds this path's distortion
 
   logic [3:0]   ts_dist_kept;
   logic [3:0]   ts_rate_kept;
@@ -175,6 +170,8 @@ module rdo_decide (
   logic         update_valid_next;
   logic         update_path_next;
   logic [1:0]   update_seq_next;
+  logic [7:0]   update_hot_next;    // one-hot {path, seq} of the entry updated
+  logic         update_own_next;    // the entry holds this path's distortion
 
   assign dist_arrive = {dct_dist_valid, ts_dist_valid};
   assign dist_arrive_seq[0] = ts_dist_seq;
@@ -197,6 +194,8 @@ module rdo_decide (
   assign update_valid_next = rate_valid || add_next[0] || add_next[1];
   assign update_path_next = rate_valid ? rate_path : !add_next[0];
   assign update_seq_next = rate_valid ? rate_seq : seq_next[update_path_next];
+  assign update_hot_next = 8'd1 << {update_path_next, update_seq_next};
+  assign update_own_next = update_path_next ? dct_dist_kept[update_seq_next] : ts_dist_kept[update_seq_next];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,23 +203,17 @@ module rdo_decide (
       dist_merge <= 2'b00;
       dist_add <= 2'b00;
       dist_store <= 2'b00;
-      update_valid <= 1'b0;
     end else begin
       dist_pending <= pending_next;
       dist_merge <= merge_next;
       dist_add <= add_next;
       dist_store <= store_next;
-      update_valid <= update_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     dist_seq[0] <= seq_next[0];
     dist_seq[1] <= seq_next[1];
-    update_path <= update_path_next;
-    update_seq <= update_seq_next;
-    update_hot <= 8'd1 << {update_path_next, update_seq_next};
-    update_own_in <= update_path_next ? dct_dist_kept[update_seq_next] : ts_dist_kept[update_seq_next];
   end
 
   always_ff @(posedge clk) begin
@@ -232,6 +225,51 @@ module rdo_decide (
     end
   end
 
+  // UPDATE SELECTS PER TB
+
+  // Every TB gets its own registered copy of the update's selects, so that
+  // each copy drives only the adders and entries of its TB. The copies are
+  // equal, so each is kept, or synthesis would merge them back into one
+  // register. update_dist is the distortion of the updated path as
+  // dist_value will hold it in the update's cycle.
+  logic [7:0]  update_write [4];   // one-hot {path, seq} entry write
+  logic [7:0]  update_hot [4];     // one-hot {path, seq} entry read
+  logic        update_path [4];    // compare carry and sign
+  logic        update_select [4];  // head copy cost selects
+  logic        base_own [4];
+  logic        base_dist [4];
+  logic        addend_product [4];
+  logic [29:0] update_dist [4];
+
+  for (genvar t = 0; t < 4; t++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        update_write[t] <= 8'd0;
+      end else begin
+        update_write[t] <= update_valid_next ? update_hot_next : 8'd0;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      update_hot[t] <= update_hot_next;
+      update_path[t] <= update_path_next;
+      update_select[t] <= update_path_next;
+      base_own[t] <= !rate_valid || update_own_next;
+      base_dist[t] <= rate_valid && !update_own_next && merge_next[update_path_next];
+      addend_product[t] <= rate_valid;
+    end
+
+    always_ff @(posedge clk) begin
+      if (update_path_next) begin
+        update_dist[t] <= dct_dist_valid ? dct_dist[30*t +: 30] : dist_value[1][30*t +: 30];
+      end else begin
+        update_dist[t] <= ts_dist_valid ? ts_dist[30*t +: 30] : dist_value[0][30*t +: 30];
+      end
+    end
+  end
+
   // COST UPDATE
 
   // round(lambda * R, 4) is the sum of the two vectors' bits 29:4 and the
@@ -239,7 +277,7 @@ module rdo_decide (
   // the DCT cost is now the lower.
   logic [30:0] update_cost [4];
   logic [30:0] update_other [4];
-  logic [3:0]  update_lower;
+  logic        update_lower [4];
 
   for (genvar t = 0; t < 4; t++) begin : g_update
     logic [30:0] own;
@@ -247,47 +285,35 @@ module rdo_decide (
     logic [30:0] addend;
     logic [30:0] second;
     logic [1:0]  carry_in;
-    logic [32:0] new_term;
-    logic [32:0] addend_term;
-    logic [32:0] second_term;
-    logic [32:0] other_term;
-    logic [1:0]  constant_term;
+    logic [32:0] difference;
 
     // Entry reads as AND-OR on the decoded select
     always_comb begin
       own = 31'd0;
       update_other[t] = 31'd0;
       for (int seq = 0; seq < 4; seq++) begin
-        own = own | (update_hot[seq] ? entry_ts_cost[seq][t] : 31'd0) | (update_hot[4 + seq] ? entry_dct_cost[seq][t] : 31'd0);
-        update_other[t] = update_other[t] | (update_hot[seq] ? entry_dct_cost[seq][t] : 31'd0) | (update_hot[4 + seq] ? entry_ts_cost[seq][t] : 31'd0);
+        own = own | (update_hot[t][seq] ? entry_ts_cost[seq][t] : 31'd0) | (update_hot[t][4 + seq] ? entry_dct_cost[seq][t] : 31'd0);
+        update_other[t] = update_other[t] | (update_hot[t][seq] ? entry_dct_cost[seq][t] : 31'd0) | (update_hot[t][4 + seq] ? entry_ts_cost[seq][t] : 31'd0);
       end
     end
 
+    // A rate term adds its two vectors to the entry, or to the distortion
+    // that merges with it. A distortion alone adds to the entry.
     always_comb begin
-      if (product_valid) begin
-        base = update_own_in ? own : dist_merge[update_path] ? 31'(dist_value[update_path][30*t +: 30]) : 31'd0;
-        addend = 31'(product_sum[t]);
-        second = 31'(product_carry[t]);
-        carry_in = product_round[t];
-      end else begin
-        base = own;
-        addend = 31'(dist_value[update_path][30*t +: 30]);
-        second = 31'd0;
-        carry_in = 2'd0;
-      end
+      base = (base_own[t] ? own : 31'd0) | (base_dist[t] ? 31'(update_dist[t]) : 31'd0);
+      addend = addend_product[t] ? 31'(product_sum[t]) : 31'(update_dist[t]);
+      second = addend_product[t] ? 31'(product_carry[t]) : 31'd0;
+      carry_in = addend_product[t] ? product_round[t] : 2'd0;
     end
 
     assign update_cost[t] = base + addend + second + 31'(carry_in);
 
     // DCT lower when the DCT cost is strictly below the TS cost, so equal
-    // costs keep TS: the sign of new - other for a DCT update and of
-    // other - new for a TS one, with the operands inverted in place.
-    assign new_term = update_path ? {2'b00, base} : {2'b11, ~base};
-    assign addend_term = update_path ? {2'b00, addend} : {2'b11, ~addend};
-    assign second_term = update_path ? {2'b00, second} : {2'b11, ~second};
-    assign other_term = update_path ? {2'b11, ~update_other[t]} : {2'b00, update_other[t]};
-    assign constant_term = update_path ? 2'd1 + carry_in : 2'd3 - carry_in;
-    assign update_lower[t] = $signed(new_term + addend_term + second_term + other_term + 33'(constant_term)) < 33'sd0;
+    // costs keep TS. The difference new - other takes one more in its carry
+    // for a DCT update, so its sign gives new < other there, and new > other,
+    // inverted, for a TS update.
+    assign difference = 33'(base) + 33'(addend) + 33'(second) + {2'b11, ~update_other[t]} + 33'(carry_in) + 33'(update_path[t]);
+    assign update_lower[t] = difference[32] ^ !update_path[t];
   end
 
   // ENTRY WRITES
@@ -307,19 +333,19 @@ module rdo_decide (
     end
     for (int seq = 0; seq < 4; seq++) begin
       for (int t = 0; t < 4; t++) begin
-        if (update_valid && update_seq == seq[1:0] && !update_path) begin
+        if (update_write[t][seq]) begin
           entry_ts_cost[seq][t] <= update_cost[t];
         end else if (dist_store[0] && dist_seq[0] == seq[1:0]) begin
           entry_ts_cost[seq][t] <= 31'(dist_value[0][30*t +: 30]);
         end
-        if (update_valid && update_seq == seq[1:0] && update_path) begin
+        if (update_write[t][4 + seq]) begin
           entry_dct_cost[seq][t] <= update_cost[t];
         end else if (dist_store[1] && dist_seq[1] == seq[1:0]) begin
           entry_dct_cost[seq][t] <= 31'(dist_value[1][30*t +: 30]);
         end
-      end
-      if (update_valid && update_seq == seq[1:0]) begin
-        entry_dct_lower[seq] <= update_lower;
+        if (update_write[t][seq] || update_write[t][4 + seq]) begin
+          entry_dct_lower[seq][t] <= update_lower[t];
+        end
       end
     end
   end
@@ -388,7 +414,6 @@ module rdo_decide (
   logic [30:0] copy_ts_cost [4];   // 0 when TS is off
   logic [30:0] copy_dct_cost [4];
   logic        head_ready;
-  logic        head_update;
   logic [3:0]  head_ts_live;
   logic [3:0]  head_dct_live;
 
@@ -400,7 +425,6 @@ module rdo_decide (
   assign head_ready = info_in[head] && gate_in[head] && ts_dist_next[head]
                       && (head_ts_live == 4'd0 || ts_rate_next[head])
                       && (head_dct_live == 4'd0 || (dct_dist_next[head] && dct_rate_next[head]));
-  assign head_update = update_valid && update_seq == head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -424,14 +448,16 @@ module rdo_decide (
   end
 
   for (genvar t = 0; t < 4; t++) begin : g_copy
+    logic        head_update;
     logic        update_dct;
     logic [30:0] update_ts_cost;
     logic [30:0] update_dct_cost;
     logic        entry_dct;
 
+    assign head_update = update_write[t][{1'b0, head}] || update_write[t][{1'b1, head}];
     assign update_dct = head_dct_live[t] && (!head_ts_live[t] || update_lower[t]);
-    assign update_ts_cost = update_path ? update_other[t] : update_cost[t];
-    assign update_dct_cost = update_path ? update_cost[t] : update_other[t];
+    assign update_ts_cost = update_select[t] ? update_other[t] : update_cost[t];
+    assign update_dct_cost = update_select[t] ? update_cost[t] : update_other[t];
     assign entry_dct = head_dct_live[t] && (!head_ts_live[t] || entry_dct_lower[head][t]);
 
     always_ff @(posedge clk) begin
