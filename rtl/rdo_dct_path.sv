@@ -316,6 +316,37 @@ module rdo_dct_path (
     end
   end
 
+  // ONE-HOT COLUMN SELECT
+
+  // Every row of the buffer reads its column through its own one-hot copy of
+  // the column index, and each half of the butterfly has its own copy of the
+  // phase, so that no single register drives the whole read. The copies are
+  // equal, so each is kept, or synthesis would merge them.
+  logic [7:0] column_hot [8];                     // per row y
+  logic       column_phase_half [2];              // per transpose half
+
+  for (genvar y = 0; y < 8; y++) begin : g_column_hot
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        column_hot[y] <= 8'd1;
+      end else if (reading && column_phase) begin
+        column_hot[y] <= {column_hot[y][6:0], column_hot[y][7]};
+      end
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        column_phase_half[h] <= 1'b0;
+      end else if (reading) begin
+        column_phase_half[h] <= !column_phase_half[h];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       column_half <= start_half;
@@ -352,26 +383,38 @@ module rdo_dct_path (
   // A column is read straight into its butterfly. An 8x8 column is read once, a 4x4 column
   // twice, rows 0 to 3 in the first cycle and rows 4 to 7 in the second, so both sizes
   // deliver a column's two groups of four coefficients in the same two cycles. The first
-  // read of a candidate has a half select that depends on this cycle's gate.
-  logic [15:0]        read_value [8];
+  // read of a candidate has a half select that depends on this cycle's gate, so both halves
+  // are read and take their butterflies, and the half select comes last.
+  logic [15:0]        read_value [2][8];
+  logic               buffer_size [2];
+  logic signed [16:0] half_input [2][8];
   logic               read_bottom;
   logic signed [16:0] column_input [8];
 
   assign read_bottom = column_phase && !read_size;
 
   always_comb begin
-    for (int y = 0; y < 8; y++) begin
-      read_value[y] = transpose[read_half][y][column_index];
-    end
-    for (int j = 0; j < 4; j++) begin
-      if (read_size) begin
-        column_input[j] = 17'($signed(read_value[j])) + 17'($signed(read_value[7-j]));
-      end else if (column_phase) begin
-        column_input[j] = 17'($signed(read_value[4+j]));
-      end else begin
-        column_input[j] = 17'($signed(read_value[j]));
+    for (int h = 0; h < 2; h++) begin
+      buffer_size[h] = column_active ? column_size : candidate_size[h];
+      for (int y = 0; y < 8; y++) begin
+        read_value[h][y] = 16'd0;
+        for (int k = 0; k < 8; k++) begin
+          read_value[h][y] = read_value[h][y] | (column_hot[y][k] ? transpose[h][y][k] : 16'd0);
+        end
       end
-      column_input[4+j] = 17'($signed(read_value[j])) - 17'($signed(read_value[7-j]));
+      for (int j = 0; j < 4; j++) begin
+        if (buffer_size[h]) begin
+          half_input[h][j] = 17'($signed(read_value[h][j])) + 17'($signed(read_value[h][7-j]));
+        end else if (column_phase_half[h]) begin
+          half_input[h][j] = 17'($signed(read_value[h][4+j]));
+        end else begin
+          half_input[h][j] = 17'($signed(read_value[h][j]));
+        end
+        half_input[h][4+j] = 17'($signed(read_value[h][j])) - 17'($signed(read_value[h][7-j]));
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      column_input[i] = read_half ? half_input[1][i] : half_input[0][i];
     end
   end
 
@@ -554,10 +597,24 @@ module rdo_dct_path (
   logic [14:0]        group_offset [4];
   logic signed [20:0] group_third [4][3];
 
+  // Each lane selects its group through its own copy of second_valid
+  logic second_lane [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_second
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        second_lane[i] <= 1'b0;
+      end else begin
+        second_lane[i] <= coefficient_valid && coefficient_size;
+      end
+    end
+  end
+
   always_comb begin
     group_valid = coefficient_valid || second_valid;
     for (int i = 0; i < 4; i++) begin
-      group_value[i] = second_valid ? coefficient[4+i] : coefficient[i];
+      group_value[i] = second_lane[i] ? coefficient[4+i] : coefficient[i];
     end
     group_high = second_valid || (!coefficient_size && coefficient_phase);
     group_tb = coefficient_size ? 2'd0 : {coefficient_phase, coefficient_index[2]};
@@ -666,7 +723,7 @@ module rdo_dct_path (
   logic [1:0]         level_tb;
   logic               level_first;
   logic               level_last;
-  logic [11:0]        level_scale;
+  logic [11:0]        level_scale [4];            // per lane
   logic [3:0]         level_shift;
 
   always_ff @(posedge clk) begin
@@ -695,8 +752,16 @@ module rdo_dct_path (
     level_tb <= product_tb;
     level_first <= product_first;
     level_last <= product_last;
-    level_scale <= setting_dequant_scale[product_size];
     level_shift <= setting_dequant_shift[product_size];
+  end
+
+  // Each lane's multipliers take their own copy of the scale. The copies are
+  // equal, so each is kept, or synthesis would merge them.
+  for (genvar i = 0; i < 4; i++) begin : g_level_scale
+    (* keep *)
+    always_ff @(posedge column_clock) begin
+      level_scale[i] <= setting_dequant_scale[product_size];
+    end
   end
 
   // Done goes out with the last write. The estimator loads the job in that cycle and
@@ -717,13 +782,52 @@ module rdo_dct_path (
 
   // DEQUANTIZATION PRODUCTS
 
-  logic signed [17:0] level_half [4][2];
+  // The scale is split in four parts of three bits, and the two parts of
+  // each half are added a cycle later, because the distortion reaches the
+  // decision well ahead of the DCT rate.
+  logic signed [15:0] level_part [4][4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      level_half[i][0] = level[i] * $signed({1'b0, level_scale[5:0]});
-      level_half[i][1] = level[i] * $signed({1'b0, level_scale[11:6]});
+      for (int q = 0; q < 4; q++) begin
+        level_part[i][q] = level[i] * $signed({1'b0, level_scale[i][3*q +: 3]});
+      end
     end
+  end
+
+  logic               part_product_valid;
+  logic signed [15:0] part_product [4][4];
+  logic [14:0]        part_offset [4];
+  logic [3:0]         part_shift;
+  logic signed [16:0] part_value [4];
+  logic               part_product_size;
+  logic [1:0]         part_product_seq;
+  logic [1:0]         part_tb;
+  logic               part_first;
+  logic               part_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_product_valid <= 1'b0;
+    end else begin
+      part_product_valid <= dct_wr_valid;
+    end
+  end
+
+  always_ff @(posedge column_clock) begin
+    for (int i = 0; i < 4; i++) begin
+      for (int q = 0; q < 4; q++) begin
+        part_product[i][q] <= level_part[i][q];
+      end
+      part_offset[i] <= rounding_offset(level_shift, level[i][11]);
+      part_value[i] <= level_value[i];
+    end
+    part_product_size <= level_size;
+    part_product_seq <= level_seq;
+    part_tb <= level_tb;
+    part_first <= level_first;
+    part_last <= level_last;
+    part_shift <= level_shift;
   end
 
   logic               dequant_valid;
@@ -741,24 +845,24 @@ module rdo_dct_path (
     if (!rst_n) begin
       dequant_valid <= 1'b0;
     end else begin
-      dequant_valid <= dct_wr_valid;
+      dequant_valid <= part_product_valid;
     end
   end
 
   always_ff @(posedge column_clock) begin
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 2; j++) begin
-        dequant_half[i][j] <= level_half[i][j];
+        dequant_half[i][j] <= 18'(part_product[i][2*j]) + (18'(part_product[i][2*j+1]) <<< 3);
       end
-      dequant_offset[i] <= rounding_offset(level_shift, level[i][11]);
-      dequant_value[i] <= level_value[i];
+      dequant_offset[i] <= part_offset[i];
+      dequant_value[i] <= part_value[i];
     end
-    dequant_size <= level_size;
-    dequant_seq <= level_seq;
-    dequant_tb <= level_tb;
-    dequant_first <= level_first;
-    dequant_last <= level_last;
-    dequant_shift <= level_shift;
+    dequant_size <= part_product_size;
+    dequant_seq <= part_product_seq;
+    dequant_tb <= part_tb;
+    dequant_first <= part_first;
+    dequant_last <= part_last;
+    dequant_shift <= part_shift;
   end
 
   // RECONSTRUCTION
@@ -906,6 +1010,38 @@ module rdo_dct_path (
 
   // SQUARES
 
+  // Each half of a square is taken as two products of four and three bits,
+  // which are added a cycle later.
+  logic        quarter_valid;
+  logic [17:0] square_quarter [4][4];
+  logic        quarter_size;
+  logic [1:0]  quarter_seq;
+  logic [1:0]  quarter_tb;
+  logic        quarter_first;
+  logic        quarter_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quarter_valid <= 1'b0;
+    end else begin
+      quarter_valid <= error_valid;
+    end
+  end
+
+  always_ff @(posedge column_clock) begin
+    for (int i = 0; i < 4; i++) begin
+      square_quarter[i][0] <= error[i] * error[i][3:0];
+      square_quarter[i][1] <= error[i] * error[i][6:4];
+      square_quarter[i][2] <= error[i] * error[i][10:7];
+      square_quarter[i][3] <= error[i] * error[i][13:11];
+    end
+    quarter_size <= error_size;
+    quarter_seq <= error_seq;
+    quarter_tb <= error_tb;
+    quarter_first <= error_first;
+    quarter_last <= error_last;
+  end
+
   logic        square_valid;
   logic [20:0] square_half [4][2];
   logic        square_size;
@@ -918,20 +1054,21 @@ module rdo_dct_path (
     if (!rst_n) begin
       square_valid <= 1'b0;
     end else begin
-      square_valid <= error_valid;
+      square_valid <= quarter_valid;
     end
   end
 
   always_ff @(posedge column_clock) begin
     for (int i = 0; i < 4; i++) begin
-      square_half[i][0] <= error[i] * error[i][6:0];
-      square_half[i][1] <= error[i] * error[i][13:7];
+      for (int j = 0; j < 2; j++) begin
+        square_half[i][j] <= 21'(square_quarter[i][2*j]) + (21'(square_quarter[i][2*j+1]) << 4);
+      end
     end
-    square_size <= error_size;
-    square_seq <= error_seq;
-    square_tb <= error_tb;
-    square_first <= error_first;
-    square_last <= error_last;
+    square_size <= quarter_size;
+    square_seq <= quarter_seq;
+    square_tb <= quarter_tb;
+    square_first <= quarter_first;
+    square_last <= quarter_last;
   end
 
   // PAIR SUMS
@@ -1081,8 +1218,9 @@ module rdo_dct_path (
   // COLUMN CLOCK
 
   assign column_enable = reading || operand_valid || part_valid
-                       || coefficient_valid || second_valid || product_valid || dct_wr_valid || dequant_valid
-                       || shift_valid || reconstruction_valid || error_valid || square_valid || half_valid
+                       || coefficient_valid || second_valid || product_valid || dct_wr_valid || part_product_valid
+                       || dequant_valid || shift_valid || reconstruction_valid || error_valid || quarter_valid
+                       || square_valid || half_valid
                        || sum_valid || total_valid;
 
   // CHECKS
