@@ -13,6 +13,7 @@
     "rtl/rdo_sram_256x64.sv",
     "rtl/rdo_sram_256x32.sv",
     "rtl/rdo_clock_gate.sv",
+    "rtl/rdo_register_copy.sv",
     "rtl/rdo_reset_sync.sv",
     "rtl/bergamot_rdo.sv",
     "rtl/rdo_column.sv"

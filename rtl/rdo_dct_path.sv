@@ -320,13 +320,12 @@ module rdo_dct_path (
 
   // Every row of the buffer reads its column through its own one-hot copy of
   // the column index, and each half of the butterfly has its own copy of the
-  // phase, so that no single register drives the whole read. The copies are
-  // equal, so each is kept, or synthesis would merge them.
+  // phase, so that no single register drives the whole read. Each copy steps
+  // from its own state, so synthesis does not merge them.
   logic [7:0] column_hot [8];                     // per row y
   logic       column_phase_half [2];              // per transpose half
 
   for (genvar y = 0; y < 8; y++) begin : g_column_hot
-    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         column_hot[y] <= 8'd1;
@@ -337,7 +336,6 @@ module rdo_dct_path (
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_phase
-    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         column_phase_half[h] <= 1'b0;
@@ -601,14 +599,11 @@ module rdo_dct_path (
   logic second_lane [4];
 
   for (genvar i = 0; i < 4; i++) begin : g_second
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        second_lane[i] <= 1'b0;
-      end else begin
-        second_lane[i] <= coefficient_valid && coefficient_size;
-      end
-    end
+    rdo_register_copy #(.WIDTH(1)) u_second (
+      .clk (clk),
+      .d   (rst_n && coefficient_valid && coefficient_size),
+      .q   (second_lane[i])
+    );
   end
 
   always_comb begin
@@ -755,13 +750,15 @@ module rdo_dct_path (
     level_shift <= setting_dequant_shift[product_size];
   end
 
-  // Each lane's multipliers take their own copy of the scale. The copies are
-  // equal, so each is kept, or synthesis would merge them.
+  // Each lane's multipliers take their own copy of the scale. Equal
+  // registers of one module are merged by synthesis, so the copies are
+  // instances of rdo_register_copy.
   for (genvar i = 0; i < 4; i++) begin : g_level_scale
-    (* keep *)
-    always_ff @(posedge column_clock) begin
-      level_scale[i] <= setting_dequant_scale[product_size];
-    end
+    rdo_register_copy #(.WIDTH(12)) u_scale (
+      .clk (column_clock),
+      .d   (setting_dequant_scale[product_size]),
+      .q   (level_scale[i])
+    );
   end
 
   // Done goes out with the last write. The estimator loads the job in that cycle and

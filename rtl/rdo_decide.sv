@@ -228,9 +228,9 @@ module rdo_decide (
   // UPDATE SELECTS PER TB
 
   // Every TB gets its own registered copy of the update's selects, so that
-  // each copy drives only the adders and entries of its TB. The copies are
-  // equal, so each is kept, or synthesis would merge them back into one
-  // register. update_dist is the distortion of the updated path as
+  // each copy drives only the adders and entries of its TB. Equal registers
+  // of one module are merged by synthesis, so the copies are instances of
+  // rdo_register_copy. update_dist is the distortion of the updated path as
   // dist_value will hold it in the update's cycle.
   logic [7:0]  update_write [4];   // one-hot {path, seq} entry write
   logic [7:0]  update_hot [4];     // one-hot {path, seq} entry read
@@ -240,26 +240,20 @@ module rdo_decide (
   logic        base_dist [4];
   logic        addend_product [4];
   logic [29:0] update_dist [4];
+  logic [7:0]  write_next;
+  logic        base_own_next;
+  logic        base_dist_next;
+
+  assign write_next = rst_n && update_valid_next ? update_hot_next : 8'd0;
+  assign base_own_next = !rate_valid || update_own_next;
+  assign base_dist_next = rate_valid && !update_own_next && merge_next[update_path_next];
 
   for (genvar t = 0; t < 4; t++) begin : g_select
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        update_write[t] <= 8'd0;
-      end else begin
-        update_write[t] <= update_valid_next ? update_hot_next : 8'd0;
-      end
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      update_hot[t] <= update_hot_next;
-      update_path[t] <= update_path_next;
-      update_select[t] <= update_path_next;
-      base_own[t] <= !rate_valid || update_own_next;
-      base_dist[t] <= rate_valid && !update_own_next && merge_next[update_path_next];
-      addend_product[t] <= rate_valid;
-    end
+    rdo_register_copy #(.WIDTH(21)) u_select (
+      .clk (clk),
+      .d   ({write_next, update_hot_next, update_path_next, update_path_next, base_own_next, base_dist_next, rate_valid}),
+      .q   ({update_write[t], update_hot[t], update_path[t], update_select[t], base_own[t], base_dist[t], addend_product[t]})
+    );
 
     always_ff @(posedge clk) begin
       if (update_path_next) begin
