@@ -176,6 +176,8 @@ One module per file under rtl/, in the order the data flows.
      - Wrapper of the ASAP7 integrated clock gate (enable, test enable from ``scan_en``)
    * - ``rdo_reset_sync``
      - Three-stage reset synchronizer
+   * - ``rdo_register_copy``
+     - A register that has equal copies elsewhere in its unit. Synthesis merges equal registers of one module, so a select that is copied to cut its fanout is kept apart this way.
    * - ``bergamot_rdo``
      - Block top
    * - ``rdo_column``
@@ -189,7 +191,8 @@ Cycle numbers count from a candidate's first beat, which is cycle 0. Beat 15 is 
 - Cycles 0 to 15. Beats are taken at one per cycle. The statistics accumulate, TS quantization and the TS distortion run on every beat, and the row transform runs on every completed row (beats ``2y`` and ``2y + 1``). Both paths start speculatively, so no sample waits for the gate. The tile buffer writes one word per two beats.
 - Cycle 18. The gate of each TB is known, in the cycle in which row 7 lands in the transpose buffer. A path that is off for every TB of the candidate stops its column transform, quantization and distortion by clock gates, and the estimator skips every TB whose path is off.
 - Cycles 18 to 52. The estimator takes ``LANES`` levels per cycle from the granted path. TS levels are ready from cycle 18. The column transform reads one column every two cycles from cycle 18, straight into its butterfly, and writes four levels per cycle from cycle 23. The last levels are written in cycle 38, and in the same cycle the DCT job is handed to the estimator, which then takes the DCT levels in reverse diagonal order. When both paths have levels ready, the older candidate wins the grant, and within one candidate TS goes first.
-- Cycle 55. The decision adds the last rate term to its TB costs, picks each TB's path and sends the record. For an isolated both-path 8x8 candidate the bench measures 42 cycles from the last beat to the record, within the limit of 44.
+- Cycles 39 to 49. The DCT distortion is formed from the written levels in 11 stages (dequantization in three, reconstruction, error, squares in two, pair sums in two, group total, TB sums) and reaches the decision in cycle 49, ahead of the DCT rate terms. Because it is off the latency path, the dequantization and square products are each split over two stages.
+- Cycle 55. The decision adds the last rate term to its TB costs, picks each TB's path and sends the record. For an isolated both-path 8x8 candidate the bench measures 43 cycles from the last beat to the record, within the limit of 44.
 
 Admission. The first beat of a candidate is taken only when its TS level buffer and its half of the transpose buffer are free, and, for the first candidate of a CU, when its tile-buffer set is open. A candidate then never stalls inside its 16 beats. The column transform waits for a free DCT level buffer, which holds the transpose half and so, in turn, the admission of the candidate after next. Records leave in candidate order.
 

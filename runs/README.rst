@@ -97,6 +97,16 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 
      - 129,534
      - 18,208
+   * - lanes6, register copies and one-hot column select (rtl_timing.rst)
+     - ffcd367
+     - global placement
+     - -141.3 (3_3_place_gp, before detailed placement); floorplan -179.1 before repair, +0.016 after
+     - 
+     - 
+     - 
+     - 
+     - 129,042
+     - 18,332
    * - rdo_column on the 3_place abstract (column_bringup.rst)
      - 4919895
      - detailed route, stopped in iteration 2
