@@ -94,3 +94,5 @@ Two mutants survive:
 
 - 9 (all modules): the clock of configuration word 19 inverted at its clock gate, as above. The word loads half a cycle early while no candidate is in flight, which no output shows.
 - 102 (control logic): the reset of ``ts_filled`` in rdo_rate_est lost. From the bench's start state the flags happen to come up clear, and after a reset in mid-traffic every slot is refilled before it is read. No run starts with a filled flag set and no candidate to clear it. A run that reaches that state from the ports was not found; it stays listed here.
+
+On 1f904ec, with the register copies and the one-hot DCT column select, ``--only lock,design,bench,coverage,mutants -j 10`` gave the same figures: 29 of 30 and 19 of 20 caught, with the same two survivors (now numbered 10 and 104), in 377 s.

@@ -10,13 +10,13 @@ Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-co
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained cycles per 64 samples | at most 17.5 | 16.204 | bench `workload`, 59b2838 (runs/bench.rst) |
-| Decision latency, uncontended | at most 44 cycles | 43 | bench `latency`, 59b2838 |
+| Sustained cycles per 64 samples | at most 17.5 | 16.204 | bench `workload`, 1f904ec (runs/bench.rst) |
+| Decision latency, uncontended | at most 44 cycles | 43 | bench `latency`, 1f904ec |
 | Pass-through latency | exactly 1 cycle per copy | 1 cycle, 3 in the column | bench assertion, every run |
-| Bench on the RTL, block and column | every run passes | 11 of 11 block runs, 2 of 2 column runs | signoff `bench`, 59b2838 |
-| Coverage of the RTL | 90% of lines and branches | 99.88% of lines, 99.82% of branches | signoff `coverage`, e7ebef3 (runs/coverage.rst) |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff `mutants`, e7ebef3 (runs/mutants.rst) |
-| Cells | about 50,000 (plan) | 129,534 at six lanes; planned size corrected to about 126,000 | synthesis of e7ebef3 (runs/second_placement.rst, runs/rtl_sizing.rst) |
+| Bench on the RTL, block and column | every run passes | 11 of 11 block runs, 2 of 2 column runs | signoff `bench`, 1f904ec |
+| Coverage of the RTL | 90% of lines and branches | 99.88% of lines, 99.83% of branches (block); the column's bench also passes the bar | signoff `coverage`, 1f904ec (runs/coverage.rst) |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff `mutants`, 1f904ec (runs/mutants.rst) |
+| Cells | about 50,000 (plan) | 129,042 at six lanes; planned size corrected to about 126,000 | synthesis of ffcd367 (runs/rtl_timing.rst, runs/rtl_sizing.rst) |
 | Outline, 1.5:1 at 52% with scan flops | from the netlist | 236.1 x 157.4 um core, 52.3% at first placement | CI run of 222a701 |
 | Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | -137.2 ps after placement and repair, ideal clocks (miss, estimate) | second placement, e7ebef3 (runs/second_placement.rst) |
 | Hold at SS and FF | 0 ps slack | not measured on a routed block | |
