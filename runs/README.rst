@@ -137,6 +137,16 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 
      - 129,042
      - 18,332
+   * - lanes6, third placement (third_placement.rst)
+     - ffcd367
+     - detailed placement, WNS-only repair
+     - -139.0 before repair, -28.8 during repair
+     - -74.6 before, -9.9 during
+     - 
+     - 
+     - 
+     - 129,042 in synthesis
+     - 18,332 in synthesis
    * - rdo_column on the 3_place abstract (column_bringup.rst)
      - 4919895
      - detailed route, stopped in iteration 2
