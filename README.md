@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The block has been placed twice and taken once through the clock tree and global routing; detailed routing, GDS, the hand-off views from a routed block and a full sign-off run are still to come. After placement and repair, setup at SS is within 29 ps of the period with ideal clocks; the clock tree and routing of this RTL are still to come. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The block has been placed three times and taken once through the clock tree and global routing; detailed routing, GDS, the hand-off views from a routed block and a full sign-off run are still to come. After placement and repair, setup at SS misses by 28.8 ps with ideal clocks, within 5% of the period; the clock tree and routing of this RTL are still to come. Every miss stands in `signoff/pending` with its figure.
 
 ![Placed block, LANES 6, second placement (runs/second_placement.rst)](runs/place.png)
 
