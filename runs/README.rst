@@ -140,8 +140,8 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
    * - lanes6, third placement (third_placement.rst)
      - ffcd367
      - detailed placement, WNS-only repair
-     - -139.0 before repair, -28.8 during repair
-     - -74.6 before, -9.9 during
+     - -139.0 before repair, -12.9 after
+     - -74.6 before, -1.1 after
      - 
      - 
      - 

@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The block has been placed three times and taken once through the clock tree and global routing; detailed routing, GDS, the hand-off views from a routed block and a full sign-off run are still to come. After placement and repair, setup at SS misses by 28.8 ps with ideal clocks, within 5% of the period; the clock tree and routing of this RTL are still to come. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The block has been placed three times and taken once through the clock tree and global routing; detailed routing, GDS, the hand-off views from a routed block and a full sign-off run are still to come. After placement and repair, setup at SS misses by 12.9 ps with ideal clocks, within 5% of the period; the clock tree and routing of this RTL are still to come. Every miss stands in `signoff/pending` with its figure.
 
 ![Placed block, LANES 6, second placement (runs/second_placement.rst)](runs/place.png)
 
@@ -18,7 +18,7 @@ Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-co
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff `mutants`, 1f904ec (runs/mutants.rst) |
 | Cells | about 50,000 (plan) | 129,042 at six lanes; planned size corrected to about 126,000 | synthesis of ffcd367 (runs/rtl_timing.rst, runs/rtl_sizing.rst) |
 | Outline, 1.5:1 at 52% with scan flops | from the netlist | 236.1 x 157.4 um core, 52.3% at first placement | CI run of 222a701 |
-| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | -28.8 ps after placement and a WNS-only repair, ideal clocks (estimate); TNS -9.9 ns | third placement, ffcd367 (runs/third_placement.rst) |
+| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | -12.9 ps after placement and a WNS-only repair, ideal clocks (estimate); TNS -1.1 ns | third placement, ffcd367 (runs/third_placement.rst) |
 | Hold at SS and FF | 0 ps slack | not measured on a routed block | |
 | Clock insertion, skew at SS | 350 ps, 80 ps | 337.0 ps, 93.9 ps (skew miss; placement parasitics, estimate) | tree on the second placement (runs/clock_tree.rst) |
 | SLVT share of cells | at most 32% | 2.2% at the first placement; checked at global placement in CI | slvt-share |
