@@ -141,7 +141,7 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - ffcd367
      - detailed placement, WNS-only repair
      - -139.0 before repair, -12.9 after
-     - -74.6 before, -1.1 after
+     - -74.6 before, -1.9 after
      - 
      - 
      - 

@@ -19,7 +19,7 @@ Setup at the slow corner, 5% derates, 27 ps uncertainty, scan flops and clock ga
      - -139.0 ps, TNS -74.6 ns
    * - detailed placement, WNS-only repair
      - -137.2 ps
-     - -12.9 ps, TNS -1.1 ns, 312 endpoints (1,395 at the start)
+     - -12.9 ps, TNS -1.9 ns, 312 endpoints (1,395 at the start)
 
 The repair is the same script as for the second placement, ``repair_timing -setup -repair_tns 0 -skip_last_gasp`` on 3_place with the constraints of main, in which the flow mode gives scan_en the shift clock's budget. The repair table read::
 

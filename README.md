@@ -18,7 +18,7 @@ Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-co
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff `mutants`, 1f904ec (runs/mutants.rst) |
 | Cells | about 50,000 (plan) | 129,042 at six lanes; planned size corrected to about 126,000 | synthesis of ffcd367 (runs/rtl_timing.rst, runs/rtl_sizing.rst) |
 | Outline, 1.5:1 at 52% with scan flops | from the netlist | 236.1 x 157.4 um core, 52.3% at first placement | CI run of 222a701 |
-| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | -12.9 ps after placement and a WNS-only repair, ideal clocks (estimate); TNS -1.1 ns | third placement, ffcd367 (runs/third_placement.rst) |
+| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | -12.9 ps after placement and a WNS-only repair, ideal clocks (estimate); TNS -1.9 ns | third placement, ffcd367 (runs/third_placement.rst) |
 | Hold at SS and FF | 0 ps slack | not measured on a routed block | |
 | Clock insertion, skew at SS | 350 ps, 80 ps | 337.0 ps, 93.9 ps (skew miss; placement parasitics, estimate) | tree on the second placement (runs/clock_tree.rst) |
 | SLVT share of cells | at most 32% | 2.2% at the first placement; checked at global placement in CI | slvt-share |
