@@ -28,7 +28,7 @@ Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-co
 | Four-state run, no control output unknown after reset | every control output | passes | fourstate, in CI |
 | Scan shift through every chain | eight chains | eight chains of 1,734 and 1,735 pass on the first placement and tree | scan-shift (runs/scan_shift.rst) |
 
-Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 48.8 minutes for the run of 222a701 on a loaded machine, against an aim of 20; synthesis alone takes about a quarter of an hour.
+Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 65 minutes for the run of 1f904ec (48.8 for 222a701) on a machine shared with flow runs, against an aim of 20; synthesis alone takes about a quarter of an hour.
 
 ## Layout of the repository
 
