@@ -47,7 +47,7 @@ fourstate-negative:
 	@echo "fourstate-negative: unknown in_ready detected without reset"
 
 # SCAN SHIFT
-SCAN_DB ?= $(BLOCK_RESULTS)/6_final.odb
+SCAN_DB ?= $(ECO_RESULTS)/6_final.odb
 SCAN_NEGATIVE = $(BLOCK_ROOT)/build/scan_shift_negative
 
 scan-shift:
@@ -69,7 +69,7 @@ scan-shift-negative:
 # LIBERTY VIEWS
 # The hand-off views come from block-views (flow/rdo_column/column.mk), one
 # openroad session a corner. Each comparison reads one corner too.
-VIEW_DB ?= $(BLOCK_RESULTS)/6_final.odb
+VIEW_DB ?= $(ECO_RESULTS)/6_final.odb
 VIEW_DIR ?= $(BLOCK_ROOT)/build/views
 VIEW_CORNERS = slow typical fast
 VIEW_LIBERTY_slow = WC

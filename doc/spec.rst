@@ -239,14 +239,16 @@ One clock, ``clk``, in two modes. Mode ``func`` runs it at 909 ps with ``scan_en
 
 Clock gates (``rdo_clock_gate``) sit on the units that idle: the column transform and its quantization, each path's distortion accumulators, the estimator lanes' state, the bit-cost tables (configuration writes only), the transpose buffer and the tile buffer's drain side. Every gate is enabled while the internal reset is asserted, so the reset reaches the registers behind it. The port valid flags sit on the free-running clock. The gates' test enable is ``scan_en``.
 
-The clock tree is planned from the data flow. The clock enters on the west edge, and the tree reaches 41 gates and about 6,300 ungated registers. The large gates (the column transform with 2,450 registers and the transpose buffer with 2,016) would each need a deep subtree, so before the tree is built every gate is cloned by location into clones of at most 160 registers, and each clone is placed at the center of its registers. The tree is then built in SLVT buffers (BUFx16f to BUFx4), with leaves of at most 30 registers within 40 um, and its wires are estimated and routed on M5 to M7. The SRAM clock pins are taken off the net before the tree, because the tree builder would give them a macro tree of their own, and each joins the nearest leaf of the ungated tree afterwards. The targets are 350 ps of insertion and 80 ps of skew at SS, measured by our own script over every register and SRAM clock pin. After the tree the constraints are read again, since the port budgets count from the mean register arrival.
+The clock tree is planned from the data flow. The clock enters on the west edge, and the tree reaches 41 gates and about 6,300 ungated registers. The large gates (the column transform with 2,450 registers and the transpose buffer with 2,016) would each need a deep subtree, so before the tree is built every gate is cloned by location into clones of at most 160 registers, and each clone is placed at the center of its registers. The tree is then built in SLVT buffers (BUFx16f to BUFx4), with leaves of at most 30 registers within 40 um, and its wires are estimated and routed on M5 to M7. The SRAM clock pins are taken off the net before the tree, because the tree builder would give them a macro tree of their own, and each gets a leaf buffer of its own afterwards: a copy of the ungated tree's leaf buffer nearest to its pin, fed from the same branch and placed a quarter of the way toward the pin, so that the SRAM is clocked as the registers of a leaf are and its wire carries no other sink. The targets are 350 ps of insertion and 80 ps of skew at SS, measured by our own script over every register and SRAM clock pin. After the tree the constraints are read again, since the port budgets count from the mean register arrival.
 
 Every flop is a scan flop, in eight chains of about equal length, ordered by placement. The ASAP7 scan flop has only an inverted output and no asynchronous reset, so the swap and the stitching are the flow's own odb scripts and chains may invert. The synchronizer's first stage is directly followed by its second stage in its chain, and never ends a chain.
 
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as wide as tall, sized for 52% utilization of standard cells and SRAMs over the core, on the netlist with its flops already swapped to scan flops, as it is first placed. For the synthesis of e7ebef3 at six lanes (17,229 um2 of cells with 14,872 scan flops swapped in, and 2,107 um2 of SRAM) the flow's outline calculator gives a core of 236.1 x 157.4 um at 52.0%, in a die of 238.3 x 159.6 um. The first synthesis at six lanes gave 232.9 x 155.3 um. The outline is fixed at RTL freeze.
+The outline is a rectangle 1.5 times as wide as tall, sized for 52% utilization of standard cells and SRAMs over the core, on the netlist with its flops already swapped to scan flops, as it is first placed. For the synthesis of e7ebef3 at six lanes (17,229 um2 of cells with 14,872 scan flops swapped in, and 2,107 um2 of SRAM) the flow's outline calculator gives a core of 236.1 x 157.4 um at 52.0%, in a die of 238.3 x 159.6 um. The first synthesis at six lanes gave 232.9 x 155.3 um.
+
+RTL freeze is declared at commit ffcd367. The outline is fixed there by the same rule, from the synthesis of ffcd367 (129,042 cells, 18,332 um2 in synthesis): a core of 237.330 x 158.220 um at 52.01%, in a die of **239.490 x 160.380 um** (four rows of margin on every side). The flow reads the frozen outline from flow/bergamot_rdo/outline.mk; ``make outline-check`` applies the rule again to the current netlist. Later RTL changes need a reason from a report, a review or a failing test.
 
 - Data flows west to east. Input, configuration and statistics sit along the west edge. The TS path lies north of the center, and the DCT path with its transpose buffer south of it.
 - The estimator and its tables take the center, with nothing else placed there.

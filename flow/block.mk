@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_SYNTH = $(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
-.PHONY: synth outline floorplan place-gp place place-repair cts grt route finish eco clock-tree clock-tree-negative flow-ci lanes-count \
+.PHONY: synth outline outline-check floorplan place-gp place place-repair cts grt route finish eco clock-tree clock-tree-negative flow-ci lanes-count \
 	check-floorplan check-floorplan-negative check-flow slvt-share place-picture clean-flow flow-script
 
 # STAGES
@@ -52,11 +52,24 @@ synth:
 $(BLOCK_RESULTS)/1_synth.odb:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth
 
-$(BLOCK_RESULTS)/outline.mk: $(BLOCK_RESULTS)/1_synth.odb
-	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/outline.tcl RUN_LOG_NAME_STEM=1_3_outline
-	@test -s $@
+# The outline is fixed at RTL freeze (flow/bergamot_rdo/outline.mk). The
+# copy keeps its date while its content is unchanged, so that no stage
+# starts again for a new checkout.
+FROZEN_OUTLINE = $(BLOCK_ROOT)/flow/bergamot_rdo/outline.mk
 
-outline: $(BLOCK_RESULTS)/outline.mk
+$(BLOCK_RESULTS)/outline.mk: $(FROZEN_OUTLINE)
+	@mkdir -p $(BLOCK_RESULTS)
+	@cmp -s $< $@ || cp $< $@
+
+# The plan's rule applied again to the current netlist, for comparison with
+# the frozen outline.
+outline-check: $(BLOCK_RESULTS)/1_synth.odb
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/outline.tcl RUN_LOG_NAME_STEM=1_3_outline \
+		BLOCK_OUTLINE=$(BLOCK_RESULTS)/outline_check.mk
+	@cat $(BLOCK_RESULTS)/outline_check.mk
+
+# Synthesis runs from its own target, with its own list of cells not to use.
+outline: $(BLOCK_RESULTS)/1_synth.odb $(BLOCK_RESULTS)/outline.mk
 
 floorplan: outline
 	$(ORFS_LAYOUT) floorplan

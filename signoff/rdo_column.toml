@@ -30,7 +30,7 @@ uncertainty_ns = [0.008, 0.027]
 [[macro]]
 name = "bergamot_rdo"
 lef = "build/views/bergamot_rdo.lef"
-gds = "build/flow/results/asap7/bergamot_rdo/lanes6/6_final.gds"
+gds = "build/flow/results/asap7/bergamot_rdo/lanes6_eco/6_final.gds"
 lib = { slow = "build/views/bergamot_rdo_ss.lib", typical = "build/views/bergamot_rdo_tt.lib", fast = "build/views/bergamot_rdo_ff.lib" }
 
 [[macro]]

@@ -86,10 +86,19 @@ export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 40
 # The tree is routed on M5 to M7, whose resistance the estimate above uses.
 export MIN_CLK_ROUTING_LAYER = M5
+# Repair after the tree works on the worst path alone: at 140,000 cells a
+# full TNS pass and the last gasp take hours a stage. The ECO stage on the
+# routed database repairs every failing endpoint.
+export TNS_END_PERCENT = 0
+export SKIP_LAST_GASP = 1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW_DIR)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# No timing repair at global route: its estimate reads setup worse than the
+# routed extraction, and each repair round at this size reroutes for
+# tens of minutes. The ECO stage repairs on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE AND FINISH
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -2,10 +2,13 @@ source [file join $::env(BLOCK_FLOW_DIR) floorplan_lib.tcl]
 source [file join $::env(BLOCK_FLOW_DIR) scan_lib.tcl]
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the leaf net of the ungated register tree that
-# has a register nearest to it, so the pin adds the least wire to the net.
-# Measured from the leaf's driver, the north-east 256x32 took a leaf 42 um
-# away and was the latest sink of the block.
+# Each SRAM clock pin gets a leaf buffer of its own: a copy of the leaf
+# buffer nearest to the pin, fed from the same branch net, placed a quarter
+# of the way from that buffer toward the pin. On the second placement the
+# north-east 256x32 joined the leaf with the register nearest to its pin,
+# 42 um from that leaf's driver, and arrived 32 ps after 99% of the clock
+# pins (skew 93.9 ps against 80). A copy of the leaf buffer arrives as the
+# leaves do, and its wire carries no other sink.
 set block [ord::get_db_block]
 set clock_root [[$block findBTerm clk] getNet]
 set leaves {}
@@ -14,37 +17,50 @@ foreach net [$block getNets] {
     set driver [rdo::driver_of $net]
     if {$driver eq "NULL" || ![rdo::is_repeater [$driver getInst]]} continue
     if {![rdo::fed_from $net $clock_root]} continue
-    set sinks {}
+    set has_register 0
     foreach iterm [$net getITerms] {
         if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            lappend sinks [[$iterm getInst] getLocation]
+            set has_register 1
+            break
         }
     }
-    if {[llength $sinks]} {
-        lappend leaves [list $net $sinks]
+    if {$has_register} {
+        lappend leaves [$driver getInst]
     }
 }
 if {![llength $leaves]} {
     error "post_cts: no leaf of the register tree found"
 }
+set sram_index 0
 foreach srams [rdo::sram_sets] {
     foreach inst $srams {
         set iterm [$inst findITerm clk]
         lassign [$iterm getAvgXY] found pin_x pin_y
         set best {}
         foreach leaf $leaves {
-            lassign $leaf net sinks
-            foreach location $sinks {
-                set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
-                if {$best eq "" || $distance < [lindex $best 1]} {
-                    set best [list $net $distance]
-                }
+            lassign [$leaf getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $leaf $distance]
             }
         }
-        $iterm connect [lindex $best 0]
-        puts [format "post_cts: %s clock from %s, %.1f um away" [$inst getName] [[lindex $best 0] getName] [rdo::um [lindex $best 1]]]
+        lassign $best leaf distance
+        set branch_net [[$leaf findITerm A] getNet]
+        set buffer [odb::dbInst_create $block [$leaf getMaster] "sram_clkbuf_$sram_index"]
+        set net [odb::dbNet_create $block "sram_clk_$sram_index"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $branch_net
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        lassign [$leaf getLocation] x y
+        $buffer setLocation [expr {round($x + 0.25 * ($pin_x - $x))}] [expr {round($y + 0.25 * ($pin_y - $y))}]
+        $buffer setPlacementStatus PLACED
+        puts [format "post_cts: %s clock from sram_clkbuf_%d (%s), copy of %s %.1f um away" \
+            [$inst getName] $sram_index [[$leaf getMaster] getName] [$leaf getName] [rdo::um $distance]]
+        incr sram_index
     }
 }
+global_connect
 
 # CONSTRAINTS
 # Port budgets count from the mean register arrival, which exists only now.

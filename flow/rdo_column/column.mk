@@ -1,8 +1,9 @@
 # BLOCK VIEWS
 # The column places and times the copies from these. Development runs point
 # BLOCK_VIEW_STAGE at an earlier stage of the block, such as 3_place.odb.
+# By default the views come from the ECO stage, whose database is signed off.
 BLOCK_VIEW_STAGE ?= 6_final.odb
-BLOCK_VIEW_RESULTS ?= $(BLOCK_RESULTS)
+BLOCK_VIEW_RESULTS ?= $(ECO_RESULTS)
 BLOCK_VIEW_DB = $(BLOCK_VIEW_RESULTS)/$(BLOCK_VIEW_STAGE)
 VIEWS_DIR = $(BLOCK_ROOT)/build/views
 VIEW_CORNERS = slow typical fast
@@ -106,9 +107,9 @@ column-script:
 # SPEF, in both modes at the slow and the fast corner, one corner a session.
 # FLAT_ESTIMATE=1 with both SPEF names empty allows a run without SPEF and
 # trees, as an estimate.
-FLAT_BLOCK_NETLIST ?= $(BLOCK_RESULTS)/6_final.v
+FLAT_BLOCK_NETLIST ?= $(BLOCK_VIEW_RESULTS)/6_final.v
 FLAT_COLUMN_NETLIST ?= $(COLUMN_RESULTS)/6_final.v
-FLAT_BLOCK_SPEF ?= $(BLOCK_RESULTS)/6_final.spef
+FLAT_BLOCK_SPEF ?= $(BLOCK_VIEW_RESULTS)/6_final.spef
 FLAT_COLUMN_SPEF ?= $(COLUMN_RESULTS)/6_final.spef
 FLAT_ESTIMATE ?= 0
 FLAT_OUT = $(BLOCK_ROOT)/build/flat_timing
