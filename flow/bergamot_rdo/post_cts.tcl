@@ -70,6 +70,108 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
+# CLOCK GATE DELAYS
+# The tree builder balances the clock gates as sinks, so the registers
+# behind a gate arrive one to two levels after its GCLK, which the builder
+# does not see: on the tree of ffcd367 they arrived from 214 ps on, while the
+# ungated registers arrived from 290 ps, and the worst setup path (-67 ps)
+# ran from an ungated DCT register into a gated one. Each gate whose
+# registers arrive more than half a buffer ahead of the median ungated
+# register gets a buffer on its clock input, one a round, until none does.
+proc rdo::clock_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            dict set arrivals [get_full_name $pin] $arrival
+        }
+    }
+    return $arrivals
+}
+
+proc rdo::plain_name {name} {
+    return [string map {\\ {}} $name]
+}
+
+# Register clock pins below a net, through the tree's buffers.
+proc rdo::registers_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set inst [$iterm getInst]
+        if {[rdo::is_repeater $inst]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+                lappend pins {*}[rdo::registers_below $out]
+            }
+        } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+            lappend pins [rdo::plain_name "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $pins
+}
+
+set gate_delay_cell BUFx4_ASAP7_75t_SL
+set gate_delay_step 15.0
+set gate_delay_master [[ord::get_db] findMaster $gate_delay_cell]
+set gate_registers {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict set gate_registers $inst [rdo::registers_below [[$inst findITerm GCLK] getNet]]
+    }
+}
+set gated {}
+dict for {inst pins} $gate_registers {
+    foreach pin $pins {
+        dict set gated $pin 1
+    }
+}
+set gate_delays 0
+for {set round 1} {$round <= 8} {incr round} {
+    set arrivals [rdo::clock_arrivals]
+    set ungated {}
+    dict for {pin arrival} $arrivals {
+        if {![dict exists $gated $pin]} {
+            lappend ungated $arrival
+        }
+    }
+    set ungated [lsort -real $ungated]
+    set target [lindex $ungated [expr {[llength $ungated] / 2}]]
+    set added 0
+    dict for {inst pins} $gate_registers {
+        set sum 0.0
+        set count 0
+        foreach pin $pins {
+            if {[dict exists $arrivals $pin]} {
+                set sum [expr {$sum + [dict get $arrivals $pin]}]
+                incr count
+            }
+        }
+        if {!$count || $target - $sum / $count < $gate_delay_step / 2} continue
+        set clock_pin [$inst findITerm CLK]
+        set source_net [$clock_pin getNet]
+        set buffer [odb::dbInst_create $block $gate_delay_master "gate_delay_${round}_$gate_delays"]
+        set net [odb::dbNet_create $block "gate_delay_net_${round}_$gate_delays"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source_net
+        [$buffer findITerm Y] connect $net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr gate_delays
+        incr added
+    }
+    puts [format "post_cts: round %d, median ungated register arrival %.1f ps, %d gate delays added" $round $target $added]
+    if {!$added} break
+    estimate_parasitics -placement
+}
+puts "post_cts: $gate_delays gate delay buffers ($gate_delay_cell) in all"
+global_connect
+# The new buffers' supply pins changed the database after the last estimate.
+estimate_parasitics -placement
+
 # REPAIR
 repair_timing_helper
 detailed_placement

@@ -4,6 +4,8 @@ Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-co
 
 **Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The block has been placed three times and taken once through the clock tree and global routing; detailed routing, GDS, the hand-off views from a routed block and a full sign-off run are still to come. After placement and repair, setup at SS misses by 12.9 ps with ideal clocks, within 5% of the period; the clock tree and routing of this RTL are still to come. Every miss stands in `signoff/pending` with its figure.
 
+**RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test.
+
 ![Placed block, LANES 6, second placement (runs/second_placement.rst)](runs/place.png)
 
 ## Targets and results
