@@ -1,10 +1,18 @@
 include = "signoff/bergamot_rdo.limits.toml"
 design = "designs/bergamot_rdo.json"
+# The block has about 145,000 cells after the tree and its repair, and the
+# column three copies of it: every tool gets four times its usual time.
+patience = 4
+
+# The database that is signed off: the ECO stage's. A run on the routed
+# database before the ECO gives -D block_stage=lanes6.
+[vars]
+block_stage = "lanes6_eco"
 
 [files]
 synth = "build/flow/results/asap7/bergamot_rdo/lanes6/1_2_yosys.v"
-odb = "build/flow/results/asap7/bergamot_rdo/lanes6_eco/6_final.odb"
-gds = "build/flow/results/asap7/bergamot_rdo/lanes6_eco/6_final.gds"
+odb = "build/flow/results/asap7/bergamot_rdo/$block_stage/6_final.odb"
+gds = "build/flow/results/asap7/bergamot_rdo/$block_stage/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,5 +1,12 @@
 include = "signoff/rdo_column.limits.toml"
 design = "design.json"
+# The block has about 145,000 cells after the tree and its repair, and the
+# column three copies of it: every tool gets four times its usual time.
+patience = 4
+
+# The block's database whose GDS the column takes (see bergamot_rdo.toml).
+[vars]
+block_stage = "lanes6_eco"
 
 [files]
 synth = "build/column/synth.v"
@@ -30,7 +37,7 @@ uncertainty_ns = [0.008, 0.027]
 [[macro]]
 name = "bergamot_rdo"
 lef = "build/views/bergamot_rdo.lef"
-gds = "build/flow/results/asap7/bergamot_rdo/lanes6_eco/6_final.gds"
+gds = "build/flow/results/asap7/bergamot_rdo/$block_stage/6_final.gds"
 lib = { slow = "build/views/bergamot_rdo_ss.lib", typical = "build/views/bergamot_rdo_tt.lib", fast = "build/views/bergamot_rdo_ff.lib" }
 
 [[macro]]

@@ -9,6 +9,14 @@ source $::env(BLOCK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# ROUTING SETTINGS
+# The flow's stages set these at load time; the ECO reads the database
+# directly, so it sets the same layers and the same global-route
+# adjustments again.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
 # PARASITICS
 # Each corner gets its own extraction of the routed wires, so that hold at
 # the fast corner is judged on its own delays.
@@ -40,7 +48,8 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # LEGALIZATION
@@ -89,7 +98,21 @@ foreach {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1 {*}$route_args
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rules again.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    puts "eco: antenna repair, round $round"
+    repair_antennas
+    detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1 {*}$route_args
+}
+check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

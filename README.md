@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The block has been placed three times and taken once through the clock tree and global routing; detailed routing, GDS, the hand-off views from a routed block and a full sign-off run are still to come. After placement and repair, setup at SS misses by 12.9 ps with ideal clocks, within 5% of the period; the clock tree and routing of this RTL are still to come. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The frozen RTL has been taken through the clock tree (insertion 341.6 ps, skew 51.2 ps at SS on placement parasitics), repair after the tree (setup -29.4 ps, TNS -9.2 ns, estimate) and global routing with no overflow; detailed routing is the stage in progress (runs/full_pass.rst). GDS, the hand-off views from a routed block, the ECO stage and a full sign-off run of either level are still to come. Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -19,10 +19,10 @@ Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-co
 | Coverage of the RTL | 90% of lines and branches | 99.88% of lines, 99.83% of branches (block); the column's bench also passes the bar | signoff `coverage`, 1f904ec (runs/coverage.rst) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff `mutants`, 1f904ec (runs/mutants.rst) |
 | Cells | about 50,000 (plan) | 129,042 at six lanes; planned size corrected to about 126,000 | synthesis of ffcd367 (runs/rtl_timing.rst, runs/rtl_sizing.rst) |
-| Outline, 1.5:1 at 52% with scan flops | from the netlist | 236.1 x 157.4 um core, 52.3% at first placement | CI run of 222a701 |
-| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | -12.9 ps after placement and a WNS-only repair, ideal clocks (estimate); TNS -1.9 ns | third placement, ffcd367 (runs/third_placement.rst) |
-| Hold at SS and FF | 0 ps slack | not measured on a routed block | |
-| Clock insertion, skew at SS | 350 ps, 80 ps | 337.0 ps, 93.9 ps (skew miss; placement parasitics, estimate) | tree on the second placement (runs/clock_tree.rst) |
+| Outline, 1.5:1 at 52% with scan flops | from the netlist, fixed at RTL freeze | die 239.490 x 160.380 um, core 237.330 x 158.220 um at 52.01% | outline rule on the synthesis of ffcd367, frozen in flow/bergamot_rdo/outline.mk |
+| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | -29.4 ps after the tree and a WNS-only repair, propagated clocks, placement parasitics (estimate); TNS -9.2 ns over 558 endpoints | clock tree stage of fd63276 on the third placement (runs/full_pass.rst) |
+| Hold at SS and FF | 0 ps slack | +8.4 ps after 6,450 hold buffers with a 10 ps margin, both corners in one session, placement parasitics (estimate); not measured on a routed block | clock tree stage of fd63276 |
+| Clock insertion, skew at SS | 350 ps, 80 ps | 341.6 ps, 51.2 ps (placement parasitics, estimate; not yet measured on routed wires) | clock-tree on 4_cts of fd63276 (runs/full_pass.rst) |
 | SLVT share of cells | at most 32% | 2.2% at the first placement; checked at global placement in CI | slvt-share |
 | Static IR drop | 0.5% block, 1.5% column | not measured on a routed block | |
 | North and south twin pins | every pin | 264 twins aligned | check-floorplan in CI, check-twins on the abstract |
