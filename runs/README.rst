@@ -157,5 +157,25 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 648 after iteration 1
      - 1,181 port buffers, 5 clock buffers
      - 124,722 (die)
+   * - lanes6, full pass, tree 1 (full_pass.rst)
+     - 655b678
+     - global route; detailed route not started
+     - -67.2 after the tree and a WNS-only repair
+     - -27.5
+     - +8.4 (2,063 buffers)
+     - 0
+     - 
+     - 
+     - 
+   * - lanes6, full pass, tree 2 with gate delays (full_pass.rst)
+     - fd63276
+     - detailed route (in progress at 2e3ea68)
+     - -29.4 after the tree and a WNS-only repair
+     - -9.2
+     - +8.4 (6,450 buffers)
+     - 0
+     - 37,877 after iteration 0, 5,705 after iteration 1
+     - 
+     - 
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.

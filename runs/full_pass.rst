@@ -63,3 +63,5 @@ Detailed routing ran on 8 threads with no other flow run beside it. The first it
    Recheck         23   6999      0   4688      0   1206    253
    Short            0   1947     47    400     28    395    330
    eolKeepOut       0  12807      0    775      0   1068    204
+
+The second iteration took 72 minutes at a peak of 42.3 GB and left 5,705 markers. The run goes on; its later iterations, the final stage, GDS and the ECO stage are recorded below as they end.
