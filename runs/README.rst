@@ -174,7 +174,7 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - -9.2
      - +8.4 (6,450 buffers)
      - 0
-     - 37,877 after iteration 0, 5,705 after iteration 1
+     - 37,877 after iteration 0, 5,705, 4,480 and 103 after iterations 1 to 3
      - 
      - 
 

@@ -64,4 +64,25 @@ Detailed routing ran on 8 threads with no other flow run beside it. The first it
    Short            0   1947     47    400     28    395    330
    eolKeepOut       0  12807      0    775      0   1068    204
 
-The second iteration took 72 minutes at a peak of 42.3 GB and left 5,705 markers. The run goes on; its later iterations, the final stage, GDS and the ECO stage are recorded below as they end.
+The later iterations read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time
+     - Markers after it
+   * - 0
+     - 49 min (peak 39.8 GB)
+     - 37,877
+   * - 1
+     - 72 min (peak 42.3 GB)
+     - 5,705
+   * - 2
+     - 43 min
+     - 4,480, of them 1,698 end-of-line keep-outs on M2
+   * - 3
+     - 26 min
+     - 103
+
+The run goes on; its last iterations, the final stage, GDS and the ECO stage are recorded below as they end.

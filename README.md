@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The frozen RTL has been taken through the clock tree (insertion 341.6 ps, skew 51.2 ps at SS on placement parasitics), repair after the tree (setup -29.4 ps, TNS -9.2 ns, estimate) and global routing with no overflow; detailed routing is the stage in progress (runs/full_pass.rst). GDS, the hand-off views from a routed block, the ECO stage and a full sign-off run of either level are still to come. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The frozen RTL has been taken through the clock tree (insertion 341.6 ps, skew 51.2 ps at SS on placement parasitics), repair after the tree (setup -29.4 ps, TNS -9.2 ns, estimate) and global routing with no overflow; detailed routing is the stage in progress, at 103 markers after its fourth iteration (runs/full_pass.rst). GDS, the hand-off views from a routed block, the ECO stage and a full sign-off run of either level are still to come. Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test.
 
