@@ -12,6 +12,11 @@ foreach inst [$block getInsts] {
         set kind macro
     } elseif {[string match TAPCELL* [$master getName]]} {
         set kind tap
+    } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        # Fill cells cover the free rows of a finished layout.
+        continue
+    } elseif {[regexp {^(clkbuf|clkload|delaybuf|gate_delay|sram_clkbuf)} $name]} {
+        set kind clock
     } elseif {[regexp {^([^/]+)/} $name -> top]} {
         set kind $top
     } else {
