@@ -85,4 +85,21 @@ The later iterations read:
      - 26 min
      - 103
 
-The run goes on; its last iterations, the final stage, GDS and the ECO stage are recorded below as they end.
+Iterations 4 to 6 left 21, 13 and 0 markers. Detailed routing took 3 h 50 min in all (3 h 37 min in the router, peak 42.3 GB), with 773,127 um of wire and 1,449,981 vias, and no antenna violation after it.
+
+Final stage and GDS
+-------------------
+
+Fill, the final report (extraction of 141,755 nets) and the GDS merge took 9 minutes. The flow's own drop analysis in the final report, fed as the platform sets it up, read 4.39% on VDD and 29 mV on VSS; sign-off's ``ir`` check with the block's bumps is the figure that counts. The SRAMs are empty cells in the GDS, as the platform ships no layout for them.
+
+Clock tree on routed wires
+--------------------------
+
+``make clock-tree CLOCK_STAGE=6_final`` (SS alone, extracted 6_final.spef)::
+
+   clock_tree: 15845 clock pins, arrival 290.6 to 399.3 ps, mean 327.6 ps
+   clock_tree: earliest u_ts_path/square_half[0][21]$_DFF_P_/CLK, latest u_dct_path/coefficient[0][0]$_DFFE_PP_/CLK
+   FAIL insertion: 399.3 ps, over 350 ps
+   FAIL skew: 108.7 ps, over 80 ps
+
+The earliest pin is where the placement estimate had it, but the latest is now a gated DCT register, 57.7 ps later than the estimate's latest pin. The gate delays were sized on the placement estimate with clock wires as M5 and M6; the arrivals behind each gate on the routed database have not been read yet, so it is open whether the routed wires of the gated subtrees or the delays themselves cause the late pins. The tree is over both limits on the routed block (listed in signoff/pending).

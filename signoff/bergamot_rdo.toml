@@ -34,8 +34,8 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-stages = 3
-reason = "rst_n is asynchronous and enters through the three-stage reset synchronizer"
+stages = 2
+reason = "rst_n is asynchronous and enters the two-stage reset synchronizer; its second stage resets the input ready flop and feeds a third register, which resets the core one cycle later (doc/spec.rst, Clocks, reset and test)"
 
 [[inserted]]
 hold = { scan_en = 0 }

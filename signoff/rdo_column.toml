@@ -51,5 +51,5 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-stages = 3
-reason = "rst_n is asynchronous and enters each copy through its three-stage reset synchronizer"
+stages = 2
+reason = "rst_n is asynchronous and enters each copy through its two-stage reset synchronizer; the second stage resets the input ready flop and feeds a third register, which resets the core one cycle later"
