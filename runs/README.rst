@@ -169,12 +169,12 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 
    * - lanes6, full pass, tree 2 with gate delays (full_pass.rst)
      - fd63276
-     - detailed route (in progress at 2e3ea68)
-     - -29.4 after the tree and a WNS-only repair
-     - -9.2
-     - +8.4 (6,450 buffers)
+     - GDS; sign-off before the ECO
+     - -29.4 after the tree (estimate); -413.8 in sign-off on routed wires
+     - -9.2; -41.96 routed
+     - +8.4 (6,450 buffers); -42.7 at FF routed
      - 0
-     - 37,877 after iteration 0, 5,705, 4,480 and 103 after iterations 1 to 3
+     - 37,877 after iteration 0, then 5,705, 4,480, 103, 21, 13 and 0
      - 
      - 
 

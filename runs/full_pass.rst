@@ -103,3 +103,43 @@ Clock tree on routed wires
    FAIL skew: 108.7 ps, over 80 ps
 
 The earliest pin is where the placement estimate had it, but the latest is now a gated DCT register, 57.7 ps later than the estimate's latest pin. The gate delays were sized on the placement estimate with clock wires as M5 and M6; the arrivals behind each gate on the routed database have not been read yet, so it is open whether the routed wires of the gated subtrees or the delays themselves cause the late pins. The tree is over both limits on the routed block (listed in signoff/pending).
+
+Sign-off of the routed block before the ECO
+-------------------------------------------
+
+``signoff run signoff/bergamot_rdo.toml -D block_stage=lanes6 -j 6`` on 6_final of lanes6 (fd63276), both modes. The checks that had ended when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, placement, structure, coverage, bench, equiv, grid, lvs, macros, parasitics, power, corners
+     - pass (size: 129,040 cells in synthesis)
+   * - crossings
+     - fail: the configuration declared the reset synchronizer with three stages, while the plan's synchronizer has two and its second stage also resets the input ready flop. With ``stages = 2`` (7dd60e7), ``--only crossings`` on the same database passes 3 of 3.
+   * - slack
+     - fail: setup -413.8 ps at SS in func (771 endpoints, TNS -41.96 ns), -134.2 ps at TT; hold -18.1 ps at SS, -31.8 ps at TT, -42.7 ps at FF (613 endpoints at FF); the same hold in shift
+   * - electrical
+     - fail: 614 pins over the 320 ps slew limit at SS, worst 799 ps on the SE pins of the DCT column gate's clones; five scan ports without a port buffer
+
+The worst setup path at SS, from sign-off's report::
+
+   u_rate_est/context_window[32]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   0.4459
+   u_rate_est/place26370/Y (BUFx5_ASAP7_75t_L)     49.3 fF           0.6273
+   u_rate_est/_25828_/Y (AND3x1_ASAP7_75t_L)       25.4 fF           0.7559
+   u_rate_est/place24979/Y (BUFx6f_ASAP7_75t_L)    69.9 fF           0.8918
+   u_rate_est/_25914_/Y (AO32x1_ASAP7_75t_L)                         1.2363
+   u_rate_est/cost_term[0][30]$_DFF_P_/D                             1.5691
+   slack (VIOLATED)                                                 -0.4138
+
+The flow repaired setup last on placement parasitics after the tree (-29.4 ps) and skipped repair at global route, so the routed nets that grew long (here a 70 fF net with a 344 ps stage behind it, and a 25 fF load on an AND3x1) were never seen by repair. The slew misses on the clock gates' SE pins come from pre_cts.tcl, which connects every clone's SE to the existing scan_en net and adds its load without buffering. Both are work for the ECO stage (repair_design, then setup and hold repair on extracted parasitics), which has not run yet.
+
+The checks still running when this record was written (drc, gatesim, mutants, rtl, routing, antenna, ir, clocks, sdc, constrained, exceptions and the project checks) are not reported here.
+
+Views, twins and the column
+---------------------------
+
+``make block-views`` wrote the LEF abstract and the Liberty views at SS, TT and FF from 6_final of lanes6, one openroad session a corner. ``make check-twins`` on that abstract: 264 north pins with their south twin on the same layer, x and width. ``make compare-views`` against the block's own STA on the SPEF: off by up to 40.1 ps (setup), 26.6 ps (hold), 18.4 ps (latency), 40.8 ps (latest clock-to-output) and 76.4 ps (earliest clock-to-output, which the view does not hold) at SS; the limit is 5 ps. write_timing_model leaves out the OCV derates, as on the interim views (compare_views.rst).
+
+The column flow on these views (``make column-final``) stopped in its clock tree stage: hold repair at the column's east outputs started at -72.6 ps (rec_data[31]) and reached the resizer's buffer limit (RSZ-0060) after 1,755 buffers at -25.6 ps. The column therefore has no routed database, and flat timing could not run (it failed on the missing column netlist, as it must).
