@@ -313,8 +313,11 @@ module rdo_column_tb;
     pass_through_checked <= pass_through_started;
   end
 
+  // The check needs three sampled edges of history. The two flags alone
+  // enabled it on the third edge, where $past reaches before the first
+  // edge, and a netlist started from random register contents failed there.
   property pass_through_three_cycles;
-    @(posedge clk) disable iff (!pass_through_checked)
+    @(posedge clk) disable iff (!pass_through_checked || cycle < 4)
       {pt_out_side, pt_out_data} == $past({pt_in_side, pt_in_data}, 3);
   endproperty
 
