@@ -135,7 +135,9 @@ The worst setup path at SS, from sign-off's report::
 
 The flow repaired setup last on placement parasitics after the tree (-29.4 ps) and skipped repair at global route, so the routed nets that grew long (here a 70 fF net with a 344 ps stage behind it, and a 25 fF load on an AND3x1) were never seen by repair. The slew misses on the clock gates' SE pins come from pre_cts.tcl, which connects every clone's SE to the existing scan_en net and adds its load without buffering. Both are work for the ECO stage (repair_design, then setup and hold repair on extracted parasitics), which has not run yet.
 
-The checks still running when this record was written (drc, gatesim, mutants, rtl, routing, antenna, ir, clocks, sdc, constrained, exceptions and the project checks) are not reported here.
+Later in the same run: ``gatesim`` passed 22 of 22 (the bench on the synthesized and the final netlist, from three random starts and from all ones), and ``ir`` failed: 1.163% on VDD and 1.316% on VSS against 0.5%, worst at the south-east 256x32 SRAM, fed over the 22 M7 pin shapes of each supply.
+
+The checks still running when this record was written (drc, mutants, rtl, routing, antenna, clocks, sdc, constrained, exceptions and the project checks) are not reported here.
 
 Views, twins and the column
 ---------------------------
@@ -143,3 +145,5 @@ Views, twins and the column
 ``make block-views`` wrote the LEF abstract and the Liberty views at SS, TT and FF from 6_final of lanes6, one openroad session a corner. ``make check-twins`` on that abstract: 264 north pins with their south twin on the same layer, x and width. ``make compare-views`` against the block's own STA on the SPEF: off by up to 40.1 ps (setup), 26.6 ps (hold), 18.4 ps (latency), 40.8 ps (latest clock-to-output) and 76.4 ps (earliest clock-to-output, which the view does not hold) at SS; the limit is 5 ps. write_timing_model leaves out the OCV derates, as on the interim views (compare_views.rst).
 
 The column flow on these views (``make column-final``) stopped in its clock tree stage: hold repair at the column's east outputs started at -72.6 ps (rec_data[31]) and reached the resizer's buffer limit (RSZ-0060) after 1,755 buffers at -25.6 ps. The column therefore has no routed database, and flat timing could not run (it failed on the missing column netlist, as it must).
+
+The column's sign-off run (``-D block_stage=lanes6``) passed lock, size, design, bench and coverage; its gate-level run, which keeps the copies as RTL, first failed on the bench's pass-through assertion, which was enabled one edge before three edges of history existed. With that fixed in the bench (59e9356) it fails on an RTL assertion in rdo_decide.sv that fires at time 0 from random register contents, before the synchronized reset arrives (listed as rdo_column:gatesim).
