@@ -137,7 +137,7 @@ The flow repaired setup last on placement parasitics after the tree (-29.4 ps) a
 
 Later in the same run: ``gatesim`` passed 22 of 22 (the bench on the synthesized and the final netlist, from three random starts and from all ones), and ``ir`` failed: 1.163% on VDD and 1.316% on VSS against 0.5%, worst at the south-east 256x32 SRAM, fed over the 22 M7 pin shapes of each supply.
 
-The checks still running when this record was written (drc, mutants, rtl, routing, antenna, clocks, sdc, constrained, exceptions and the project checks) are not reported here.
+The run ended (52 minutes with -j 6) with ``SIGNOFF FAIL``: 22 checks passed (among them drc, which ran the deck on 82 of the die's 408 windows, routing, lvs, grid, gatesim, mutants, sdc, constrained and exceptions), 5 were not applicable (frozen, antenna, rebuilt, levels, faults), and 7 failed: crossings (configuration, fixed since), slack, electrical, ir, clocks (172.2 ps of clock slew at TT on 8 pins, limit 60 ps), rtl (1,142 registers' next states differ from the RTL and 99 RTL registers have no partner, in the DCT path; equiv and gatesim pass, so the difference between the RTL and the synthesized netlist has still to be traced) and record (runs/signoff.csv has no row yet). Its figures: 142,100 placed cells, 56.4% utilization, 73.4 mW on the workload at TT (clock 17.2 mW, SRAMs 22.5 mW), setup slack -413.8 ps (func SS), +24.1 ps (func FF) and +84.1 ps (shift SS), hold -42.7 ps, clock arrival 304.2 ps at SS with 98.9 ps of skew as sign-off measures it.
 
 Views, twins and the column
 ---------------------------

@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The frozen RTL has been taken through the clock tree, global and detailed routing (clean, 3 h 50 min), the final stage and GDS (runs/full_pass.rst). The sign-off run of that routed block, before the ECO stage, misses setup by 413.8 ps and hold by 42.7 ps and has slew misses: global route ran without repair, and the ECO stage on the routed database has not run yet. The column's flow stops in hold repair at its clock tree stage, so the column has no routed database and flat timing has not run. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The frozen RTL has been taken through the clock tree, global and detailed routing (clean, 3 h 50 min), the final stage and GDS (runs/full_pass.rst). The full sign-off run of that routed block in both modes, before the ECO stage, ends in SIGNOFF FAIL with 22 checks passed (drc, lvs, routing, gatesim among them); it misses setup by 413.8 ps and hold by 42.7 ps and has slew misses: global route ran without repair, and the ECO stage on the routed database has not run yet. The column's flow stops in hold repair at its clock tree stage, so the column has no routed database and flat timing has not run. Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -26,7 +26,7 @@ The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: 
 | Hold at SS and FF | 0 ps slack | -18.1 ps at SS, -42.7 ps at FF (613 endpoints) on the routed block before the ECO | signoff `slack`, same run |
 | Clock insertion, skew at SS | 350 ps, 80 ps | 399.3 ps, 108.7 ps on routed wires (both miss); 341.6 ps, 51.2 ps on the placement estimate | clock-tree on 6_final and 4_cts of lanes6, fd63276 (runs/full_pass.rst) |
 | SLVT share of cells | at most 32% | 2.2% at the first placement; checked at global placement in CI | slvt-share |
-| Static IR drop | 0.5% block, 1.5% column | not measured on a routed block | |
+| Static IR drop | 0.5% block, 1.5% column | block 1.32% (VSS) and 1.16% (VDD) at the south-east SRAM, miss; column not routed | signoff `ir` on 6_final of lanes6, fd63276 (runs/full_pass.rst) |
 | North and south twin pins | every pin | 264 twins aligned | check-floorplan in CI, check-twins on the routed block's abstract |
 | Liberty views within 5 ps of the block's STA | SS, TT, FF | miss: views of the routed block are up to 40.8 ps off at SS (76.4 ps for the earliest clock-to-output, which a view does not hold); write_timing_model leaves out the 5% OCV | compare-views on 6_final of lanes6, fd63276 (runs/full_pass.rst) |
 | Four-state run, no control output unknown after reset | every control output | passes | fourstate, in CI |
