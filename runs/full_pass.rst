@@ -147,3 +147,8 @@ Views, twins and the column
 The column flow on these views (``make column-final``) stopped in its clock tree stage: hold repair at the column's east outputs started at -72.6 ps (rec_data[31]) and reached the resizer's buffer limit (RSZ-0060) after 1,755 buffers at -25.6 ps. The column therefore has no routed database, and flat timing could not run (it failed on the missing column netlist, as it must).
 
 The column's sign-off run (``-D block_stage=lanes6``) passed lock, size, design, bench and coverage; its gate-level run, which keeps the copies as RTL, first failed on the bench's pass-through assertion, which was enabled one edge before three edges of history existed. With that fixed in the bench (59e9356) it fails on an RTL assertion in rdo_decide.sv that fires at time 0 from random register contents, before the synchronized reset arrives (listed as rdo_column:gatesim).
+
+Own checks on the routed block
+------------------------------
+
+On 6_final of lanes6 (fd63276): ``make slvt-share``: 142,100 cells, 127,419 LVT, 6,933 RVT, 7,748 SLVT (5.5%, limit 32%). ``make check-floorplan``: utilization 53.2% at first placement (pass); 70 pass-through registers outside the gap between the SRAM sets (fail, listed as check_floorplan.srams). ``make scan-shift`` ran on the third placement's 3_place of this RTL: eight chains of 1,980 and 1,981 flops traced and shifted (pass); it has not been run on the routed netlist yet. The ECO stage has not run, so ``make signoff`` as a whole has not been run from a clean checkout.

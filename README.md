@@ -25,7 +25,7 @@ The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: 
 | Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | -413.8 ps on the routed block before the ECO (771 endpoints, TNS -42.0 ns); -29.4 ps after the tree on placement parasitics | signoff `slack` on 6_final of lanes6, fd63276 (runs/full_pass.rst) |
 | Hold at SS and FF | 0 ps slack | -18.1 ps at SS, -42.7 ps at FF (613 endpoints) on the routed block before the ECO | signoff `slack`, same run |
 | Clock insertion, skew at SS | 350 ps, 80 ps | 399.3 ps, 108.7 ps on routed wires (both miss); 341.6 ps, 51.2 ps on the placement estimate | clock-tree on 6_final and 4_cts of lanes6, fd63276 (runs/full_pass.rst) |
-| SLVT share of cells | at most 32% | 2.2% at the first placement; checked at global placement in CI | slvt-share |
+| SLVT share of cells | at most 32% | 5.5% on the routed block (7,748 of 142,100 cells) | slvt-share on 6_final of lanes6, fd63276 |
 | Static IR drop | 0.5% block, 1.5% column | block 1.32% (VSS) and 1.16% (VDD) at the south-east SRAM, miss; column not routed | signoff `ir` on 6_final of lanes6, fd63276 (runs/full_pass.rst) |
 | North and south twin pins | every pin | 264 twins aligned | check-floorplan in CI, check-twins on the routed block's abstract |
 | Liberty views within 5 ps of the block's STA | SS, TT, FF | miss: views of the routed block are up to 40.8 ps off at SS (76.4 ps for the earliest clock-to-output, which a view does not hold); write_timing_model leaves out the 5% OCV | compare-views on 6_final of lanes6, fd63276 (runs/full_pass.rst) |
