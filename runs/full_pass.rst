@@ -151,4 +151,4 @@ The column's sign-off run (``-D block_stage=lanes6``) passed lock, size, design,
 Own checks on the routed block
 ------------------------------
 
-On 6_final of lanes6 (fd63276): ``make slvt-share``: 142,100 cells, 127,419 LVT, 6,933 RVT, 7,748 SLVT (5.5%, limit 32%). ``make check-floorplan``: utilization 53.2% at first placement (pass); 70 pass-through registers outside the gap between the SRAM sets (fail, listed as check_floorplan.srams). ``make scan-shift`` ran on the third placement's 3_place of this RTL: eight chains of 1,980 and 1,981 flops traced and shifted (pass); it has not been run on the routed netlist yet. The ECO stage has not run, so ``make signoff`` as a whole has not been run from a clean checkout.
+On 6_final of lanes6 (fd63276): ``make slvt-share``: 142,100 cells, 127,419 LVT, 6,933 RVT, 7,748 SLVT (5.5%, limit 32%). ``make check-floorplan``: utilization 53.2% at first placement (pass); 70 pass-through registers outside the gap between the SRAM sets (fail, listed as check_floorplan.srams). ``make scan-shift`` on the routed netlist: eight chains of 1,980 and 1,981 flops traced and shifted (pass; the same on the third placement's 3_place). The ECO stage has not run, so ``make signoff`` as a whole has not been run from a clean checkout.

@@ -30,7 +30,7 @@ The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: 
 | North and south twin pins | every pin | 264 twins aligned | check-floorplan in CI, check-twins on the routed block's abstract |
 | Liberty views within 5 ps of the block's STA | SS, TT, FF | miss: views of the routed block are up to 40.8 ps off at SS (76.4 ps for the earliest clock-to-output, which a view does not hold); write_timing_model leaves out the 5% OCV | compare-views on 6_final of lanes6, fd63276 (runs/full_pass.rst) |
 | Four-state run, no control output unknown after reset | every control output | passes | fourstate, in CI |
-| Scan shift through every chain | eight chains | eight chains of 1,734 and 1,735 pass on the first placement and tree | scan-shift (runs/scan_shift.rst) |
+| Scan shift through every chain | eight chains | eight chains of 1,980 and 1,981 flops pass on the routed block | scan-shift on 6_final of lanes6, fd63276 (runs/full_pass.rst) |
 
 Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 65 minutes for the run of 1f904ec (48.8 for 222a701) on a machine shared with flow runs, against an aim of 20; synthesis alone takes about a quarter of an hour.
 
