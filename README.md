@@ -59,6 +59,7 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 | `make ci` | the test command of CI: bench, coverage and mutants of both levels in sign-off, the block's flow through global placement (without its timing-driven passes), the flow and floorplan checks, the early sign-off checks, the four-state run |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make synth`, `make floorplan`, `make place` | the block's flow up to each stage, in `build/` |
+| `make outline-check` | the plan's outline rule applied again to the current netlist, for comparison with the outline frozen at RTL freeze |
 | `make lanes-count` | synthesis of the block at 4, 5, 6 and 8 estimator lanes, with cell counts |
 | `make fourstate` | the four-state Icarus run of the RTL after reset (`fourstate-negative` skips the reset and must fail) |
 | `make scan-shift SCAN_DB=...` | traces and shifts every scan chain of a database's gate netlist, 6_final.odb by default (`scan-shift-negative` crosses two chains and must fail) |
