@@ -32,7 +32,7 @@ The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: 
 | Four-state run, no control output unknown after reset | every control output | passes | fourstate, in CI |
 | Scan shift through every chain | eight chains | eight chains of 1,980 and 1,981 flops pass on the routed block | scan-shift on 6_final of lanes6, fd63276 (runs/full_pass.rst) |
 
-Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 65 minutes for the run of 1f904ec (48.8 for 222a701) on a machine shared with flow runs, against an aim of 20; synthesis alone takes about a quarter of an hour.
+Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 67 minutes in a dry run of b681f10 with an empty HOME (8 passed, 0 failed, 1 open: check_floorplan.srams), 65 for 1f904ec, against an aim of 20; synthesis alone takes about a quarter of an hour.
 
 ## Layout of the repository
 
