@@ -95,10 +95,12 @@ export SKIP_LAST_GASP = 1
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW_DIR)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# No timing repair at global route: its estimate reads setup worse than the
-# routed extraction, and each repair round at this size reroutes for
-# tens of minutes. The ECO stage repairs on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing repair at global route, on every failing endpoint (the stage's
+# hook raises TNS_END_PERCENT). Without it the routed block of fd63276 read
+# -413.8 ps of setup in sign-off where the placement estimate after the tree
+# had read -29.4 ps: repair had never seen the nets that global routing
+# made long. The ECO stage repairs what is left on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # DETAILED ROUTE AND FINISH
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

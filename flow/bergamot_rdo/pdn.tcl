@@ -22,8 +22,14 @@ add_pdn_connect -grid {core} -layers {M5 M6}
 add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAM GRID
-# The SRAM supply pins are M4 bars across the macro. The core grid's M5
-# straps run over the SRAMs and drop vias onto them.
+# The SRAM supply pins are M4 bars across the macro. With the core grid's
+# M5 straps alone, 5.4 um apart, a 256x32 (8.36 um wide) met one or two
+# straps of each supply, so its whole current came up through a few single
+# V4 and V5 cuts, and the routed block dropped 1.3% at the south-east SRAM.
+# The macro grid lays M5 straps at a fifth of that pitch over each SRAM and
+# joins them to the M4 bars below and to the core grid's M6 above.
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -cells {fakeram_256x64 fakeram7_256x32} \
   -orient {R0 MX} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid {sram} -layer {M5} -width {0.12} -spacing {0.072} -pitch {1.08} -offset {0.300}
 add_pdn_connect -grid {sram} -layers {M4 M5}
+add_pdn_connect -grid {sram} -layers {M5 M6}

@@ -173,6 +173,13 @@ global_connect
 estimate_parasitics -placement
 
 # REPAIR
+# The clock gate clones of pre_cts.tcl hang their ENA and SE pins on the
+# nets of the gate they copy, whose buffering was sized for one load: on the
+# routed block of fd63276 the SE pins of the DCT column gate's clones saw
+# 799 ps of slew. The tree's nets are left alone by repair_design.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -10,3 +10,9 @@ set_global_routing_layer_adjustment M2 0.60
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
+
+# REPAIR AT GLOBAL ROUTE
+# The clock tree stage repairs the worst path alone (TNS_END_PERCENT = 0 in
+# the configuration), on placement parasitics. The repair that follows
+# global routing works on every failing endpoint.
+set ::env(TNS_END_PERCENT) 100

@@ -119,3 +119,72 @@ for {set k 0} {$k < $rdo::chain_count} {incr k} {
 }
 close $chain_file
 puts "scan_stitch: $total flops in $rdo::chain_count chains"
+
+# SCAN PORT BUFFERS
+# The port buffers are placed before the chains exist. A scan input that the
+# RTL leaves unread, or a scan output that a tie cell drove without a buffer,
+# therefore meets a flop directly once the chain is stitched. Each such port
+# gets a BUFx2, the cell that buffer_ports gives the other ports, at its pin;
+# the detailed placer legalizes it. On the routed block of fd63276 four
+# scan outputs had lost their port buffers to later repair, so every scan
+# port buffer is kept from resizing and removal.
+proc buffered_port {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads [$net getITerms]
+        return [expr {[llength $loads] == 1 && [rdo::is_repeater [[lindex $loads 0] getInst]]}]
+    }
+    set driver [rdo::driver_of $net]
+    return [expr {$driver ne "NULL" && [rdo::is_repeater [$driver getInst]] && [llength [$net getITerms]] == 1}]
+}
+
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$port_master eq "NULL"} {
+    error "scan_stitch: no BUFx2_ASAP7_75t_L in the libraries"
+}
+set core [$block getCoreArea]
+set port_buffers 0
+for {set k 0} {$k < $rdo::chain_count} {incr k} {
+    foreach name [list "scan_in\[$k\]" "scan_out\[$k\]"] {
+        set bterm [$block findBTerm $name]
+        if {[buffered_port $bterm]} {
+            set net [$bterm getNet]
+            if {[$bterm getIoType] eq "INPUT"} {
+                set existing [[lindex [$net getITerms] 0] getInst]
+            } else {
+                set existing [[rdo::driver_of $net] getInst]
+            }
+            $existing setDoNotTouch 1
+            continue
+        }
+        set net [$bterm getNet]
+        set buffer [odb::dbInst_create $block $port_master "scan_port_buffer_$port_buffers"]
+        set inner [odb::dbNet_create $block "scan_port_net_$port_buffers"]
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            $bterm disconnect
+            $bterm connect $inner
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        }
+        set box [$bterm getBBox]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        puts "scan_stitch: port buffer [$buffer getName] ([$port_master getName]) on $name"
+        incr port_buffers
+    }
+}
+global_connect
+puts "scan_stitch: $port_buffers scan port buffers added"
