@@ -56,12 +56,27 @@ set_timing_derate -late 1.05 -net_delay
 # COPY ARRIVAL
 # The column has no registers of its own, so its port budgets count from the
 # copies' mean register arrival. The block flow writes the insertion delay
-# inside a copy next to its timing views (0 before the views exist). Once
-# the column's tree is built, its delay up to the copies' clk pins is added.
-# In flat timing the copies' registers are in the netlist, and their mean
+# inside a copy next to its timing views, one figure a corner (0 before the
+# views exist). Sign-off loads one corner a session and names its role. The
+# flow loads two at once, so its hooks choose the corner whose repair runs
+# next (column_arrival_corner), and the slow one stands otherwise. Once the
+# column's tree is built, its delay up to the copies' clk pins is added. In
+# flat timing the copies' registers are in the netlist, and their mean
 # arrival is measured directly instead.
+if {[info exists ::SIGNOFF_ROLE]} {
+    set arrival_corner $::SIGNOFF_ROLE
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+    set arrival_corner $::env(SIGNOFF_ROLE)
+} elseif {[info exists ::column_arrival_corner]} {
+    set arrival_corner $::column_arrival_corner
+} else {
+    set arrival_corner slow
+}
+if {$arrival_corner ni {slow typical fast}} {
+    error "rdo_column.sdc: no copy arrival for the corner role $arrival_corner"
+}
 set copy_arrival 0.0
-set arrival_file [file join [file dirname [info script]] .. build views bergamot_rdo_arrival.tcl]
+set arrival_file [file join [file dirname [info script]] .. build views bergamot_rdo_arrival_$arrival_corner.tcl]
 if {[file exists $arrival_file]} {
     source $arrival_file
 }

@@ -103,7 +103,7 @@ The column is fed at bump feed points on M9. Each bump is a 16 um pad at a pitch
 Port budgets
 ------------
 
-The column has no registers, so its port delays count from the copies' mean register arrival. The column's SDC states that arrival as the source latency of the virtual clock ``clk_copies``, read from ``build/views/bergamot_rdo_arrival.tcl``, which ``make block-views`` writes from the block's database at the slow corner.
+The column has no registers, so its port delays count from the copies' mean register arrival. The column's SDC states that arrival as the source latency of the virtual clock ``clk_copies``, read from ``build/views/bergamot_rdo_arrival_CORNER.tcl``, which ``make block-views`` writes from the block's database at each corner. Sign-off reads the figure of the corner it loads. The column's flow loads two corners at once, so after its clock tree it repairs setup against the slow figure and hold against the fast one.
 
 .. list-table::
    :header-rows: 1

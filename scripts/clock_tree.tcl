@@ -78,6 +78,61 @@ puts [format "clock_tree: %d clock pins, arrival %.1f to %.1f ps, mean %.1f ps" 
     [dict size $arrivals] [lindex $earliest 1] $insertion $mean]
 puts [format "clock_tree: earliest %s, latest %s" [lindex $earliest 0] [lindex $latest 0]]
 
+# GATED SUBTREES
+# Each register is traced back through the tree's buffers to its clock gate,
+# so that late pins can be told apart by the gate above them.
+proc clock_source_gate {pin} {
+    set net [get_nets -of_objects $pin]
+    while {$net ne ""} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            return [get_full_name $cell]
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return ""
+        }
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set net [get_nets -of_objects $input]
+    }
+    return ""
+}
+
+set gate_arrivals {}
+set ungated {}
+dict for {name arrival} $arrivals {
+    set gate [clock_source_gate [get_pins $name]]
+    if {$gate eq ""} {
+        lappend ungated $arrival
+    } else {
+        dict lappend gate_arrivals $gate $arrival
+    }
+}
+set gate_rows {}
+dict for {gate values} $gate_arrivals {
+    set values [lsort -real $values]
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    set clock_pin [get_pins $gate/CLK]
+    lappend gate_rows [list $gate [get_property $clock_pin arrival_max_rise] \
+        [expr {$sum / [llength $values]}] [lindex $values end] [llength $values]]
+}
+set ungated [lsort -real $ungated]
+if {[llength $ungated]} {
+    puts [format "clock_tree: %d ungated pins, %.1f to %.1f ps, median %.1f ps" [llength $ungated] \
+        [lindex $ungated 0] [lindex $ungated end] [lindex $ungated [expr {[llength $ungated] / 2}]]]
+}
+puts [format "clock_tree: %d clock gates; the ten with the latest register (CLK arrival, mean, latest, registers):" [llength $gate_rows]]
+foreach row [lrange [lsort -real -decreasing -index 3 $gate_rows] 0 9] {
+    puts [format "clock_tree:   %-50s %7.1f %7.1f %7.1f %5d" {*}$row]
+}
+
 set failures 0
 if {[llength $unclocked]} {
     incr failures

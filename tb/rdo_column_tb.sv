@@ -407,8 +407,18 @@ module rdo_column_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     for (int p = 0; p < PLANES; p++)
       links[p] = new(p, seed);
+
+    // The design's assertions are disabled by its synchronized reset, which
+    // acts three edges after rst_n falls. Runs that start from random
+    // register contents keep them off until that reset has acted.
+    $assertoff;
     fork
       run_clock();
+      begin
+        while (cycle < 5)
+          @(negedge clk);
+        $asserton;
+      end
       begin
         #(200000.0 * period_ns);
         fail("run exceeded its time limit");

@@ -73,6 +73,11 @@ export PRE_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/post_place.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+# Repair keeps a fifth of the slew and capacitance limits spare, since routed
+# nets come out longer than estimated: the routed block of fd63276 had 614
+# pins over the 320 ps slew limit at SS.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

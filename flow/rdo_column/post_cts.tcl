@@ -2,6 +2,7 @@
 # The flow has dropped SDC_FILE by this stage, so the path comes from
 # COLUMN_SDC. With the tree built, the clock is propagated.
 set ::clock_tree_built 1
+set ::column_arrival_corner slow
 source $::env(COLUMN_SDC)
 estimate_parasitics -placement
 
@@ -12,7 +13,15 @@ foreach plane {0 1 2} {
 }
 
 # REPAIR
-repair_timing_helper
+# Setup binds at the slow corner and hold at the fast one, and the budget
+# clock follows the copies' arrival at each, so the two repairs run apart
+# with the SDC read again in between. The fast corner's constraints stay
+# for the later stages.
+repair_timing_helper -setup
+set ::column_arrival_corner fast
+source $::env(COLUMN_SDC)
+estimate_parasitics -placement
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -47,16 +47,16 @@ if {[file exists $spef]} {
 }
 
 # CLOCK ARRIVAL
-# The column's port budgets count from the copies' mean register arrival. It
-# is taken at the slow corner, where the budgets bind.
-if {$corner eq "slow"} {
-    set arrival [mean_clock_arrival clk]
-    set out [open [file join $views ${design}_arrival.tcl] w]
-    puts $out "# Mean register arrival of clk inside $design, slow corner, from $stage ($parasitics)"
-    puts $out [format "set copy_arrival %.1f" $arrival]
-    close $out
-    puts "views: mean register arrival [format %.1f $arrival] ps at $corner"
-}
+# The column's port budgets count from the copies' mean register arrival,
+# which is written for each corner. One slow-corner figure at every corner
+# put the fast corner's budget clock about a third too late, and hold repair
+# at the column's east outputs ran out of buffers.
+set arrival [mean_clock_arrival clk]
+set out [open [file join $views ${design}_arrival_$corner.tcl] w]
+puts $out "# Mean register arrival of clk inside $design, $corner corner, from $stage ($parasitics)"
+puts $out [format "set copy_arrival %.1f" $arrival]
+close $out
+puts "views: mean register arrival [format %.1f $arrival] ps at $corner"
 
 # POWER
 # The column's drop analysis needs each copy's power, which its Liberty
