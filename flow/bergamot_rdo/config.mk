@@ -34,6 +34,7 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA ?= 0
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(BLOCK_FLOW_DIR)/canonicalize.tcl
 
 # REPORTS
 # The stock metric reports take minutes a stage at this size. Timing and

@@ -125,9 +125,7 @@ puts "scan_stitch: $total flops in $rdo::chain_count chains"
 # RTL leaves unread, or a scan output that a tie cell drove without a buffer,
 # therefore meets a flop directly once the chain is stitched. Each such port
 # gets a BUFx2, the cell that buffer_ports gives the other ports, at its pin;
-# the detailed placer legalizes it. On the routed block of fd63276 four
-# scan outputs had lost their port buffers to later repair, so every scan
-# port buffer is kept from resizing and removal.
+# the detailed placer legalizes it.
 proc buffered_port {bterm} {
     set net [$bterm getNet]
     if {$net eq "NULL"} {
@@ -150,16 +148,7 @@ set port_buffers 0
 for {set k 0} {$k < $rdo::chain_count} {incr k} {
     foreach name [list "scan_in\[$k\]" "scan_out\[$k\]"] {
         set bterm [$block findBTerm $name]
-        if {[buffered_port $bterm]} {
-            set net [$bterm getNet]
-            if {[$bterm getIoType] eq "INPUT"} {
-                set existing [[lindex [$net getITerms] 0] getInst]
-            } else {
-                set existing [[rdo::driver_of $net] getInst]
-            }
-            $existing setDoNotTouch 1
-            continue
-        }
+        if {[buffered_port $bterm]} continue
         set net [$bterm getNet]
         set buffer [odb::dbInst_create $block $port_master "scan_port_buffer_$port_buffers"]
         set inner [odb::dbNet_create $block "scan_port_net_$port_buffers"]
@@ -181,7 +170,6 @@ for {set k 0} {$k < $rdo::chain_count} {incr k} {
         set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
         puts "scan_stitch: port buffer [$buffer getName] ([$port_master getName]) on $name"
         incr port_buffers
     }
