@@ -62,6 +62,34 @@ foreach srams [rdo::sram_sets] {
 }
 global_connect
 
+# CLOCK GATE DRIVE
+# Where the tree builder left a gate's output without a buffer, an ICGx1
+# drives the register clock pins itself. The routed block of fd63276 had
+# 172 ps of clock slew at TT (limit 60 ps) on eight estimator registers, so
+# such gates take the x4 cell of their flavor.
+set gate_upsized 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^ICGx1_(ASAP7_75t_\w+)$} $master_name -> flavor]} continue
+    set direct 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst || [rdo::is_repeater $load]} continue
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm isInputSignal]} {
+            incr direct
+        }
+    }
+    if {!$direct} continue
+    set stronger [[ord::get_db] findMaster ICGx4_$flavor]
+    if {$stronger eq "NULL"} {
+        error "post_cts: no ICGx4_$flavor"
+    }
+    $inst swapMaster $stronger
+    incr gate_upsized
+}
+puts "post_cts: $gate_upsized clock gates driving register pins directly upsized to x4"
+global_connect
+
 # CONSTRAINTS
 # Port budgets count from the mean register arrival, which exists only now.
 # The flow has dropped SDC_FILE by this stage, so the path comes from
