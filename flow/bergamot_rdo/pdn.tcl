@@ -10,9 +10,13 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M7}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+# The block's drop limit is 0.5%. With M5 and M7 at 5.4 and 10.8 um, the
+# east 8 um of the core had no M7 strap, so the 256x32 SRAMs there were fed
+# sideways over M6, and the rails between M5 straps dropped most in the
+# logic. The pitches below halve both.
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.300}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
-add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.48} -pitch {10.8} -offset {1.2}
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.48} -pitch {5.4} -offset {1.2}
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}

@@ -1,0 +1,81 @@
+Second full pass
+================
+
+The second pass rebuilds the block from synthesis on a new machine, with the fixes that the sign-off run of the first pass called for (full_pass.rst). Every stage runs on 8 threads. Slack figures rest on the SRAMs' typical-only views and are estimates.
+
+Changes from the first pass
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss in the first pass
+     - Cause
+     - Change
+   * - rtl: 1,142 registers' next states differ from the RTL, 99 RTL registers without a partner
+     - Yosys widened register arrays whose write ports are all wide (``coefficient``, 8 x 17 bits, became 2 x 68) and named the flops of RTL word 4 ``coefficient[1][*]``; the check pairs registers by name
+     - the arrays are mapped to words at the canonicalize step (``flow/bergamot_rdo/canonicalize.tcl``)
+   * - ir: 1.316% on VSS, 1.163% on VDD at the south-east 256x32
+     - the core grid's M5 straps, 5.4 um apart, crossed each 256x32 (8.36 um wide) once or twice, so its current came up through a few single V4 and V5 cuts
+     - the SRAM grid lays M5 straps 1.08 um apart over each SRAM and joins them to the M4 bars and to M6
+   * - setup: -413.8 ps on routed wires against -29.4 ps after the tree
+     - no repair saw the nets that global routing made long
+     - repair at global route on every failing endpoint
+   * - electrical: 799 ps of slew on the clock gate clones' SE pins, 614 pins over 320 ps
+     - the clones' ENA and SE pins hang on nets buffered for one load; routed nets are longer than estimated
+     - repair_design after the tree; repair keeps 20% of the slew and capacitance limits spare
+   * - electrical: five scan ports without a port buffer
+     - the stitch connects the chains after buffer_ports, which skips unread inputs and tie-driven outputs
+     - the stitch gives every unbuffered scan port a BUFx2
+   * - clocks: 172 ps of clock slew at TT on eight estimator registers
+     - not traced on the first pass; a gate that drives register pins without a tree buffer is an ICGx1
+     - such gates take the x4 cell after the tree
+   * - check_floorplan.srams: 70 pass-through registers outside the gap between the SRAM sets
+     - no placement guide
+     - an inclusive region over the gap (from 74ab58b on; this pass was floorplanned before it)
+
+The rtl cause was found with sign-off's own check on the synthesized database, given as the layout (``signoff run signoff/bergamot_rdo.toml -D block_stage=rtlprobe --only rtl``). On the netlist of the first pass it reproduced the failure (1,140 registers differ, 99 without a partner, 445 s). On the netlist synthesized with the arrays mapped first::
+
+   registers: 15917 of 16074 registers' next states proved equal to the RTL
+   random:    0 differences from the RTL in 64 random runs of 20000 cycles
+
+The new netlist is 18,617.1 um2 and 131,228 cells, 1.6% more area than the first pass's 18,331.6 um2, all of it logic.
+
+A placement region for the pass-through registers was tried on its own (variant ``ptregion``, global placement without the timing-driven passes, 4 threads). ``make check-floorplan`` on it found no pass-through register outside the gap, and 15,840 scan flops in eight chains of 1,980.
+
+Failed start
+------------
+
+The first start of this pass kept every scan port buffer from resizing and removal (dont-touch). Placement stopped in its repair step::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'scan_port_buffer_13/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_dct_path/_05187_
+
+The chain's last flop drives logic as well as the port buffer, and repair_design could not buffer that net. The dont-touch was removed; the resizer keeps port buffers anyway.
+
+Drop estimates at placement
+---------------------------
+
+The SRAM straps of this pass were sized without a drop figure, so we estimated the drop on its placed database (``3_place``) with OpenROAD's own analysis: TT, activity 0.2 on every input (286 mW in all), each SRAM at 5.6 mW as in the first pass's power run, fed over the M7 straps (``analyze_power_grid -source_type STRAPS``). For each grid the strap pattern was regenerated on the same placement (``pdngen -ripup`` and the changed grid script); the unchanged grid regenerated this way gave the same figures as the database itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst drop, VDD / VSS
+     - Worst at an SRAM, VDD / VSS
+     - Median, VDD / VSS
+   * - this pass: M5 at 5.4 um, M7 at 10.8 um, M5 at 1.08 um over the SRAMs
+     - 28.0 / 24.0 mV (u_stats, u_decide)
+     - 7.2 / 9.1 mV (south-east 256x32)
+     - 3.4 / 3.2 mV
+   * - M7 at 5.4 um
+     - 26.0 / 22.0 mV
+     - 3.1 / 3.2 mV
+     - 2.4 / 2.3 mV
+   * - M7 at 5.4 um and M5 at 2.7 um
+     - 15.4 / 12.7 mV (u_stats)
+     - 3.1 / 3.2 mV
+     - 1.4 / 1.4 mV
+
+The dense M5 straps over the SRAMs alone did not lower their drop: 9.1 mV on VSS is 1.3% of 0.7 V, as sign-off read on the first pass (1.316%). The last M7 pair stands at x = 229.8 um, and the 256x32s span 230.0 to 238.4 um, so their current reaches them sideways over M6. With M7 at 5.4 um a pair stands over them and their drop falls to a third. The logic's worst points follow the rails between M5 straps; at the vectorless activity they are far above the workload's, so only their relative change counts. The grid of the next pass takes both pitches (M7 at 5.4 um and M5 at 2.7 um). Its floorplan, made on its own (variant grid2), placed every pin clear of the straps. These are estimates: the activity is not the workload's, and sign-off's ``ir`` on the routed block is the figure that counts.
