@@ -3,8 +3,10 @@ source [file join $::env(BLOCK_FLOW_DIR) scan_lib.tcl]
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin gets a leaf buffer of its own: a copy of the leaf
-# buffer nearest to the pin, fed from the same branch net, placed a quarter
-# of the way from that buffer toward the pin. On the second placement the
+# buffer nearest to the pin, fed from the same branch net, placed most of
+# the way from that buffer toward the pin. Placed a quarter of the way, the
+# copy drove 35 um of wire into the north-east 256x32's clock pin, which
+# then saw 63.8 ps of slew at TT against 60 ps. On the second placement the
 # north-east 256x32 joined the leaf with the register nearest to its pin,
 # 42 um from that leaf's driver, and arrived 32 ps after 99% of the clock
 # pins (skew 93.9 ps against 80). A copy of the leaf buffer arrives as the
@@ -53,7 +55,7 @@ foreach srams [rdo::sram_sets] {
         [$buffer findITerm Y] connect $net
         $iterm connect $net
         lassign [$leaf getLocation] x y
-        $buffer setLocation [expr {round($x + 0.25 * ($pin_x - $x))}] [expr {round($y + 0.25 * ($pin_y - $y))}]
+        $buffer setLocation [expr {round($x + 0.85 * ($pin_x - $x))}] [expr {round($y + 0.85 * ($pin_y - $y))}]
         $buffer setPlacementStatus PLACED
         puts [format "post_cts: %s clock from sram_clkbuf_%d (%s), copy of %s %.1f um away" \
             [$inst getName] $sram_index [[$leaf getMaster] getName] [$leaf getName] [rdo::um $distance]]
