@@ -79,3 +79,17 @@ The SRAM straps of this pass were sized without a drop figure, so we estimated t
      - 1.4 / 1.4 mV
 
 The dense M5 straps over the SRAMs alone did not lower their drop: 9.1 mV on VSS is 1.3% of 0.7 V, as sign-off read on the first pass (1.316%). The last M7 pair stands at x = 229.8 um, and the 256x32s span 230.0 to 238.4 um, so their current reaches them sideways over M6. With M7 at 5.4 um a pair stands over them and their drop falls to a third. The logic's worst points follow the rails between M5 straps; at the vectorless activity they are far above the workload's, so only their relative change counts. The grid of the next pass takes both pitches (M7 at 5.4 um and M5 at 2.7 um). Its floorplan, made on its own (variant grid2), placed every pin clear of the straps. These are estimates: the activity is not the workload's, and sign-off's ``ir`` on the routed block is the figure that counts.
+
+Clock tree of the first attempt
+-------------------------------
+
+The first attempt (variant ``lanes6``: floorplan of 54444e6, without the pass-through region, old grid) reached the end of the clock tree stage in 15 minutes. The tree hook cloned the 41 clock gates into 91 and added 54 gate delay buffers in two rounds; no gate drove register pins without a tree buffer, so none was upsized. Repair on placement parasitics (worst path only, then hold) left::
+
+   [INFO RSZ-0032] Inserted 6142 hold buffers.
+   worst slack max -22.34
+   worst slack min 9.74
+   tns max -4272.37
+
+``make clock-tree CLOCK_STAGE=4_cts`` (SS, placement estimate, clock wires as M5 and M6): 15,844 clock pins from 271.4 to 326.8 ps, skew 55.4 ps, both within the limits; the latest pin was the north-east 256x32's clock, behind the 35 um wire of its buffer copy, which also saw 63.8 ps of slew at TT (every register clock pin 39 ps or less). The buffer copies now stand near the SRAM pins.
+
+The grid change then made the flow run the grid and placement steps of this variant again (ORFS reruns a stage whose script changed), and the attempt was stopped there. Its views at ``4_cts`` serve the column's flow as interim views (mean register arrival 289.3 ps at SS, 243.3 ps at TT, 221.2 ps at FF). The pass goes on as variant ``lanes6b``: floorplan with the pass-through region and the new grid (e9fca24), placement, tree and global route on 6 threads.
