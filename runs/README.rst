@@ -177,5 +177,35 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 37,877 after iteration 0, then 5,705, 4,480, 103, 21, 13 and 0
      - 
      - 
+   * - rtlprobe: sign-off's rtl check on the synthesized database (second_pass.rst)
+     - 76e215b netlist; then 54444e6 synthesis
+     - synthesis
+     - 1,140 registers differ; then 15,917 of 16,074 proved, 0 differences in 64 random runs
+     - 
+     - 
+     - 
+     - 
+     - 129,042; then 131,228
+     - 18,332; then 18,617
+   * - ptregion: pass-through region, global placement without timing passes (second_pass.rst)
+     - 74ab58b
+     - global placement; with the region, lanes6b's detailed placement failed (DPL-0036)
+     - no pass-through register outside the gap
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 52.9% of the core
+   * - lanes6, second pass, first attempt (second_pass.rst)
+     - 54444e6 floorplan and placement, f858ae1 tree
+     - clock tree; stopped when the grid changed
+     - -22.3 after the tree (estimate)
+     - -4.3
+     - +9.7 (6,142 buffers)
+     - 
+     - 
+     - 
+     - 
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.

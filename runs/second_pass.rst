@@ -32,7 +32,7 @@ Changes from the first pass
      - such gates take the x4 cell after the tree
    * - check_floorplan.srams: 70 pass-through registers outside the gap between the SRAM sets
      - no placement guide
-     - an inclusive region over the gap (from 74ab58b on; this pass was floorplanned before it)
+     - none in this pass: an inclusive region over the gap stopped detailed placement (see below)
 
 The rtl cause was found with sign-off's own check on the synthesized database, given as the layout (``signoff run signoff/bergamot_rdo.toml -D block_stage=rtlprobe --only rtl``). On the netlist of the first pass it reproduced the failure (1,140 registers differ, 99 without a partner, 445 s). On the netlist synthesized with the arrays mapped first::
 
@@ -93,3 +93,13 @@ The first attempt (variant ``lanes6``: floorplan of 54444e6, without the pass-th
 ``make clock-tree CLOCK_STAGE=4_cts`` (SS, placement estimate, clock wires as M5 and M6): 15,844 clock pins from 271.4 to 326.8 ps, skew 55.4 ps, both within the limits; the latest pin was the north-east 256x32's clock, behind the 35 um wire of its buffer copy, which also saw 63.8 ps of slew at TT (every register clock pin 39 ps or less). The buffer copies now stand near the SRAM pins.
 
 The grid change then made the flow run the grid and placement steps of this variant again (ORFS reruns a stage whose script changed), and the attempt was stopped there. Its views at ``4_cts`` serve the column's flow as interim views (mean register arrival 289.3 ps at SS, 243.3 ps at TT, 221.2 ps at FF). The pass goes on as variant ``lanes6b``: floorplan with the pass-through region and the new grid (e9fca24), placement, tree and global route on 6 threads.
+
+Pass-through region
+-------------------
+
+With the region (74ab58b), detailed placement of ``lanes6b`` stopped::
+
+   [INFO DPL-0034] Detailed placement failed on the following 36 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+The 36 cells were 34 port buffers of the north and south pins, which lie over the SRAM column, and two repair buffers. The detailed placer keeps every cell outside a group out of the region, inclusive or not, and global placement had put those buffers in the gap. The global placement of ``ptregion`` had not shown it, since that run stopped before detailed placement. The region was taken out of the flow again and out of ``lanes6b``'s floorplan database, whose placement then started again. The pass-through registers remain without a guide (check_floorplan.srams stays listed); a region would need the port buffers and the repair buffers in its group.

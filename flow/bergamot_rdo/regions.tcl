@@ -68,16 +68,3 @@ set y0 [expr {[$core yMin] + int(($center_y - $side / 2 - [$core yMin]) / $row) 
 set y1 [expr {[$core yMin] + int(ceil(($center_y + $side / 2 - [$core yMin]) / $row)) * $row}]
 fence estimator EXCLUSIVE [list $x0 $y0 $x1 $y1] $estimator
 
-# PASS-THROUGH
-# The bus enters on the north edge and leaves on the south edge over the
-# SRAM column, so its registers are kept in the gap between the two SRAM
-# sets, under their pins. Other cells may share the gap.
-lassign [rdo::sram_sets] north_set south_set
-set halo [rdo::dbu 1.08]
-set gap_x0 [expr {[lindex [rdo::box_of [lindex $north_set 0]] 0] - [rdo::dbu $rdo::channel_um]}]
-set gap_x0 [expr {[$core xMin] + int(ceil(double($gap_x0 - [$core xMin]) / $site)) * $site}]
-set gap_y0 [expr {[lindex [rdo::box_of [lindex $south_set 0]] 3] + $halo}]
-set gap_y0 [expr {[$core yMin] + int(ceil(double($gap_y0 - [$core yMin]) / $row)) * $row}]
-set gap_y1 [expr {[lindex [rdo::box_of [lindex $north_set 0]] 1] - $halo}]
-set gap_y1 [expr {[$core yMin] + int(double($gap_y1 - [$core yMin]) / $row) * $row}]
-fence passthrough INCLUSIVE [list $gap_x0 $gap_y0 [$core xMax] $gap_y1] [unit_cells $unit_paths rdo_passthru]
