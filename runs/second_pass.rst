@@ -103,3 +103,17 @@ With the region (74ab58b), detailed placement of ``lanes6b`` stopped::
    [ERROR DPL-0036] Detailed placement failed.
 
 The 36 cells were 34 port buffers of the north and south pins, which lie over the SRAM column, and two repair buffers. The detailed placer keeps every cell outside a group out of the region, inclusive or not, and global placement had put those buffers in the gap. The global placement of ``ptregion`` had not shown it, since that run stopped before detailed placement. The region was taken out of the flow again and out of ``lanes6b``'s floorplan database, whose placement then started again. The pass-through registers remain without a guide (check_floorplan.srams stays listed); a region would need the port buffers and the repair buffers in its group.
+
+Column on interim views
+-----------------------
+
+The column's flow ran on views written from the first attempt's ``4_cts`` (placement parasitics, one openroad session a corner), since no routed block exists on this machine. The copies' mean register arrival now comes a corner at a time, and the post-tree hook repairs setup against the slow figure and hold against the fast one. The clock tree stage, which had stopped with RSZ-0060 after 1,755 hold buffers on the first pass, now reads::
+
+   post_cts: u_plane0/clk arrival 176.326096
+   post_cts: u_plane1/clk arrival 194.633057
+   post_cts: u_plane2/clk arrival 194.970352
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 29 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 29 hold buffers.
+
+Global routing used under 1.5% of any layer with no overflow, and detailed routing ended with no violation after 29 minutes on 4 threads (11,235 um of wire, 12,073 vias). The whole flow to GDS took 34 minutes. The final report reads a worst setup slack of +21.1 ps and no hold violation, against the fast corner's budget clock, which the SDC keeps after the tree. The GDS holds the copies as empty cells, since the block has no GDS on this machine yet. These figures rest on interim views and are estimates; the column must run again on the views of the routed block.

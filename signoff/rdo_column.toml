@@ -49,7 +49,6 @@ name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["rst_n"]
-stages = 2
-reason = "rst_n is asynchronous and enters each copy through its two-stage reset synchronizer; the second stage resets the input ready flop and feeds a third register, which resets the core one cycle later"
+reason = "rst_n enters each copy at its rst_n pin and reaches there only the first stage of the copy's two-stage reset synchronizer, which the block's own sign-off checks as a synchroniser; the column has no flip-flop on the path, and the copies' insides are not judged at this level"

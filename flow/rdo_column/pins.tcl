@@ -110,3 +110,72 @@ foreach bterm [$block getBTerms] {
     incr placed
 }
 puts "pins: $placed column pins placed against their copy pins"
+
+# SUPPLY STRAPS AT THE EDGE PINS
+# The grid's M6 straps run out to the west and east die edges through the
+# strips, where the pins of those edges lie on M6 too: the first routed
+# column had 100 such shorts. Each strap that a pin would touch is cut back
+# to the pin's spacing, and the vias in the cut part go with it.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set edge_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+            if {[$pin_box xMin] == [$die xMin] || [$pin_box xMax] == [$die xMax]} {
+                lappend edge_pins [list [[$pin_box getTechLayer] getName] [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+            }
+        }
+    }
+}
+set cuts {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [$box getTechLayer]
+            set layer_name [$layer getName]
+            set spacing [expr {[$layer getSpacing] + [$layer getWidth]}]
+            set keep_x0 [$box xMin]
+            set keep_x1 [$box xMax]
+            foreach pin $edge_pins {
+                lassign $pin pin_layer x0 y0 x1 y1
+                if {$pin_layer ne $layer_name} continue
+                if {[$box yMin] >= $y1 + $spacing || [$box yMax] <= $y0 - $spacing} continue
+                if {$x0 == [$die xMin] && $keep_x0 < $x1 + $spacing} {
+                    set keep_x0 [expr {$x1 + $spacing}]
+                } elseif {$x1 == [$die xMax] && $keep_x1 > $x0 - $spacing} {
+                    set keep_x1 [expr {$x0 - $spacing}]
+                }
+            }
+            if {$keep_x0 != [$box xMin] || $keep_x1 != [$box xMax]} {
+                lappend cuts [list $swire $box $layer $keep_x0 $keep_x1]
+            }
+        }
+    }
+}
+set removed_vias 0
+foreach cut $cuts {
+    lassign $cut swire box layer keep_x0 keep_x1
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set vias {}
+    foreach via [$swire getWires] {
+        if {![$via isVia]} continue
+        if {[$via yMax] <= $y0 || [$via yMin] >= $y1} continue
+        if {([$via xMin] < $keep_x0 && [$via xMax] > $x0) || ([$via xMax] > $keep_x1 && [$via xMin] < $x1)} {
+            lappend vias $via
+        }
+    }
+    foreach via $vias {
+        odb::dbSBox_destroy $via
+        incr removed_vias
+    }
+    set shape [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $layer $keep_x0 $y0 $keep_x1 $y1 $shape
+}
+puts "pins: [llength $cuts] supply straps cut back from edge pins, $removed_vias vias removed"
