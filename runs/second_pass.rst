@@ -117,3 +117,27 @@ The column's flow ran on views written from the first attempt's ``4_cts`` (place
    [INFO RSZ-0032] Inserted 29 hold buffers.
 
 Global routing used under 1.5% of any layer with no overflow, and detailed routing ended with no violation after 29 minutes on 4 threads (11,235 um of wire, 12,073 vias). The whole flow to GDS took 34 minutes. The final report reads a worst setup slack of +21.1 ps and no hold violation, against the fast corner's budget clock, which the SDC keeps after the tree. The GDS holds the copies as empty cells, since the block has no GDS on this machine yet. These figures rest on interim views and are estimates; the column must run again on the views of the routed block.
+
+Clock tree and global route of lanes6b
+--------------------------------------
+
+``lanes6b`` (floorplan of e9fca24 without the region, tree hook of 9bbf300 with the SRAM buffer copies near their pins) was placed and built its tree on 8 threads. The tree hook cloned the 41 gates into 91 and added 32 gate delay buffers in two rounds; again no gate drove register pins directly. Repair on placement parasitics (worst path only, then hold)::
+
+   [INFO RSZ-0032] Inserted 6682 hold buffers.
+   worst slack max -47.31
+   worst slack min 9.74
+   tns max -16378.12
+
+``make clock-tree CLOCK_STAGE=4_cts BLOCK_VARIANT=lanes6b``: 15,844 clock pins from 294.2 to 338.1 ps, skew 43.9 ps, both within the limits. The latest pins are now registers behind the DCT column gate's clones; the SRAM clocks are no longer the latest.
+
+Global routing found no overflow before repair (4 min 54 s)::
+
+   Layer   Resource   Demand   Usage (%)
+   M2        443017   264527     59.71%
+   M3        819237   426940     52.11%
+   M4        936529   320093     34.18%
+   M5        999052   226540     22.68%
+   M6        806231    75746      9.40%
+   M7        707760    34617      4.89%
+
+The denser grid took 6% of the M7 and 7% of the M5 capacity that the first pass offered, with the usage of M2 and M3 within 1.5 points of the first pass. repair_design on global-route parasitics added 112 buffers on 65 nets, and setup repair then worked on all 1,043 failing endpoints.
