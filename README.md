@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The frozen RTL has been taken through the clock tree, global and detailed routing (clean, 3 h 50 min), the final stage and GDS (runs/full_pass.rst). The full sign-off run of that routed block in both modes, before the ECO stage, ends in SIGNOFF FAIL with 22 checks passed (drc, lvs, routing, gatesim among them); it misses setup by 413.8 ps and hold by 42.7 ps and has slew misses: global route ran without repair, and the ECO stage on the routed database has not run yet. The column's flow stops in hold repair at its clock tree stage, so the column has no routed database and flat timing has not run. Every miss stands in `signoff/pending` with its figure. A second pass (runs/second_pass.rst) rebuilds the block with the fixes that the first pass's sign-off called for: synthesis that keeps register arrays word by word (the rtl check's cause), a denser grid (M5 at 2.7 um, M7 at 5.4 um, and M5 at 1.08 um over the SRAMs), port buffers on every scan port, repair_design after the tree and timing repair at global route. At the time of this writing it has not reached detailed routing, and nothing of it has been signed off.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The frozen RTL has been taken through the clock tree, global and detailed routing (clean, 3 h 50 min), the final stage and GDS (runs/full_pass.rst). The full sign-off run of that routed block in both modes, before the ECO stage, ends in SIGNOFF FAIL with 22 checks passed (drc, lvs, routing, gatesim among them); it misses setup by 413.8 ps and hold by 42.7 ps and has slew misses: global route ran without repair, and the ECO stage on the routed database has not run yet. The column's flow stops in hold repair at its clock tree stage, so the column has no routed database and flat timing has not run. Every miss stands in `signoff/pending` with its figure. A second pass (runs/second_pass.rst) rebuilds the block with the fixes that the first pass's sign-off called for: synthesis that keeps register arrays word by word (the rtl check's cause), a denser grid (M5 at 2.7 um, M7 at 5.4 um, and M5 at 1.08 um over the SRAMs), port buffers on every scan port, repair_design after the tree and timing repair at global route. Its tree meets both clock targets on the placement estimate (insertion 338.1 ps, skew 43.9 ps), and global routing ended without overflow, with setup repair on global-route parasitics taking the failing endpoints from 1,043 to 36 (worst -79.0 ps); detailed routing had not ended when this was written, and nothing of the second pass has been signed off. The column's flow now runs to GDS on interim views of the block (34 minutes), with slack passing in both modes in its sign-off; it waits for the routed block's views and GDS.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test.
 
