@@ -115,7 +115,7 @@ puts "pins: $placed column pins placed against their copy pins"
 # The grid's M6 straps run out to the west and east die edges through the
 # strips, where the pins of those edges lie on M6 too: the first routed
 # column had 100 such shorts. Each strap that a pin would touch is cut back
-# to the pin's spacing, and the vias in the cut part go with it.
+# to the pin's spacing, and the vias to it in the cut part go with it.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set edge_pins {}
@@ -155,27 +155,68 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-set removed_vias 0
+# Every change is collected first and made at the end, since a strap can be
+# both cut and a piece inside another strap's cut part.
+set doomed {}
+set supply_pins {}
+set keeps {}
 foreach cut $cuts {
     lassign $cut swire box layer keep_x0 keep_x1
     set y0 [$box yMin]
     set y1 [$box yMax]
     set x0 [$box xMin]
     set x1 [$box xMax]
-    set vias {}
-    foreach via [$swire getWires] {
-        if {![$via isVia]} continue
-        if {[$via yMax] <= $y0 || [$via yMin] >= $y1} continue
-        if {([$via xMin] < $keep_x0 && [$via xMax] > $x0) || ([$via xMax] > $keep_x1 && [$via xMin] < $x1)} {
-            lappend vias $via
+    set others {}
+    foreach net_swire [[$swire getNet] getSWires] {
+        lappend others {*}[$net_swire getWires]
+    }
+    foreach other $others {
+        if {$other eq $box || [$other yMax] <= $y0 || [$other yMin] >= $y1} continue
+        if {[$other isVia]} {
+            set via_def [$other getTechVia]
+            if {$via_def eq "NULL"} {
+                set via_def [$other getBlockVia]
+            }
+            if {[$via_def getBottomLayer] ne $layer && [$via_def getTopLayer] ne $layer} continue
+            if {([$other xMin] < $keep_x0 && [$other xMax] > $x0) || ([$other xMax] > $keep_x1 && [$other xMin] < $x1)} {
+                dict set doomed $other via
+            }
+        } elseif {[$other getTechLayer] eq $layer && ([$other xMax] <= $keep_x0 || [$other xMin] >= $keep_x1)} {
+            # a piece of the same strap wholly in the cut part
+            dict set doomed $other piece
         }
     }
-    foreach via $vias {
-        odb::dbSBox_destroy $via
+    # the grid's own pin where the strap met the die edge
+    foreach bpin [[$block findBTerm [[$swire getNet] getName]] getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+            if {[$pin_box getTechLayer] ne $layer || [$pin_box yMax] <= $y0 || [$pin_box yMin] >= $y1} continue
+            if {[$pin_box xMax] <= $keep_x0 || [$pin_box xMin] >= $keep_x1} {
+                dict set supply_pins $pin_box 1
+            }
+        }
+    }
+    dict set doomed $box strap
+    lappend keeps [list $box $swire $layer $keep_x0 $y0 $keep_x1 $y1 [$box getWireShapeType]]
+}
+set new_shapes {}
+foreach keep $keeps {
+    lassign $keep box swire layer x0 y0 x1 y1 shape
+    if {[dict get $doomed $box] eq "strap" && $x0 < $x1} {
+        lappend new_shapes [list $swire $layer $x0 $y0 $x1 $y1 $shape]
+    }
+}
+set removed_vias 0
+dict for {shape kind} $doomed {
+    if {$kind eq "via"} {
         incr removed_vias
     }
-    set shape [$box getWireShapeType]
-    odb::dbSBox_destroy $box
-    odb::dbSBox_create $swire $layer $keep_x0 $y0 $keep_x1 $y1 $shape
+    odb::dbSBox_destroy $shape
 }
-puts "pins: [llength $cuts] supply straps cut back from edge pins, $removed_vias vias removed"
+foreach pin_box [dict keys $supply_pins] {
+    odb::dbBox_destroy $pin_box
+}
+foreach shape $new_shapes {
+    lassign $shape swire layer x0 y0 x1 y1 type
+    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $type
+}
+puts "pins: [llength $cuts] supply straps cut back from edge pins, $removed_vias vias and [dict size $supply_pins] supply pin shapes removed"
