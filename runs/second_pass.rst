@@ -140,4 +140,17 @@ Global routing found no overflow before repair (4 min 54 s)::
    M6        806231    75746      9.40%
    M7        707760    34617      4.89%
 
-The denser grid took 6% of the M7 and 7% of the M5 capacity that the first pass offered, with the usage of M2 and M3 within 1.5 points of the first pass. repair_design on global-route parasitics added 112 buffers on 65 nets, and setup repair then worked on all 1,043 failing endpoints.
+The denser grid took 6% of the M7 and 7% of the M5 capacity that the first pass offered, with the usage of M2 and M3 within 1.5 points of the first pass. repair_design on global-route parasitics added 112 buffers on 65 nets. Setup repair on every failing endpoint, then hold repair, took an hour::
+
+   [INFO RSZ-0094] Found 1043 endpoints with setup violations.
+       final |  29 | 4796 | 392 | 15 | 572 | +0.3% | -78.985 | -1932.2 | -709.3 | 36 | u_dct_path/product_third\[1\]\[17\]$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 1848 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2159 hold buffers.
+
+Setup on global-route parasitics stood at -79.0 ps with 36 failing endpoints (TNS -1.93 ns), from 1,043; the worst endpoint, a DCT product register, did not move in the whole repair. Hold ended at +10.0 ps, but for 400 iterations the repair stood at -77.8 ps on the scan input of ``u_config/gate_cfg[41]`` before it found a fix. No antenna violation was found. The stage took 75 minutes in all. Detailed routing started on 12 threads with no other flow run beside it; its first iteration reached 80% in 15 minutes at 39 GB.
+
+Edge pins and the column's grid
+-------------------------------
+
+The column's sign-off on interim views found 100 shorts between its M6 edge pins and the grid's M6 straps, which run out through the strips to the west and east die edges. The pin script now cuts each such strap back to the pin's spacing. A first version also removed every via in the cut part, M1 to M2 too, and the final report stopped on unconnected rail segments (PSM-0069); it also left the grid's own pin shapes where the straps had met the die edge. The version of 0177fe6 removes only vias to M6 and those pin shapes; on the first routed column it cut 134 straps, 37 vias and 256 supply pin shapes, and ``check_power_grid`` found both supply nets connected. The column then ran again from its grid stage.
