@@ -207,5 +207,25 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 
      - 
      - 
+   * - lanes6b, second pass (second_pass.rst)
+     - e9fca24 floorplan, 9bbf300 tree, 54444e6 synthesis
+     - global route with repair; detailed route running
+     - -47.3 after the tree (estimate); -79.0 at global route (36 endpoints)
+     - -16.4; -1.93
+     - +9.7 (6,682 buffers); +10.0 at global route (2,159 more)
+     - 0 (M2 59.7%, M3 52.1%)
+     - 
+     - 131,228 in synthesis
+     - 18,617 in synthesis
+   * - rdo_column on interim views from 4_cts of the second pass's first attempt (second_pass.rst)
+     - c01599e column flow
+     - GDS (copies empty); sign-off
+     - +20.3 in sign-off, both modes (estimate)
+     - 0
+     - +25.0, 29 hold buffers
+     - 0
+     - 0 after 29 minutes on 4 threads; sign-off found 100 pin-to-strap shorts (fixed in 0177fe6)
+     - 1,181 in synthesis
+     - 127,980 (die)
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.
