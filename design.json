@@ -42,7 +42,12 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=reset +seed=2"
+      "+test=reset +seed=2",
+      "+test=config +seed=3",
+      "+test=edges +seed=4",
+      "+test=isolated +seed=5",
+      "+test=stalls +seed=6",
+      "+test=gates +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

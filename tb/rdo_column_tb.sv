@@ -166,6 +166,134 @@ module rdo_column_tb;
     function bit idle();
       return items.size() == 0 && !offering && model.records.size() == 0 && model.residuals.size() == 0;
     endfunction
+
+    function void send_idle(int cycles);
+      repeat (cycles)
+        items.push_back({1'b1, 96'b0});
+    endfunction
+
+    // Registers 0x00 to 0x04 and the 32 table words, start bit on the first
+    function void send_config_load(config_t configuration);
+      for (int a = 0; a <= 4; a++)
+        items.push_back({1'b0, config_beat(8'(a), register_value(configuration, 8'(a)), a == 0)});
+      for (int a = 8'h80; a <= 8'h9f; a++)
+        items.push_back({1'b0, config_beat(8'(a), register_value(configuration, 8'(a)), 1'b0)});
+    endfunction
+
+    // Candidates with a gap of idle cycles after each, and stalls between beats
+    function void send_candidates(candidate_t cu [16], bit last_cu, int gap_low, int gap_high,
+                                  int stall_percent = 0, int stall_cycles = 1);
+      for (int k = 0; k < 16; k++) begin
+        for (int beat = 0; beat < 16; beat++) begin
+          if (beat > 0 && chance(stall_percent))
+            send_idle(random_range(1, stall_cycles));
+          items.push_back({1'b0, data_beat(cu[k], k % 4, beat, k == 0 && beat == 0 && last_cu)});
+        end
+        send_idle(random_range(gap_low, gap_high));
+      end
+    endfunction
+
+    // Scale near 2 ** (shift + ratio) and dequantization near its inverse
+    function quant_t random_quant(int shift_low, int shift_high, int ratio);
+      int shift;
+      int dequant_shift;
+      int scale;
+      int dequant_scale;
+      shift = random_range(shift_low, shift_high);
+      dequant_shift = random_range(2, 5);
+      scale = ((1 << (shift + ratio)) * random_range(70, 130)) / 100;
+      dequant_scale = ((1 << (dequant_shift - ratio)) * random_range(70, 130)) / 100;
+      scale = scale < 1 ? 1 : (scale > 4095 ? 4095 : scale);
+      dequant_scale = dequant_scale < 1 ? 1 : (dequant_scale > 4095 ? 4095 : dequant_scale);
+      return make_quant(scale, shift, dequant_scale, dequant_shift);
+    endfunction
+
+    function config_t random_config(int ts_shift_low, int ts_shift_high);
+      config_t configuration;
+      configuration = reset_config();
+      configuration.lambda = random_range(0, 160);
+      configuration.quant_ts = random_quant(ts_shift_low, ts_shift_high, -2);
+      configuration.quant_dct4 = random_quant(9, 13, -5);
+      configuration.quant_dct8 = random_quant(9, 13, -4);
+      configuration.distinct_threshold = random_range(2, 7);
+      configuration.step_threshold = random_range(8, 60);
+      configuration.edge_threshold = random_range(1, 5);
+      configuration.gradient_threshold4 = random_range(100, 1200);
+      configuration.gradient_threshold8 = random_range(500, 6000);
+      for (int p = 0; p < 2; p++)
+        for (int c = 0; c < 8; c++)
+          for (int n = 0; n < 16; n++)
+            if (chance(30))
+              configuration.bit_cost[p][c][n] = random_range(0, 255);
+      return configuration;
+    endfunction
+
+    // Each 4x4 TB on its own gate: two-level palette for TS alone, gentle
+    // ramp for DCT alone, ramp with a spike for both; some 8x8 candidates
+    function void make_gate_cu(output candidate_t cu [16]);
+      int samples [4][64];
+      for (int r = 0; r < 4; r++) begin
+        for (int q = 0; q < 4; q++) begin
+          int gate;
+          int base;
+          int second;
+          int slope_x;
+          int slope_y;
+          int spike;
+          gate = random_range(0, 2);
+          base = random_range(100, 800);
+          second = base + random_range(40, 200);
+          slope_x = random_range(2, 5) * (chance(50) ? 1 : -1);
+          slope_y = random_range(1, 5) * (chance(50) ? 1 : -1);
+          spike = random_range(0, 15);
+          for (int y = 0; y < 4; y++) begin
+            for (int x = 0; x < 4; x++) begin
+              int value;
+              case (gate)
+                0: value = x + y > random_range(1, 4) ? second : base;
+                1: value = base + slope_x * x + slope_y * y + random_range(-1, 1);
+                default: value = base + slope_x * x + slope_y * y + (4 * y + x == spike ? random_range(60, 200) : 0);
+              endcase
+              samples[r][8 * (4 * (q / 2) + y) + 4 * (q % 2) + x] = value;
+            end
+          end
+        end
+      end
+      for (int k = 0; k < 16; k++) begin
+        cu[k].prediction = k / 4;
+        cu[k].size8 = chance(20);
+        cu[k].vertical = chance(50);
+        cu[k].sample = samples[k % 4];
+        for (int i = 0; i < 64; i++)
+          cu[k].residual[i] = random_range(-60, 60);
+      end
+    endfunction
+
+    // 4x4 candidates whose TBs hold one step of exactly step + 1 per row or
+    // per column, from an odd sample down to the next. The step count sits
+    // on the edge threshold, so one lost edge drops the TS path.
+    function void make_edge_cu(output candidate_t cu [16], input int step);
+      int samples [4][64];
+      for (int r = 0; r < 4; r++) begin
+        for (int q = 0; q < 4; q++) begin
+          int high;
+          int levels [4];
+          high = 2 * random_range(60, 400) + 1;
+          levels = '{high - 1, high, high - step - 1, high - step};
+          for (int y = 0; y < 4; y++)
+            for (int x = 0; x < 4; x++)
+              samples[r][8 * (4 * (q / 2) + y) + 4 * (q % 2) + x] = (q + r) % 2 == 0 ? levels[x] : levels[y];
+        end
+      end
+      for (int k = 0; k < 16; k++) begin
+        cu[k].prediction = k / 4;
+        cu[k].size8 = 0;
+        cu[k].vertical = chance(50);
+        cu[k].sample = samples[k % 4];
+        for (int i = 0; i < 64; i++)
+          cu[k].residual[i] = random_range(-80, 80);
+      end
+    endfunction
   endclass
 
   plane_link links [PLANES];
@@ -376,6 +504,89 @@ module rdo_column_tb;
     wait_drained();
   endtask
 
+  // Each CU under its own configuration, with TS shifts below 8 first
+  task automatic test_config();
+    for (int p = 0; p < PLANES; p++) begin
+      links[p].ready_percent = 50 + 25 * p;
+      for (int n = 0; n < 5; n++) begin
+        candidate_t cu [16];
+        links[p].send_config_load(n == 0 ? links[p].random_config(3, 7) : links[p].random_config(3, 13));
+        links[p].make_cu(cu);
+        links[p].send_candidates(cu, n == 4, 0, 0);
+      end
+    end
+    wait_drained();
+  endtask
+
+  // Steps on the edge threshold, then a random gate configuration
+  task automatic test_edges();
+    for (int p = 0; p < PLANES; p++) begin
+      config_t configuration;
+      candidate_t cu [16];
+      int step;
+      step = links[p].random_range(20, 50);
+      configuration = reset_config();
+      configuration.distinct_threshold = 2;
+      configuration.step_threshold = step;
+      configuration.edge_threshold = 4;
+      configuration.gradient_threshold4 = 4000;
+      configuration.gradient_threshold8 = 60000;
+      links[p].send_config_load(configuration);
+      for (int n = 0; n < 2; n++) begin
+        links[p].make_edge_cu(cu, step);
+        links[p].send_candidates(cu, 0, 0, 2);
+      end
+      links[p].send_config_load(links[p].random_config(3, 13));
+      links[p].make_cu(cu);
+      links[p].send_candidates(cu, 1, 0, 0);
+    end
+    wait_drained();
+  endtask
+
+  // Candidates apart, so that rates and distortions meet in every order
+  task automatic test_isolated();
+    for (int p = 0; p < PLANES; p++) begin
+      for (int n = 0; n < 3; n++) begin
+        candidate_t cu [16];
+        if (n > 0)
+          links[p].send_config_load(links[p].random_config(3, 13));
+        links[p].make_cu(cu);
+        links[p].send_candidates(cu, n == 2, 0, 80);
+      end
+    end
+    wait_drained();
+  endtask
+
+  // TBs of one candidate on different gates, at full rate and with stalls
+  task automatic test_gates();
+    for (int p = 0; p < PLANES; p++) begin
+      links[p].ready_percent = 60 + 20 * p;
+      for (int n = 0; n < 6; n++) begin
+        candidate_t cu [16];
+        if (n == 4)
+          links[p].send_config_load(links[p].random_config(3, 13));
+        links[p].make_gate_cu(cu);
+        links[p].send_candidates(cu, n == 5, 0, n % 2 == 0 ? 0 : 12, n % 2 == 0 ? 0 : 10, 3);
+      end
+    end
+    wait_drained();
+  endtask
+
+  // Stalls inside candidates and a slow residual receiver
+  task automatic test_stalls();
+    for (int p = 0; p < PLANES; p++) begin
+      links[p].ready_percent = links[p].random_range(20, 100);
+      for (int n = 0; n < 4; n++) begin
+        candidate_t cu [16];
+        if (links[p].chance(50))
+          links[p].send_config_load(links[p].random_config(3, 13));
+        links[p].make_cu(cu);
+        links[p].send_candidates(cu, n == 3, 0, 4, 5 + 10 * n, 2 + 4 * n);
+      end
+    end
+    wait_drained();
+  endtask
+
   // MAIN
 
   initial begin
@@ -431,6 +642,11 @@ module rdo_column_tb;
     case (test_name)
       "workload": test_workload();
       "reset": test_reset();
+      "config": test_config();
+      "edges": test_edges();
+      "isolated": test_isolated();
+      "stalls": test_stalls();
+      "gates": test_gates();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!failed) begin
