@@ -17,7 +17,7 @@ The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: 
 | Sustained cycles per 64 samples | at most 17.5 | 16.204 | bench `workload`, 1f904ec (runs/bench.rst) |
 | Decision latency, uncontended | at most 44 cycles | 43 | bench `latency`, 1f904ec |
 | Pass-through latency | exactly 1 cycle per copy | 1 cycle, 3 in the column | bench assertion, every run |
-| Bench on the RTL, block and column | every run passes | 11 of 11 block runs, 2 of 2 column runs | signoff `bench`, 1f904ec |
+| Bench on the RTL, block and column | every run passes | 11 of 11 block runs (1f904ec); 7 of 7 column runs, 10 of 10 items (c2f1721) | signoff `bench` |
 | Coverage of the RTL | 90% of lines and branches | 99.88% of lines, 99.83% of branches (block); the column's bench also passes the bar | signoff `coverage`, 1f904ec (runs/coverage.rst) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff `mutants`, 1f904ec (runs/mutants.rst) |
 | Cells | about 50,000 (plan) | 129,042 at six lanes; planned size corrected to about 126,000 | synthesis of ffcd367 (runs/rtl_timing.rst, runs/rtl_sizing.rst) |
