@@ -115,7 +115,9 @@ puts "pins: $placed column pins placed against their copy pins"
 # The grid's M6 straps run out to the west and east die edges through the
 # strips, where the pins of those edges lie on M6 too: the first routed
 # column had 100 such shorts. Each strap that a pin would touch is cut back
-# to the pin's spacing, and the vias to it in the cut part go with it.
+# to 2 um from the pin, and the vias to it in the cut part go with it. Cut
+# back to the pin's spacing alone, the straps left the signal wires no room
+# to leave their pins (404 routing markers).
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set edge_pins {}
@@ -129,6 +131,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set clearance [expr {2 * [$block getDbUnitsPerMicron]}]
 set cuts {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -143,10 +146,10 @@ foreach net_name {VDD VSS} {
                 lassign $pin pin_layer x0 y0 x1 y1
                 if {$pin_layer ne $layer_name} continue
                 if {[$box yMin] >= $y1 + $spacing || [$box yMax] <= $y0 - $spacing} continue
-                if {$x0 == [$die xMin] && $keep_x0 < $x1 + $spacing} {
-                    set keep_x0 [expr {$x1 + $spacing}]
-                } elseif {$x1 == [$die xMax] && $keep_x1 > $x0 - $spacing} {
-                    set keep_x1 [expr {$x0 - $spacing}]
+                if {$x0 == [$die xMin] && $keep_x0 < $x1 + $clearance} {
+                    set keep_x0 [expr {$x1 + $clearance}]
+                } elseif {$x1 == [$die xMax] && $keep_x1 > $x0 - $clearance} {
+                    set keep_x1 [expr {$x0 - $clearance}]
                 }
             }
             if {$keep_x0 != [$box xMin] || $keep_x1 != [$box xMax]} {
