@@ -227,5 +227,15 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 0 after 29 minutes on 4 threads; sign-off found 100 pin-to-strap shorts (fixed in 0177fe6)
      - 1,181 in synthesis
      - 127,980 (die)
+   * - rdo_column again, straps cut back 2 um from the edge pins (second_pass.rst)
+     - de7d571
+     - GDS (copies empty); sign-off without mutants
+     - +20.3 in sign-off, both modes (estimate)
+     - 0
+     - +25.0
+     - 0
+     - 0 after 342 in the first iteration; sign-off routing passes
+     - 1,181 in synthesis
+     - 127,980 (die)
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.

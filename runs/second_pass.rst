@@ -156,3 +156,9 @@ Edge pins and the column's grid
 The column's sign-off on interim views found 100 shorts between its M6 edge pins and the grid's M6 straps, which run out through the strips to the west and east die edges. The pin script now cuts each such strap back to the pin's spacing. A first version also removed every via in the cut part, M1 to M2 too, and the final report stopped on unconnected rail segments (PSM-0069); it also left the grid's own pin shapes where the straps had met the die edge. The version of 0177fe6 removes only vias to M6 and those pin shapes; on the first routed column it cut 134 straps, 37 vias and 256 supply pin shapes, and ``check_power_grid`` found both supply nets connected. The column then ran again from its grid stage.
 
 The column's run with the cut straps (0177fe6) did not route clean: detailed routing stood at 404 to 417 markers from its sixth to its tenth iteration, Metal Spacing, end-of-line and shorts on M6 within 0.4 um of the west and east edges, between the signal wires leaving the edge pins and the cut ends of the straps. A strap cut back only to the pin's spacing leaves the wire no room to leave its pin. The run was stopped; the straps have to be cut back further into the strips.
+
+With the straps cut back to 2 um from the edge pins (de7d571 onward), the column ran again from its grid stage on 3 threads: detailed routing went from 342 markers after its first iteration to none, and the flow reached GDS in 30 minutes. Sign-off on it (``-D block_stage=lanes6``, every check but mutants)::
+
+   SIGNOFF PARTIAL rdo_column (not signed off): 21 passed; open: power, ir, drc, lvs, parasitics, levels, record; not run: mutants, frozen, antenna, rebuilt, goals, faults
+
+Routing, crossings, grid, gatesim (14 of 14) and slack in both modes (24 of 24, setup +20.3 ps, hold +25.0 ps) pass. Power, ir, drc, lvs and levels wait for the routed block's GDS; parasitics reads the 528 nets that the copies' twin pins join by abutment as nets without parasitics (listed as a tool item). Every figure rests on interim views of the block and is an estimate.
