@@ -162,3 +162,17 @@ With the straps cut back to 2 um from the edge pins (de7d571 onward), the column
    SIGNOFF PARTIAL rdo_column (not signed off): 21 passed; open: power, ir, drc, lvs, parasitics, levels, record; not run: mutants, frozen, antenna, rebuilt, goals, faults
 
 Routing, crossings, grid, gatesim (14 of 14) and slack in both modes (24 of 24, setup +20.3 ps, hold +25.0 ps) pass. Power, ir, drc, lvs and levels wait for the routed block's GDS; parasitics reads the 528 nets that the copies' twin pins join by abutment as nets without parasitics (listed as a tool item). Every figure rests on interim views of the block and is an estimate.
+
+Detailed routing and final stage of lanes6b
+-------------------------------------------
+
+Detailed routing ran on 12 threads, with the column's flow beside it on 3, and ended clean in 1 h 44 min (1 h 38 min in the router, peak 43.3 GB, with up to 17 GB in swap while a mutants run of the column was still going; that run was stopped). The markers after each iteration were 43,654, 7,513, 5,775, 271, 7, 3, 3 and 0. It left 782,061 um of wire and 1,503,665 vias. Fill, the final report and the GDS took 7 minutes.
+
+``make clock-tree CLOCK_STAGE=6_final BLOCK_VARIANT=lanes6b`` (SS, extracted SPEF)::
+
+   clock_tree: 15844 clock pins, arrival 304.0 to 436.2 ps, mean 324.7 ps
+   clock_tree: 7352 ungated pins, 309.5 to 436.2 ps, median 325.5 ps
+   FAIL insertion: 436.2 ps, over 350 ps
+   FAIL skew: 132.3 ps, over 80 ps
+
+Behind every clock gate the latest register arrives by 353.0 ps. The late pins are ungated: the latest, ``u_input/cfg_data[0]``, sees 324.9 ps of slew at SS on its clock pin, 108 ps after its leaf buffer's output, so one leaf net came out of routing far longer or more resistive than its estimate. Splitting that leaf on the routed database is work for the ECO stage, which has not run.

@@ -6,7 +6,7 @@ Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-co
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test.
 
-![Routed block, cells by unit, 6_final of lanes6 at fd63276 (runs/full_pass.rst)](runs/route_units.png)
+![Routed block, cells by unit, 6_final of lanes6b, the second pass (runs/second_pass.rst)](runs/route_units.png)
 
 The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: runs/route.png.
 
