@@ -176,3 +176,32 @@ Detailed routing ran on 12 threads, with the column's flow beside it on 3, and e
    FAIL skew: 132.3 ps, over 80 ps
 
 Behind every clock gate the latest register arrives by 353.0 ps. The late pins are ungated: the latest, ``u_input/cfg_data[0]``, sees 324.9 ps of slew at SS on its clock pin, 108 ps after its leaf buffer's output, so one leaf net came out of routing far longer or more resistive than its estimate. Splitting that leaf on the routed database is work for the ECO stage, which has not run.
+
+Sign-off of lanes6b before the ECO
+----------------------------------
+
+``signoff run signoff/bergamot_rdo.toml -D block_stage=lanes6b -j 6 --only ...`` with every check but bench, coverage, mutants, gatesim, equiv, drc, lvs and the project checks, on 6_final of lanes6b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First pass (lanes6, fd63276)
+     - Second pass (lanes6b)
+   * - slack
+     - setup -413.8 ps at SS (771 endpoints, TNS -41.96 ns); hold -42.7 ps at FF
+     - setup -67.8 ps at SS in func (98 endpoints, TNS -1.915 ns); every hold item and TT setup pass
+   * - electrical
+     - 614 pins over 320 ps at SS, worst 799 ps; five scan ports without a port buffer
+     - 84 pins over 320 ps at SS, worst 421.2 ps (u_rate_est/_27983_/A1)
+   * - ir
+     - 1.163% on VDD, 1.316% on VSS
+     - 0.31% on VDD, 0.36% on VSS (pass)
+   * - rtl
+     - 1,142 registers' next states differ
+     - pass
+   * - power, parasitics, grid, crossings, macros, corners, placement, size, structure
+     - pass
+     - pass
+
+The worst setup path runs from ``u_dct_path/g_second[1].u_second/q`` to ``u_dct_path/product_third[1][17]``, the endpoint that repair at global route could not move. Slack figures rest on the SRAMs' typical-only views and are estimates. The ECO stage, which is to repair the last setup paths, the slew pins and the late clock leaf on the routed database, has not run.
