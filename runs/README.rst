@@ -209,12 +209,12 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 
    * - lanes6b, second pass (second_pass.rst)
      - e9fca24 floorplan, 9bbf300 tree, 54444e6 synthesis
-     - global route with repair; detailed route running
-     - -47.3 after the tree (estimate); -79.0 at global route (36 endpoints)
-     - -16.4; -1.93
-     - +9.7 (6,682 buffers); +10.0 at global route (2,159 more)
+     - GDS; partial sign-off before the ECO
+     - -47.3 after the tree (estimate); -79.0 at global route (36 endpoints); -67.8 in sign-off on routed wires (98 endpoints)
+     - -16.4; -1.93; -1.915 routed
+     - +9.7 (6,682 buffers); +10.0 at global route (2,159 more); hold passes in sign-off
      - 0 (M2 59.7%, M3 52.1%)
-     - 
+     - 43,654 after iteration 0, then 7,513, 5,775, 271, 7, 3, 3 and 0
      - 131,228 in synthesis
      - 18,617 in synthesis
    * - rdo_column on interim views from 4_cts of the second pass's first attempt (second_pass.rst)
