@@ -190,7 +190,7 @@ Sign-off of lanes6b before the ECO
      - Second pass (lanes6b)
    * - slack
      - setup -413.8 ps at SS (771 endpoints, TNS -41.96 ns); hold -42.7 ps at FF
-     - setup -67.8 ps at SS in func (98 endpoints, TNS -1.915 ns); every hold item and TT setup pass
+     - setup -67.8 ps at SS in func (98 endpoints, TNS -1.915 ns); every hold item and TT setup pass (worst hold +0.9 ps)
    * - electrical
      - 614 pins over 320 ps at SS, worst 799 ps; five scan ports without a port buffer
      - 84 pins over 320 ps at SS, worst 421.2 ps (u_rate_est/_27983_/A1)
@@ -200,8 +200,14 @@ Sign-off of lanes6b before the ECO
    * - rtl
      - 1,142 registers' next states differ
      - pass
-   * - power, parasitics, grid, crossings, macros, corners, placement, size, structure
+   * - clocks
+     - 172.2 ps of clock slew at TT on 8 pins
+     - 326.2 ps of clock slew at TT on 29 pins of one leaf (u_input/cfg_data[0] the worst)
+   * - routing
      - pass
+     - one spot on M4 at (58.132, 106.938) um, VSS against u_dct_path/net23276: an end-of-line keep-out and a spacing marker that the router's last iteration did not report
+   * - power, parasitics, grid, crossings, macros, corners, placement, size, structure, sdc, constrained, exceptions
      - pass
+     - pass (power 73.95 mW on the workload at TT)
 
-The worst setup path runs from ``u_dct_path/g_second[1].u_second/q`` to ``u_dct_path/product_third[1][17]``, the endpoint that repair at global route could not move. Slack figures rest on the SRAMs' typical-only views and are estimates. The ECO stage, which is to repair the last setup paths, the slew pins and the late clock leaf on the routed database, has not run.
+The worst setup path runs from ``u_dct_path/g_second[1].u_second/q`` to ``u_dct_path/product_third[1][17]``, the endpoint that repair at global route could not move. Slack figures rest on the SRAMs' typical-only views and are estimates. The run took 33 minutes and ended in SIGNOFF FAIL, since the rtl and ir rows that it found nothing under were still listed (they are removed since). The leaf behind the late clock pins is ``clkbuf_leaf_7_clk_regs``: its input arrives at 300.5 ps with 38 ps of slew, and its 29 sinks at 436 ps with 325 ps. The ECO stage, which is to repair the last setup paths, the slew pins, that leaf and the routing spot on the routed database, has not run.
