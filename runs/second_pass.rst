@@ -211,3 +211,8 @@ Sign-off of lanes6b before the ECO
      - pass (power 73.95 mW on the workload at TT)
 
 The worst setup path runs from ``u_dct_path/g_second[1].u_second/q`` to ``u_dct_path/product_third[1][17]``, the endpoint that repair at global route could not move. Slack figures rest on the SRAMs' typical-only views and are estimates. The run took 33 minutes and ended in SIGNOFF FAIL, since the rtl and ir rows that it found nothing under were still listed (they are removed since). The leaf behind the late clock pins is ``clkbuf_leaf_7_clk_regs``: its input arrives at 300.5 ps with 38 ps of slew, and its 29 sinks at 436 ps with 325 ps. The ECO stage, which is to repair the last setup paths, the slew pins, that leaf and the routing spot on the routed database, has not run.
+
+Column mutants with the new bench tests
+---------------------------------------
+
+With the five column bench tests added after the first run (config, edges, isolated, stalls, gates), ``signoff run signoff/rdo_column.toml -D block_stage=lanes6 --only mutants -j 4`` (16 minutes) passes: 27 of 30 caught in the overall draw (first run 25 of 30, 83.3% against 85%) and 16 of 20 in control logic, with one equivalent mutant in each draw. The survivors include the clock gate's test-enable stuck at 0, which shows only with scan_en high, and four control mutants in the estimator and the statistics unit.
