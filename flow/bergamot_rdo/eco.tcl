@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join $::env(BLOCK_FLOW_DIR) floorplan_lib.tcl]
+source [file join $::env(BLOCK_FLOW_DIR) scan_lib.tcl]
 
 # ROUTED DESIGN
 set source_dir $::env(ECO_SOURCE_DIR)
@@ -18,8 +20,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # PARASITICS
-# Each corner gets its own extraction of the routed wires, so that hold at
-# the fast corner is judged on its own delays.
+# The routed wires are extracted once and read for both corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file join $::env(RESULTS_DIR) eco_before.spef]
@@ -27,30 +28,328 @@ write_spef $spef
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+namespace eval eco {}
+proc eco::report {stage} {
+    puts "eco: $stage"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+}
+eco::report "before repair"
 
 # STATE BEFORE REPAIR
-proc instance_state {block} {
+# Each instance's master and place, and each net's pins, so that the nets
+# whose pins changed or moved can be found afterwards.
+proc eco::instance_state {block} {
     set state {}
     foreach inst [$block getInsts] {
         dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     return $state
 }
-set before [instance_state $block]
+proc eco::net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set before [eco::instance_state $block]
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [eco::net_pins $net]
+}
 
-# REPAIR
 # Fillers leave room for the new buffers.
 remove_fillers
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 global_route -start_incremental
+
+# CLOCK LEAVES
+# On the routed block of the second pass one leaf, clkbuf_leaf_7_clk_regs,
+# drove two groups of registers 27 um west and 24 um east of it; the west
+# group saw 325 ps of clock slew at SS and arrived 108 ps after the leaf
+# buffer (insertion 436.2 ps against 350, clock slew 326.2 ps at TT against
+# 60). A leaf whose register clock pins see more than 60 ps of slew at the
+# slow corner (sign-off's limit, judged at TT, where slews are lower) has its
+# registers split in two groups by location. A group whose centre lies more
+# than 10 um from the leaf buffer gets a copy of that buffer at its centre,
+# fed from the leaf's own branch net, as the SRAM clock pins are after the
+# tree (post_cts.tcl): the copy replaces the leaf's stage, so the group
+# arrives as the other leaves do.
+set clock_slew_limit 60.0
+set far_group_um 10.0
+proc eco::register_clock_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+proc eco::centre {iterms} {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set n [llength $iterms]
+    return [list [expr {round($sx / $n)}] [expr {round($sy / $n)}]]
+}
+# Two groups by location: seeded by the two registers farthest apart along
+# the wider side of the group's box, then ten rounds of nearest centre.
+proc eco::two_groups {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                     ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+    set centres [list [[[lindex $sorted 0 0] getInst] getLocation] [[[lindex $sorted end 0] getInst] getLocation]]
+    for {set round 0} {$round < 10} {incr round} {
+        set groups [list {} {}]
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            set best 0
+            set best_distance {}
+            foreach index {0 1} {
+                lassign [lindex $centres $index] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            lset groups $best [concat [lindex $groups $best] [list $iterm]]
+        }
+        set centres [lmap group $groups {expr {[llength $group] ? [eco::centre $group] : [list 0 0]}}]
+    }
+    return [lsearch -all -inline -not $groups {}]
+}
+set split_leaves 0
+set clock_copies 0
+foreach net [$block getNets] {
+    set driver [rdo::driver_of $net]
+    if {$driver eq "NULL" || ![rdo::is_repeater [$driver getInst]]} continue
+    set registers [eco::register_clock_pins $net]
+    if {![llength $registers]} continue
+    set worst 0.0
+    foreach iterm $registers {
+        set pin [get_pins -quiet [string map {\\ {}} "[[$iterm getInst] getName]/CLK"]]
+        if {[llength $pin] != 1} {
+            error "eco: no single timing pin for [[$iterm getInst] getName]/CLK"
+        }
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    if {$worst <= $clock_slew_limit} continue
+    set leaf [$driver getInst]
+    set branch_net [[$leaf findITerm A] getNet]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    incr split_leaves
+    puts [format "eco: leaf %s drives %d registers, worst clock slew %.1f ps" [$leaf getName] [llength $registers] $worst]
+    if {$split_leaves > 10} {
+        error "eco: more than ten leaves over the clock slew limit; the tree needs rebuilding, not an ECO"
+    }
+    foreach group [eco::two_groups $registers] {
+        lassign [eco::centre $group] cx cy
+        set distance [expr {abs($cx - $leaf_x) + abs($cy - $leaf_y)}]
+        if {[rdo::um $distance] <= $far_group_um} {
+            puts [format "eco:   %d registers %.1f um from the leaf stay on it" [llength $group] [rdo::um $distance]]
+            continue
+        }
+        set name "eco_clkbuf_$clock_copies"
+        set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+        set copy_net [odb::dbNet_create $block "eco_clk_$clock_copies"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $branch_net
+        [$copy findITerm Y] connect $copy_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation $cx $cy
+        $copy setPlacementStatus PLACED
+        puts [format "eco:   %d registers %.1f um from the leaf moved to %s at (%.2f, %.2f)" \
+            [llength $group] [rdo::um $distance] $name [rdo::um $cx] [rdo::um $cy]]
+        incr clock_copies
+    }
+}
+puts "eco: $split_leaves leaves split, $clock_copies leaf buffer copies"
+global_connect
+eco::report "after the clock leaves"
+
+# LONG LOADED NETS
+# repair_design in this session sees no parasitics of its own (EST-0027)
+# and, on the routed block of the second pass, found 4 of the nets that the
+# extracted wires put over the slew limit: 84 pins over 320 ps at SS, on
+# nets of 41 to 120 loads spread over up to 28 x 56 um (worst 421 ps, 54
+# loads of a BUFx5 over 24 x 34 um). A signal net whose loads see more than
+# 280 ps at either corner (40 ps under the limit, for the new wires) has
+# its loads split by location into groups of at most 12, each behind a
+# BUFx4f at the group's centre, fed from the net.
+set slew_split_ps 280.0
+set slew_group_size 12
+set slew_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+proc eco::groups_of {iterms size} {
+    if {[llength $iterms] <= $size} {
+        return [list $iterms]
+    }
+    set halves [eco::two_groups $iterms]
+    if {[llength $halves] < 2} {
+        return [list $iterms]
+    }
+    set groups {}
+    foreach half $halves {
+        lappend groups {*}[eco::groups_of $half $size]
+    }
+    return $groups
+}
+set slow_nets {}
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $slew_split_ps} continue
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $slow_nets $net_name] || [dict get $slow_nets $net_name] < $slew} {
+        dict set slow_nets $net_name $slew
+    }
+}
+set slew_buffers 0
+foreach {net_name worst} $slow_nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+    }
+    if {$net eq "NULL"} {
+        error "eco: slew: no net $net_name"
+    }
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+        puts [format "eco: slew: %s (%.1f ps) left: clock or port net" $net_name $worst]
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set groups [eco::groups_of $loads $slew_group_size]
+    foreach group $groups {
+        set name "eco_slewbuf_$slew_buffers"
+        set buffer [odb::dbInst_create $block $slew_master $name]
+        set group_net [odb::dbNet_create $block "eco_slew_$slew_buffers"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $group_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+        lassign [eco::centre $group] cx cy
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+        incr slew_buffers
+    }
+    puts [format "eco: slew: %s (%.1f ps, %d loads) split in %d groups" $net_name $worst [llength $loads] [llength $groups]]
+}
+puts "eco: slew: [dict size $slow_nets] nets, $slew_buffers buffers"
+global_connect
+eco::report "after splitting long loaded nets"
+
+# REPAIR
 repair_design -verbose
+eco::report "after repair_design"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -verbose
+eco::report "after setup repair"
+
+# USEFUL SKEW
+# On the routed block of the second pass every failing setup endpoint had
+# at least 100 ps of setup slack on the paths it launches and of hold slack
+# at its D pin (worst product_third[1][17], -67.8 ps, arriving at 306 ps).
+# A register that still fails after repair, whose clock arrives early
+# enough that one more buffer keeps it within the insertion limit, and
+# whose launched paths and hold have room, gets its clock through one more
+# buffer: a BUFx4 fed from its leaf net, placed at the centre of the
+# registers that it takes from that leaf. The insertion limit is 350 ps at
+# SS; a stage is reckoned at 30 ps, and 5 ps are kept in hand.
+set skew_stage_ps 30.0
+set skew_arrival_limit_ps [expr {350.0 - 5.0 - $skew_stage_ps}]
+set skew_room_ps 40.0
+set skew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set skew_buffers 0
+set report_file [file join $::env(REPORTS_DIR) eco_setup_endpoints.rpt]
+report_checks -path_delay max -format end -group_path_count 500 -endpoint_path_count 1 -slack_max 0 -digits 1 > $report_file
+set groups {}
+set handle [open $report_file]
+foreach line [split [read $handle] "\n"] {
+    if {![regexp {^(\S+)/D\s} $line -> cell_name]} continue
+    set data_pin [get_pins -quiet $cell_name/D]
+    set clock_pin [get_pins -quiet $cell_name/CLK]
+    set out_pin [get_pins -quiet $cell_name/QN]
+    if {[llength $data_pin] != 1 || [llength $clock_pin] != 1 || [llength $out_pin] != 1} continue
+    set slack [get_property $data_pin slack_max]
+    set hold [get_property $data_pin slack_min]
+    set launched [get_property $out_pin slack_max]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set need [expr {-$slack}]
+    if {$arrival > $skew_arrival_limit_ps || $hold < $need + $skew_room_ps || $launched < $need + $skew_room_ps} {
+        puts [format "eco: skew: %s (%.1f ps) kept: clock at %.1f ps, hold %.1f ps, launched %.1f ps" \
+            $cell_name $slack $arrival $hold $launched]
+        continue
+    }
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: skew: no instance $cell_name"
+    }
+    set iterm [$inst findITerm CLK]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+}
+close $handle
+foreach {net_name iterms} $groups {
+    set leaf_net [$block findNet $net_name]
+    set name "eco_skewbuf_$skew_buffers"
+    set buffer [odb::dbInst_create $block $skew_master $name]
+    set net [odb::dbNet_create $block "eco_skew_clk_$skew_buffers"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lassign [eco::centre $iterms] cx cy
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: skew: %s takes %d registers from %s" $name [llength $iterms] $net_name]
+    incr skew_buffers
+}
+puts "eco: skew: $skew_buffers buffers"
+global_connect
+eco::report "after useful skew"
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+eco::report "after the second setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco::report "after hold repair"
 
 # LEGALIZATION
 # Every cell that repair left alone is locked, so the legalizer moves only
@@ -68,10 +367,18 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+check_placement
 
-# TOUCHED NETS
-# A net whose pins changed or moved loses its wires, and only those nets are
-# routed again.
+# CHANGED NETS
+# The nets whose pins changed, or one of whose cells moved or changed
+# master, are counted for the record. Sign-off's routing check on the second
+# pass found one spacing spot on M4 (58.132, 106.938 um) between VSS and
+# u_dct_path/net23276 that the router did not report; that net and any net
+# given in ECO_REROUTE_NETS must exist, and are counted with them.
+set reroute [list u_dct_path/net23276]
+if {[info exists ::env(ECO_REROUTE_NETS)]} {
+    lappend reroute {*}$::env(ECO_REROUTE_NETS)
+}
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -86,24 +393,47 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        dict set touched [$net getName] $net
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco::net_pins $net]} {
+        dict set touched $name $net
+    } elseif {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set touched $name $net
     }
 }
-foreach {name net} $touched {
+foreach name $reroute {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name to route again"
+    }
+    dict set touched $name $net
+}
+# The router's first iteration routes every net from the guides, whatever
+# wires a net already has: kept, the untouched nets' old wires met their new
+# ones, and the first ECO run stopped at 44 GB with 1.5 million markers a
+# third of the way through. So every signal net loses its wires, and the
+# nets above are only counted.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [dict size $touched] nets changed; every signal net is routed again"
 global_route -end_incremental
+write_db [file join $::env(RESULTS_DIR) 6_0_eco_placed.odb]
 set route_args {}
+# The same arguments as the flow's detailed routing stage
 append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1 {*}$route_args
+write_db [file join $::env(RESULTS_DIR) 6_0_eco_routed.odb]
 
 # ANTENNAS
 # Rerouted long nets can break the antenna rules again.
@@ -113,6 +443,9 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1 {*}$route_args
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
@@ -125,8 +458,6 @@ write_spef [file join $::env(RESULTS_DIR) eco_after.spef]
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $::env(RESULTS_DIR) eco_after.spef]
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+eco::report "after routing"
 write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
 write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 6_1_fill.sdc]

@@ -51,7 +51,14 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY ?= 0.40
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
-export HOLD_SLACK_MARGIN = 10
+# The copies' Liberty views leave out the block's 5% OCV (make compare-views:
+# hold arcs up to 26.6 ps off at SS and 18.1 ps at FF), and the pass-through
+# registers behind the column's inputs arrive up to 44 ps after the copies'
+# mean arrival, which sets the budget clock. With a margin of 10 ps the
+# column met hold on the views, while flat timing of the routed block under
+# it read -10.2 ps at SS and -27.2 ps at FF at the column's inputs. Hold is
+# repaired to 50 ps on the views.
+export HOLD_SLACK_MARGIN = 50
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
