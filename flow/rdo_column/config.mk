@@ -59,6 +59,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # it read -10.2 ps at SS and -27.2 ps at FF at the column's inputs. Hold is
 # repaired to 50 ps on the views.
 export HOLD_SLACK_MARGIN = 50
+# For the same reason (setup arcs up to 40.1 ps off at SS), rst_n met its
+# 455 ps budget to the copies' synchronizers on the views and missed it by
+# 12.3 ps in flat timing (shift mode, SS): setup is repaired to 25 ps.
+export SETUP_SLACK_MARGIN = 25
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
