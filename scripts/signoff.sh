@@ -3,8 +3,11 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-run
 
-variant=lanes${LANES:-6}
+# BLOCK_VARIANT names another build of the block; SIGNOFF_PARTS picks some
+# of the three parts (layout, signoff, own) where the others have run.
+variant=${BLOCK_VARIANT:-lanes${LANES:-6}}
 eco=${variant}_eco
+parts=" ${SIGNOFF_PARTS:-layout signoff own} "
 results=$PWD/build/flow/results/asap7/bergamot_rdo/$eco
 passed=0
 failed=0
@@ -27,15 +30,20 @@ step() {
 }
 
 # LAYOUT
-step block make eco
+if [[ $parts == *" layout "* ]]; then
+step block make eco BLOCK_VARIANT="$variant"
 step views make block-views BLOCK_VIEW_RESULTS="$results"
 step column make column-final BLOCK_VIEW_RESULTS="$results"
+fi
 
 # SIGN-OFF
-step signoff-block signoff run signoff/bergamot_rdo.toml --out build/signoff/bergamot_rdo
-step signoff-column signoff run signoff/rdo_column.toml --out build/signoff/rdo_column
+if [[ $parts == *" signoff "* ]]; then
+step signoff-block signoff run signoff/bergamot_rdo.toml -D block_stage="$eco" --out build/signoff/bergamot_rdo
+step signoff-column signoff run signoff/rdo_column.toml -D block_stage="$eco" --out build/signoff/rdo_column
+fi
 
 # OWN SCRIPTS
+if [[ $parts == *" own "* ]]; then
 on_final="BLOCK_VARIANT=$eco"
 step clock-tree make clock-tree $on_final CLOCK_STAGE=6_final
 step clock-tree-negative make clock-tree-negative $on_final CLOCK_STAGE=6_final
@@ -52,6 +60,7 @@ step flat-timing-negative make flat-timing-negative FLAT_BLOCK_NETLIST="$results
 step slvt-share make slvt-share $on_final SLVT_STAGE=6_final
 step check-floorplan make check-floorplan $on_final PLACED_STAGE=6_final
 step check-flow make check-flow $on_final CHECK_STAGE=6_final
+fi
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "failed steps:$failures"; exit 1; }
