@@ -97,8 +97,10 @@ finish: route
 
 # ECO
 # The last violations are repaired on the routed database by a script of
-# its own, in a variant of its own, which then takes the flow's final report
-# and GDS steps. Sign-off reads this variant's database.
+# its own, in a variant of its own: eco.tcl repairs and routes again,
+# eco_vt.tcl then swaps cells of paths that still fail setup to SLVT
+# without touching the wires. The variant then takes the flow's final
+# report and GDS steps. Sign-off reads this variant's database.
 ECO_VARIANT = $(BLOCK_VARIANT)_eco
 ECO_RESULTS = $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -111,6 +113,7 @@ eco: finish
 	@mkdir -p $(ECO_RESULTS)
 	cp $(BLOCK_RESULTS)/1_2_yosys.v $(BLOCK_RESULTS)/1_synth.sdc $(ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(BLOCK_RESULTS)
+	$(ORFS_ECO) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
 	$(ORFS_ECO) do-6_report do-gds
 
 # CHECKS

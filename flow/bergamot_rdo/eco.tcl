@@ -459,5 +459,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner [file join $::env(RESULTS_DIR) eco_after.spef]
 }
 eco::report "after routing"
-write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
-write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+# eco_vt.tcl takes this database on, and writes 6_1_fill.odb for the
+# flow's final report and GDS.
+write_db [file join $::env(RESULTS_DIR) 6_0_eco.odb]
+write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 6_0_eco.sdc]
