@@ -453,13 +453,17 @@ global_connect
 check_placement
 
 # RESULT
+# The database is written before the extraction: OpenRCX rewrites the
+# wires that it reads, and a database written after it had lost the
+# router's 259,884 patch rectangles (sign-off then read 31,025 minimum-area
+# markers on M2). eco_vt.tcl reads the SPEF written here.
+# eco_vt.tcl takes this database on, and writes 6_1_fill.odb for the
+# flow's final report and GDS.
+write_db [file join $::env(RESULTS_DIR) 6_0_eco.odb]
+write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 6_0_eco.sdc]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [file join $::env(RESULTS_DIR) eco_after.spef]
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $::env(RESULTS_DIR) eco_after.spef]
 }
 eco::report "after routing"
-# eco_vt.tcl takes this database on, and writes 6_1_fill.odb for the
-# flow's final report and GDS.
-write_db [file join $::env(RESULTS_DIR) 6_0_eco.odb]
-write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 6_0_eco.sdc]

@@ -13,10 +13,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(RESULTS_DIR) eco_vt_before.spef]
-write_spef $spef
+# The wires' parasitics come from the SPEF that eco.tcl wrote; the swaps
+# leave the wires as they are. No extraction runs in this session, since
+# OpenRCX rewrites the wires it reads and the database is written here.
+set spef [file join $::env(RESULTS_DIR) eco_after.spef]
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }

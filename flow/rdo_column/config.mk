@@ -56,9 +56,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # registers behind the column's inputs arrive up to 44 ps after the copies'
 # mean arrival, which sets the budget clock. With a margin of 10 ps the
 # column met hold on the views, while flat timing of the routed block under
-# it read -10.2 ps at SS and -27.2 ps at FF at the column's inputs. Hold is
-# repaired to 50 ps on the views.
-export HOLD_SLACK_MARGIN = 50
+# it read -10.2 ps at SS and -27.2 ps at FF at the column's inputs; with 50
+# ps, -3.9 ps at FF (pt_in_data[98], whose register arrives 37 ps after the
+# budget clock). Hold is repaired to 65 ps on the views.
+export HOLD_SLACK_MARGIN = 65
 # For the same reason (setup arcs up to 40.1 ps off at SS), rst_n met its
 # 455 ps budget to the copies' synchronizers on the views and missed it by
 # 12.3 ps in flat timing (shift mode, SS): setup is repaired to 25 ps.
