@@ -100,7 +100,7 @@ VIEW_NEGATIVE = $(BLOCK_ROOT)/build/compare_views_negative
 compare-views-negative:
 	@mkdir -p $(VIEW_NEGATIVE)
 	$(PYTHON) tests/cases/view_edited_arc.py $(VIEW_DIR)/bergamot_rdo_ss.lib $(VIEW_NEGATIVE)/bergamot_rdo_ss.lib
-	@if $(VIEW_SESSION) CORNER=WC VIEW_CORNER=slow VIEW_FILE=$(VIEW_NEGATIVE)/bergamot_rdo_slow.lib \
+	@if $(VIEW_SESSION) CORNER=WC VIEW_CORNER=slow VIEW_FILE=$(VIEW_NEGATIVE)/bergamot_rdo_ss.lib \
 		RUN_SCRIPT=$(BLOCK_ROOT)/scripts/compare_views.tcl RUN_LOG_NAME_STEM=9_compare_views_negative \
 		> $(VIEW_NEGATIVE)/run.out 2>&1; then \
 		echo "compare-views-negative: the edited arcs were not detected"; exit 1; \

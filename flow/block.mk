@@ -111,7 +111,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco: finish
 	@mkdir -p $(ECO_RESULTS)
-	cp $(BLOCK_RESULTS)/1_2_yosys.v $(BLOCK_RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	cp $(BLOCK_RESULTS)/1_2_yosys.v $(BLOCK_RESULTS)/1_synth.sdc $(BLOCK_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(BLOCK_RESULTS)
 	$(ORFS_ECO) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
 	$(ORFS_ECO) do-6_report do-gds
