@@ -237,5 +237,15 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 0 after 342 in the first iteration; sign-off routing passes
      - 1,181 in synthesis
      - 127,980 (die)
+   * - lanes6b_eco, ECO stage on the second pass (eco.rst)
+     - 0917903 and later (eco.tcl, eco_vt.tcl)
+     - GDS; full sign-off, SIGNOFF OPEN (27 passed, slack open)
+     - -44.8 in sign-off (10 endpoints)
+     - -0.230
+     - +5.0 (373 ECO hold buffers)
+     - 
+     - 44,754 after iteration 0, then 7,609, 6,201, 298, ..., 0
+     - 145,129 placed
+     - 19,337 cells
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.

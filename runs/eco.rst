@@ -76,4 +76,28 @@ Before routing, eco 3 (worst setup and TNS at SS on the old wires' extraction, n
      - +10.0
      - 0
 
-1,365 nets changed. Detailed routing then ran on 12 threads from 07:17.
+1,365 nets changed. The new nets had no parasitics in these figures (the session's resizer estimates none, EST-0027), so they are optimistic.
+
+Routing and the SLVT step
+-------------------------
+
+Detailed routing of every signal net ran on 12 threads with nothing else beside it and ended clean: 1 h 34 min in the router (peak 47.7 GB, with up to 2.6 GB in swap), markers 44,754, 7,609, 6,201, 298, then 2 and 0 in the last iterations. check_antennas found no violation. The whole eco.tcl run took 1 h 49 min.
+
+On the extracted wires (OpenRCX, read for both corners) the routed ECO database read setup -48.1 ps and TNS -0.617 ns at SS, hold +6.0 ps. The second step (eco_vt.tcl) gave 203 cells of the 50 worst paths their SLVT twins in one round; the next round found every cell on the failing paths already SLVT: setup -44.8 ps, TNS -0.230 ns, on 10 endpoints, hold unchanged (+6.0 ps). The step took 9 minutes, and the final report and GDS 10 more.
+
+The ten failing endpoints are all ``u_dct_path/product_third`` registers (-44.8 ps at product_third[1][19] down to -5.1 ps at product_third[2][60]). The worst path starts at the lane-select copy ``g_second[1].u_second`` (clock at 320.0 ps) and runs through its buffers, the 17-bit select mux and the 17 x 4 product of one scale third: 21 cells, every one already SLVT, 627 ps of logic. Every such endpoint has over 100 ps of hold slack and launches paths with over 120 ps to spare, but their clocks already arrive at 306 to 331 ps, so more useful skew would break the 350 ps insertion limit. Closing them needs a change of structure (the select registered into the product stage, or the thirds split further), which is an RTL change under RTL freeze and a new layout, and was not made in this run.
+
+The first sign-off run on that database (60 minutes, ``-j 5``) passed electrical, clocks, power, ir, rtl, gatesim, equiv and 15 more, but its routing check read 31,025 minimum-area markers on M2 and thousands of corner-spacing markers on M2 to M7, drc found M2.S.6 and M3.S.6 corner spacing, and lvs 33 M2 wire ends missing from the GDS. Their cause: OpenRCX rewrites the wires that it extracts, and eco.tcl had written its database after the final extraction. A DEF of the database written right after detailed routing holds 259,884 patch rectangles (M2 minimum-area patches among them); one written after ``extract_parasitics`` holds 2. eco.tcl now writes before it extracts, and eco_vt.tcl reads that SPEF instead of extracting. The stage was taken on from the database saved right after routing (fill and supplies, then eco_vt.tcl, then the final report and GDS), with the same result: 203 cells to SLVT, setup -44.8 ps, TNS -0.230 ns, hold +6.0 ps, and 259,884 patches in the final DEF.
+
+The script also showed that OpenROAD reads a Tcl script as it runs it: an edit to eco.tcl while the run was in detailed routing broke the run's last lines (after the database and SDC were written). The edit only renamed the output, and the database was taken on by hand under the new name (6_0_eco.odb).
+
+Sign-off of the ECO database
+----------------------------
+
+``signoff run signoff/bergamot_rdo.toml -D block_stage=lanes6b_eco -j 6 --record`` on 6_final of lanes6b_eco (47 minutes)::
+
+   SIGNOFF OPEN bergamot_rdo (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check passes but slack, whose one open item is setup in func at SS: -44.8 ps on 10 of 32,003 endpoints (TNS -0.230 ns), listed. Among the passes: routing, drc, lvs, electrical (no slew pin over 320 ps), clocks (clock slew within 60 ps), ir, power (74.01 mW on the workload at TT), rtl, equiv, gatesim (22 of 22), bench (14 of 14), coverage and mutants. Hold passes in every mode and corner (worst +5.0 ps). The figures are in runs/signoff.csv. Slack rests on the SRAMs' typical-only views and is an estimate.
+
+Own scripts on the same database: clock-tree 352.6 ps of insertion (miss, limit 350) and 48.4 ps of skew (pass); scan-shift passes all eight chains of 1,980 flops (its negative case detects the crossed chains); slvt-share 7.4% (10,693 of 145,129 cells); check-flow passes in all three modes; check-floorplan passes but for the listed srams item (62 pass-through registers outside the gap); check-twins passes (264 twins); compare-views misses as listed (up to 63.6 ps at SS). The column was rebuilt on the ECO block's views with the broadcast port buffers and a 65 ps hold margin (28 minutes to GDS); its sign-off and flat timing on that build have not run. Flat timing on the previous column build (50 ps margin) read -3.9 ps of hold at FF on pt_in_data[98] and -12.5 ps on rst_n's budget in shift mode at SS, with the pass-through between copies passing setup and hold in both modes at both corners.

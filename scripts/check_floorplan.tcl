@@ -3,6 +3,11 @@ source [file join $::env(BLOCK_FLOW_DIR) scan_lib.tcl]
 
 set placed_stage [expr {[info exists ::env(PLACED_STAGE)] ? $::env(PLACED_STAGE) : "3_place"}]
 set placed_db [file join $::env(RESULTS_DIR) $placed_stage.odb]
+# PLACED_DB names a database of another variant, such as the ECO stage's,
+# whose first global placement lies in this variant.
+if {[info exists ::env(PLACED_DB)]} {
+    set placed_db $::env(PLACED_DB)
+}
 set first_db [file join $::env(RESULTS_DIR) 3_3_place_gp.odb]
 set chain_list [file join $::env(RESULTS_DIR) scan_chains.txt]
 foreach path [list $placed_db $first_db $chain_list] {

@@ -58,7 +58,7 @@ step check-twins-negative make check-twins-negative
 step flat-timing make flat-timing FLAT_BLOCK_NETLIST="$results/6_final.v" FLAT_BLOCK_SPEF="$results/6_final.spef"
 step flat-timing-negative make flat-timing-negative FLAT_BLOCK_NETLIST="$results/6_final.v"
 step slvt-share make slvt-share $on_final SLVT_STAGE=6_final
-step check-floorplan make check-floorplan $on_final PLACED_STAGE=6_final
+step check-floorplan make check-floorplan BLOCK_VARIANT="$variant" PLACED_DB="$results/6_final.odb"
 step check-flow make check-flow $on_final CHECK_STAGE=6_final
 fi
 

@@ -2,11 +2,11 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The frozen RTL has been taken through the clock tree, global and detailed routing (clean, 3 h 50 min), the final stage and GDS (runs/full_pass.rst). The full sign-off run of that routed block in both modes, before the ECO stage, ends in SIGNOFF FAIL with 22 checks passed (drc, lvs, routing, gatesim among them); it misses setup by 413.8 ps and hold by 42.7 ps and has slew misses: global route ran without repair, and the ECO stage on the routed database has not run yet. The column's flow stops in hold repair at its clock tree stage, so the column has no routed database and flat timing has not run. Every miss stands in `signoff/pending` with its figure. A second pass (runs/second_pass.rst) rebuilds the block with the fixes that the first pass's sign-off called for: synthesis that keeps register arrays word by word (the rtl check's cause), a denser grid (M5 at 2.7 um, M7 at 5.4 um, and M5 at 1.08 um over the SRAMs), port buffers on every scan port, repair_design after the tree and timing repair at global route. It routed clean (1 h 44 min on 12 threads), and a partial sign-off run on it before the ECO passes rtl, ir (0.36%), power, grid and hold in every mode and corner, with setup at -67.8 ps on 98 endpoints and 84 slew pins still open; its routed clock tree misses insertion and skew on one late leaf. The ECO stage has not run. The column's flow now runs to GDS on interim views of the block (34 minutes), with slack passing in both modes in its sign-off; it waits for the routed block's views and GDS.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The frozen RTL has been taken twice to GDS. The second pass (runs/second_pass.rst) routed clean, and the ECO stage on its routed database (runs/eco.rst) split its one late clock leaf and 17 long loaded nets, repaired setup and hold, routed again (clean, 1 h 34 min on 12 threads) and gave the cells of the last failing paths their SLVT twins: setup went from -67.8 ps on 98 endpoints to -44.8 ps on 10 (TNS -0.230 ns), every DCT product-third register behind the lane-select mux, whose 21 cells are all SLVT; slew and clock slew pass; the routed clock tree reads 352.6 ps of insertion (limit 350) and 48.4 ps of skew. Closing the last setup paths needs an RTL change of the DCT product stage, which has not been made. The column's flow runs to GDS on the ECO block's views. Every miss stands in `signoff/pending` with its figure; the full sign-off runs of both levels on the ECO database are recorded in runs/eco.rst and runs/signoff.csv.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test.
 
-![Routed block, cells by unit, 6_final of lanes6b, the second pass (runs/second_pass.rst)](runs/route_units.png)
+![Routed block, cells by unit, 6_final of lanes6b_eco, the ECO stage on the second pass (runs/eco.rst)](runs/route_units.png)
 
 The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: runs/route.png.
 
@@ -22,13 +22,13 @@ The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: 
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff `mutants`, 1f904ec (runs/mutants.rst) |
 | Cells | about 50,000 (plan) | 129,042 at six lanes; planned size corrected to about 126,000 | synthesis of ffcd367 (runs/rtl_timing.rst, runs/rtl_sizing.rst) |
 | Outline, 1.5:1 at 52% with scan flops | from the netlist, fixed at RTL freeze | die 239.490 x 160.380 um, core 237.330 x 158.220 um at 52.01% | outline rule on the synthesis of ffcd367, frozen in flow/bergamot_rdo/outline.mk |
-| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | -67.8 ps on the routed block of the second pass before the ECO (98 endpoints, TNS -1.9 ns); -413.8 ps on the first pass | signoff `slack` on 6_final of lanes6b (runs/second_pass.rst) |
-| Hold at SS and FF | 0 ps slack | passes at SS, TT and FF in both modes on the routed block of the second pass; -42.7 ps at FF on the first pass | signoff `slack` on 6_final of lanes6b |
-| Clock insertion, skew at SS | 350 ps, 80 ps | 436.2 ps, 132.3 ps on routed wires of the second pass (both miss; one ungated leaf, every gated register by 353.0 ps); 338.1 ps, 43.9 ps on its placement estimate | clock-tree on 6_final and 4_cts of lanes6b (runs/second_pass.rst) |
+| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | miss: -44.8 ps on 10 endpoints after the ECO stage (TNS -0.230 ns); -67.8 ps on 98 before it; -413.8 ps on the first pass | signoff `slack` on 6_final of lanes6b_eco (runs/eco.rst) |
+| Hold at SS and FF | 0 ps slack | passes at SS, TT and FF in both modes after the ECO stage (worst +5.0 ps); -42.7 ps at FF on the first pass | signoff `slack` on 6_final of lanes6b_eco |
+| Clock insertion, skew at SS | 350 ps, 80 ps | 352.6 ps (miss), 48.4 ps after the ECO stage split the late leaf; 436.2 ps, 132.3 ps before it | clock-tree on 6_final of lanes6b_eco (runs/eco.rst) |
 | SLVT share of cells | at most 32% | 5.5% on the routed block (7,748 of 142,100 cells) | slvt-share on 6_final of lanes6, fd63276 |
-| Static IR drop | 0.5% block, 1.5% column | block 0.31% (VDD) and 0.36% (VSS) on the routed second pass (pass); column not run (needs the block's GDS) | signoff `ir` on 6_final of lanes6b |
+| Static IR drop | 0.5% block, 1.5% column | block and column pass in sign-off on the ECO database (figures in runs/eco.rst) | signoff `ir` on 6_final of lanes6b_eco and of the column |
 | North and south twin pins | every pin | 264 twins aligned | check-floorplan in CI, check-twins on the routed block's abstract |
-| Liberty views within 5 ps of the block's STA | SS, TT, FF | miss: views of the routed block are up to 40.8 ps off at SS (76.4 ps for the earliest clock-to-output, which a view does not hold); write_timing_model leaves out the 5% OCV | compare-views on 6_final of lanes6, fd63276 (runs/full_pass.rst) |
+| Liberty views within 5 ps of the block's STA | SS, TT, FF | miss: views of the ECO block are up to 63.6 ps off at SS (93.5 ps for the earliest clock-to-output, which a view does not hold); write_timing_model leaves out the 5% OCV | compare-views on 6_final of lanes6b_eco (runs/eco.rst) |
 | Four-state run, no control output unknown after reset | every control output | passes | fourstate, in CI |
 | Scan shift through every chain | eight chains | eight chains of 1,980 and 1,981 flops pass on the routed block | scan-shift on 6_final of lanes6, fd63276 (runs/full_pass.rst) |
 
