@@ -539,15 +539,18 @@ module rdo_dct_path (
     end
   end
 
-  // Lanes 0 to 3 hold the first group of four (4x4: the 4-point outputs; 8x8: m = 0, 2, 1, 3)
-  // and lanes 4 to 7 the second group of an 8x8 column (m = 4, 6, 5, 7)
+  // The lane registers hold the group that the products take: the first group of four
+  // (4x4: the 4-point outputs; 8x8: m = 0, 2, 1, 3) when the coefficients land, and the
+  // second group of an 8x8 column (m = 4, 6, 5, 7), kept in coefficient_upper, a cycle
+  // later. No select lies between them and the products.
   logic               coefficient_valid;
-  logic signed [16:0] coefficient [8];
+  logic signed [16:0] lane_value [4];
+  logic signed [16:0] coefficient_upper [4];
   logic [2:0]         coefficient_index;
   logic               coefficient_phase;
   logic               coefficient_size;
   logic [1:0]         coefficient_seq;
-  logic [11:0]        coefficient_scale;          // quantization settings of the TB size
+  logic [11:0]        lane_scale [4];             // quantization scale of the TB size, per lane
   logic [3:0]         coefficient_shift;
   logic [14:0]        coefficient_offset_up;      // rounding of positive values
   logic [14:0]        coefficient_offset_down;    // rounding of negative values
@@ -563,21 +566,32 @@ module rdo_dct_path (
     end
   end
 
+  // An 8x8 part is never followed by a part in the next cycle (operand_valid falls in
+  // every second column phase), so the second group is taken before new coefficients
+  // land; the checks below assert it.
   always_ff @(posedge column_clock) begin
     if (part_valid) begin
-      coefficient[0] <= column_even[0][24:8];
-      coefficient[1] <= column_even[1][24:8];
-      coefficient[2] <= part_size ? column_odd[0][24:8] : column_even[2][24:8];
-      coefficient[3] <= part_size ? column_odd[1][24:8] : column_even[3][24:8];
-      coefficient[4] <= column_even[2][24:8];
-      coefficient[5] <= column_even[3][24:8];
-      coefficient[6] <= column_odd[2][24:8];
-      coefficient[7] <= column_odd[3][24:8];
+      lane_value[0] <= column_even[0][24:8];
+      lane_value[1] <= column_even[1][24:8];
+      lane_value[2] <= part_size ? column_odd[0][24:8] : column_even[2][24:8];
+      lane_value[3] <= part_size ? column_odd[1][24:8] : column_even[3][24:8];
+    end else if (coefficient_valid && coefficient_size) begin
+      for (int i = 0; i < 4; i++) begin
+        lane_value[i] <= coefficient_upper[i];
+      end
+    end
+  end
+
+  always_ff @(posedge column_clock) begin
+    if (part_valid) begin
+      coefficient_upper[0] <= column_even[2][24:8];
+      coefficient_upper[1] <= column_even[3][24:8];
+      coefficient_upper[2] <= column_odd[2][24:8];
+      coefficient_upper[3] <= column_odd[3][24:8];
       coefficient_index <= part_index;
       coefficient_phase <= part_phase;
       coefficient_size <= part_size;
       coefficient_seq <= part_seq;
-      coefficient_scale <= setting_quant_scale[part_size];
       coefficient_shift <= setting_quant_shift[part_size];
       coefficient_offset_up <= rounding_offset(setting_quant_shift[part_size], 1'b0);
       coefficient_offset_down <= rounding_offset(setting_quant_shift[part_size], 1'b1);
@@ -595,21 +609,21 @@ module rdo_dct_path (
   logic [14:0]        group_offset [4];
   logic signed [20:0] group_third [4][3];
 
-  // Each lane selects its group through its own copy of second_valid
-  logic second_lane [4];
-
-  for (genvar i = 0; i < 4; i++) begin : g_second
-    rdo_register_copy #(.WIDTH(1)) u_second (
-      .clk (clk),
-      .d   (rst_n && coefficient_valid && coefficient_size),
-      .q   (second_lane[i])
+  // Each lane's products take their own copy of the scale, loaded with the coefficients.
+  // Equal registers of one module are merged by synthesis, so the copies are instances
+  // of rdo_register_copy.
+  for (genvar i = 0; i < 4; i++) begin : g_quant_scale
+    rdo_register_copy #(.WIDTH(12)) u_scale (
+      .clk (column_clock),
+      .d   (part_valid ? setting_quant_scale[part_size] : lane_scale[i]),
+      .q   (lane_scale[i])
     );
   end
 
   always_comb begin
     group_valid = coefficient_valid || second_valid;
     for (int i = 0; i < 4; i++) begin
-      group_value[i] = second_lane[i] ? coefficient[4+i] : coefficient[i];
+      group_value[i] = lane_value[i];
     end
     group_high = second_valid || (!coefficient_size && coefficient_phase);
     group_tb = coefficient_size ? 2'd0 : {coefficient_phase, coefficient_index[2]};
@@ -619,9 +633,9 @@ module rdo_dct_path (
     // The scale is split in thirds so that each product fits one cycle
     for (int i = 0; i < 4; i++) begin
       group_offset[i] = group_value[i][16] ? coefficient_offset_down : coefficient_offset_up;
-      group_third[i][0] = group_value[i] * $signed({1'b0, coefficient_scale[3:0]});
-      group_third[i][1] = group_value[i] * $signed({1'b0, coefficient_scale[7:4]});
-      group_third[i][2] = group_value[i] * $signed({1'b0, coefficient_scale[11:8]});
+      group_third[i][0] = group_value[i] * $signed({1'b0, lane_scale[i][3:0]});
+      group_third[i][1] = group_value[i] * $signed({1'b0, lane_scale[i][7:4]});
+      group_third[i][2] = group_value[i] * $signed({1'b0, lane_scale[i][11:8]});
     end
   end
 
@@ -1222,13 +1236,15 @@ module rdo_dct_path (
 
   // CHECKS
 
-  // No row lands in a half before its last read, and gates follow the beats
+  // No row lands in a half before its last read, gates follow the beats, and no part
+  // lands while the second group of an 8x8 column waits for its lanes
   always @(posedge clk) begin
     if (rst_n && row_sum_valid && column_active && column_half == row_sum_half) begin
       assert (column_index == 3'd7 && column_phase);
     end
     if (rst_n) begin
       assert (!gate_valid || gate_seq == candidate_seq[gate_seq[0]]);
+      assert (!(part_valid && coefficient_valid && coefficient_size));
     end
   end
 
