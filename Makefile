@@ -7,7 +7,7 @@ BLOCK_PLACED = $(BLOCK_RESULTS)/$(CI_STAGE).odb
 COLUMN_WORK = $(BLOCK_ROOT)/build/column
 
 .PHONY: ci bench bench-ci mutants early-ci column-synth fourstate fourstate-negative \
-	scan-shift scan-shift-negative compare-views compare-views-negative signoff clean
+	scan-shift scan-shift-negative dct-assert-negative compare-views compare-views-negative signoff clean
 
 # BENCHES IN SIGN-OFF
 bench:
@@ -45,6 +45,30 @@ fourstate-negative:
 	@grep -q '^FAIL cycle 4: in_ready is x' build/fourstate_negative/run.out || \
 		{ echo "fourstate-negative: the check failed for another reason"; tail -20 build/fourstate_negative/run.out; exit 1; }
 	@echo "fourstate-negative: unknown in_ready detected without reset"
+
+# DCT PART CHECK
+# The DCT path asserts that no part lands while the second group of an 8x8
+# column waits for its lanes. The case forces two 8x8 operands in a row: the
+# assertion must fire there, and stay quiet on the same run without them.
+DCT_ASSERT = $(BLOCK_ROOT)/build/dct_assert
+DCT_ASSERT_FILES = rtl/rdo_clock_gate.sv rtl/rdo_register_copy.sv rtl/rdo_dct_path.sv \
+	tb/models/ICGx1_ASAP7_75t_L.sv tests/cases/dct_part_overlap_tb.sv
+
+dct-assert-negative:
+	@mkdir -p $(DCT_ASSERT)
+	@line=$$(grep -n 'assert (!(part_valid && coefficient_valid && coefficient_size))' rtl/rdo_dct_path.sv | cut -d: -f1); \
+	test -n "$$line" || { echo "dct-assert-negative: the assertion is missing"; exit 1; }; \
+	iverilog -g2012 -gsupported-assertions -o $(DCT_ASSERT)/clean -s dct_part_overlap_tb $(DCT_ASSERT_FILES) > $(DCT_ASSERT)/compile.log 2>&1 && \
+	iverilog -g2012 -gsupported-assertions -DPART_OVERLAP -o $(DCT_ASSERT)/overlap -s dct_part_overlap_tb $(DCT_ASSERT_FILES) >> $(DCT_ASSERT)/compile.log 2>&1 || \
+		{ echo "dct-assert-negative: iverilog failed"; exit 1; }; \
+	vvp -n $(DCT_ASSERT)/clean > $(DCT_ASSERT)/clean.out 2>&1; \
+	vvp -n $(DCT_ASSERT)/overlap > $(DCT_ASSERT)/overlap.out 2>&1; \
+	grep -q 'DCT_PART_OVERLAP DONE' $(DCT_ASSERT)/clean.out && grep -q 'DCT_PART_OVERLAP DONE' $(DCT_ASSERT)/overlap.out || \
+		{ echo "dct-assert-negative: a run did not finish"; exit 1; }; \
+	! grep -q '^ERROR' $(DCT_ASSERT)/clean.out || { echo "dct-assert-negative: the run without overlap fails"; exit 1; }; \
+	grep -q "^ERROR: rtl/rdo_dct_path.sv:$$line:" $(DCT_ASSERT)/overlap.out || \
+		{ echo "dct-assert-negative: the overlap was not detected"; exit 1; }; \
+	echo "dct-assert-negative: overlapping parts detected at rtl/rdo_dct_path.sv:$$line, none without them"
 
 # SCAN SHIFT
 SCAN_DB ?= $(ECO_RESULTS)/6_final.odb

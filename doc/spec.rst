@@ -248,7 +248,7 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide as tall, sized for 52% utilization of standard cells and SRAMs over the core, on the netlist with its flops already swapped to scan flops, as it is first placed. For the synthesis of e7ebef3 at six lanes (17,229 um2 of cells with 14,872 scan flops swapped in, and 2,107 um2 of SRAM) the flow's outline calculator gives a core of 236.1 x 157.4 um at 52.0%, in a die of 238.3 x 159.6 um. The first synthesis at six lanes gave 232.9 x 155.3 um.
 
-RTL freeze is declared at commit ffcd367. The outline is fixed there by the same rule, from the synthesis of ffcd367 (129,042 cells, 18,332 um2 in synthesis): a core of 237.330 x 158.220 um at 52.01%, in a die of **239.490 x 160.380 um** (four rows of margin on every side). The flow reads the frozen outline from flow/bergamot_rdo/outline.mk; ``make outline-check`` applies the rule again to the current netlist. Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze is declared at commit ffcd367. The outline is fixed there by the same rule, from the synthesis of ffcd367 (129,042 cells, 18,332 um2 in synthesis): a core of 237.330 x 158.220 um at 52.01%, in a die of **239.490 x 160.380 um** (four rows of margin on every side). The flow reads the frozen outline from flow/bergamot_rdo/outline.mk; ``make outline-check`` applies the rule again to the current netlist. Later RTL changes need a reason from a report, a review or a failing test. Changes since: fc9a669, the DCT product stage (lane registers load the selected group, one copy of the quantization scale per lane), because sign-off on the ECO database of the second pass read -44.8 ps of setup at SS on the product-third registers behind the lane select; latency and throughput are unchanged.
 
 - Data flows west to east. Input, configuration and statistics sit along the west edge. The TS path lies north of the center, and the DCT path with its transpose buffer south of it.
 - The estimator and its tables take the center, with nothing else placed there.

@@ -96,3 +96,5 @@ Two mutants survive:
 - 102 (control logic): the reset of ``ts_filled`` in rdo_rate_est lost. From the bench's start state the flags happen to come up clear, and after a reset in mid-traffic every slot is refilled before it is read. No run starts with a filled flag set and no candidate to clear it. A run that reaches that state from the ports was not found; it stays listed here.
 
 On 1f904ec, with the register copies and the one-hot DCT column select, ``--only lock,design,bench,coverage,mutants -j 10`` gave the same figures: 29 of 30 and 19 of 20 caught, with the same two survivors (now numbered 10 and 104), in 377 s.
+
+On fc9a669, with the lane registers and per-lane scale copies of the DCT product stage, ``--only lock,design,mutants -j 6`` (274 s) gave 29 of 30 caught overall (one more proved equivalent) and 19 of 20 in control logic (one more proved equivalent), with the same two survivors, now numbered 9 and 104. The bench passes 14 of 14 items with the same figures (16.204 cycles per 64 samples, decision latency 43), and coverage passes.

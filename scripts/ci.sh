@@ -70,6 +70,7 @@ own_check slvt-share slvt_share make slvt-share $CHECK_ARGS
 step early make early-ci BLOCK_VARIANT=ci
 step fourstate make fourstate
 step fourstate-negative make fourstate-negative
+step dct-assert-negative make dct-assert-negative
 
 wait $bench_job
 cat build/ci/bench.summary

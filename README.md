@@ -4,7 +4,7 @@ Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-co
 
 **Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The frozen RTL has been taken twice to GDS. The second pass (runs/second_pass.rst) routed clean, and the ECO stage on its routed database (runs/eco.rst) split its one late clock leaf and 17 long loaded nets, repaired setup and hold, routed again (clean, 1 h 34 min on 12 threads) and gave the cells of the last failing paths their SLVT twins: setup went from -67.8 ps on 98 endpoints to -44.8 ps on 10 (TNS -0.230 ns), every DCT product-third register behind the lane-select mux, whose 21 cells are all SLVT; slew and clock slew pass; the routed clock tree reads 352.6 ps of insertion (limit 350) and 48.4 ps of skew. Closing the last setup paths needs an RTL change of the DCT product stage, which has not been made. The column's flow runs to GDS on the ECO block's views. Every miss stands in `signoff/pending` with its figure; the full sign-off runs of both levels on the ECO database are recorded in runs/eco.rst and runs/signoff.csv.
 
-**RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test. One has been made since: fc9a669 gives the DCT product stage lane registers that hold the selected group and a copy of the scale per lane, for the setup miss that sign-off reported on the ECO database of the second pass (runs/eco.rst); the outline stays.
 
 ![Routed block, cells by unit, 6_final of lanes6b_eco, the ECO stage on the second pass (runs/eco.rst)](runs/route_units.png)
 
@@ -62,6 +62,7 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 | `make outline-check` | the plan's outline rule applied again to the current netlist, for comparison with the outline frozen at RTL freeze |
 | `make lanes-count` | synthesis of the block at 4, 5, 6 and 8 estimator lanes, with cell counts |
 | `make fourstate` | the four-state Icarus run of the RTL after reset (`fourstate-negative` skips the reset and must fail) |
+| `make dct-assert-negative` | the DCT path's part-overlap assertion in Icarus: must fire where two 8x8 parts are forced in a row, and stay quiet without them |
 | `make scan-shift SCAN_DB=...` | traces and shifts every scan chain of a database's gate netlist, 6_final.odb by default (`scan-shift-negative` crosses two chains and must fail) |
 | `make block-views BLOCK_VIEW_RESULTS=...` | the block's LEF abstract, netlist and Liberty views at slow, typical and fast, one openroad session a corner, in `build/views` |
 | `make compare-views VIEW_DB=...` | every arc of the three views against the block's own STA, within 5 ps (`compare-views-negative` edits two arcs and must fail) |
