@@ -20,11 +20,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # PARASITICS
-# The routed wires are extracted once and read for both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The routed wires were extracted by eco_extract.tcl in a session of its
+# own, and are read here for both corners. This session does not extract
+# before routing, so the wires that it keeps are the router's.
 set spef [file join $::env(RESULTS_DIR) eco_before.spef]
-write_spef $spef
+if {![file exists $spef]} {
+    error "eco: no $spef; eco_extract.tcl runs first"
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
@@ -371,11 +373,11 @@ check_placement
 
 # CHANGED NETS
 # The nets whose pins changed, or one of whose cells moved or changed
-# master, are counted for the record. Sign-off's routing check on the second
-# pass found one spacing spot on M4 (58.132, 106.938 um) between VSS and
-# u_dct_path/net23276 that the router did not report; that net and any net
-# given in ECO_REROUTE_NETS must exist, and are counted with them.
-set reroute [list u_dct_path/net23276]
+# master, are routed again. Sign-off's routing check on the second pass
+# found one spacing spot on M4 between VSS and u_dct_path/net23276 that
+# the router did not report; such a net is named in ECO_REROUTE_NETS,
+# must exist, and is routed again with them.
+set reroute {}
 if {[info exists ::env(ECO_REROUTE_NETS)]} {
     lappend reroute {*}$::env(ECO_REROUTE_NETS)
 }
@@ -407,19 +409,41 @@ foreach name $reroute {
     }
     dict set touched $name $net
 }
-# The router's first iteration routes every net from the guides, whatever
-# wires a net already has: kept, the untouched nets' old wires met their new
-# ones, and the first ECO run stopped at 44 GB with 1.5 million markers a
-# third of the way through. So every signal net loses its wires, and the
-# nets above are only counted.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# Only the changed nets lose their wires; the router keeps the others. The
+# first ECO run of the second pass kept them too, but had extracted the
+# routed wires in the same session first, which rewrote every wire and
+# dropped the router's patches: it stopped at 44 GB with 1.5 million
+# markers a third of the way through. Extraction now runs in a session of
+# its own (eco_extract.tcl). With ECO_REROUTE_ALL = 1 every signal net
+# loses its wires and is routed again from the guides.
+proc eco::destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
     }
+    return $count
 }
-puts "eco: [dict size $touched] nets changed; every signal net is routed again"
+proc eco::signal_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1}]
+if {$reroute_all} {
+    set destroyed [eco::destroy_wires [eco::signal_nets $block]]
+    puts "eco: [dict size $touched] nets changed; every signal net is routed again ($destroyed wires removed)"
+} else {
+    set destroyed [eco::destroy_wires [dict values $touched]]
+    puts "eco: [dict size $touched] nets changed and routed again ($destroyed wires removed); the other wires stay"
+}
 global_route -end_incremental
 write_db [file join $::env(RESULTS_DIR) 6_0_eco_placed.odb]
 set route_args {}
@@ -432,7 +456,17 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1 {*}$route_args
+# A routed block can stop the router in pin access (DRT-1231) on nets that
+# were not touched; then every signal net is routed again from the guides.
+if {[catch {detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1 {*}$route_args} message]} {
+    if {$reroute_all} {
+        error "eco: detailed routing failed: $message"
+    }
+    puts "eco: detailed routing with the kept wires failed ($message); every signal net is routed again"
+    set destroyed [eco::destroy_wires [eco::signal_nets $block]]
+    puts "eco: $destroyed wires removed"
+    detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1 {*}$route_args
+}
 write_db [file join $::env(RESULTS_DIR) 6_0_eco_routed.odb]
 
 # ANTENNAS
