@@ -22,7 +22,7 @@ bench-ci:
 # The copies stay black boxes: the column's own logic is only its wiring.
 column-synth:
 	mkdir -p $(COLUMN_WORK)
-	COLUMN_RTL_FILES="$(BLOCK_RTL_FILES) $(BLOCK_ROOT)/rtl/rdo_column.sv" COLUMN_WORK=$(COLUMN_WORK) \
+	FLOW_HOME=$(FLOW_HOME) COLUMN_RTL_FILES="$(BLOCK_RTL_FILES) $(BLOCK_ROOT)/rtl/rdo_column.sv" COLUMN_WORK=$(COLUMN_WORK) \
 		yosys -q -l $(COLUMN_WORK)/synth.log -c flow/rdo_column/synth.tcl
 
 # EARLY SIGN-OFF
