@@ -6,7 +6,7 @@ The ECO stage (``make eco``, flow/bergamot_rdo/eco.tcl) takes the routed databas
 Steps
 -----
 
-The script reads 6_final.odb with the block's SDC, extracts the routed wires with OpenRCX once and reads them for both corners, then:
+The script reads 6_final.odb with the block's SDC and the routed wires' parasitics for both corners, then:
 
 #. **Clock leaves.** A leaf whose register clock pins see more than 60 ps of slew at SS has its registers split in two groups by location; a group more than 10 um from the leaf buffer gets a copy of that buffer at its centre, fed from the leaf's branch net, as the SRAM clock pins do after the tree.
 #. **Long loaded nets.** repair_design in this session has no parasitics of its own (EST-0027) and found only 4 of the nets that the extracted wires put over the limit. A signal net whose loads see more than 280 ps has its loads split by location into groups of at most 12, each behind a BUFx4f at the group's centre.
@@ -14,6 +14,8 @@ The script reads 6_final.odb with the block's SDC, extracts the routed wires wit
 #. **Useful skew.** A register that still fails setup, whose clock arrives by 315 ps at SS (so that one more stage, reckoned at 30 ps, keeps it 5 ps inside the 350 ps insertion limit), and whose hold and launched paths have 40 ps more room than it needs, takes its clock through one more buffer (BUFx4 SLVT) fed from its leaf. Then setup repair again.
 #. **Hold repair** to the flow's 10 ps margin.
 #. Legalization with every unchanged cell locked, removal of every signal wire, global routing of the changed nets into the existing guides, detailed routing with the flow's own arguments, antenna repair, fill, extraction.
+
+In this pass the script extracted the wires itself. Since the third pass (third_pass.rst) the extraction runs first in a session of its own (``eco_extract.tcl``), and eco.tcl removes the wires of the changed nets only, unless ``ECO_REROUTE_ALL=1`` is given or the router stops in pin access.
 
 Runs
 ----

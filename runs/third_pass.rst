@@ -1,0 +1,50 @@
+Third full pass
+===============
+
+The third pass rebuilds the block from synthesis on a new machine (the builds of the second pass were lost with the old one), with the RTL change that the sign-off of the ECO database called for (eco.rst) and two flow changes. The block's flow runs on 12 threads. Slack figures rest on the SRAMs' typical-only views and are estimates.
+
+Changes from the second pass
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss in the second pass
+     - Cause
+     - Change
+   * - slack: -44.8 ps at SS on 10 ``u_dct_path/product_third`` registers after the ECO stage, 21 cells on the worst path all SLVT
+     - each lane chose its group through a 17-bit mux whose select, a register copy, fanned out to the mux and on; the 12-bit scale register fed all four lanes' products (68 loads a bit)
+     - RTL (fc9a669): a lane register per lane loads the first group with the coefficients and the second group of an 8x8 column a cycle later, so the products start at a register; each lane has its own copy of the scale. An assertion holds that no part lands while a second group waits (``make dct-assert-negative`` shows it firing on forced back-to-back 8x8 parts). Bench 14 of 14 (16.204 cycles per 64 samples, latency 43), coverage and mutants (29 of 30, 19 of 20) as before
+   * - electrical, before the ECO: 84 pins over 320 ps at SS on 17 nets of 41 to 120 loads
+     - repair on global-route parasitics had passed them
+     - a fanout limit of 32 for the repair after global routing (flow only; sign-off's constraints set none)
+   * - ECO stage: every signal net routed again (1 h 34 min in the router)
+     - eco.tcl extracted the routed wires in its own session before routing, and OpenRCX rewrites the wires it reads, dropping the router's patches; the first ECO run that kept the untouched wires stopped at 1.5 million markers
+     - extraction runs in a session of its own (``eco_extract.tcl``); eco.tcl keeps the untouched nets' wires and routes only the changed nets (every net with ``ECO_REROUTE_ALL=1``, or after a pin-access stop)
+
+Synthesis of fc9a669: 130,758 cells, 18,554.1 um2 (second pass 131,228 cells, 18,617.1 um2). The outline stays as frozen.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 15 min
+     - 130,758 cells
+   * - floorplan, repair without wires
+     - 
+     - 301 endpoints failing before repair; -6.6 ps (64 endpoints) after a WNS-only repair (second pass +0.016 ps at ffcd367)
+   * - global placement, timing-driven
+     - 22 min
+     - 
+   * - clock tree (post_cts.tcl: SRAM clock copies, 41 gates cloned into 91, 44 gate delay buffers; repair of the worst path, then hold)
+     - 13 min
+     - setup -41.6 ps (estimate on placement parasitics), hold +9.6 ps, 2,115 hold buffers; second pass -47.3 ps and 6,682
+   * - global route, repair on global-route parasitics
+     - 61 min (42 min of it in setup and hold repair)
+     - no overflow (M2 59.6%, M3 52.2%, M4 34.1% of the adjusted resources); repair_design split 762 nets over the fanout limit with 1,127 buffers (+0.4% area); setup before repair -257.9 ps on 1,467 endpoints (TNS -80.1 ns), after it -47.9 ps on 7 endpoints (TNS -0.235 ns, worst ``u_decide/entry_dct_lower[1][2]``); hold +10.0 ps after 1,410 hold buffers; no antenna violation. Second pass: -79.0 ps on 36 endpoints, worst a DCT product register
