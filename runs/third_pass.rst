@@ -48,3 +48,49 @@ Stages
    * - global route, repair on global-route parasitics
      - 61 min (42 min of it in setup and hold repair)
      - no overflow (M2 59.6%, M3 52.2%, M4 34.1% of the adjusted resources); repair_design split 762 nets over the fanout limit with 1,127 buffers (+0.4% area); setup before repair -257.9 ps on 1,467 endpoints (TNS -80.1 ns), after it -47.9 ps on 7 endpoints (TNS -0.235 ns, worst ``u_decide/entry_dct_lower[1][2]``); hold +10.0 ps after 1,410 hold buffers; no antenna violation. Second pass: -79.0 ps on 36 endpoints, worst a DCT product register
+   * - detailed route
+     - 1 h 39 min on 12 threads (peak 44.0 GB)
+     - clean: markers 42,754 after iteration 0, then 7,696, 6,134, 303, 19, 3, 3 and 0 (second pass 43,654, 7,513, 5,775, 271, 7, 3, 3, 0)
+   * - fill, final report, GDS
+     - 7 min
+     - 6_final of lanes6
+
+ECO stage
+---------
+
+On the routed wires (OpenRCX in eco_extract.tcl, read for both corners), the routed block read setup -58.6 ps at SS (TNS -1.499 ns), hold -0.6 ps, and 124 pins over the 320 ps slew limit, nearly all behind the buffers with which the repair at global route had met the fanout limit (32 loads each; worst 399.5 ps). No clock leaf was over 60 ps of clock slew, so none was split. The fanout limit did not keep the slews in: its buffers, each left with 32 loads, read over the limit once routed, and the misses before the ECO were more than in the second pass (84 pins, worst 421.2 ps), though smaller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup (ps)
+     - TNS (ns)
+     - Hold (ps)
+   * - reading the routed block
+     - -58.6
+     - -1.499
+     - -0.6
+   * - long loaded nets: 46 nets (13 to 32 loads), 185 buffers
+     - -37.3
+     - -1.090
+     - -0.6
+   * - setup repair
+     - -2.0
+     - -0.005
+     - -0.6
+   * - useful skew: no register qualified
+     - -2.0
+     - -0.005
+     - -0.6
+   * - second setup repair
+     - 0.0
+     - 0.0
+     - -0.6
+   * - hold repair
+     - 0.0
+     - 0.0
+     - +10.0
+
+New nets have no parasitics in these figures (EST-0027), so they are optimistic. 1,210 nets changed; eco.tcl removed the wires of those that had any (679) and kept the rest. Detailed routing then stopped in its first iteration, at 30% of the die, on a pin of an untouched net without an access point (DRT-1231 at ``u_dct_path/level_value[1][14]/SE``), so the script removed every signal wire (142,015) and routed the whole block again in the same session.
+

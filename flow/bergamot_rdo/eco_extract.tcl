@@ -5,6 +5,7 @@
 # reads the SPEF written here, and the wires of the nets that it leaves
 # alone stay as the router left them.
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db [file join $::env(ECO_SOURCE_DIR) 6_final.odb]
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
