@@ -99,7 +99,8 @@ finish: route
 # The last violations are repaired on the routed database by a script of
 # its own, in a variant of its own: eco_extract.tcl extracts the routed
 # wires in a session of its own, eco.tcl repairs and routes the changed
-# nets again (every net with ECO_REROUTE_ALL=1), eco_vt.tcl then swaps cells of paths that still fail setup to SLVT
+# nets again (every net with ECO_REROUTE_ALL=1, which a second session
+# takes if the first stops in routing), eco_vt.tcl then swaps cells of paths that still fail setup to SLVT
 # without touching the wires. The variant then takes the flow's final
 # report and GDS steps. Sign-off reads this variant's database.
 ECO_VARIANT = $(BLOCK_VARIANT)_eco
@@ -114,7 +115,8 @@ eco: finish
 	@mkdir -p $(ECO_RESULTS)
 	cp $(BLOCK_RESULTS)/1_2_yosys.v $(BLOCK_RESULTS)/1_synth.sdc $(BLOCK_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract ECO_SOURCE_DIR=$(BLOCK_RESULTS)
-	$(ORFS_ECO) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(BLOCK_RESULTS)
+	$(ORFS_ECO) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(BLOCK_RESULTS) || \
+		$(ORFS_ECO) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_all ECO_SOURCE_DIR=$(BLOCK_RESULTS) ECO_REROUTE_ALL=1
 	$(ORFS_ECO) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
 	$(ORFS_ECO) do-6_report do-gds
 

@@ -456,16 +456,29 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# A routed block can stop the router in pin access (DRT-1231) on nets that
-# were not touched; then every signal net is routed again from the guides.
+# A routed block can stop the router (DRT-1231, a pin without an access
+# point) on nets that were not touched. The third pass routed every net
+# again in the same session after such a stop, and the router then carried
+# the 2,136 markers of the stopped run through all 64 iterations unchanged.
+# So the session ends here, and the make target runs the script again with
+# ECO_REROUTE_ALL=1, in a session of its own.
+file delete -force [file join $::env(REPORTS_DIR) 6_eco_drc.rpt]
 if {[catch {detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1 {*}$route_args} message]} {
-    if {$reroute_all} {
-        error "eco: detailed routing failed: $message"
+    error "eco: detailed routing failed: $message"
+}
+# A route that ends with markers is no result.
+proc eco::markers {report} {
+    if {![file exists $report]} {
+        error "eco: no router report $report"
     }
-    puts "eco: detailed routing with the kept wires failed ($message); every signal net is routed again"
-    set destroyed [eco::destroy_wires [eco::signal_nets $block]]
-    puts "eco: $destroyed wires removed"
-    detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1 {*}$route_args
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+set markers [eco::markers [file join $::env(REPORTS_DIR) 6_eco_drc.rpt]]
+if {$markers > 0} {
+    error "eco: detailed routing left $markers markers"
 }
 write_db [file join $::env(RESULTS_DIR) 6_0_eco_routed.odb]
 
