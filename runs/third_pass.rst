@@ -94,3 +94,7 @@ On the routed wires (OpenRCX in eco_extract.tcl, read for both corners), the rou
 
 New nets have no parasitics in these figures (EST-0027), so they are optimistic. 1,210 nets changed; eco.tcl removed the wires of those that had any (679) and kept the rest. Detailed routing then stopped in its first iteration, at 30% of the die, on a pin of an untouched net without an access point (DRT-1231 at ``u_dct_path/level_value[1][14]/SE``), so the script removed every signal wire (142,015) and routed the whole block again in the same session.
 
+The second detailed route, in the same session, started its first iteration with the stopped run's 2,136 markers and ended all 64 iterations at exactly 2,136 (46,202 after iteration 0, then 9,722, 8,505, 2,513, 2,152, 2,145 and 2,136 from iteration 6 on): shorts, spacing and end-of-line markers on M1 to M7, spread over the block. On the wires that it left, extracted, setup read -135.2 ps at SS (TNS -4.166 ns), hold +7.4 ps, and 22 pins over the slew limit; the SLVT step took setup to -24.9 ps (TNS -0.152 ns), hold +3.1 ps. A database with 2,136 router markers is no sign-off candidate, so the run was stopped in its final report and the ECO result of this pass was set aside. The ECO stage now ends its session when the router stops, and make runs eco.tcl again with ``ECO_REROUTE_ALL=1`` in a session of its own; a route that leaves markers fails the stage. The corrected stage has not run yet.
+
+Sign-off of this pass therefore reads the routed database before the ECO (6_final of lanes6, ``-D block_stage=lanes6``), whose route is clean, with its setup, hold and slew misses as the routed block left them.
+

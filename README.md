@@ -17,10 +17,10 @@ The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: 
 | Sustained cycles per 64 samples | at most 17.5 | 16.204 | bench `workload`, 1f904ec (runs/bench.rst) |
 | Decision latency, uncontended | at most 44 cycles | 43 | bench `latency`, 1f904ec |
 | Pass-through latency | exactly 1 cycle per copy | 1 cycle, 3 in the column | bench assertion, every run |
-| Bench on the RTL, block and column | every run passes | 11 of 11 block runs (1f904ec); 7 of 7 column runs, 10 of 10 items (c2f1721) | signoff `bench` |
+| Bench on the RTL, block and column | every run passes | 14 of 14 block items, 10 of 10 column items (fc9a669) | signoff `bench` |
 | Coverage of the RTL | 90% of lines and branches | 99.88% of lines, 99.83% of branches (block); the column's bench also passes the bar | signoff `coverage`, 1f904ec (runs/coverage.rst) |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff `mutants`, 1f904ec (runs/mutants.rst) |
-| Cells | about 50,000 (plan) | 129,042 at six lanes; planned size corrected to about 126,000 | synthesis of ffcd367 (runs/rtl_timing.rst, runs/rtl_sizing.rst) |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff `mutants`, fc9a669 (runs/mutants.rst) |
+| Cells | about 50,000 (plan) | 130,758 at six lanes in synthesis (129,042 at ffcd367); planned size corrected to about 126,000 | synthesis of fc9a669 (runs/third_pass.rst, runs/rtl_sizing.rst) |
 | Outline, 1.5:1 at 52% with scan flops | from the netlist, fixed at RTL freeze | die 239.490 x 160.380 um, core 237.330 x 158.220 um at 52.01% | outline rule on the synthesis of ffcd367, frozen in flow/bergamot_rdo/outline.mk |
 | Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | miss: -44.8 ps on 10 endpoints after the ECO stage (TNS -0.230 ns); -67.8 ps on 98 before it; -413.8 ps on the first pass | signoff `slack` on 6_final of lanes6b_eco (runs/eco.rst) |
 | Hold at SS and FF | 0 ps slack | passes at SS, TT and FF in both modes after the ECO stage (worst +5.0 ps); -42.7 ps at FF on the first pass | signoff `slack` on 6_final of lanes6b_eco |
@@ -32,7 +32,7 @@ The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: 
 | Four-state run, no control output unknown after reset | every control output | passes | fourstate, in CI |
 | Scan shift through every chain | eight chains | eight chains of 1,980 and 1,981 flops pass on the routed block | scan-shift on 6_final of lanes6, fd63276 (runs/full_pass.rst) |
 
-Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 67 minutes in a dry run of b681f10 with an empty HOME (8 passed, 0 failed, 1 open: check_floorplan.srams), 65 for 1f904ec, against an aim of 20; synthesis alone takes about a quarter of an hour.
+Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 42 minutes in a dry run of b8496e1 with an empty HOME and no other environment (`env -i`): 8 passed, 1 open (check_floorplan.srams, listed) and 1 failed, the early step, whose column synthesis needed FLOW_HOME from the environment; db43513 passes it from make, and the step then passed alone. Earlier dry runs took 67 minutes (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
 
 ## Layout of the repository
 
