@@ -19,8 +19,10 @@ proc rdo::driver_of {net} {
 }
 
 # True if the net is driven from the net seed through buffers and inverters.
+# The depth bound only stops a loop. The routed third pass has 16 repeaters
+# between scan_en and some SE pins, behind the buffers of the fanout limit.
 proc rdo::fed_from {net seed} {
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         if {$net eq $seed} {
             return 1
         }
