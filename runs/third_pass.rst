@@ -98,3 +98,32 @@ The second detailed route, in the same session, started its first iteration with
 
 Sign-off of this pass therefore reads the routed database before the ECO (6_final of lanes6, ``-D block_stage=lanes6``), whose route is clean, with its setup, hold and slew misses as the routed block left them.
 
+Sign-off of the routed block before the ECO
+-------------------------------------------
+
+``signoff run signoff/bergamot_rdo.toml -D block_stage=lanes6 -j 7 --record`` on 6_final of lanes6 (31 minutes)::
+
+   SIGNOFF FAIL bergamot_rdo (not signed off): 26 passed; failed: electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- slack (open, listed): setup -58.6 ps at SS in func on 89 of 32,067 endpoints (TNS -1.498 ns), worst ``u_rate_est/context_window[48]`` to ``u_rate_est/cost_term[1][12]``; the DCT product-third registers that the second pass failed on are no longer among the failing endpoints. Setup at TT +138.4 ps and at FF +198.5 ps; shift mode +88.6 ps at SS. Hold passes everywhere (worst +4.1 ps at FF).
+- electrical (failed in this run): 124 pins over the 320 ps slew limit at SS in both modes, worst 399.5 ps on ``u_rate_est/context_window[32]/SE``. The row was missing from the pending list when the run started and has been added since, with this figure; the verdict with it listed would be OPEN.
+- Among the 26 passes: routing, drc and lvs on the clean route, rtl, equiv, gatesim (22 of 22), bench (14 of 14), coverage, mutants, clocks, ir (0.29%, 2.06 mV) and power (73.58 mW on the workload at TT).
+
+The figures are in runs/signoff.csv. Slack rests on the SRAMs' typical-only views and is an estimate.
+
+Own scripts on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - clock-tree
+     - insertion 375.4 ps at SS (miss, limit 350, listed), skew 78.3 ps (pass, limit 80)
+   * - scan-shift
+     - passes: eight chains of 1,984 flops traced and shifted
+   * - slvt-share
+     - 6.3% (8,947 of 143,004 cells)
+   * - check-floorplan
+     - passes but for the listed srams item (67 pass-through registers outside the gap); its scan item first read 126 SE pins as not driven, since they lie 16 repeaters behind scan_en and the trace stopped at 16; with the bound at 64 it passes (15,872 scan flops)
+
