@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The frozen RTL has been taken twice to GDS. The second pass (runs/second_pass.rst) routed clean, and the ECO stage on its routed database (runs/eco.rst) split its one late clock leaf and 17 long loaded nets, repaired setup and hold, routed again (clean, 1 h 34 min on 12 threads) and gave the cells of the last failing paths their SLVT twins: setup went from -67.8 ps on 98 endpoints to -44.8 ps on 10 (TNS -0.230 ns), every DCT product-third register behind the lane-select mux, whose 21 cells are all SLVT; slew and clock slew pass; the routed clock tree reads 352.6 ps of insertion (limit 350) and 48.4 ps of skew. Closing the last setup paths needs an RTL change of the DCT product stage, which has not been made. The column's flow runs to GDS on the ECO block's views. Every miss stands in `signoff/pending` with its figure; the full sign-off runs of both levels on the ECO database are recorded in runs/eco.rst and runs/signoff.csv.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The RTL has been taken three times to GDS. The second pass and its ECO stage (runs/second_pass.rst, runs/eco.rst) ended at -44.8 ps of setup on the DCT product-third registers, which the RTL change fc9a669 addresses. The third pass (runs/third_pass.rst) rebuilt the block from synthesis of fc9a669 on a new machine: it routed clean, and its sign-off before the ECO reads setup -58.6 ps on 89 endpoints (worst in the estimator), hold passing, 124 slew pins over the limit, 73.58 mW, 0.29% of drop, with routing, drc and lvs passing. Its ECO stage repaired setup to 0.0 ps before routing, but its reroute, run again in the same session after the router stopped on a pin, left 2,136 markers, so that result was set aside; the stage now reroutes in a session of its own and has not run again. The column's flow runs to GDS on the views of the routed third pass. Every miss stands in `signoff/pending` with its figure; runs/signoff.csv holds the recorded sign-off figures.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test. One has been made since: fc9a669 gives the DCT product stage lane registers that hold the selected group and a copy of the scale per lane, for the setup miss that sign-off reported on the ECO database of the second pass (runs/eco.rst); the outline stays.
 
@@ -22,15 +22,15 @@ The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: 
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff `mutants`, fc9a669 (runs/mutants.rst) |
 | Cells | about 50,000 (plan) | 130,758 at six lanes in synthesis (129,042 at ffcd367); planned size corrected to about 126,000 | synthesis of fc9a669 (runs/third_pass.rst, runs/rtl_sizing.rst) |
 | Outline, 1.5:1 at 52% with scan flops | from the netlist, fixed at RTL freeze | die 239.490 x 160.380 um, core 237.330 x 158.220 um at 52.01% | outline rule on the synthesis of ffcd367, frozen in flow/bergamot_rdo/outline.mk |
-| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | miss: -44.8 ps on 10 endpoints after the ECO stage (TNS -0.230 ns); -67.8 ps on 98 before it; -413.8 ps on the first pass | signoff `slack` on 6_final of lanes6b_eco (runs/eco.rst) |
-| Hold at SS and FF | 0 ps slack | passes at SS, TT and FF in both modes after the ECO stage (worst +5.0 ps); -42.7 ps at FF on the first pass | signoff `slack` on 6_final of lanes6b_eco |
-| Clock insertion, skew at SS | 350 ps, 80 ps | 352.6 ps (miss), 48.4 ps after the ECO stage split the late leaf; 436.2 ps, 132.3 ps before it | clock-tree on 6_final of lanes6b_eco (runs/eco.rst) |
-| SLVT share of cells | at most 32% | 5.5% on the routed block (7,748 of 142,100 cells) | slvt-share on 6_final of lanes6, fd63276 |
-| Static IR drop | 0.5% block, 1.5% column | block and column pass in sign-off on the ECO database (figures in runs/eco.rst) | signoff `ir` on 6_final of lanes6b_eco and of the column |
+| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | miss: -58.6 ps on 89 endpoints on the routed third pass before its ECO (TNS -1.498 ns, worst in the estimator); -44.8 ps on 10 endpoints after the second pass's ECO stage | signoff `slack` on 6_final of lanes6, fc9a669 (runs/third_pass.rst); of lanes6b_eco (runs/eco.rst) |
+| Hold at SS and FF | 0 ps slack | passes at SS, TT and FF in both modes (worst +4.1 ps at FF) on the routed third pass | signoff `slack` on 6_final of lanes6 |
+| Clock insertion, skew at SS | 350 ps, 80 ps | 375.4 ps (miss), 78.3 ps on the routed third pass; 352.6 ps, 48.4 ps after the second pass's ECO stage | clock-tree on 6_final of lanes6 (runs/third_pass.rst) |
+| SLVT share of cells | at most 32% | 6.3% on the routed third pass (8,947 of 143,004 cells) | slvt-share on 6_final of lanes6 |
+| Static IR drop | 0.5% block, 1.5% column | block 0.29% (2.06 mV) on the routed third pass | signoff `ir` on 6_final of lanes6 |
 | North and south twin pins | every pin | 264 twins aligned | check-floorplan in CI, check-twins on the routed block's abstract |
 | Liberty views within 5 ps of the block's STA | SS, TT, FF | miss: views of the ECO block are up to 63.6 ps off at SS (93.5 ps for the earliest clock-to-output, which a view does not hold); write_timing_model leaves out the 5% OCV | compare-views on 6_final of lanes6b_eco (runs/eco.rst) |
 | Four-state run, no control output unknown after reset | every control output | passes | fourstate, in CI |
-| Scan shift through every chain | eight chains | eight chains of 1,980 and 1,981 flops pass on the routed block | scan-shift on 6_final of lanes6, fd63276 (runs/full_pass.rst) |
+| Scan shift through every chain | eight chains | eight chains of 1,984 flops pass on the routed third pass | scan-shift on 6_final of lanes6 (runs/third_pass.rst) |
 
 Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 42 minutes in a dry run of b8496e1 with an empty HOME and no other environment (`env -i`): 8 passed, 1 open (check_floorplan.srams, listed) and 1 failed, the early step, whose column synthesis needed FLOW_HOME from the environment; db43513 passes it from make, and the step then passed alone. Earlier dry runs took 67 minutes (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
 
