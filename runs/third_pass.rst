@@ -127,3 +127,5 @@ Own scripts on the same database:
    * - check-floorplan
      - passes but for the listed srams item (67 pass-through registers outside the gap); its scan item first read 126 SE pins as not driven, since they lie 16 repeaters behind scan_en and the trace stopped at 16; with the bound at 64 it passes (15,872 scan flops)
 
+
+The routed layers of the GDS of 6_final of lanes6, drawn by scripts/layout_picture.py with the platform's layer properties: runs/route_third.png.
