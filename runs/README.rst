@@ -247,5 +247,35 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 44,754 after iteration 0, then 7,609, 6,201, 298, ..., 0
      - 145,129 placed
      - 19,337 cells
+   * - lanes6, third pass, RTL with the DCT lane registers (third_pass.rst)
+     - fc9a669 RTL, ed9caac flow
+     - GDS; full sign-off before the ECO, SIGNOFF FAIL (26 passed, electrical failed, slack open; both listed since)
+     - -41.6 after the tree (estimate); -47.9 at global route (7 endpoints); -58.6 in sign-off on routed wires (89 endpoints)
+     - -0.235 at global route; -1.498 routed
+     - +9.6 (2,115 buffers); +10.0 at global route (1,410 more); +4.1 in sign-off
+     - 0 (M2 59.6%, M3 52.2%)
+     - 42,754 after iteration 0, then 7,696, 6,134, 303, 19, 3, 3 and 0
+     - 130,758 in synthesis; 143,004 placed
+     - 18,554 in synthesis
+   * - lanes6_eco, ECO stage on the third pass (third_pass.rst)
+     - b8496e1 to 74a86b7 (eco_extract.tcl, eco.tcl)
+     - detailed route; set aside
+     - 0.0 before routing (estimate); -135.2 on the rerouted wires, -24.9 after the SLVT step
+     - -4.166; -0.152
+     - +10.0 before routing; +3.1 after
+     - 
+     - stopped on DRT-1231 at 30% of iteration 0 with the untouched wires kept; the same-session reroute of every net ended at 2,136 markers
+     - 185 slew buffers, 1,210 nets changed
+     - 
+   * - rdo_column on the views of the routed third pass (third_pass.rst)
+     - 1734c84 and earlier column flow
+     - GDS; full sign-off
+     - -43.4 in sign-off at res_ready[2] (3 endpoints, listed)
+     - 
+     - passes
+     - 
+     - 291 after iteration 0, 0 after iteration 27
+     - 
+     - 
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.
