@@ -126,6 +126,22 @@ Own scripts on the same database:
      - 6.3% (8,947 of 143,004 cells)
    * - check-floorplan
      - passes but for the listed srams item (67 pass-through registers outside the gap); its scan item first read 126 SE pins as not driven, since they lie 16 repeaters behind scan_en and the trace stopped at 16; with the bound at 64 it passes (15,872 scan flops)
+   * - block-views, compare-views
+     - views written one corner a session from 6_final of lanes6; every arc read and matched, but off the block's STA by up to 80.2 ps (setup, scan_en), 22.4 ps (hold), 64.1 ps (latest clock-to-output), 84.9 ps (earliest clock-to-output) and 17.1 ps (latency) at SS, less at TT and FF (listed)
+   * - compare-views-negative
+     - passes: the edited setup value and the unread arc type are both detected (its Makefile fix of the second pass confirmed)
+   * - check-twins
+     - passes: 264 north pins with their south twins on the same layer, x and width
 
 
 The routed layers of the GDS of 6_final of lanes6, drawn by scripts/layout_picture.py with the platform's layer properties: runs/route_third.png.
+
+Column on the views of the routed third pass
+--------------------------------------------
+
+The column's flow (``make column-final`` on the views of 6_final of lanes6, 4 threads) reached GDS. Its detailed route stood between 122 and 297 markers for its first 20 iterations, at the north and south edge pins over the SRAMs (x 210 to 240 um, pass-through nets against the column's supply straps on M5 to M7), then fell to 3, 1 and 0 by iteration 27. Two earlier starts of the same route, on interim views and beside the block's routing, were stopped at iteration 11 and 12 while they stood there. The column's GDS holds the GDS of 6_final of lanes6.
+
+``signoff run signoff/rdo_column.toml -D block_stage=lanes6 -j 5 --record``: setup -43.4 ps at SS in func on 3 of 1,113 endpoints, from the port res_ready[2] into u_plane2/res_ready (listed); parasitics open as listed (tool: the 528 abutted pass-through nets, tried again with the same result); electrical, routing, lvs, ir, power, gatesim (14 of 14), bench, coverage and mutants pass. Its last checks and its verdict are given below if the run ended in this record.
+
+Flat timing (``make flat-timing``, the block's 6_final netlist three times with each copy's SPEF under the column's netlist and SPEF, one corner a session) passes in all four runs, func and shift at SS and FF: the pass-through between copies (worst hold +24.6 ps at FF, func) and the column's ports (worst setup +51.3 ps at SS on the inputs, worst hold +10.2 ps at FF on the inputs). Flat timing reads the res_ready[2] path that the column's sign-off fails on the views as passing, since the views' setup constraints lie up to 80 ps above the block's STA (compare-views). The same runs note a worst hold slack anywhere of -19.2 ps at FF in func, inside a copy, where the block's own sign-off reads +4.1 ps at FF; that endpoint was not traced and stands as an open weakness.
+
