@@ -139,7 +139,7 @@ The routed layers of the GDS of 6_final of lanes6, drawn by scripts/layout_pictu
 Column on the views of the routed third pass
 --------------------------------------------
 
-The column's flow (``make column-final`` on the views of 6_final of lanes6, 4 threads) reached GDS. Its detailed route stood between 122 and 297 markers for its first 20 iterations, at the north and south edge pins over the SRAMs (x 210 to 240 um, pass-through nets against the column's supply straps on M5 to M7), then fell to 3, 1 and 0 by iteration 27. Two earlier starts of the same route, on interim views and beside the block's routing, were stopped at iteration 11 and 12 while they stood there. The column's GDS holds the GDS of 6_final of lanes6.
+The column's flow (``make column-final`` on the views of 6_final of lanes6, 4 threads) reached GDS. Its detailed route stood between 122 and 297 markers for its first 20 iterations, at the north and south edge pins over the SRAMs (x 210 to 240 um, pass-through nets against the column's supply straps on M5 to M7), then fell to 3, 1 and 0 by iteration 27. Three earlier starts of the same route, on interim views and beside the block's routing, were stopped between iterations 1 and 12 while they stood there. The column's GDS holds the GDS of 6_final of lanes6.
 
 ``signoff run signoff/rdo_column.toml -D block_stage=lanes6 -j 5 --record``: setup -43.4 ps at SS in func on 3 of 1,113 endpoints, from the port res_ready[2] into u_plane2/res_ready (listed); parasitics open as listed (tool: the 528 abutted pass-through nets, tried again with the same result); electrical, routing, lvs, ir, power, gatesim (14 of 14), bench, coverage and mutants pass. Its last checks and its verdict are given below if the run ended in this record.
 

@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The RTL has been taken three times to GDS. The second pass and its ECO stage (runs/second_pass.rst, runs/eco.rst) ended at -44.8 ps of setup on the DCT product-third registers, which the RTL change fc9a669 addresses. The third pass (runs/third_pass.rst) rebuilt the block from synthesis of fc9a669 on a new machine: it routed clean, and its sign-off before the ECO reads setup -58.6 ps on 89 endpoints (worst in the estimator), hold passing, 124 slew pins over the limit, 73.58 mW, 0.29% of drop, with routing, drc and lvs passing. Its ECO stage repaired setup to 0.0 ps before routing, but its reroute, run again in the same session after the router stopped on a pin, left 2,136 markers, so that result was set aside; the stage now reroutes in a session of its own and has not run again. The column's flow runs to GDS on the views of the routed third pass. Every miss stands in `signoff/pending` with its figure; runs/signoff.csv holds the recorded sign-off figures.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The RTL has been taken three times to GDS. The second pass and its ECO stage (runs/second_pass.rst, runs/eco.rst) ended at -44.8 ps of setup on the DCT product-third registers, which the RTL change fc9a669 addresses. The third pass (runs/third_pass.rst) rebuilt the block from synthesis of fc9a669 on a new machine: it routed clean, and its sign-off before the ECO reads setup -58.6 ps on 89 endpoints (worst in the estimator), hold passing, 124 slew pins over the limit, 73.58 mW, 0.29% of drop, with routing, drc and lvs passing. Its ECO stage repaired setup to 0.0 ps before routing, but its reroute, run again in the same session after the router stopped on a pin, left 2,136 markers, so that result was set aside; the stage now reroutes in a session of its own and has not run again. The column's flow runs to GDS on the views of the routed third pass; its sign-off reads -43.4 ps of setup on the views at one port (listed), where flat timing across the three copies passes in both modes at SS and FF. Every miss stands in `signoff/pending` with its figure; runs/signoff.csv holds the recorded sign-off figures.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test. One has been made since: fc9a669 gives the DCT product stage lane registers that hold the selected group and a copy of the scale per lane, for the setup miss that sign-off reported on the ECO database of the second pass (runs/eco.rst); the outline stays.
 
@@ -27,10 +27,11 @@ The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: 
 | Clock insertion, skew at SS | 350 ps, 80 ps | 375.4 ps (miss), 78.3 ps on the routed third pass; 352.6 ps, 48.4 ps after the second pass's ECO stage | clock-tree on 6_final of lanes6 (runs/third_pass.rst) |
 | SLVT share of cells | at most 32% | 6.3% on the routed third pass (8,947 of 143,004 cells) | slvt-share on 6_final of lanes6 |
 | Static IR drop | 0.5% block, 1.5% column | block 0.29% (2.06 mV) on the routed third pass | signoff `ir` on 6_final of lanes6 |
-| North and south twin pins | every pin | 264 twins aligned | check-floorplan in CI, check-twins on the routed block's abstract |
-| Liberty views within 5 ps of the block's STA | SS, TT, FF | miss: views of the ECO block are up to 63.6 ps off at SS (93.5 ps for the earliest clock-to-output, which a view does not hold); write_timing_model leaves out the 5% OCV | compare-views on 6_final of lanes6b_eco (runs/eco.rst) |
+| North and south twin pins | every pin | 264 twins aligned | check-floorplan in CI, check-twins on the abstract of the routed third pass |
+| Liberty views within 5 ps of the block's STA | SS, TT, FF | miss: views of the routed third pass are up to 80.2 ps off at SS in setup constraints (84.9 ps for the earliest clock-to-output, which a view does not hold); write_timing_model leaves out the 5% OCV | compare-views on 6_final of lanes6 (runs/third_pass.rst) |
 | Four-state run, no control output unknown after reset | every control output | passes | fourstate, in CI |
 | Scan shift through every chain | eight chains | eight chains of 1,984 flops pass on the routed third pass | scan-shift on 6_final of lanes6 (runs/third_pass.rst) |
+| Flat column timing, pass-through and ports | setup and hold, both modes, SS and FF | passes all four runs (pass-through hold +24.6 ps at FF; column inputs +51.3 ps setup at SS, +10.2 ps hold at FF); a -19.2 ps hold inside a copy at FF in func, not traced, is open | flat-timing on the third pass and its column (runs/third_pass.rst) |
 
 Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 42 minutes in a dry run of b8496e1 with an empty HOME and no other environment (`env -i`): 8 passed, 1 open (check_floorplan.srams, listed) and 1 failed, the early step, whose column synthesis needed FLOW_HOME from the environment; db43513 passes it from make, and the step then passed alone. Earlier dry runs took 67 minutes (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
 
