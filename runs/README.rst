@@ -269,7 +269,7 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 
    * - rdo_column on the views of the routed third pass (third_pass.rst)
      - 1734c84 and earlier column flow
-     - GDS; full sign-off
+     - GDS; full sign-off, SIGNOFF FAIL (24 passed; drc one V6 marker and slack failed, both listed since; parasitics and levels open)
      - -43.4 in sign-off at res_ready[2] (3 endpoints, listed)
      - 
      - passes

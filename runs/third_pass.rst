@@ -141,7 +141,11 @@ Column on the views of the routed third pass
 
 The column's flow (``make column-final`` on the views of 6_final of lanes6, 4 threads) reached GDS. Its detailed route stood between 122 and 297 markers for its first 20 iterations, at the north and south edge pins over the SRAMs (x 210 to 240 um, pass-through nets against the column's supply straps on M5 to M7), then fell to 3, 1 and 0 by iteration 27. Three earlier starts of the same route, on interim views and beside the block's routing, were stopped between iterations 1 and 12 while they stood there. The column's GDS holds the GDS of 6_final of lanes6.
 
-``signoff run signoff/rdo_column.toml -D block_stage=lanes6 -j 5 --record``: setup -43.4 ps at SS in func on 3 of 1,113 endpoints, from the port res_ready[2] into u_plane2/res_ready (listed); parasitics open as listed (tool: the 528 abutted pass-through nets, tried again with the same result); electrical, routing, lvs, ir, power, gatesim (14 of 14), bench, coverage and mutants pass. Its last checks and its verdict are given below if the run ended in this record.
+``signoff run signoff/rdo_column.toml -D block_stage=lanes6 -j 5 --record``: setup -43.4 ps at SS in func on 3 of 1,113 endpoints, from the port res_ready[2] into u_plane2/res_ready (listed); parasitics open as listed (tool: the 528 abutted pass-through nets, tried again with the same result); electrical, routing, lvs, ir, power, gatesim (14 of 14), bench, coverage and mutants pass. The run took 63 minutes (most in drc) and ended::
+
+   SIGNOFF FAIL rdo_column (not signed off): 24 passed; failed: drc, slack; open: parasitics, levels; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+drc found one V6.S.1-2-3 marker (V6 spacing under 45 nm) at (0.21, 238.45) um on the west die edge, in the 260 of 1,300 windows that it drew; it has not been traced and is listed. The slack row was added to the pending list after the run had started, so the run counted it as failed; levels is open because the block has no passing run.
 
 Flat timing (``make flat-timing``, the block's 6_final netlist three times with each copy's SPEF under the column's netlist and SPEF, one corner a session) passes in all four runs, func and shift at SS and FF: the pass-through between copies (worst hold +24.6 ps at FF, func) and the column's ports (worst setup +51.3 ps at SS on the inputs, worst hold +10.2 ps at FF on the inputs). Flat timing reads the res_ready[2] path that the column's sign-off fails on the views as passing, since the views' setup constraints lie up to 80 ps above the block's STA (compare-views). The same runs note a worst hold slack anywhere of -19.2 ps at FF in func, inside a copy, where the block's own sign-off reads +4.1 ps at FF; that endpoint was not traced and stands as an open weakness.
 
