@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The RTL has been taken three times to GDS. The second pass and its ECO stage (runs/second_pass.rst, runs/eco.rst) ended at -44.8 ps of setup on the DCT product-third registers, which the RTL change fc9a669 addresses. The third pass (runs/third_pass.rst) rebuilt the block from synthesis of fc9a669 on a new machine: it routed clean, and its sign-off before the ECO reads setup -58.6 ps on 89 endpoints (worst in the estimator), hold passing, 124 slew pins over the limit, 73.58 mW, 0.29% of drop, with routing, drc and lvs passing. Its ECO stage repaired setup to 0.0 ps before routing, but its reroute, run again in the same session after the router stopped on a pin, left 2,136 markers, so that result was set aside; the stage now reroutes in a session of its own and has not run again. The column's flow runs to GDS on the views of the routed third pass; its sign-off reads -43.4 ps of setup on the views at one port (listed), where flat timing across the three copies passes in both modes at SS and FF. Every miss stands in `signoff/pending` with its figure; runs/signoff.csv holds the recorded sign-off figures.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The RTL has been taken three times to GDS. The second pass and its ECO stage (runs/second_pass.rst, runs/eco.rst) ended at -44.8 ps of setup on the DCT product-third registers, which the RTL change fc9a669 addresses. The third pass (runs/third_pass.rst) rebuilt the block from synthesis of fc9a669 on a new machine: it routed clean, and its sign-off before the ECO reads setup -58.6 ps on 89 endpoints (worst in the estimator), hold passing, 124 slew pins over the limit, 73.58 mW, 0.29% of drop, with routing, drc and lvs passing. Its ECO stage repaired setup to 0.0 ps before routing, but its reroute, run again in the same session after the router stopped on a pin, left 2,136 markers, so that result was set aside; the stage now reroutes in a session of its own and has not run again. The column's flow runs to GDS on the views of the routed third pass; its sign-off (runs/third_pass.rst) passes 24 checks and fails on one V6 spacing marker at the west die edge and on -43.4 ps of setup on the views at one port (both listed), where flat timing across the three copies passes in both modes at SS and FF. Every miss stands in `signoff/pending` with its figure; runs/signoff.csv holds the recorded sign-off figures.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test. One has been made since: fc9a669 gives the DCT product stage lane registers that hold the selected group and a copy of the scale per lane, for the setup miss that sign-off reported on the ECO database of the second pass (runs/eco.rst); the outline stays.
 
