@@ -402,6 +402,64 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+# NEIGHBOURS
+# On the third pass the router stopped with the kept wires on the scan
+# enable pin of a register that repair had not touched (DRT-1231,
+# u_dct_path/level_value[1][14]/SE), beside cells that it had added or
+# resized. The nets of every cell whose box lies within ECO_NEIGHBOUR_UM
+# (default 0.3 um: the next row and a few sites either side) of a changed
+# cell lose their wires too, so that the router finds the pins beside new
+# cells free. The cells are binned in 5 um squares to find them.
+set neighbour_um [expr {[info exists ::env(ECO_NEIGHBOUR_UM)] ? $::env(ECO_NEIGHBOUR_UM) : 0.3}]
+set neighbour_halo [rdo::dbu $neighbour_um]
+set bin [rdo::dbu 5.0]
+set bins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller] || [[$inst getMaster] getType] eq "BLOCK"} continue
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+        for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+            dict lappend bins "$bx,$by" $inst
+        }
+    }
+}
+set changed_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    lappend changed_insts $inst
+}
+set neighbours {}
+foreach inst $changed_insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $neighbour_halo}]
+    set y0 [expr {[$box yMin] - $neighbour_halo}]
+    set x1 [expr {[$box xMax] + $neighbour_halo}]
+    set y1 [expr {[$box yMax] + $neighbour_halo}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} continue
+            foreach other [dict get $bins "$bx,$by"] {
+                set obox [$other getBBox]
+                if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+                dict set neighbours [$other getName] $other
+            }
+        }
+    }
+}
+set neighbour_nets 0
+foreach inst [dict values $neighbours] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr neighbour_nets
+        }
+    }
+}
+puts "eco: [llength $changed_insts] cells changed, [dict size $neighbours] cells within $neighbour_um um of them, $neighbour_nets more nets routed again"
 foreach name $reroute {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
