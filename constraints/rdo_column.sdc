@@ -53,13 +53,20 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The copies' Liberty views are calibrated to the block's own STA
+# (flow/rdo_column/views.tcl): their setup and hold constraints carry the
+# block's derates, and their clock-to-output delays are the block's latest
+# arrivals taken back by the late derate above, which this file applies to
+# them again as cell delays.
+
 # COPY ARRIVAL
 # The column has no registers of its own, so its port budgets count from the
 # copies' mean register arrival. The block flow writes the insertion delay
 # inside a copy next to its timing views, one figure a corner (0 before the
 # views exist). Sign-off loads one corner a session and names its role. The
-# flow loads two at once, so its hooks choose the corner whose repair runs
-# next (column_arrival_corner), and the slow one stands otherwise. Once the
+# flow loads two at once: before the tree its hooks may name a corner
+# (column_arrival_corner), and the slow one stands otherwise; after the
+# tree the port delays below count from a copy's clk pin instead. Once the
 # column's tree is built, its delay up to the copies' clk pins is added. In
 # flat timing the copies' registers are in the netlist, and their mean
 # arrival is measured directly instead.
@@ -100,29 +107,74 @@ set_clock_latency -source $copy_arrival [get_clocks clk_copies]
 set_clock_uncertainty -setup 27.0 [get_clocks clk_copies]
 set_clock_uncertainty -hold 8.0 [get_clocks clk_copies]
 
+# PORT DELAYS IN THE FLOW
+# The flow loads the slow and the fast corner together, and one source
+# latency of clk_copies serves both. On the column of the third pass the
+# hold repair ran with the fast corner's figure (the copies' insertion at
+# FF plus the tree's delay to their clk pins), which at the slow corner put
+# the launch of res_ready about 70 ps early against the copy's slow hold
+# arc: it added three hold buffers a port that the fast corner did not
+# need, and sign-off read setup -43.4 ps at SS on res_ready[2].
+# So in the flow, once the column's tree is built, the port delays count
+# from the clock's arrival at a copy's clk pin, which each corner times
+# with its own delays, plus the copies' insertion: the slow corner's for
+# the latest launch and capture, the fast corner's for the earliest. At
+# the slow corner hold, and at the fast corner setup, are then judged with
+# more room than they have, and sign-off, which loads one corner a session
+# (SIGNOFF_ROLE), keeps the virtual clock with that corner's figure.
+set flow_reference_pin ""
+if {![info exists ::SIGNOFF_ROLE] && ![info exists ::env(SIGNOFF_ROLE)] &&
+    [info exists ::clock_tree_built] && $::clock_tree_built &&
+    [llength [get_cells -quiet {u_plane0 u_plane1 u_plane2}]] == 3 &&
+    [mean_clock_arrival clk] <= 0.0} {
+    foreach corner {slow fast} {
+        set arrival_file [file join [file dirname [info script]] .. build views bergamot_rdo_arrival_$corner.tcl]
+        if {![file exists $arrival_file]} {
+            error "rdo_column.sdc: no copy arrival for the $corner corner ($arrival_file)"
+        }
+        source $arrival_file
+        set insertion($corner) $copy_arrival
+    }
+    set flow_reference_pin [get_pins u_plane1/clk]
+}
+proc rdo_column_input_delay {ports budget} {
+    upvar flow_reference_pin pin insertion insertion
+    if {$pin eq ""} {
+        set_input_delay -clock clk_copies -max $budget $ports
+        set_input_delay -clock clk_copies -min 0.0 $ports
+    } else {
+        set_input_delay -clock clk -reference_pin $pin -max [expr {$insertion(slow) + $budget}] $ports
+        set_input_delay -clock clk -reference_pin $pin -min $insertion(fast) $ports
+    }
+}
+proc rdo_column_output_delay {ports budget} {
+    upvar flow_reference_pin pin insertion insertion
+    if {$pin eq ""} {
+        set_output_delay -clock clk_copies -max $budget $ports
+        set_output_delay -clock clk_copies -min 0.0 $ports
+    } else {
+        set_output_delay -clock clk -reference_pin $pin -max [expr {$budget - $insertion(slow)}] $ports
+        set_output_delay -clock clk -reference_pin $pin -min [expr {-$insertion(fast)}] $ports
+    }
+}
+
 # WEST INTERFACE
 set west_inputs [get_ports {in_valid[*] in_data[*] scan_en scan_in[*]}]
 set west_outputs [get_ports {in_ready[*] scan_out[*]}]
-set_input_delay -clock clk_copies -max $port_budget_in $west_inputs
-set_input_delay -clock clk_copies -min 0.0 $west_inputs
-set_output_delay -clock clk_copies -max $port_budget_out $west_outputs
-set_output_delay -clock clk_copies -min 0.0 $west_outputs
+rdo_column_input_delay $west_inputs $port_budget_in
+rdo_column_output_delay $west_outputs $port_budget_out
 
 # EAST INTERFACE
 set east_inputs [get_ports {res_ready[*]}]
 set east_outputs [get_ports {rec_valid[*] rec_data[*] res_valid[*] res_data[*]}]
-set_input_delay -clock clk_copies -max $port_budget_in $east_inputs
-set_input_delay -clock clk_copies -min 0.0 $east_inputs
-set_output_delay -clock clk_copies -max $east_budget_out $east_outputs
-set_output_delay -clock clk_copies -min 0.0 $east_outputs
+rdo_column_input_delay $east_inputs $port_budget_in
+rdo_column_output_delay $east_outputs $east_budget_out
 
 # NORTH AND SOUTH INTERFACE
 set north_inputs [get_ports {pt_in_data[*] pt_in_side[*]}]
 set south_outputs [get_ports {pt_out_data[*] pt_out_side[*]}]
-set_input_delay -clock clk_copies -max $port_budget_in $north_inputs
-set_input_delay -clock clk_copies -min 0.0 $north_inputs
-set_output_delay -clock clk_copies -max $port_budget_out $south_outputs
-set_output_delay -clock clk_copies -min 0.0 $south_outputs
+rdo_column_input_delay $north_inputs $port_budget_in
+rdo_column_output_delay $south_outputs $port_budget_out
 
 # RESET
 # rst_n is asynchronous and reaches only the first stage of each copy's

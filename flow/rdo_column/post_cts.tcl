@@ -44,14 +44,15 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -placement
 
 # REPAIR
-# Setup binds at the slow corner and hold at the fast one, and the budget
-# clock follows the copies' arrival at each, so the two repairs run apart
-# with the SDC read again in between. The fast corner's constraints stay
-# for the later stages.
+# Setup binds at the slow corner and hold at the fast one. With the tree
+# built, the SDC counts the port delays from a copy's clk pin, which each
+# corner times with its own delays, plus the copies' insertion at the slow
+# corner for the latest times and at the fast one for the earliest
+# (rdo_column.sdc). Both repairs, and the later stages, read the same
+# constraints. The third pass read them again between the repairs with
+# one corner's insertion for both corners, and its hold repair at the slow
+# corner added buffers that cost res_ready[2] 43 ps of setup.
 repair_timing_helper -setup
-set ::column_arrival_corner fast
-source $::env(COLUMN_SDC)
-estimate_parasitics -placement
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
