@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_SYNTH = $(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
-.PHONY: synth outline outline-check floorplan place-gp place place-repair cts grt route finish eco clock-tree clock-tree-negative flow-ci lanes-count \
+.PHONY: synth outline outline-check floorplan place-gp place place-repair cts grt route finish eco eco2 clock-tree clock-tree-negative flow-ci lanes-count \
 	check-floorplan check-floorplan-negative check-flow slvt-share place-picture clean-flow flow-script
 
 # STAGES
@@ -105,20 +105,42 @@ finish: route
 # report and GDS steps. Sign-off reads this variant's database.
 ECO_VARIANT = $(BLOCK_VARIANT)_eco
 ECO_RESULTS = $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(ECO_VARIANT)
+ECO2_VARIANT = $(BLOCK_VARIANT)_eco2
+ECO2_RESULTS = $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(ECO2_VARIANT)
+ECO_SCRIPTS = $(addprefix $(BLOCK_ROOT)/flow/bergamot_rdo/,eco_extract.tcl eco.tcl eco_vt.tcl)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(BLOCK_ROOT)/flow/bergamot_rdo/config.mk \
-	WORK_HOME=$(BLOCK_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(BLOCK_CORES) \
+	WORK_HOME=$(BLOCK_WORK) FLOW_VARIANT=$(1) NUM_CORES=$(BLOCK_CORES) \
 	BLOCK_ROOT=$(BLOCK_ROOT) BLOCK_RTL_FILES="$(BLOCK_SNAPSHOT_FILES)" LANES=$(LANES) \
 	BLOCK_OUTLINE=$(BLOCK_RESULTS)/outline.mk DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
+# One round: $(call eco_round,SOURCE_RESULTS,VARIANT)
+define eco_round
+	@mkdir -p $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(2)
+	cp $(BLOCK_RESULTS)/1_2_yosys.v $(BLOCK_RESULTS)/1_synth.sdc $(BLOCK_RESULTS)/scan_chains.txt $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(2)/
+	$(call ORFS_ECO,$(2)) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract ECO_SOURCE_DIR=$(1)
+	$(call ORFS_ECO,$(2)) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(1) || \
+		$(call ORFS_ECO,$(2)) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_all ECO_SOURCE_DIR=$(1) ECO_REROUTE_ALL=1
+	$(call ORFS_ECO,$(2)) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$(call ORFS_ECO,$(2)) do-6_report do-gds
+endef
+
 eco: finish
-	@mkdir -p $(ECO_RESULTS)
-	cp $(BLOCK_RESULTS)/1_2_yosys.v $(BLOCK_RESULTS)/1_synth.sdc $(BLOCK_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
-	$(ORFS_ECO) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract ECO_SOURCE_DIR=$(BLOCK_RESULTS)
-	$(ORFS_ECO) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(BLOCK_RESULTS) || \
-		$(ORFS_ECO) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_all ECO_SOURCE_DIR=$(BLOCK_RESULTS) ECO_REROUTE_ALL=1
-	$(ORFS_ECO) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
-	$(ORFS_ECO) do-6_report do-gds
+	$(call eco_round,$(BLOCK_RESULTS),$(ECO_VARIANT))
+
+# A second round on the first round's database (eco2), for what its
+# routing left. The rounds' databases are files, so that a second round
+# starts the first only when it is missing or older than its inputs.
+$(BLOCK_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finish
+
+$(ECO_RESULTS)/6_final.odb: $(BLOCK_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+	$(call eco_round,$(BLOCK_RESULTS),$(ECO_VARIANT))
+
+$(ECO2_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+	$(call eco_round,$(ECO_RESULTS),$(ECO2_VARIANT))
+
+eco2: $(ECO2_RESULTS)/6_final.odb
 
 # CHECKS
 check-flow:
