@@ -23,6 +23,13 @@ Every arc of the view is compared, and every port of the block must have the arc
 
 Clock uncertainty is left out of the block figures, because a top applies its own. Tables are read at the SDC's load on each output and at the slews that STA sees at the pins. A difference over 5 ps, a table or timing type that the reader does not know, or an arc on one side only fails the corner.
 
+Calibrated views
+----------------
+
+Since the third pass, ``flow/rdo_column/views.tcl`` calibrates each view in the session that writes it (``scripts/view_sta.tcl``): every setup and hold constraint and every clock latency takes the block figure above, and every clock-to-output table is moved by the difference at the SDC's load, to the block's latest arrival divided by 1.05. A top derates a copy's clock-to-output arcs as cell delays (5% early and late, as rdo_column.sdc does for every cell and as sign-off requires), while it does not derate timing checks, so the top then reads the block's figures. The comparison applies the same factors to the view's clock-to-output values (late for ``output_max``, early for ``output_min``), and fails unless rdo_column.sdc derates every cell by them.
+
+The calibration and the comparison share the definitions of the block figures (``scripts/view_sta.tcl``), so the comparison checks that the written view, read back with its own Liberty reader in a session of its own, holds those figures at the points where a top reads it; it does not check the definitions themselves. ``output_min`` cannot pass this way: the view holds one delay per arc, and a top reads the early delay as that value times 0.95, later than the block's earliest arrival.
+
 Interim runs
 ------------
 

@@ -267,73 +267,19 @@ foreach pin [view_pins $cell_body] {
 }
 
 # BLOCK STA
-# Every figure counts from the block's pins, as the view does. An input
-# margin takes off the port's own arrival, so neither the SDC's input delay
-# nor its reference register matters. Clock uncertainty is left out, since
-# the top applies its own to the view.
-proc ps {seconds} {
-    return [expr {$seconds * 1e12}]
-}
+# The figures that the views are calibrated to (scripts/view_sta.tcl).
+source [file join [file dirname [info script]] view_sta.tcl]
 
-proc starts_at_port {end} {
-    set start [[[$end path] start_path] pin]
-    return [expr {[llength [get_ports -quiet [get_full_name $start]]] == 1}]
-}
-
-# Worst setup (max) or hold (min) requirement at an input for a rising or
-# falling edge at the port, in ps, or empty where no check is reached.
-proc input_margin {port edge side} {
-    set worst ""
-    set ends [find_timing_paths -${edge}_from $port -path_delay $side \
-        -group_path_count 50 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    foreach end $ends {
-        if {![$end is_check] && ![$end is_path_delay]} continue
-        set path [$end path]
-        set through [expr {[$path arrival] - [[$path start_path] arrival]}]
-        if {$side eq "max"} {
-            set margin [ps [expr {$through + [$end margin] - [$end target_clk_delay]}]]
-        } else {
-            set margin [ps [expr {[$end target_clk_delay] + [$end margin] - $through}]]
-        }
-        if {$worst eq "" || $margin > $worst} {
-            set worst $margin
-        }
+# TOP DERATES
+# The column must derate cells by the factors that the views assume.
+set column_sdc [file join [file dirname [info script]] .. constraints rdo_column.sdc]
+set handle [open $column_sdc]
+set column_text [read $handle]
+close $handle
+foreach {side factor} [list early $view_top_derate_early late $view_top_derate_late] {
+    if {![regexp -line "^set_timing_derate -$side $factor -cell_delay\$" $column_text]} {
+        fail parse "rdo_column.sdc does not derate every cell $side by $factor, as the views assume"
     }
-    return $worst
-}
-
-# Latest (max) or earliest (min) arrival of a rising or falling edge at an
-# output, from the rising clock edge at clk, in ps.
-proc output_arrival {port edge side} {
-    set found ""
-    set ends [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 20 -endpoint_path_count 20]
-    foreach end $ends {
-        if {[starts_at_port $end]} continue
-        set arrival [ps [[$end path] arrival]]
-        if {$found eq "" || ($side eq "max" ? $arrival > $found : $arrival < $found)} {
-            set found $arrival
-        }
-    }
-    return $found
-}
-
-# Earliest (min) or latest (max) arrival of a clock edge at the register
-# clock pins, from that edge at clk, in ps.
-proc clock_latency {edge side} {
-    set edge_time [[sta::find_clock clk] time $edge]
-    set found ""
-    foreach pin [all_registers -clock_pins] {
-        set vertex [lindex [$pin vertices] 0]
-        set paths [$vertex path_iterator $edge $side]
-        while {[$paths has_next]} {
-            set latency [ps [expr {[[$paths next] arrival] - $edge_time}]]
-            if {$found eq "" || ($side eq "max" ? $latency > $found : $latency < $found)} {
-                set found $latency
-            }
-        }
-        $paths finish
-    }
-    return $found
 }
 
 # COMPARISON
@@ -358,9 +304,12 @@ proc view_value {arcs name type table point} {
     return [evaluate [dict get $arcs $name $type $table] $point]
 }
 
-proc compare_arc {item name type table point block} {
+proc compare_arc {item name type table point block {scale 1.0}} {
     global arcs
     set view [view_value $arcs $name $type $table $point]
+    if {$view ne ""} {
+        set view [expr {$view * $scale}]
+    }
     if {$view eq "" && $block eq ""} {
         return
     }
@@ -394,10 +343,13 @@ foreach port [get_ports *] {
         foreach edge {rise fall} {
             set latest [output_arrival $port $edge max]
             set earliest [output_arrival $port $edge min]
-            compare_arc output_max $name rising_edge cell_$edge $point $latest
+            # A top derates the view's clock-to-output arcs as cell delays
+            # (view_sta.tcl), late for setup and early for hold.
+            compare_arc output_max $name rising_edge cell_$edge $point $latest $view_top_derate_late
             # The view keeps one delay per arc, which a top also uses for hold.
             if {$earliest ne "" && [dict exists $arcs $name rising_edge cell_$edge]} {
-                judge output_min "$name cell_$edge" [view_value $arcs $name rising_edge cell_$edge $point] $earliest
+                judge output_min "$name cell_$edge" \
+                    [expr {[view_value $arcs $name rising_edge cell_$edge $point] * $view_top_derate_early}] $earliest
             }
         }
     } else {

@@ -83,11 +83,26 @@ if {$corner eq "typical"} {
     puts [format "views: %.3f mW at %s" [expr {$total * 1000.0}] $corner]
 }
 
+# BLOCK FIGURES
+# Collected for the calibration below before the model is written, since
+# write_timing_model leaves the session without the SDC's derates
+# (scripts/view_sta.tcl).
+source [file join [file dirname [file normalize [info script]]] .. .. scripts view_sta.tcl]
+set view_figures [collect_view_figures]
+
 # TIMING MODEL
 # write_timing_model adds the source latency into the model, so it is zeroed.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$suffix [file join $views ${design}_$suffix.lib]
 puts "views: ${design}_$suffix.lib from $stage ($parasitics)"
+
+# CALIBRATION
+# The model's constraints, clock-to-output delays and clock latencies are
+# set to the block's own STA figures collected above, derates included
+# (scripts/view_sta.tcl). The third pass's uncalibrated views were up to
+# 80 ps off (compare-views). The column then does not derate the copies'
+# arcs again (rdo_column.sdc).
+calibrate_view [file join $views ${design}_$suffix.lib] $view_figures
 
 # ABSTRACT AND NETLIST
 if {$corner eq "slow"} {
