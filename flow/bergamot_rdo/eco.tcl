@@ -31,6 +31,21 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 namespace eval eco {}
+# A cell and its output net under names that the database does not hold
+# yet: a second round runs on a database that has the first round's
+# eco_* cells and nets, and dbInst_create returns NULL for a name in use.
+proc eco::create {block master base net_base} {
+    set index 0
+    while {[$block findInst ${base}_$index] ne "NULL" || [$block findNet ${net_base}_$index] ne "NULL"} {
+        incr index
+    }
+    set inst [odb::dbInst_create $block $master ${base}_$index]
+    set net [odb::dbNet_create $block ${net_base}_$index]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+        error "eco: cannot create ${base}_$index and ${net_base}_$index"
+    }
+    return [list $inst $net]
+}
 proc eco::report {stage} {
     puts "eco: $stage"
     report_worst_slack -max -digits 1
@@ -177,9 +192,8 @@ foreach net [$block getNets] {
             puts [format "eco:   %d registers %.1f um from the leaf stay on it" [llength $group] [rdo::um $distance]]
             continue
         }
-        set name "eco_clkbuf_$clock_copies"
-        set copy [odb::dbInst_create $block [$leaf getMaster] $name]
-        set copy_net [odb::dbNet_create $block "eco_clk_$clock_copies"]
+        lassign [eco::create $block [$leaf getMaster] eco_clkbuf eco_clk] copy copy_net
+        set name [$copy getName]
         $copy_net setSigType CLOCK
         [$copy findITerm A] connect $branch_net
         [$copy findITerm Y] connect $copy_net
@@ -255,9 +269,7 @@ foreach {net_name worst} $slow_nets {
     }
     set groups [eco::groups_of $loads $slew_group_size]
     foreach group $groups {
-        set name "eco_slewbuf_$slew_buffers"
-        set buffer [odb::dbInst_create $block $slew_master $name]
-        set group_net [odb::dbNet_create $block "eco_slew_$slew_buffers"]
+        lassign [eco::create $block $slew_master eco_slewbuf eco_slew] buffer group_net
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $group_net
         foreach iterm $group {
@@ -329,9 +341,8 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 foreach {net_name iterms} $groups {
     set leaf_net [$block findNet $net_name]
-    set name "eco_skewbuf_$skew_buffers"
-    set buffer [odb::dbInst_create $block $skew_master $name]
-    set net [odb::dbNet_create $block "eco_skew_clk_$skew_buffers"]
+    lassign [eco::create $block $skew_master eco_skewbuf eco_skew_clk] buffer net
+    set name [$buffer getName]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $leaf_net
     [$buffer findITerm Y] connect $net
