@@ -149,3 +149,100 @@ drc found one V6.S.1-2-3 marker (V6 spacing under 45 nm) at (0.21, 238.45) um on
 
 Flat timing (``make flat-timing``, the block's 6_final netlist three times with each copy's SPEF under the column's netlist and SPEF, one corner a session) passes in all four runs, func and shift at SS and FF: the pass-through between copies (worst hold +24.6 ps at FF, func) and the column's ports (worst setup +51.3 ps at SS on the inputs, worst hold +10.2 ps at FF on the inputs). Flat timing reads the res_ready[2] path that the column's sign-off fails on the views as passing, since the views' setup constraints lie up to 80 ps above the block's STA (compare-views). The same runs note a worst hold slack anywhere of -19.2 ps at FF in func, inside a copy, where the block's own sign-off reads +4.1 ps at FF; that endpoint was not traced and stands as an open weakness.
 
+
+ECO stage, corrected run
+------------------------
+
+``make eco BLOCK_CORES=12`` on 6_final of lanes6, with eco.tcl of 9269a41. Repair before routing read as in the set-aside run (setup 0.0 ps, hold +10.0 ps, 46 nets split by 185 buffers). Besides the 1,210 changed nets, the nets of every cell within 0.3 um of one of the 618 changed cells (5,497 cells, 10,619 more nets) lost their wires, so that the router found the pins beside new cells free: 11,829 nets were routed again and the others kept. The router did not stop on a pin this time. Its iterations read 29,485, 4,354, 3,238, 295, 18, 8, 7, 7 and 0 markers (1 h 29 min, 10 threads of 12 in use, peak 47.3 GB with swap in use); iteration 0 spanned the whole die, as in the flow's own route. No antenna violation.
+
+On the extracted wires, setup read -110.2 ps at SS (TNS -3.719 ns), hold +5.5 ps, and 22 pins over the slew limit: the repair before routing had seen no wires on its new nets (EST-0027). The SLVT step (eco_vt.tcl) moved 525 cells to SLVT in three rounds and took setup to -27.4 ps (TNS -0.131 ns), hold unchanged.
+
+Sign-off of the ECO database
+----------------------------
+
+``signoff run signoff/bergamot_rdo.toml -j 5 --record`` on 6_final of lanes6_eco (48 minutes, beside the column's flow)::
+
+   SIGNOFF OPEN bergamot_rdo (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before the ECO (6_final of lanes6)
+     - ECO database (6_final of lanes6_eco)
+   * - setup at SS, func
+     - -58.6 ps on 89 endpoints, TNS -1.498 ns
+     - -27.4 ps on 5 endpoints, TNS -0.131 ns (listed)
+   * - hold, worst of all corners and modes
+     - +4.1 ps at FF
+     - +5.5 ps at FF
+   * - slew over 320 ps at SS
+     - 124 pins
+     - 21 pins, all on one net (listed)
+   * - power
+     - 73.58 mW
+     - 73.70 mW
+   * - routing, drc, lvs, equiv, rtl, gatesim (22 of 22), ir, bench, coverage, mutants
+     - pass
+     - pass
+
+The five setup misses share one path of 27 levels, all in SLVT, from u_decide/g_select[1].u_select/q[11] to u_decide/copy_dct[1] and entry_dct_lower[0..3][2]; its launch clock arrives at 328 ps and its capture clock at 278 ps (early, derated), so the path loses about 50 ps to skew::
+
+   Startpoint: u_decide/g_select[1].u_select/q[11]$_DFF_P_
+   Endpoint: u_decide/copy_dct[1]$_DFFE_PP_
+                         328.2  328.2   clock network delay (propagated)
+                               1190.3   data arrival time
+                         277.7 1186.7   clock network delay (propagated)
+                         -27.0 1159.7   clock uncertainty
+                          23.1 1182.9   clock reconvergence pessimism
+                         -20.0 1162.9   library setup time
+                                -27.4   slack (VIOLATED)
+
+The 21 slew pins (worst 385.4 ps at u_rate_est/_32514_/A2) are the loads of u_rate_est/net34304, behind the fanout buffer fanout34305 (BUFx4f, 32 loads). Before the ECO its slew lay under the 280 ps at which the ECO splits a net, and the net was among those routed again beside changed cells.
+
+Own scripts on the ECO database: clock-tree reads 379.2 ps of insertion and 81.8 ps of skew at SS (both over, listed); scan-shift passes eight chains of 1,984 flops; slvt-share 6.6% (9,527 of 143,535 cells). check-floorplan was not run on it, since the ECO moves no pass-through register and the check reads the placed stage of lanes6.
+
+Second ECO round
+----------------
+
+``make eco2`` runs the same stage on the ECO database. Its first start stopped in the slew step: dbInst_create returned NULL for eco_slewbuf_0, a name that the first round had used. eco.tcl now takes names that the database does not hold yet. The second start ran on the database of the first round (``-o`` on its file, so make did not start the first round again for the renaming, which changes no name of a first round).
+
+Calibrated views
+----------------
+
+``make block-views`` on 6_final of lanes6_eco, then ``make compare-view-CORNER`` for each corner in a session of its own. The views are calibrated to the block's STA (runs/compare_views.rst). A first calibration collected its figures after write_timing_model, which leaves the session without the SDC's derates, and read 15 to 57 ps off at TT; the figures are now collected before the model is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst difference (ps)
+     - SS
+     - TT
+     - FF
+   * - setup (744 values)
+     - 0.00
+     - 0.00
+     - 0.00
+   * - hold (742 values)
+     - 0.00
+     - 0.00
+     - 0.00
+   * - clock to output, latest, as a top derates it (750 values)
+     - 0.00
+     - 0.00
+     - 0.00
+   * - clock to output, earliest, as a top derates it (listed)
+     - 33.30
+     - 25.12
+     - 20.19
+   * - clock latency (4 values)
+     - 0.00
+     - 0.00
+     - 0.00
+
+The uncalibrated views of the routed third pass were up to 80.2 ps off in setup at SS, and lay below the block's figures, not above them as the column's record above says: write_timing_model leaves out the derates, so its constraints were optimistic.
+
+The hold note in flat timing, traced
+------------------------------------
+
+The -19.2 ps hold at FF in func that flat timing noted inside each copy ends at u_stats/difference[0][1]/SI, from u_dct_path/lane_value[3][16] (a scan path in the chain order). The same path in the block's own STA (6_final of lanes6, its SPEF, BC libraries, func, fast role) reads +7.9 ps. The difference is the wire of the copy's clk port net: in the block the edge reaches clkbuf_0_clk, on the launch side, 48 ps after the pin and delaybuf_14_clk, on the capture side, 23 ps after it; in flat timing both read 0.0 ps of wire delay behind the column's buffer. The column's net and the copy's port net are one net once the copies are flattened, and neither SPEF holds its whole network (the column's ends at the copy's pin, the block's starts at its port), so the wire from the column's buffer to the copy's pin and on to the copy's first buffers is not timed. Flat timing under-counts every net that crosses a copy's edge in the same way: the clock entry, the port nets and, less, the abutted pass-through nets. Its figures at the copies' edges are therefore not exact; a SPEF that joins the two networks at each copy pin would mend it and has not been written. Reading sign-off's own extraction of the block in place of the flow's SPEF gave the same -19.2 ps.

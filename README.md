@@ -2,13 +2,13 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The RTL has been taken three times to GDS. The second pass and its ECO stage (runs/second_pass.rst, runs/eco.rst) ended at -44.8 ps of setup on the DCT product-third registers, which the RTL change fc9a669 addresses. The third pass (runs/third_pass.rst) rebuilt the block from synthesis of fc9a669 on a new machine: it routed clean, and its sign-off before the ECO reads setup -58.6 ps on 89 endpoints (worst in the estimator), hold passing, 124 slew pins over the limit, 73.58 mW, 0.29% of drop, with routing, drc and lvs passing. Its ECO stage repaired setup to 0.0 ps before routing, but its reroute, run again in the same session after the router stopped on a pin, left 2,136 markers, so that result was set aside; the stage now reroutes in a session of its own and has not run again. The column's flow runs to GDS on the views of the routed third pass; its sign-off (runs/third_pass.rst) passes 24 checks and fails on one V6 spacing marker at the west die edge and on -43.4 ps of setup on the views at one port (both listed), where flat timing across the three copies passes in both modes at SS and FF. Every miss stands in `signoff/pending` with its figure; runs/signoff.csv holds the recorded sign-off figures.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The RTL has been taken three times to GDS. The third pass (runs/third_pass.rst) rebuilt the block from synthesis of fc9a669 and routed it clean; its ECO stage then routed 11,829 changed and neighbouring nets again without a marker. Sign-off of the ECO database (6_final of lanes6_eco) is open on two listed items and passes the other 26: setup -27.4 ps on 5 endpoints of one path in the decision unit (before the ECO -58.6 ps on 89) and 21 slew pins on one net (before 124); hold passes at every corner (+5.5 ps at FF), power 73.70 mW, with routing, drc, lvs, equivalence and gate simulation passing. The Liberty views are now calibrated to the block's STA and match it within 0.00 ps at SS, TT and FF but for the earliest clock-to-output, which a view cannot hold. Every miss stands in `signoff/pending` with its figure; runs/signoff.csv holds the recorded sign-off figures.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test. One has been made since: fc9a669 gives the DCT product stage lane registers that hold the selected group and a copy of the scale per lane, for the setup miss that sign-off reported on the ECO database of the second pass (runs/eco.rst); the outline stays.
 
 ![Routed block, cells by unit, 6_final of lanes6b_eco, the ECO stage on the second pass (runs/eco.rst)](runs/route_units.png)
 
-The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: runs/route.png.
+The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: runs/route.png. The GDS of the ECO database of the third pass (6_final of lanes6_eco), drawn the same way: runs/route_eco.png.
 
 ## Targets and results
 
@@ -22,16 +22,16 @@ The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: 
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff `mutants`, fc9a669 (runs/mutants.rst) |
 | Cells | about 50,000 (plan) | 130,758 at six lanes in synthesis (129,042 at ffcd367); planned size corrected to about 126,000 | synthesis of fc9a669 (runs/third_pass.rst, runs/rtl_sizing.rst) |
 | Outline, 1.5:1 at 52% with scan flops | from the netlist, fixed at RTL freeze | die 239.490 x 160.380 um, core 237.330 x 158.220 um at 52.01% | outline rule on the synthesis of ffcd367, frozen in flow/bergamot_rdo/outline.mk |
-| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | miss: -58.6 ps on 89 endpoints on the routed third pass before its ECO (TNS -1.498 ns, worst in the estimator); -44.8 ps on 10 endpoints after the second pass's ECO stage | signoff `slack` on 6_final of lanes6, fc9a669 (runs/third_pass.rst); of lanes6b_eco (runs/eco.rst) |
-| Hold at SS and FF | 0 ps slack | passes at SS, TT and FF in both modes (worst +4.1 ps at FF) on the routed third pass | signoff `slack` on 6_final of lanes6 |
-| Clock insertion, skew at SS | 350 ps, 80 ps | 375.4 ps (miss), 78.3 ps on the routed third pass; 352.6 ps, 48.4 ps after the second pass's ECO stage | clock-tree on 6_final of lanes6 (runs/third_pass.rst) |
-| SLVT share of cells | at most 32% | 6.3% on the routed third pass (8,947 of 143,004 cells) | slvt-share on 6_final of lanes6 |
-| Static IR drop | 0.5% block, 1.5% column | block 0.29% (2.06 mV) on the routed third pass | signoff `ir` on 6_final of lanes6 |
+| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | miss: -27.4 ps on 5 endpoints (TNS -0.131 ns) after the ECO stage of the third pass; -58.6 ps on 89 endpoints before it | signoff `slack` on 6_final of lanes6_eco and of lanes6, fc9a669 (runs/third_pass.rst) |
+| Hold at SS and FF | 0 ps slack | passes at SS, TT and FF in both modes (worst +5.5 ps at FF) after the ECO stage | signoff `slack` on 6_final of lanes6_eco |
+| Clock insertion, skew at SS | 350 ps, 80 ps | 379.2 ps and 81.8 ps after the ECO stage (both miss); 375.4 ps and 78.3 ps before it | clock-tree on 6_final of lanes6_eco and lanes6 (runs/third_pass.rst) |
+| SLVT share of cells | at most 32% | 6.6% after the ECO stage (9,527 of 143,535 cells) | slvt-share on 6_final of lanes6_eco |
+| Static IR drop | 0.5% block, 1.5% column | block 0.29% (2.06 mV) after the ECO stage of the third pass | signoff `ir` on 6_final of lanes6_eco |
 | North and south twin pins | every pin | 264 twins aligned | check-floorplan in CI, check-twins on the abstract of the routed third pass |
-| Liberty views within 5 ps of the block's STA | SS, TT, FF | miss: views of the routed third pass are up to 80.2 ps off at SS in setup constraints (84.9 ps for the earliest clock-to-output, which a view does not hold); write_timing_model leaves out the 5% OCV | compare-views on 6_final of lanes6 (runs/third_pass.rst) |
+| Liberty views within 5 ps of the block's STA | SS, TT, FF | setup, hold, latest clock-to-output and latency within 0.00 ps at every corner; the earliest clock-to-output misses by up to 33.3 ps at SS, since a view holds one delay per arc | compare-views on the calibrated views of 6_final of lanes6_eco (runs/third_pass.rst, runs/compare_views.rst) |
 | Four-state run, no control output unknown after reset | every control output | passes | fourstate, in CI |
-| Scan shift through every chain | eight chains | eight chains of 1,984 flops pass on the routed third pass | scan-shift on 6_final of lanes6 (runs/third_pass.rst) |
-| Flat column timing, pass-through and ports | setup and hold, both modes, SS and FF | passes all four runs (pass-through hold +24.6 ps at FF; column inputs +51.3 ps setup at SS, +10.2 ps hold at FF); a -19.2 ps hold inside a copy at FF in func, not traced, is open | flat-timing on the third pass and its column (runs/third_pass.rst) |
+| Scan shift through every chain | eight chains | eight chains of 1,984 flops pass after the ECO stage | scan-shift on 6_final of lanes6_eco |
+| Flat column timing, pass-through and ports | setup and hold, both modes, SS and FF | passes all four runs on the third pass before its ECO (pass-through hold +24.6 ps at FF; column inputs +51.3 ps setup at SS, +10.2 ps hold at FF). Nets that cross a copy's edge are timed without part of their wire (runs/third_pass.rst), so the figures at the edges are not exact; the -19.2 ps hold that it noted inside a copy is traced to that | flat-timing on the third pass and its column (runs/third_pass.rst) |
 
 Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 42 minutes in a dry run of b8496e1 with an empty HOME and no other environment (`env -i`): 8 passed, 1 open (check_floorplan.srams, listed) and 1 failed, the early step, whose column synthesis needed FLOW_HOME from the environment; db43513 passes it from make, and the step then passed alone. Earlier dry runs took 67 minutes (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
 
