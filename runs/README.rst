@@ -277,5 +277,15 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 291 after iteration 0, 0 after iteration 27
      - 
      - 
+   * - lanes6_eco, corrected ECO stage on the third pass (third_pass.rst)
+     - 9269a41 (eco.tcl with the neighbour nets)
+     - GDS; full sign-off, SIGNOFF OPEN (26 passed; slack and electrical open, listed)
+     - 0.0 before routing (estimate); -110.2 on the rerouted wires, -27.4 after the SLVT step and in sign-off (5 endpoints)
+     - -3.719; -0.131
+     - +5.5 in sign-off
+     - 
+     - 29,485 after iteration 0, then 4,354, 3,238, 295, 18, 8, 7, 7 and 0 (11,829 nets rerouted)
+     - 143,535; 185 slew buffers, 525 cells to SLVT
+     - 19,165
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.
