@@ -205,7 +205,7 @@ Own scripts on the ECO database: clock-tree reads 379.2 ps of insertion and 81.8
 Second ECO round
 ----------------
 
-``make eco2`` runs the same stage on the ECO database. Its first start stopped in the slew step: dbInst_create returned NULL for eco_slewbuf_0, a name that the first round had used. eco.tcl now takes names that the database does not hold yet. The second start ran on the database of the first round (``-o`` on its file, so make did not start the first round again for the renaming, which changes no name of a first round).
+``make eco2`` runs the same stage on the ECO database. Its first start stopped in the slew step: dbInst_create returned NULL for eco_slewbuf_0, a name that the first round had used. eco.tcl now takes names that the database does not hold yet. The second start ran on the database of the first round (``make eco2 -o`` on that round's file, so make did not start the first round again for the renaming, which changes no name in a first round). Before routing it read: 4 nets over 280 ps split by 14 buffers (among them u_rate_est/net34304); repair_design -45.5 ps; setup repair -1.9 ps; no register qualified for useful skew; second setup repair +0.1 ps; hold repair +10.0 ps. 189 cells changed, and with the 1,753 cells beside them 4,094 nets lost their wires. The router's first iteration stood at 15,137 markers at 80% of the die after 25 minutes. It was stopped there: its route, its final steps and a sign-off could not have ended within this working session, and its figures before routing are optimistic in the same way as the first round's. The second round has therefore no result; sign-off reads the first round's database.
 
 Calibrated views
 ----------------
