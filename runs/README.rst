@@ -287,5 +287,15 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 29,485 after iteration 0, then 4,354, 3,238, 295, 18, 8, 7, 7 and 0 (11,829 nets rerouted)
      - 143,535; 185 slew buffers, 525 cells to SLVT
      - 19,165
+   * - rdo_column on the calibrated views of the ECO database (third_pass.rst)
+     - 7bee423 (column SDC), 5840c13 (views)
+     - GDS; full sign-off, SIGNOFF FAIL (24 passed; slack failed only on its stale pending row, removed since; drc three V6 markers, parasitics and levels open)
+     - +11.2 in sign-off
+     - 
+     - +35.8 in sign-off (1,387 and 39 hold buffers)
+     - 
+     - 329 after iteration 0, 0 after iteration 23
+     - 
+     - 
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.

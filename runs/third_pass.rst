@@ -246,3 +246,57 @@ The hold note in flat timing, traced
 ------------------------------------
 
 The -19.2 ps hold at FF in func that flat timing noted inside each copy ends at u_stats/difference[0][1]/SI, from u_dct_path/lane_value[3][16] (a scan path in the chain order). The same path in the block's own STA (6_final of lanes6, its SPEF, BC libraries, func, fast role) reads +7.9 ps. The difference is the wire of the copy's clk port net: in the block the edge reaches clkbuf_0_clk, on the launch side, 48 ps after the pin and delaybuf_14_clk, on the capture side, 23 ps after it; in flat timing both read 0.0 ps of wire delay behind the column's buffer. The column's net and the copy's port net are one net once the copies are flattened, and neither SPEF holds its whole network (the column's ends at the copy's pin, the block's starts at its port), so the wire from the column's buffer to the copy's pin and on to the copy's first buffers is not timed. Flat timing under-counts every net that crosses a copy's edge in the same way: the clock entry, the port nets and, less, the abutted pass-through nets. Its figures at the copies' edges are therefore not exact; a SPEF that joins the two networks at each copy pin would mend it and has not been written. Reading sign-off's own extraction of the block in place of the flow's SPEF gave the same -19.2 ps.
+
+Column on the calibrated views of the ECO database
+--------------------------------------------------
+
+Two changes for the column of this pass. Its SDC now counts the port delays, in the flow once the tree is built, from a copy's clk pin plus the copies' insertion, slow for the latest times and fast for the earliest (constraints/rdo_column.sdc). With one source latency for both corners, the third pass's hold repair had judged res_ready at the slow corner with the fast corner's figure and added three hold buffers there that cost it 43 ps of setup; sign-off, one corner a session, keeps its virtual clock. And the views are calibrated (above), so the column sees the copies' derated figures.
+
+``make column-final COLUMN_CORES=4`` on the views of 6_final of lanes6_eco. The run started again from the floorplan once the views were rewritten with the corrected calibration, so every stage read the corrected views. 1,387 hold buffers after the tree (1,489 on the third pass) and 39 at global route; detailed route clean after 23 iterations (329 markers after iteration 0, 18 minutes).
+
+``signoff run signoff/rdo_column.toml -j 3 --record`` (90 minutes, most in drc, beside the block's second ECO round)::
+
+   SIGNOFF FAIL rdo_column (not signed off): 24 passed; failed: slack; open: drc, parasitics, levels; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+Every timing item passes: setup +11.2 ps and hold +35.8 ps, worst of both modes and all corners. The slack check failed only on its pending row, which nothing failed under any more; the row is removed. drc read three V6.S.1-2-3 markers, all at input pins on M6 on the west edge, where the router jogs a net up to M7 and back to M6 one track lower and leaves two cuts of one net 36 nm apart (listed). parasitics stays open on the 528 abutted pass-through nets (tool:, tried again), and levels on the block's open sign-off. check-twins passes on the abstract (264 twins).
+
+Flat timing (``make flat-timing``, the ECO database's netlist and SPEF three times under this column) passes three of its four runs; in func at FF the column inputs read hold -1.7 ps, from pt_in_data[113] to u_plane0/u_passthru/out_data[113] (listed). Such a path crosses a copy's edge, whose wire flat timing leaves out (above), so the figure is not exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack (ps)
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - setup, pass-through
+     - +447.0
+     - +646.0
+     - +9,538.0
+     - +9,737.0
+   * - setup, column inputs
+     - +50.7
+     - +199.8
+     - +39.3
+     - +186.4
+   * - setup, column outputs
+     - +94.0
+     - +224.6
+     - +5,621.8
+     - +5,784.1
+   * - hold, pass-through
+     - +76.7
+     - +24.5
+     - +76.7
+     - +24.5
+   * - hold, column inputs
+     - +31.2
+     - -1.7
+     - +42.5
+     - +11.7
+   * - hold, column outputs
+     - +90.4
+     - +34.4
+     - +93.8
+     - +41.4

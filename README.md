@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The RTL has been taken three times to GDS. The third pass (runs/third_pass.rst) rebuilt the block from synthesis of fc9a669 and routed it clean; its ECO stage then routed 11,829 changed and neighbouring nets again without a marker. Sign-off of the ECO database (6_final of lanes6_eco) is open on two listed items and passes the other 26: setup -27.4 ps on 5 endpoints of one path in the decision unit (before the ECO -58.6 ps on 89) and 21 slew pins on one net (before 124); hold passes at every corner (+5.5 ps at FF), power 73.70 mW, with routing, drc, lvs, equivalence and gate simulation passing. The Liberty views are now calibrated to the block's STA and match it within 0.00 ps at SS, TT and FF but for the earliest clock-to-output, which a view cannot hold. Every miss stands in `signoff/pending` with its figure; runs/signoff.csv holds the recorded sign-off figures.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The RTL has been taken three times to GDS. The third pass (runs/third_pass.rst) rebuilt the block from synthesis of fc9a669 and routed it clean; its ECO stage then routed 11,829 changed and neighbouring nets again without a marker. Sign-off of the ECO database (6_final of lanes6_eco) is open on two listed items and passes the other 26: setup -27.4 ps on 5 endpoints of one path in the decision unit (before the ECO -58.6 ps on 89) and 21 slew pins on one net (before 124); hold passes at every corner (+5.5 ps at FF), power 73.70 mW, with routing, drc, lvs, equivalence and gate simulation passing. The column's flow reaches GDS on the calibrated views of that database; its sign-off passes every timing item (setup +11.2 ps, hold +35.8 ps) and 24 checks, and is open on three V6 spacing markers at west-edge pins, on the abutted pass-through nets that its parasitics check cannot read, and on the block's open sign-off. The Liberty views are now calibrated to the block's STA and match it within 0.00 ps at SS, TT and FF but for the earliest clock-to-output, which a view cannot hold. Every miss stands in `signoff/pending` with its figure; runs/signoff.csv holds the recorded sign-off figures.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test. One has been made since: fc9a669 gives the DCT product stage lane registers that hold the selected group and a copy of the scale per lane, for the setup miss that sign-off reported on the ECO database of the second pass (runs/eco.rst); the outline stays.
 
@@ -31,9 +31,9 @@ The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: 
 | Liberty views within 5 ps of the block's STA | SS, TT, FF | setup, hold, latest clock-to-output and latency within 0.00 ps at every corner; the earliest clock-to-output misses by up to 33.3 ps at SS, since a view holds one delay per arc | compare-views on the calibrated views of 6_final of lanes6_eco (runs/third_pass.rst, runs/compare_views.rst) |
 | Four-state run, no control output unknown after reset | every control output | passes | fourstate, in CI |
 | Scan shift through every chain | eight chains | eight chains of 1,984 flops pass after the ECO stage | scan-shift on 6_final of lanes6_eco |
-| Flat column timing, pass-through and ports | setup and hold, both modes, SS and FF | passes all four runs on the third pass before its ECO (pass-through hold +24.6 ps at FF; column inputs +51.3 ps setup at SS, +10.2 ps hold at FF). Nets that cross a copy's edge are timed without part of their wire (runs/third_pass.rst), so the figures at the edges are not exact; the -19.2 ps hold that it noted inside a copy is traced to that | flat-timing on the third pass and its column (runs/third_pass.rst) |
+| Flat column timing, pass-through and ports | setup and hold, both modes, SS and FF | on the ECO database under its column: three of four runs pass; func at FF misses hold by 1.7 ps at the column input pt_in_data[113] (listed). Nets that cross a copy's edge are timed without part of their wire, so figures at the edges are not exact (runs/third_pass.rst) | flat-timing on 6_final of lanes6_eco and its column |
 
-Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 42 minutes in a dry run of b8496e1 with an empty HOME and no other environment (`env -i`): 8 passed, 1 open (check_floorplan.srams, listed) and 1 failed, the early step, whose column synthesis needed FLOW_HOME from the environment; db43513 passes it from make, and the step then passed alone. Earlier dry runs took 67 minutes (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
+Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 46 minutes in a dry run of 0e9b312 with an empty HOME and no other environment (`env -i`): 9 passed, 0 failed, 1 open (check_floorplan.srams, listed); the commits after it change eco.tcl, which CI does not run, signoff/pending and the records. Earlier dry runs took 50 minutes (8995b1d), 67 (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
 
 ## Layout of the repository
 
