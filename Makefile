@@ -118,22 +118,26 @@ compare-view-%:
 		RUN_SCRIPT=$(BLOCK_ROOT)/scripts/compare_views.tcl RUN_LOG_NAME_STEM=9_compare_views_$*
 
 # The comparison must reject a slow view with an edited setup value and an
-# arc of a type that it does not read.
+# arc of a type that it does not read, and a column SDC whose late cell
+# derate is not the one that the views assume.
 VIEW_NEGATIVE = $(BLOCK_ROOT)/build/compare_views_negative
 
 compare-views-negative:
 	@mkdir -p $(VIEW_NEGATIVE)
 	$(PYTHON) tests/cases/view_edited_arc.py $(VIEW_DIR)/bergamot_rdo_ss.lib $(VIEW_NEGATIVE)/bergamot_rdo_ss.lib
+	sed 's/^set_timing_derate -late 1.05 -cell_delay$$/set_timing_derate -late 1.03 -cell_delay/' constraints/rdo_column.sdc > $(VIEW_NEGATIVE)/rdo_column.sdc
 	@if $(VIEW_SESSION) CORNER=WC VIEW_CORNER=slow VIEW_FILE=$(VIEW_NEGATIVE)/bergamot_rdo_ss.lib \
+		VIEW_COLUMN_SDC=$(VIEW_NEGATIVE)/rdo_column.sdc \
 		RUN_SCRIPT=$(BLOCK_ROOT)/scripts/compare_views.tcl RUN_LOG_NAME_STEM=9_compare_views_negative \
 		> $(VIEW_NEGATIVE)/run.out 2>&1; then \
 		echo "compare-views-negative: the edited arcs were not detected"; exit 1; \
 	fi
 	@grep -E '^FAIL (parse|setup: in_valid rise)' $(VIEW_NEGATIVE)/run.out || true
 	@grep -q '^FAIL setup: in_valid rise_constraint: view 999.00 ps' $(VIEW_NEGATIVE)/run.out && \
-		grep -q "^FAIL parse: scan_en: timing type 'removal_rising' is not compared" $(VIEW_NEGATIVE)/run.out || \
+		grep -q "^FAIL parse: scan_en: timing type 'removal_rising' is not compared" $(VIEW_NEGATIVE)/run.out && \
+		grep -q "^FAIL parse: rdo_column.sdc does not derate every cell late by 1.05" $(VIEW_NEGATIVE)/run.out || \
 		{ echo "compare-views-negative: the check failed for another reason"; tail -20 $(VIEW_NEGATIVE)/run.out; exit 1; }
-	@echo "compare-views-negative: edited value and unread arc detected"
+	@echo "compare-views-negative: edited value, unread arc and column derate detected"
 
 # SIGN-OFF
 # Every level from the sources to GDS, the ECO included, then the sign-off

@@ -74,10 +74,11 @@ The views themselves therefore need derates folded in and a separate early delay
 Negative case
 -------------
 
-``make compare-views-negative`` copies the slow view through ``tests/cases/view_edited_arc.py``, which sets the rising setup of ``in_valid`` to 999 ps and gives the hold arc of ``scan_en`` the timing type ``removal_rising``. The comparison must report both::
+``make compare-views-negative`` copies the slow view through ``tests/cases/view_edited_arc.py``, which sets the rising setup of ``in_valid`` to 999 ps and gives the hold arc of ``scan_en`` the timing type ``removal_rising``, and gives the comparison a copy of rdo_column.sdc whose late cell derate reads 1.03. The comparison must report all three (the derate since the calibrated views)::
 
    FAIL parse: scan_en: timing type 'removal_rising' is not compared
    FAIL setup: in_valid rise_constraint: view 999.00 ps, block -120.22 ps, off 1119.22 ps
-   compare-views-negative: edited value and unread arc detected
+   FAIL parse: rdo_column.sdc does not derate every cell late by 1.05, as the views assume
+   compare-views-negative: edited value, unread arc and column derate detected
 
 Run times: about 1 minute to write a view and 10 minutes to compare one corner at 130,000 cells.

@@ -133,23 +133,8 @@ proc read_template {body} {
 }
 
 # LINEAR INTERPOLATION
-# Outside the index the end segments are extended, as STA does.
-proc interpolate {index values point} {
-    set count [llength $index]
-    if {$count == 1} {
-        return [lindex $values 0]
-    }
-    set low 0
-    while {$low < $count - 2 && $point > [lindex $index [expr {$low + 1}]]} {
-        incr low
-    }
-    set x0 [lindex $index $low]
-    set x1 [lindex $index [expr {$low + 1}]]
-    set y0 [lindex $values $low]
-    set y1 [lindex $values [expr {$low + 1}]]
-    return [expr {$y0 + ($y1 - $y0) * ($point - $x0) / ($x1 - $x0)}]
-}
-
+# view_linear (scripts/view_sta.tcl): outside the index the end segments
+# are extended, as STA does.
 proc evaluate {table point} {
     lassign $table variables indices rows
     if {[llength $variables] == 0} {
@@ -157,14 +142,14 @@ proc evaluate {table point} {
     }
     set first [dict get $point [lindex $variables 0]]
     if {[llength $variables] == 1} {
-        return [interpolate [lindex $indices 0] [lindex $rows 0] $first]
+        return [view_linear [lindex $indices 0] [lindex $rows 0] $first]
     }
     set second [dict get $point [lindex $variables 1]]
     set column {}
     foreach row $rows {
-        lappend column [interpolate [lindex $indices 1] $row $second]
+        lappend column [view_linear [lindex $indices 1] $row $second]
     }
-    return [interpolate [lindex $indices 0] $column $first]
+    return [view_linear [lindex $indices 0] $column $first]
 }
 
 # VIEW
@@ -272,7 +257,8 @@ source [file join [file dirname [info script]] view_sta.tcl]
 
 # TOP DERATES
 # The column must derate cells by the factors that the views assume.
-set column_sdc [file join [file dirname [info script]] .. constraints rdo_column.sdc]
+set column_sdc [expr {[info exists ::env(VIEW_COLUMN_SDC)] && $::env(VIEW_COLUMN_SDC) ne "" ?
+    $::env(VIEW_COLUMN_SDC) : [file join [file dirname [info script]] .. constraints rdo_column.sdc]}]
 set handle [open $column_sdc]
 set column_text [read $handle]
 close $handle
