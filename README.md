@@ -45,7 +45,7 @@ Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 4
 | `tb/` | the block and column benches and the bench models of the SRAMs and the clock gate |
 | `constraints/` | SDC of the block and the column, both modes |
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks: floorplan, pins, power grid, scan, placement, clock tree |
-| `scripts/` | own checks: floorplan and scan settings, SLVT share, outline; the CI steps |
+| `scripts/` | own checks: floorplan and scan settings, SLVT share, outline, clock tree, scan shift, views against STA, twin pins, flat timing; the view calibration; the CI steps |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `runs/` | run table, run records, the layout picture |
 
@@ -65,9 +65,9 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 | `make fourstate` | the four-state Icarus run of the RTL after reset (`fourstate-negative` skips the reset and must fail) |
 | `make dct-assert-negative` | the DCT path's part-overlap assertion in Icarus: must fire where two 8x8 parts are forced in a row, and stay quiet without them |
 | `make scan-shift SCAN_DB=...` | traces and shifts every scan chain of a database's gate netlist, 6_final.odb by default (`scan-shift-negative` crosses two chains and must fail) |
-| `make block-views BLOCK_VIEW_RESULTS=...` | the block's LEF abstract, netlist and Liberty views at slow, typical and fast, one openroad session a corner, in `build/views` |
-| `make compare-views VIEW_DB=...` | every arc of the three views against the block's own STA, within 5 ps (`compare-views-negative` edits two arcs and must fail) |
-| `make cts`, `make route`, `make finish`, `make eco` | the block's clock tree, routing, final stage and the ECO stage on the routed database |
+| `make block-views BLOCK_VIEW_RESULTS=...` | the block's LEF abstract, netlist and Liberty views at slow, typical and fast, one openroad session a corner, in `build/views`; each view is calibrated to the block's STA (scripts/view_sta.tcl) |
+| `make compare-views VIEW_DB=...` | every arc of the three views against the block's own STA, within 5 ps, read as a top derates it (`compare-views-negative` edits two arcs and the column's derate and must fail) |
+| `make cts`, `make route`, `make finish`, `make eco`, `make eco2` | the block's clock tree, routing, final stage, the ECO stage on the routed database, and a second ECO round on the first round's database |
 | `make clock-tree CLOCK_STAGE=...` | insertion delay and skew of the block's tree at SS (`clock-tree-negative` slows one leaf and must fail) |
 | `make column-final`, `make flat-timing`, `make check-twins` | the column's flow, flat timing across the three copies, the twin-pin check |
 | `make signoff` | every level from a clean checkout to GDS, the ECO included, then the sign-off command and the own scripts (hours) |
