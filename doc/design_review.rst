@@ -30,7 +30,7 @@ The plan was reviewed before design work by readers who had only the requirement
    * - R4
      - The column has no registers, so port delays counted from its ``clk`` port put the copies' whole insertion delay on its outputs, and ``u_plane2``'s south outputs fail with no logic in the path.
      - high
-     - The column's port delays count from the copies' mean register arrival, stated as the source latency of a virtual clock with its reason.
+     - The column's port delays count from the copies' mean register arrival, stated as the source latency of a virtual clock with its reason; in the flow, which loads two corners at once, from a copy's clk pin plus each corner's insertion once the tree is built.
      - signoff run of ``rdo_column`` in both modes, flat timing of the column in sta
    * - R5
      - Choosing ``LANES`` by cell count alone can pick 4 lanes (18.4 cycles per candidate at a 15% both-path share) or 7 to 8 lanes (a four-deep lane chain not timed). At 7 lanes a per-cycle grant gives 20 cycles where the requirement says 19.

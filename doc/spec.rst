@@ -310,4 +310,4 @@ Budgets
      - exactly 1 cycle per copy
      - bench assertion
 
-Port budgets count from the mean clock arrival at the registers, so an abutting copy takes the other half of the cycle. The column has no registers of its own. Its port delays count from the copies' mean register arrival, which its SDC states as the source latency of a virtual clock.
+Port budgets count from the mean clock arrival at the registers, so an abutting copy takes the other half of the cycle. The column has no registers of its own. Its port delays count from the copies' mean register arrival, which its SDC states as the source latency of a virtual clock. Sign-off loads one corner a session and takes that corner's arrival. The flow loads the slow and the fast corner together, so once its tree is built it counts the port delays from a copy's clk pin instead, which each corner times with its own delays, plus the copies' insertion at the slow corner for the latest times and at the fast corner for the earliest. The copies' Liberty views are calibrated to the block's own STA, derates included, and a top derates their clock-to-output arcs as it does every cell.
