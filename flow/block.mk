@@ -107,7 +107,7 @@ ECO_VARIANT = $(BLOCK_VARIANT)_eco
 ECO_RESULTS = $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(ECO_VARIANT)
 ECO2_VARIANT = $(BLOCK_VARIANT)_eco2
 ECO2_RESULTS = $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(ECO2_VARIANT)
-ECO_SCRIPTS = $(addprefix $(BLOCK_ROOT)/flow/bergamot_rdo/,eco_extract.tcl eco.tcl eco_vt.tcl)
+ECO_SCRIPTS = $(addprefix $(BLOCK_ROOT)/flow/bergamot_rdo/,eco_extract.tcl eco.tcl eco_wires.tcl eco_vt.tcl)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(BLOCK_ROOT)/flow/bergamot_rdo/config.mk \
 	WORK_HOME=$(BLOCK_WORK) FLOW_VARIANT=$(1) NUM_CORES=$(BLOCK_CORES) \

@@ -30,6 +30,8 @@ if {![file exists $spef]} {
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
+source [file join $::env(BLOCK_FLOW_DIR) eco_wires.tcl]
+eco_wires::calibrate $block $spef 50
 namespace eval eco {}
 # A cell and its output net under names that the database does not hold
 # yet: a second round runs on a database that has the first round's
@@ -80,6 +82,14 @@ set pins_before {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     dict set pins_before [$net getName] [eco::net_pins $net]
+}
+# Nets made from here on get estimated wires (eco_wires.tcl) before each
+# repair that follows.
+set ::eco::known_nets $pins_before
+proc eco::estimate_new_wires {stage} {
+    set nets [eco_wires::new_nets [ord::get_db_block] $::eco::known_nets]
+    eco_wires::annotate $nets $::env(RESULTS_DIR) {slow fast}
+    eco::report "$stage, new nets with estimated wires"
 }
 
 # Fillers leave room for the new buffers.
@@ -218,10 +228,12 @@ eco::report "after the clock leaves"
 # extracted wires put over the slew limit: 84 pins over 320 ps at SS, on
 # nets of 41 to 120 loads spread over up to 28 x 56 um (worst 421 ps, 54
 # loads of a BUFx5 over 24 x 34 um). A signal net whose loads see more than
-# 280 ps at either corner (40 ps under the limit, for the new wires) has
-# its loads split by location into groups of at most 12, each behind a
-# BUFx4f at the group's centre, fed from the net.
-set slew_split_ps 280.0
+# the threshold below at either corner has its loads split by location into groups of at most 12, each behind a
+# BUFx4f at the group's centre, fed from the net. On the third pass the
+# threshold was 280 ps, and u_rate_est/net34304, under it before the ECO,
+# read 385.4 ps once routed again: the threshold is now the flow's slew
+# margin, a fifth under the limit.
+set slew_split_ps 256.0
 set slew_group_size 12
 set slew_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 proc eco::groups_of {iterms size} {
@@ -288,10 +300,22 @@ global_connect
 eco::report "after splitting long loaded nets"
 
 # REPAIR
-repair_design -verbose
-eco::report "after repair_design"
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -verbose
-eco::report "after setup repair"
+# With the flow's margins. Each repair is followed by estimated wires on
+# the nets that it made, and the setup repair runs until the estimate
+# passes or three rounds have run. The setup margin (ECO_SETUP_MARGIN,
+# default 10 ps) is kept for what the estimate misses: the wires of the
+# routed nets beside changed cells, which are routed again too.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+eco::estimate_new_wires "after splitting long loaded nets"
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+eco::estimate_new_wires "after repair_design"
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+eco::estimate_new_wires "after the second repair_design"
+for {set round 1} {$round <= 3} {incr round} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -verbose
+    eco::estimate_new_wires "after setup repair $round"
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0} break
+}
 
 # USEFUL SKEW
 # On the routed block of the second pass every failing setup endpoint had
@@ -358,11 +382,11 @@ foreach {net_name iterms} $groups {
 }
 puts "eco: skew: $skew_buffers buffers"
 global_connect
-eco::report "after useful skew"
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-eco::report "after the second setup repair"
+eco::estimate_new_wires "after useful skew"
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+eco::estimate_new_wires "after the second setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-eco::report "after hold repair"
+eco::estimate_new_wires "after hold repair"
 
 # LEGALIZATION
 # Every cell that repair left alone is locked, so the legalizer moves only

@@ -71,5 +71,10 @@ export PRE_CTS_TCL = $(COLUMN_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(COLUMN_FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
+# GLOBAL ROUTE
+# No signal wire on M7 along the west and east edges (V6 spacing at the
+# M6 pins, see the hook).
+export PRE_GLOBAL_ROUTE_TCL = $(COLUMN_FLOW_DIR)/pre_global_route.tcl
+
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(COLUMN_FLOW_DIR)/pre_final_report.tcl
