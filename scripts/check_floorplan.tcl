@@ -206,6 +206,7 @@ set gap_lo [lindex [rdo::box_of $south_high] 3]
 set gap_hi [lindex [rdo::box_of $north_high] 1]
 set problems {}
 set shapes {}
+set strap_cache {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -253,7 +254,12 @@ foreach bterm [$block getBTerms] {
         lappend problems "$name is off the $layer track grid"
     }
     set reach [expr {[$tech_layer getWidth] / 2 + [$tech_layer getSpacing]}]
-    foreach span [rdo::strap_spans $layer $axis] {
+    # The straps of a layer are collected once: rdo::strap_spans walks every
+    # net of the block, and for each pin it took most of the check's time.
+    if {![dict exists $strap_cache "$layer $axis"]} {
+        dict set strap_cache "$layer $axis" [rdo::strap_spans $layer $axis]
+    }
+    foreach span [dict get $strap_cache "$layer $axis"] {
         if {$center + $reach > [lindex $span 0] && $center - $reach < [lindex $span 1]} {
             lappend problems "$name touches a supply strap on $layer"
             break

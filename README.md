@@ -33,7 +33,7 @@ The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: 
 | Scan shift through every chain | eight chains | eight chains of 1,984 flops pass after the ECO stage | scan-shift on 6_final of lanes6_eco |
 | Flat column timing, pass-through and ports | setup and hold, both modes, SS and FF | on the ECO database under its column: three of four runs pass; func at FF misses hold by 1.7 ps at the column input pt_in_data[113] (listed). Nets that cross a copy's edge are timed without part of their wire, so figures at the edges are not exact (runs/third_pass.rst) | flat-timing on 6_final of lanes6_eco and its column |
 
-Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 46 minutes in a dry run of 0e9b312 with an empty HOME and no other environment (`env -i`): 9 passed, 0 failed, 1 open (check_floorplan.srams, listed); the commits after it change eco.tcl, which CI does not run, signoff/pending and the records. Earlier dry runs took 50 minutes (8995b1d), 67 (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
+Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 42 minutes in a dry run of 89fae60 on a new machine with an empty HOME and no other environment (`env -i`): 9 passed, 0 failed, 1 open (check_floorplan.srams, listed); the commits after it change the ECO stage and the column's global-route hook, which CI does not run, and the records. Earlier dry runs took 46 minutes (0e9b312), 50 (8995b1d), 67 (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
 
 ## Layout of the repository
 
