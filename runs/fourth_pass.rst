@@ -1,0 +1,37 @@
+Fourth pass
+===========
+
+The fourth pass rebuilds the block from synthesis of the same RTL (fc9a669) on a new machine, whose cache held no build, on 12 threads, and runs the ECO stage with estimated wires on the nets that it makes. Slack figures rest on the SRAMs' typical-only views and are estimates.
+
+Rebuild
+-------
+
+``make eco BLOCK_CORES=12`` from an empty build folder. Synthesis gave 18,554.07 um2, as on the third pass, and the stages up to the tree repeated the third pass's figures exactly (setup -41.6 ps and hold +9.6 ps after the tree, 2,115 hold buffers, 44 gate delay buffers): the block's flow scripts are unchanged before the ECO stage, and the runs repeat at a fixed thread count.
+
+.. STAGES
+
+Where the clock's insertion goes
+--------------------------------
+
+The tree of this pass is the third pass's, whose routed insertion (379.2 ps at SS on its ECO database) misses the 350 ps target. On this pass's 4_cts database, with placement parasitics at SS (an estimate), the 15,876 register clock pins arrive at 362.4 ps on average and at 406.2 ps at the latest (u_config/g_word[14].entries[33], behind its word's clock gate). A setup path into that register (report_checks with the clock expanded) shows both trees from the pin:
+
+- the register tree: the clk port net (23.5 fF from the west pin at x = 0 to buffers at x = 40 and x = 122 um) reaches the first buffer at 52.3 ps behind the SDC's driving cell; then delaybuf_14_clk, delaybuf_15_clk and clkbuf_regs_0_clk (94 ps together) before the register tree's own root, clkbuf_0_clk_regs, and six more levels to the leaf at 352.3 ps;
+- the gated tree: clkbuf_0_clk, clkbuf_1_1_0_clk, delaybuf_5_clk, delaybuf_4_clk, the leaf, post_cts.tcl's gate delay buffer, the clock gate and two levels behind it.
+
+So about 94 ps of the register tree's insertion are the tree builder's balancing buffers, which put the ungated registers level with the gated branches, and the gated branches carry delay buffers of their own. A tree with fewer levels behind each gate (or the gates nearer the root) would let the balancing buffers go; this needs a new tree, so it waits for the next pass from the tree on, and the two clock-tree rows stay listed.
+
+ECO stage with estimated wires
+------------------------------
+
+On the third pass the ECO's repair before routing read setup 0.0 ps, and the extracted route -110.2 ps: every net that the session made (the slew splits, the repair's buffers) was timed with no wire at all, since the session reads the routed nets from their SPEF and the resizer then has no estimate of its own (EST-0027). eco.tcl now sources eco_wires.tcl, which gives each such net an RC tree along the rectilinear minimum spanning tree of its pins, with the platform's signal-wire resistance and capacitance per um, scaled by the median ratio of extracted capacitance to spanning-tree capacitance on every fiftieth routed net, and reads those trees as a partial SPEF for both corners before each repair. A test on the routed gcd design of the flow's examples showed that a partial SPEF read after the full one annotates the new net and leaves the others as read, and a test on the block's synthesized database that the escaped hierarchical names resolve (every annotated driver annotated, no load pin left over).
+
+Further changes in the same stage: repair_design takes the flow's 20% slew and capacitance margins and runs twice, with the estimate between; the setup repair keeps a 10 ps margin (ECO_SETUP_MARGIN) and runs up to three rounds until the estimate passes; the slew split starts at 256 ps (the flow's margin) in place of 280 ps, since u_rate_est/net34304 read under 280 ps before the third pass's ECO and 385.4 ps after it.
+
+.. ECO
+
+Column: no M7 at the west and east edges
+----------------------------------------
+
+The column's sign-off on the ECO views of the third pass found three V6.S.1-2-3 markers at west-edge M6 input pins: the router had taken each net from its M6 pin up to M7 and back, 0.2 um inside the die, with two VIA67 cuts 36 nm apart. No signal pin of the west or east edge is on M7, so flow/rdo_column/pre_global_route.tcl now blocks M7 for signals within 1 um of both edges (and fails if a signal pin on M7 lies there).
+
+A development run of the column on interim views written from this pass's 4_cts database (``make block-views BLOCK_VIEW_STAGE=4_cts.odb``, then ``make column-final COLUMN_CORES=3``; its first try on 3_place views, whose clock arrives at 0 ps, stopped in hold repair with RSZ-0060 after 1,760 buffers) routed with no overflow in global routing and ended detailed routing clean after 21 iterations. Its routed DEF, read by a short script outside the repository, holds 662 signal VIA67 cuts, none within 1 um of the west or east edge (36 within 12 um, which shows that the script finds them). That run has no block GDS, so sign-off's drc has not read it; the column's sign-off on the views of this pass's ECO database will.
