@@ -297,5 +297,15 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 329 after iteration 0, 0 after iteration 23
      - 
      - 
+   * - rdo_column development run on interim views of the fourth pass's 4_cts, with no signal M7 along the west and east edges (fourth_pass.rst)
+     - 6ffd85e
+     - detailed route (no block GDS, no sign-off)
+     - -7.1 after the tree, on the interim views
+     - 
+     - +3.2 after the tree (1,608 hold buffers)
+     - 0
+     - 0 after iteration 21; no signal VIA67 within 1 um of the west or east edge
+     - 
+     - 
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.
