@@ -31,6 +31,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 source [file join $::env(BLOCK_FLOW_DIR) eco_wires.tcl]
+# Each later read of the SPEF with the new nets' trees names pins that the
+# session moved to new nets, which the reader skips with STA-1651, one line
+# a pin: expected, and not printed.
+suppress_message STA 1651
 eco_wires::calibrate $block $spef 50
 namespace eval eco {}
 # A cell and its output net under names that the database does not hold
@@ -88,7 +92,7 @@ foreach net [$block getNets] {
 set ::eco::known_nets $pins_before
 proc eco::estimate_new_wires {stage} {
     set nets [eco_wires::new_nets [ord::get_db_block] $::eco::known_nets]
-    eco_wires::annotate $nets $::env(RESULTS_DIR) {slow fast}
+    eco_wires::annotate $nets $::env(RESULTS_DIR) {slow fast} [file join $::env(RESULTS_DIR) eco_before.spef]
     eco::report "$stage, new nets with estimated wires"
 }
 

@@ -4,8 +4,8 @@
 # yet, and OpenSTA times it with no wire at all (EST-0027): on the third
 # pass, repair before routing read setup 0.0 ps and the extracted route
 # -110.2 ps. These procedures give each such net an estimated RC tree and
-# read it as a partial SPEF for every corner, so that the next repair sees
-# it. The tree runs along the rectilinear minimum spanning tree of the net's
+# read it with the routed nets' SPEF for every corner, so that the next
+# repair sees it. The tree runs along the rectilinear minimum spanning tree of the net's
 # pins, with the platform's resistance and capacitance per um of a signal
 # wire (setRC.tcl), scaled by the ratio of extracted capacitance to spanning
 # tree length that a sample of the routed nets reads.
@@ -128,9 +128,13 @@ proc eco_wires::calibrate {block spef sample} {
     return $scale
 }
 
-# Every net in NETS (dbNet objects) gets its RC tree, written to one partial
-# SPEF and read for each corner.
-proc eco_wires::annotate {nets dir corners} {
+# Every net in NETS (dbNet objects) gets its RC tree. With several corners
+# defined, read_spef replaces every parasitic of the corner that it reads
+# (the first ECO run of the fourth pass read a partial SPEF alone, and every
+# routed net lost its wire: setup +48.7 ps, hold -32.7 ps). So the trees are
+# appended to a copy of the routed design's SPEF (BASE, in pF and ohm), and
+# that whole file is read for each corner.
+proc eco_wires::annotate {nets dir corners base} {
     variable r_per_um
     variable c_per_um
     variable scale
@@ -150,8 +154,9 @@ proc eco_wires::annotate {nets dir corners} {
             set half [expr {$c_per_um * $um / 2.0}]
             lset caps $i [expr {[lindex $caps $i] + $half}]
             lset caps $j [expr {[lindex $caps $j] + $half}]
-            lappend resistors [list $i $j [expr {$r_per_um * $um}]]
+            lappend resistors [list $i $j [expr {1000.0 * $r_per_um * $um}]]
         }
+        set caps [lmap cap $caps {expr {$cap / 1000.0}}]
         set total [tcl::mathop::+ {*}$caps]
         append body "*D_NET [eco_wires::escape [$net getName]] [format %.6g $total]\n*CONN\n"
         foreach pin $pins {
@@ -175,12 +180,18 @@ proc eco_wires::annotate {nets dir corners} {
     if {!$count} {
         return 0
     }
-    set block [ord::get_db_block]
-    set file [file join $dir "eco_new_nets_[incr file_index].spef"]
-    set handle [open $file w]
-    puts $handle "*SPEF \"ieee 1481-1999\"\n*DESIGN \"[$block getName]\"\n*DATE \"\"\n*VENDOR \"bergamot_rdo\"\n*PROGRAM \"eco_wires.tcl\"\n*VERSION \"1\"\n*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[ \]\n*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 KOHM\n*L_UNIT 1 HENRY\n"
-    puts -nonewline $handle $body
+    set handle [open $base]
+    set header [read $handle 2000]
     close $handle
+    if {![regexp {\*C_UNIT 1 PF} $header] || ![regexp {\*R_UNIT 1 OHM} $header]} {
+        error "eco_wires: $base is not in pF and ohm"
+    }
+    set part [file join $dir "eco_new_nets_[incr file_index].spef"]
+    set handle [open $part w]
+    puts -nonewline $handle "\n$body"
+    close $handle
+    set file [file join $dir eco_with_new_nets.spef]
+    exec cat $base $part > $file
     foreach corner $corners {
         read_spef -corner $corner $file
     }
