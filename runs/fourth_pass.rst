@@ -25,9 +25,61 @@ ECO stage with estimated wires
 
 On the third pass the ECO's repair before routing read setup 0.0 ps, and the extracted route -110.2 ps: every net that the session made (the slew splits, the repair's buffers) was timed with no wire at all, since the session reads the routed nets from their SPEF and the resizer then has no estimate of its own (EST-0027). eco.tcl now sources eco_wires.tcl, which gives each such net an RC tree along the rectilinear minimum spanning tree of its pins, with the platform's signal-wire resistance and capacitance per um, scaled by the median ratio of extracted capacitance to spanning-tree capacitance on every fiftieth routed net, and reads those trees as a partial SPEF for both corners before each repair. A test on the routed gcd design of the flow's examples showed that a partial SPEF read after the full one annotates the new net and leaves the others as read, and a test on the block's synthesized database that the escaped hierarchical names resolve (every annotated driver annotated, no load pin left over).
 
+The first ECO run of this pass read the trees as a partial SPEF alone, once for each corner. With several corners defined, read_spef replaces every parasitic of the corner that it reads (a test on the gcd design with two corners: 13 unannotated drivers before, 444 after), so every routed net lost its wire: setup read +48.7 ps and hold -32.7 ps, and hold repair added about 1,000 buffers against those figures. The run was stopped in its first routing iteration. The trees are now appended to a copy of the routed SPEF, and the whole file is read for each corner; the gcd test then kept every routed net annotated and annotated the new net (0.36 fF). Pins that the session moved to a new net stay in their old net's routed network; the reader skips them (STA-1651), and the old net keeps its whole routed wire until it is routed again, which is pessimistic for the nets that were split.
+
 Further changes in the same stage: repair_design takes the flow's 20% slew and capacitance margins and runs twice, with the estimate between; the setup repair keeps a 10 ps margin (ECO_SETUP_MARGIN) and runs up to three rounds until the estimate passes; the slew split starts at 256 ps (the flow's margin) in place of 280 ps, since u_rate_est/net34304 read under 280 ps before the third pass's ECO and 385.4 ps after it.
 
-.. ECO
+ECO run
+~~~~~~~
+
+``make eco BLOCK_CORES=12`` on 6_final of lanes6 of this pass (eco.tcl of 324fb3d). The calibration read 915 routed nets: extracted capacitance 0.93 times the spanning tree's (quartiles 0.83 and 1.04).
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup (ps)
+     - TNS (ns)
+     - Hold (ps)
+   * - reading the routed block
+     - -58.6
+     - -1.499
+     - -0.6
+   * - splitting 180 nets over 256 ps (679 buffers), new nets with no wire
+     - -37.3
+     - -1.089
+     - -0.6
+   * - the same, new nets with estimated wires
+     - -39.2
+     - -1.121
+     - -0.6
+   * - repair_design twice (nothing changed)
+     - -39.2
+     - -1.121
+     - -0.6
+   * - setup repair, rounds 1, 2 and 3 (10 ps margin)
+     - -20.4, -19.0, -20.3
+     - -0.099, -0.089, -0.095
+     - -0.6
+   * - useful skew: none, the five worst registers' clocks arrive at 319 to 323 ps, over the rule's 315 ps
+     - -20.3
+     - -0.095
+     - -0.6
+   * - second setup repair
+     - -19.0
+     - -0.089
+     - -0.6
+   * - hold repair (345 buffers)
+     - -19.0
+     - -0.089
+     - +10.0
+
+With the new nets timed on estimated wires, repair no longer reads the block as met before routing: the same five registers as in the third pass's sign-off (u_decide/entry_dct_lower[0..3][2] and copy_dct[1]) stay 17 to 20 ps short. 1,317 cells changed; with the 10,940 cells within 0.3 um of them, 21,836 nets lost their wires for the router.
+
+The path that is left
+~~~~~~~~~~~~~~~~~~~~~
+
+Those registers are written from g_update in rtl/rdo_decide.sv: a registered one-hot select (update_hot, from u_select) reads one of eight 31-bit entry costs by AND-OR, the cost is added to the distortion or to the rate product's sum and carry vectors, and update_lower is the sign of a 33-bit sum (base, addend, second, the inverted other cost, the carry bits and the path bit) that compares the new cost with the other path's. entry_dct_lower takes that sign in the same cycle, and so does copy_dct when the update is the head's (update_dct in g_copy, a bypass of the entry). The repairs and the SLVT step shorten the cells of this path but cannot take levels out of it: the mux, the three-operand add and the 33-bit carry to the sign are in series in one cycle. Taking the compare into a cycle of its own is an RTL change, which must also move the head's bypass and needs the bench to show that no reader of entry_dct_lower or copy_dct sees it a cycle late; it has not been made.
 
 Column: no M7 at the west and east edges
 ----------------------------------------
