@@ -307,5 +307,15 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 0 after iteration 21; no signal VIA67 within 1 um of the west or east edge
      - 
      - 
+   * - lanes6 and lanes6_eco, fourth pass, rebuilt on a new machine; ECO with estimated wires on new nets (fourth_pass.rst)
+     - 324fb3d (eco.tcl, eco_wires.tcl)
+     - 6_final of lanes6 (as the third pass); ECO routed and SLVT step done, final report and GDS not reached
+     - -19.0 before routing (estimated wires); -86.2 on the rerouted wires, -26.6 after the SLVT step
+     - -0.089; -2.441; -0.182
+     - +4.7
+     - 0
+     - 38,354 after iteration 0, 0 after iteration 8 (21,836 nets rerouted)
+     - 1,317 cells changed, 418 to SLVT
+     - 
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.

@@ -87,3 +87,13 @@ Column: no M7 at the west and east edges
 The column's sign-off on the ECO views of the third pass found three V6.S.1-2-3 markers at west-edge M6 input pins: the router had taken each net from its M6 pin up to M7 and back, 0.2 um inside the die, with two VIA67 cuts 36 nm apart. No signal pin of the west or east edge is on M7, so flow/rdo_column/pre_global_route.tcl now blocks M7 for signals within 1 um of both edges (and fails if a signal pin on M7 lies there).
 
 A development run of the column on interim views written from this pass's 4_cts database (``make block-views BLOCK_VIEW_STAGE=4_cts.odb``, then ``make column-final COLUMN_CORES=3``; its first try on 3_place views, whose clock arrives at 0 ps, stopped in hold repair with RSZ-0060 after 1,760 buffers) routed with no overflow in global routing and ended detailed routing clean after 21 iterations. Its routed DEF, read by a short script outside the repository, holds 662 signal VIA67 cuts, none within 1 um of the west or east edge (36 within 12 um, which shows that the script finds them). That run has no block GDS, so sign-off's drc has not read it; the column's sign-off on the views of this pass's ECO database will.
+
+After routing
+~~~~~~~~~~~~~
+
+Detailed routing of the 21,836 nets ended clean: markers 38,354 after iteration 0, then 5,080, 3,384, 228, 39, 10, 9, 9 and 0 (about 1 h 50 min on 12 threads; the session held up to 62 GB with swap in use, against 47.3 GB on the third pass, since it kept two corners of the routed design's parasitics). No antenna violation.
+
+On the extracted wires setup read -86.2 ps at SS (TNS -2.441 ns), hold +6.2 ps, and 23 pins of u_rate_est over the 320 ps slew limit (worst 427.8 ps at u_rate_est/_31634_/B1; among them u_rate_est/_32514_/A2, the worst pin of the third pass's net34304). The SLVT step (eco_vt.tcl) moved 418 cells in four rounds and ended at -26.6 ps (TNS -0.182 ns), hold +4.7 ps: about what the third pass's ECO gave (-27.4 ps, TNS -0.131 ns, +5.5 ps, 21 slew pins), so the estimated wires did not remove the loss in routing. Before routing the estimate read -19.0 ps; the routed figure is 67 ps worse. The loss therefore lies mostly in the wires of nets that the stage routed again but did not change (about 20,000 neighbour nets, whose routed SPEF values were used before routing), or in the split nets, not in the new nets alone; which of these has not been traced. The slew pins are again the loads behind the fanout buffers of u_rate_est.
+
+The stage's final report and GDS (``make do-6_report do-gds`` of the variant lanes6_eco) were still running when this work ended, so this pass has no 6_final of lanes6_eco and no sign-off; its 6_1_fill.odb was written. The sign-off record stays that of the third pass.
+

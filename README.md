@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The RTL has been taken three times to GDS. The third pass (runs/third_pass.rst) rebuilt the block from synthesis of fc9a669 and routed it clean; its ECO stage then routed 11,829 changed and neighbouring nets again without a marker. Sign-off of the ECO database (6_final of lanes6_eco) is open on two listed items and passes the other 26: setup -27.4 ps on 5 endpoints of one path in the decision unit (before the ECO -58.6 ps on 89) and 21 slew pins on one net (before 124); hold passes at every corner (+5.5 ps at FF), power 73.70 mW, with routing, drc, lvs, equivalence and gate simulation passing. The column's flow reaches GDS on the calibrated views of that database; its sign-off passes every timing item (setup +11.2 ps, hold +35.8 ps) and 24 checks, and is open on three V6 spacing markers at west-edge pins, on the abutted pass-through nets that its parasitics check cannot read, and on the block's open sign-off. The Liberty views are now calibrated to the block's STA and match it within 0.00 ps at SS, TT and FF but for the earliest clock-to-output, which a view cannot hold. Every miss stands in `signoff/pending` with its figure; runs/signoff.csv holds the recorded sign-off figures.
+**Status: not signed off.** The RTL, reference model and benches of the block and the column pass in sign-off, with coverage and mutants, and CI runs the block's flow through global placement. The RTL has been taken three times to GDS. The third pass (runs/third_pass.rst) rebuilt the block from synthesis of fc9a669 and routed it clean; its ECO stage then routed 11,829 changed and neighbouring nets again without a marker. Sign-off of the ECO database (6_final of lanes6_eco) is open on two listed items and passes the other 26: setup -27.4 ps on 5 endpoints of one path in the decision unit (before the ECO -58.6 ps on 89) and 21 slew pins on one net (before 124); hold passes at every corner (+5.5 ps at FF), power 73.70 mW, with routing, drc, lvs, equivalence and gate simulation passing. The column's flow reaches GDS on the calibrated views of that database; its sign-off passes every timing item (setup +11.2 ps, hold +35.8 ps) and 24 checks, and is open on three V6 spacing markers at west-edge pins, on the abutted pass-through nets that its parasitics check cannot read, and on the block's open sign-off. The Liberty views are now calibrated to the block's STA and match it within 0.00 ps at SS, TT and FF but for the earliest clock-to-output, which a view cannot hold. A fourth pass (runs/fourth_pass.rst), rebuilt from synthesis on a new machine, repeats the third pass exactly through routing; its ECO stage now times the nets that it makes on estimated wires, and reads -19.0 ps before routing on the same five decision registers, where the third pass's ECO had read 0.0 ps and then -110.2 ps once routed. Once routed it read -86.2 ps, and its SLVT step left -26.6 ps and 23 slew pins, about the third pass's result; its final report, GDS and sign-off have not run. Every miss stands in `signoff/pending` with its figure; runs/signoff.csv holds the recorded sign-off figures.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test. One has been made since: fc9a669 gives the DCT product stage lane registers that hold the selected group and a copy of the scale per lane, for the setup miss that sign-off reported on the ECO database of the second pass (runs/eco.rst); the outline stays.
 
