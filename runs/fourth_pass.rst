@@ -95,5 +95,33 @@ Detailed routing of the 21,836 nets ended clean: markers 38,354 after iteration 
 
 On the extracted wires setup read -86.2 ps at SS (TNS -2.441 ns), hold +6.2 ps, and 23 pins of u_rate_est over the 320 ps slew limit (worst 427.8 ps at u_rate_est/_31634_/B1; among them u_rate_est/_32514_/A2, the worst pin of the third pass's net34304). The SLVT step (eco_vt.tcl) moved 418 cells in four rounds and ended at -26.6 ps (TNS -0.182 ns), hold +4.7 ps: about what the third pass's ECO gave (-27.4 ps, TNS -0.131 ns, +5.5 ps, 21 slew pins), so the estimated wires did not remove the loss in routing. Before routing the estimate read -19.0 ps; the routed figure is 67 ps worse. The loss therefore lies mostly in the wires of nets that the stage routed again but did not change (about 20,000 neighbour nets, whose routed SPEF values were used before routing), or in the split nets, not in the new nets alone; which of these has not been traced. The slew pins are again the loads behind the fanout buffers of u_rate_est.
 
-The stage's final report and GDS (``make do-6_report do-gds`` of the variant lanes6_eco) were still running when this work ended, so this pass has no 6_final of lanes6_eco and no sign-off; its 6_1_fill.odb was written. The sign-off record stays that of the third pass.
+The stage's final report and GDS (``make do-6_report do-gds`` of the variant lanes6_eco) ended after the working session that started them; their files (6_final.odb, .gds, .spef, .v of lanes6_eco) were found complete in the build folder afterwards, and the merge log ends without an error.
+
+Sign-off of the first round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bergamot_rdo.toml -D block_stage=lanes6_eco -j 5 --record`` (31 min): SIGNOFF OPEN, 26 passed; open on slack and electrical, both listed. Setup -26.6 ps at SS in func on 12 of 32,067 endpoints (TNS -0.182 ns), from u_decide/g_select[1].u_select/q[9] to u_decide/copy_dct[1]; hold +4.7 ps; power 73.71 mW; 23 slew pins over 320 ps at every corner in both modes, worst 429.1 ps at SS at u_rate_est/_31634_/B1. Routing, drc, lvs, equivalence, gate simulation, IR and mutants pass. The figures are in runs/signoff.csv, and rest on the SRAMs' typical-only views (estimates).
+
+Where the routing lost
+~~~~~~~~~~~~~~~~~~~~~~
+
+The same STA (SS alone, as signoff loads it) on the ECO's database before routing (6_0_eco_placed.odb with the routed SPEF and the new nets' estimated trees) and after routing (6_0_eco.odb with its extracted SPEF, before the SLVT step) reads -19.0 ps and -86.2 ps. The worst endpoints after routing are not the decision unit's but u_rate_est/cost_term[*][10..13] (-86.2 to -54.1 ps); the decision unit's five read -29.2 to -26.7 ps, 11 ps worse than before routing. Each failing cost_term path runs through u_rate_est/fanout34305 (BUFx4f, 32 loads), a net that the ECO did not change but routed again as a neighbour of changed cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - u_rate_est/net34304
+     - Wire (fF)
+     - Total (fF)
+     - Worst load slew at SS (ps)
+   * - before routing (the first pass's routed wire)
+     - 29.8
+     - 42.9
+     - 169.2
+   * - after the ECO's routing
+     - 47.2
+     - 60.3
+     - 427.8
+
+Its load u_rate_est/_32043_ (AO22x1) then takes 198.8 ps. So most of the loss is one 32-load net routed again longer, whose slew the ECO's split judged before routing (on the old wire, 169 ps, under the 256 ps at which it splits). The SLVT step brought the cost_term paths back to -23.8 ps, and the net's 23 loads are the slew pins of sign-off.
 
