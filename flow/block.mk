@@ -107,20 +107,32 @@ ECO_VARIANT = $(BLOCK_VARIANT)_eco
 ECO_RESULTS = $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(ECO_VARIANT)
 ECO2_VARIANT = $(BLOCK_VARIANT)_eco2
 ECO2_RESULTS = $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(ECO2_VARIANT)
-ECO_SCRIPTS = $(addprefix $(BLOCK_ROOT)/flow/bergamot_rdo/,eco_extract.tcl eco.tcl eco_wires.tcl eco_vt.tcl)
+ECO_SCRIPTS = $(addprefix $(BLOCK_ROOT)/flow/bergamot_rdo/,eco_extract.tcl eco.tcl eco_route.tcl eco_route.sh eco_wires.tcl eco_vt.tcl)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(BLOCK_ROOT)/flow/bergamot_rdo/config.mk \
 	WORK_HOME=$(BLOCK_WORK) FLOW_VARIANT=$(1) NUM_CORES=$(BLOCK_CORES) \
 	BLOCK_ROOT=$(BLOCK_ROOT) BLOCK_RTL_FILES="$(BLOCK_SNAPSHOT_FILES)" LANES=$(LANES) \
 	BLOCK_OUTLINE=$(BLOCK_RESULTS)/outline.mk DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
-# One round: $(call eco_round,SOURCE_RESULTS,VARIANT)
+# One round: $(call eco_round,SOURCE_RESULTS,VARIANT,SETTINGS). The second
+# round gives the useful skew first, lets it reach the tree's latest
+# register arrival, and leaves hold to the hold repair that follows it
+# (eco.tcl, USEFUL SKEW).
+ECO2_SETTINGS = ECO_SKEW_FIRST=1 ECO_SKEW_LIMIT=tree ECO_SKEW_HOLD_ROOM=0 ECO_ROUTE_APART=1
+
+# The repair session, and with ECO_ROUTE_APART=1 among the settings the
+# routing session of its own: $(call eco_session,SOURCE_RESULTS,VARIANT,STEM,SETTINGS)
+# eco_route.sh runs the routing session again where the router stops on a
+# pin without access (DRT-1231), with that pin's surroundings routed again.
+eco_session = { $(call ORFS_ECO,$(2)) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco.tcl RUN_LOG_NAME_STEM=$(3) ECO_SOURCE_DIR=$(1) $(4) \
+	$(if $(findstring ECO_ROUTE_APART=1,$(4)),&& $(BLOCK_ROOT)/flow/bergamot_rdo/eco_route.sh \
+		$(BLOCK_WORK)/results/asap7/bergamot_rdo/$(2)/eco_route_pins.txt $(BLOCK_WORK)/logs/asap7/bergamot_rdo/$(2)/$(3)_route.log \
+		$(call ORFS_ECO,$(2)) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco_route.tcl RUN_LOG_NAME_STEM=$(3)_route $(4)); }
 define eco_round
 	@mkdir -p $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(2)
 	cp $(BLOCK_RESULTS)/1_2_yosys.v $(BLOCK_RESULTS)/1_synth.sdc $(BLOCK_RESULTS)/scan_chains.txt $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(2)/
 	$(call ORFS_ECO,$(2)) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract ECO_SOURCE_DIR=$(1)
-	$(call ORFS_ECO,$(2)) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE_DIR=$(1) || \
-		$(call ORFS_ECO,$(2)) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_all ECO_SOURCE_DIR=$(1) ECO_REROUTE_ALL=1
+	$(call eco_session,$(1),$(2),6_0_eco,$(3)) || $(call eco_session,$(1),$(2),6_0_eco_all,ECO_REROUTE_ALL=1 $(3))
 	$(call ORFS_ECO,$(2)) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
 	$(call ORFS_ECO,$(2)) do-6_report do-gds
 endef
@@ -138,7 +150,7 @@ $(ECO_RESULTS)/6_final.odb: $(BLOCK_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	$(call eco_round,$(BLOCK_RESULTS),$(ECO_VARIANT))
 
 $(ECO2_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.odb $(ECO_SCRIPTS)
-	$(call eco_round,$(ECO_RESULTS),$(ECO2_VARIANT))
+	$(call eco_round,$(ECO_RESULTS),$(ECO2_VARIANT),$(ECO2_SETTINGS))
 
 eco2: $(ECO2_RESULTS)/6_final.odb
 

@@ -303,6 +303,104 @@ puts "eco: slew: [dict size $slow_nets] nets, $slew_buffers buffers"
 global_connect
 eco::report "after splitting long loaded nets"
 
+# USEFUL SKEW
+# On the routed block of the second pass every failing setup endpoint had
+# at least 100 ps of setup slack on the paths it launches and of hold slack
+# at its D pin (worst product_third[1][17], -67.8 ps, arriving at 306 ps).
+# A register that still fails, whose clock arrives early enough that one
+# more buffer keeps it within the insertion limit, and whose launched paths
+# and hold have room, gets its clock through one more buffer: a BUFx4 fed
+# from its leaf net, placed at the centre of the registers that it takes
+# from that leaf. A stage is reckoned at 30 ps, and 5 ps are kept in hand.
+# The limit is the 350 ps insertion target at SS. With ECO_SKEW_LIMIT=tree
+# it is the latest register clock arrival of the block as it stands, where
+# that is later: the buffer then adds no insertion to the block's figure
+# (the tree of the fourth pass has registers at up to about 380 ps behind
+# the clock gates, while the decision unit's failing registers arrive at
+# about 320 ps, launched by registers that arrive about 325 ps).
+set skew_stage_ps 30.0
+set skew_limit_ps 350.0
+if {[info exists ::env(ECO_SKEW_LIMIT)] && $::env(ECO_SKEW_LIMIT) eq "tree"} {
+    set latest 0.0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match SDFH* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    puts [format "eco: skew: latest register clock arrival %.1f ps" $latest]
+    set skew_limit_ps [expr {max($skew_limit_ps, $latest)}]
+}
+set skew_arrival_limit_ps [expr {$skew_limit_ps - 5.0 - $skew_stage_ps}]
+puts [format "eco: skew: registers arriving up to %.1f ps may take a buffer" $skew_arrival_limit_ps]
+# The launched paths and the hold at D must keep 40 ps beyond what the
+# register needs. With ECO_SKEW_HOLD_ROOM the hold room is another figure:
+# hold is judged at FF, where the buffer adds less than the 30 ps reckoned
+# at SS, and the hold repair follows in this session (the fourth pass's
+# failing entry_dct_lower registers have 30.5 ps of hold at FF for a
+# 26.6 ps need).
+set skew_room_ps 40.0
+set skew_hold_room_ps [expr {[info exists ::env(ECO_SKEW_HOLD_ROOM)] ? $::env(ECO_SKEW_HOLD_ROOM) : $skew_room_ps}]
+set skew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+proc eco::useful_skew {} {
+    upvar #0 block block skew_arrival_limit_ps skew_arrival_limit_ps skew_room_ps skew_room_ps \
+        skew_hold_room_ps skew_hold_room_ps skew_master skew_master
+    set skew_buffers 0
+    set report_file [file join $::env(REPORTS_DIR) eco_setup_endpoints.rpt]
+    report_checks -path_delay max -format end -group_path_count 500 -endpoint_path_count 1 -slack_max 0 -digits 1 > $report_file
+    set groups {}
+    set handle [open $report_file]
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^(\S+)/D\s} $line -> cell_name]} continue
+        set data_pin [get_pins -quiet $cell_name/D]
+        set clock_pin [get_pins -quiet $cell_name/CLK]
+        set out_pin [get_pins -quiet $cell_name/QN]
+        if {[llength $data_pin] != 1 || [llength $clock_pin] != 1 || [llength $out_pin] != 1} continue
+        set slack [get_property $data_pin slack_max]
+        set hold [get_property $data_pin slack_min]
+        set launched [get_property $out_pin slack_max]
+        set arrival [get_property $clock_pin arrival_max_rise]
+        set need [expr {-$slack}]
+        if {$arrival > $skew_arrival_limit_ps || $hold < $need + $skew_hold_room_ps || $launched < $need + $skew_room_ps} {
+            puts [format "eco: skew: %s (%.1f ps) kept: clock at %.1f ps, hold %.1f ps, launched %.1f ps" \
+                $cell_name $slack $arrival $hold $launched]
+            continue
+        }
+        set inst [$block findInst $cell_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: skew: no instance $cell_name"
+        }
+        set iterm [$inst findITerm CLK]
+        dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+    close $handle
+    foreach {net_name iterms} $groups {
+        set leaf_net [$block findNet $net_name]
+        lassign [eco::create $block $skew_master eco_skewbuf eco_skew_clk] buffer net
+        set name [$buffer getName]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $leaf_net
+        [$buffer findITerm Y] connect $net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [eco::centre $iterms] cx cy
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+        puts [format "eco: skew: %s takes %d registers from %s" $name [llength $iterms] $net_name]
+        incr skew_buffers
+    }
+    puts "eco: skew: $skew_buffers buffers"
+    global_connect
+    eco::estimate_new_wires "after useful skew"
+}
+
 # REPAIR
 # With the flow's margins. Each repair is followed by estimated wires on
 # the nets that it made, and the setup repair runs until the estimate
@@ -315,78 +413,22 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 eco::estimate_new_wires "after repair_design"
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 eco::estimate_new_wires "after the second repair_design"
+# With ECO_SKEW_FIRST=1 the useful skew comes before the setup repair, so
+# that the repair does not resize a path that one clock buffer mends (a
+# second round, on a block whose paths are already in SLVT).
+set skew_first [expr {[info exists ::env(ECO_SKEW_FIRST)] && $::env(ECO_SKEW_FIRST) == 1}]
+if {$skew_first} {
+    eco::useful_skew
+}
 for {set round 1} {$round <= 3} {incr round} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -verbose
     eco::estimate_new_wires "after setup repair $round"
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0} break
 }
 
-# USEFUL SKEW
-# On the routed block of the second pass every failing setup endpoint had
-# at least 100 ps of setup slack on the paths it launches and of hold slack
-# at its D pin (worst product_third[1][17], -67.8 ps, arriving at 306 ps).
-# A register that still fails after repair, whose clock arrives early
-# enough that one more buffer keeps it within the insertion limit, and
-# whose launched paths and hold have room, gets its clock through one more
-# buffer: a BUFx4 fed from its leaf net, placed at the centre of the
-# registers that it takes from that leaf. The insertion limit is 350 ps at
-# SS; a stage is reckoned at 30 ps, and 5 ps are kept in hand.
-set skew_stage_ps 30.0
-set skew_arrival_limit_ps [expr {350.0 - 5.0 - $skew_stage_ps}]
-set skew_room_ps 40.0
-set skew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set skew_buffers 0
-set report_file [file join $::env(REPORTS_DIR) eco_setup_endpoints.rpt]
-report_checks -path_delay max -format end -group_path_count 500 -endpoint_path_count 1 -slack_max 0 -digits 1 > $report_file
-set groups {}
-set handle [open $report_file]
-foreach line [split [read $handle] "\n"] {
-    if {![regexp {^(\S+)/D\s} $line -> cell_name]} continue
-    set data_pin [get_pins -quiet $cell_name/D]
-    set clock_pin [get_pins -quiet $cell_name/CLK]
-    set out_pin [get_pins -quiet $cell_name/QN]
-    if {[llength $data_pin] != 1 || [llength $clock_pin] != 1 || [llength $out_pin] != 1} continue
-    set slack [get_property $data_pin slack_max]
-    set hold [get_property $data_pin slack_min]
-    set launched [get_property $out_pin slack_max]
-    set arrival [get_property $clock_pin arrival_max_rise]
-    set need [expr {-$slack}]
-    if {$arrival > $skew_arrival_limit_ps || $hold < $need + $skew_room_ps || $launched < $need + $skew_room_ps} {
-        puts [format "eco: skew: %s (%.1f ps) kept: clock at %.1f ps, hold %.1f ps, launched %.1f ps" \
-            $cell_name $slack $arrival $hold $launched]
-        continue
-    }
-    set inst [$block findInst $cell_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
-    }
-    if {$inst eq "NULL"} {
-        error "eco: skew: no instance $cell_name"
-    }
-    set iterm [$inst findITerm CLK]
-    dict lappend groups [[$iterm getNet] getName] $iterm
+if {!$skew_first} {
+    eco::useful_skew
 }
-close $handle
-foreach {net_name iterms} $groups {
-    set leaf_net [$block findNet $net_name]
-    lassign [eco::create $block $skew_master eco_skewbuf eco_skew_clk] buffer net
-    set name [$buffer getName]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $leaf_net
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    lassign [eco::centre $iterms] cx cy
-    $buffer setLocation $cx $cy
-    $buffer setPlacementStatus PLACED
-    puts [format "eco: skew: %s takes %d registers from %s" $name [llength $iterms] $net_name]
-    incr skew_buffers
-}
-puts "eco: skew: $skew_buffers buffers"
-global_connect
-eco::estimate_new_wires "after useful skew"
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 eco::estimate_new_wires "after the second setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -543,71 +585,15 @@ if {$reroute_all} {
 }
 global_route -end_incremental
 write_db [file join $::env(RESULTS_DIR) 6_0_eco_placed.odb]
-set route_args {}
-# The same arguments as the flow's detailed routing stage
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# A routed block can stop the router (DRT-1231, a pin without an access
-# point) on nets that were not touched. The third pass routed every net
-# again in the same session after such a stop, and the router then carried
-# the 2,136 markers of the stopped run through all 64 iterations unchanged.
-# So the session ends here, and the make target runs the script again with
-# ECO_REROUTE_ALL=1, in a session of its own.
-file delete -force [file join $::env(REPORTS_DIR) 6_eco_drc.rpt]
-if {[catch {detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1 {*}$route_args} message]} {
-    error "eco: detailed routing failed: $message"
-}
-# A route that ends with markers is no result.
-proc eco::markers {report} {
-    if {![file exists $report]} {
-        error "eco: no router report $report"
-    }
-    set handle [open $report]
-    set count [regexp -all -line {^violation type:} [read $handle]]
-    close $handle
-    return $count
-}
-set markers [eco::markers [file join $::env(REPORTS_DIR) 6_eco_drc.rpt]]
-if {$markers > 0} {
-    error "eco: detailed routing left $markers markers"
-}
-write_db [file join $::env(RESULTS_DIR) 6_0_eco_routed.odb]
 
-# ANTENNAS
-# Rerouted long nets can break the antenna rules again.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    puts "eco: antenna repair, round $round"
-    repair_antennas
-    detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1 {*}$route_args
+# ROUTING
+# eco_route.tcl routes the changed nets, in this session, or with
+# ECO_ROUTE_APART=1 in a session of its own that reads 6_0_eco_placed.odb:
+# the repair session holds both corners' parasitics of the routed block,
+# and on the fourth pass's second round the two together went over the
+# machine's memory at the router's first iteration (killed at 40 GB).
+if {[info exists ::env(ECO_ROUTE_APART)] && $::env(ECO_ROUTE_APART) == 1} {
+    puts "eco: 6_0_eco_placed.odb written; eco_route.tcl routes it in a session of its own"
+} else {
+    source [file join $::env(BLOCK_FLOW_DIR) eco_route.tcl]
 }
-check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-}
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# RESULT
-# The database is written before the extraction: OpenRCX rewrites the
-# wires that it reads, and a database written after it had lost the
-# router's 259,884 patch rectangles (sign-off then read 31,025 minimum-area
-# markers on M2). eco_vt.tcl reads the SPEF written here.
-# eco_vt.tcl takes this database on, and writes 6_1_fill.odb for the
-# flow's final report and GDS.
-write_db [file join $::env(RESULTS_DIR) 6_0_eco.odb]
-write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 6_0_eco.sdc]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file join $::env(RESULTS_DIR) eco_after.spef]
-foreach corner {slow fast} {
-    read_spef -corner $corner [file join $::env(RESULTS_DIR) eco_after.spef]
-}
-eco::report "after routing"
