@@ -87,6 +87,69 @@ for {set round 1} {$round <= 20} {incr round} {
 puts "eco_vt: [llength $swapped] cells to SLVT"
 eco_vt::report "after the swaps"
 
+# SKEW BUFFERS
+# Where setup still fails at a register whose clock comes through a skew
+# buffer of the ECO (eco_skewbuf_*, eco.tcl), that buffer takes its next
+# slower flavor (SLVT, then LVT, then RVT), which delays the register's
+# clock by a few ps without new wires. A swap stands only if the worst
+# setup slack improves and hold still passes everywhere; else it is undone
+# and the buffer is left. On the fourth pass's second round the five
+# decision registers ended 1.1 to 4.5 ps short behind two such buffers
+# whose data paths were all SLVT already.
+set slower {SL L L R}   ;# flavor -> next slower flavor
+set skew_swaps 0
+set tried {}
+for {set round 1} {$round <= 10} {incr round} {
+    set worst [eco_vt::slack max]
+    if {$worst >= 0} {
+        break
+    }
+    set buffers {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+        set endpoint [get_property $path endpoint]
+        set cell [get_cells -of_objects $endpoint]
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $clock_pin] != 1} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set buffer_name [get_full_name [get_cells -of_objects $driver]]
+        if {[string match eco_skewbuf_* $buffer_name] && ![dict exists $tried $buffer_name]} {
+            dict set buffers $buffer_name 1
+        }
+    }
+    if {![dict size $buffers]} {
+        puts "eco_vt: skew buffers: none behind a failing register"
+        break
+    }
+    foreach buffer_name [dict keys $buffers] {
+        set inst [$block findInst $buffer_name]
+        set master [$inst getMaster]
+        if {![regexp {^(\w+)_ASAP7_75t_(SL|L|R)$} [$master getName] -> cell flavor]} {
+            dict set tried $buffer_name 1
+            continue
+        }
+        set twin [expr {[dict exists $slower $flavor] ? [$db findMaster ${cell}_ASAP7_75t_[dict get $slower $flavor]] : "NULL"}]
+        if {$twin eq "NULL"} {
+            dict set tried $buffer_name 1
+            continue
+        }
+        $inst swapMaster $twin
+        set setup [eco_vt::slack max]
+        set hold [eco_vt::slack min]
+        if {$setup <= $worst || $hold < 0} {
+            $inst swapMaster $master
+            dict set tried $buffer_name 1
+            puts [format "eco_vt: %s to %s undone: setup %.1f ps, hold %.1f ps" $buffer_name [$twin getName] $setup $hold]
+            continue
+        }
+        incr skew_swaps
+        set worst $setup
+        puts [format "eco_vt: %s to %s: setup %.1f ps, hold %.1f ps" $buffer_name [$twin getName] $setup $hold]
+    }
+}
+puts "eco_vt: $skew_swaps skew buffer swaps"
+eco_vt::report "after the skew buffers"
+
 # RESULT
 global_connect
 write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
