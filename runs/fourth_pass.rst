@@ -125,3 +125,56 @@ The same STA (SS alone, as signoff loads it) on the ECO's database before routin
 
 Its load u_rate_est/_32043_ (AO22x1) then takes 198.8 ps. So most of the loss is one 32-load net routed again longer, whose slew the ECO's split judged before routing (on the old wire, 169 ps, under the 256 ps at which it splits). The SLVT step brought the cost_term paths back to -23.8 ps, and the net's 23 loads are the slew pins of sign-off.
 
+
+Second ECO round
+----------------
+
+``make eco2 BLOCK_CORES=12`` takes the first round's database (6_final of lanes6_eco) through the same stage, as the variant lanes6_eco2, with three settings of its own (ECO2_SETTINGS in flow/block.mk):
+
+- ECO_SKEW_FIRST=1: the useful-skew step runs before the setup repair, so that the repair does not resize paths that one clock buffer mends;
+- ECO_SKEW_LIMIT=tree and ECO_SKEW_HOLD_ROOM=0: a register may take a skew buffer while its clock arrives up to 35 ps before the latest register arrival of the block (378.0 ps at SS, behind the clock gates of u_config), in place of 35 ps before the 350 ps target, and hold at its D pin needs only to cover the skew, since the hold repair follows in the same session. The buffers then add nothing to the block's insertion figure, which already misses its target (clock_tree.insertion); the five decision registers arrive at 320 to 324 ps, with 30.5 ps of hold at FF;
+- ECO_ROUTE_APART=1: the routing runs in a session of its own (eco_route.tcl, from 6_0_eco_placed.odb), since the repair session holds both corners' parasitics of the routed block.
+
+The round's first run was killed by the kernel for memory at the router's first iteration (40 GB in the repair session, with the first round's sign-off and the column's flow running beside it), and the fallback that routes every net again, which had started, was stopped. In a session of its own the router took 2.9 GB before its first iteration and up to 47 GB during it (12 threads), against 18.5 GB before the first iteration in the repair session.
+
+Repair before routing, with estimated wires on the new nets (SS and FF loaded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup (ps)
+     - TNS (ns)
+     - Hold (ps)
+   * - reading the first round's routed block
+     - -26.6
+     - -0.182
+     - +4.7
+   * - splitting 18 nets over 256 ps (57 buffers; among them u_rate_est/net34304, 429.1 ps, in four groups)
+     - -26.6
+     - -0.126
+     - +4.7
+   * - repair_design, first and second
+     - -75.4, -32.6
+     - -0.943, -0.286
+     - +4.7
+   * - useful skew: six BUFx4 clock buffers take 14 registers from six leaves (the five decision registers among them)
+     - -13.2
+     - -0.059
+     - -0.5
+   * - setup repair, rounds 1 to 3, and the second setup repair (16 cells resized)
+     - -4.7, -2.9, -3.0, +4.3
+     - 0.000 at the end
+     - -0.5
+   * - hold repair (162 buffers)
+     - +4.3
+     - 0.000
+     - +10.0
+
+241 cells changed; with the 2,230 cells within 0.3 um of them, 5,170 nets lost their wires (21,836 in the first round).
+
+The router stopped twice on a pin without an access point (DRT-1231) on cells that the round had not touched: u_tile_buf/write_low[16]/SE at 40% of the first iteration, and u_dct_path/transpose[1][600]/D in the third iteration, 40 minutes in (16,444 markers after the first iteration, 2,044 after the second). eco_route.sh now runs the routing session again after such a stop, with the nets of every cell within 1 um of each named pin's cell routed again too (54 cells and 89 nets for the first pin, 91 cells and 173 nets for both).
+
+The third session (from 6_0_eco_placed.odb, with both pins' surroundings routed again) ended clean: markers 16,523 after the first iteration, then 1,433 after the third, 90, 8, 7, 7 and 0 in the eighth (about 80 minutes on 12 threads, up to 47 GB). No antenna violation.
+
+On the extracted wires setup read -4.5 ps at SS (TNS -0.011 ns), on the same five decision registers (u_decide/entry_dct_lower[0..3][2] and copy_dct[1], -1.1 to -4.5 ps), hold +7.0 ps, and no pin over the slew or capacitance limits: the split of u_rate_est/net34304 and of the other 32-load nets held once routed. The decision path's cells were all SLVT already, so the SLVT step found nothing to swap. The step now also gives a skew buffer of the ECO behind a failing register its next slower flavor while setup improves and hold passes (eco_vt.tcl, SKEW BUFFERS): eco_skewbuf_3 (entry_dct_lower[2][2]) went to LVT (-1.8 ps), eco_skewbuf_2 (the other four) to LVT (-0.7 ps), and eco_skewbuf_3 to RVT: setup +3.0 ps, TNS 0, hold +7.0 ps, with both corners loaded.

@@ -4,10 +4,11 @@ design = "designs/bergamot_rdo.json"
 # column three copies of it: every tool gets four times its usual time.
 patience = 4
 
-# The database that is signed off: the ECO stage's. A run on the routed
-# database before the ECO gives -D block_stage=lanes6.
+# The database that is signed off: the ECO stage's second round (make
+# eco2). A run on the first round's database gives -D block_stage=lanes6_eco,
+# on the routed database before the ECO -D block_stage=lanes6.
 [vars]
-block_stage = "lanes6_eco"
+block_stage = "lanes6_eco2"
 
 [files]
 synth = "build/flow/results/asap7/bergamot_rdo/lanes6/1_2_yosys.v"
