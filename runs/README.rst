@@ -309,13 +309,33 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 
    * - lanes6 and lanes6_eco, fourth pass, rebuilt on a new machine; ECO with estimated wires on new nets (fourth_pass.rst)
      - 324fb3d (eco.tcl, eco_wires.tcl)
-     - 6_final of lanes6 (as the third pass); ECO routed and SLVT step done, final report and GDS not reached
-     - -19.0 before routing (estimated wires); -86.2 on the rerouted wires, -26.6 after the SLVT step
+     - GDS of lanes6 and lanes6_eco; full sign-off of lanes6_eco, SIGNOFF OPEN (26 passed; slack and electrical open)
+     - -19.0 before routing (estimated wires); -86.2 on the rerouted wires (u_rate_est/net34304 routed again longer), -26.6 after the SLVT step and in sign-off (12 endpoints)
      - -0.089; -2.441; -0.182
      - +4.7
      - 0
      - 38,354 after iteration 0, 0 after iteration 8 (21,836 nets rerouted)
-     - 1,317 cells changed, 418 to SLVT
+     - 1,317 cells changed, 418 to SLVT; 23 slew pins in sign-off
+     - 19,224
+   * - lanes6_eco2, second ECO round on the fourth pass: useful skew first, routing in a session of its own (fourth_pass.rst)
+     - 87dae77, 5d1f536 (eco.tcl, eco_route.tcl, eco_route.sh, eco_vt.tcl)
+     - GDS; full sign-off, SIGNOFF PASS (28 passed)
+     - +4.3 before routing (estimate); -4.5 on the rerouted wires, +3.0 after three skew buffer flavor swaps, +2.95 in sign-off
+     - 0.000; -0.011; 0.000
+     - +7.0 (162 ECO hold buffers); +7.04 in sign-off
      - 
+     - 16,523 after iteration 0, then 1,433, 90, 8, 7, 7 and 0 (5,170 nets rerouted; two earlier sessions stopped on DRT-1231)
+     - 144,262 placed; 241 cells changed (57 slew buffers, 6 skew buffers)
+     - 19,244
+   * - rdo_column on the views of the signed-off block, 6_final of lanes6_eco2 (fourth_pass.rst)
+     - c126767
+     - GDS; full sign-off, SIGNOFF OPEN (27 passed; parasitics open on its tool: row)
+     - +10.8 in sign-off
+     - 
+     - +36.5 in sign-off
+     - 0
+     - 0 after routing; drc passes in sign-off (no V6 marker)
+     - 
+     - 222
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.

@@ -173,8 +173,46 @@ Repair before routing, with estimated wires on the new nets (SS and FF loaded):
 
 241 cells changed; with the 2,230 cells within 0.3 um of them, 5,170 nets lost their wires (21,836 in the first round).
 
-The router stopped twice on a pin without an access point (DRT-1231) on cells that the round had not touched: u_tile_buf/write_low[16]/SE at 40% of the first iteration, and u_dct_path/transpose[1][600]/D in the third iteration, 40 minutes in (16,444 markers after the first iteration, 2,044 after the second). eco_route.sh now runs the routing session again after such a stop, with the nets of every cell within 1 um of each named pin's cell routed again too (54 cells and 89 nets for the first pin, 91 cells and 173 nets for both).
+The router stopped twice on a pin without an access point (DRT-1231) on cells that the round had not touched: u_tile_buf/write_low[16]/SE at 40% of the first iteration, and u_dct_path/transpose[1][600]/D in the third iteration, 40 minutes in (16,444 markers after the first iteration, 2,044 after the second). eco_route.sh now runs the routing session again after such a stop, with the nets of every cell within 1 um of each named pin's cell routed again too (54 cells and 89 nets for the first pin, 91 cells and 173 nets for both). eco_route.sh was written after the first stop, so this run's later routing sessions were started with the commands that it runs, and its pins file was filled from the stopped sessions' logs as it fills it; ``make eco2`` runs them through the script.
 
 The third session (from 6_0_eco_placed.odb, with both pins' surroundings routed again) ended clean: markers 16,523 after the first iteration, then 1,433 after the third, 90, 8, 7, 7 and 0 in the eighth (about 80 minutes on 12 threads, up to 47 GB). No antenna violation.
 
 On the extracted wires setup read -4.5 ps at SS (TNS -0.011 ns), on the same five decision registers (u_decide/entry_dct_lower[0..3][2] and copy_dct[1], -1.1 to -4.5 ps), hold +7.0 ps, and no pin over the slew or capacitance limits: the split of u_rate_est/net34304 and of the other 32-load nets held once routed. The decision path's cells were all SLVT already, so the SLVT step found nothing to swap. The step now also gives a skew buffer of the ECO behind a failing register its next slower flavor while setup improves and hold passes (eco_vt.tcl, SKEW BUFFERS): eco_skewbuf_3 (entry_dct_lower[2][2]) went to LVT (-1.8 ps), eco_skewbuf_2 (the other four) to LVT (-0.7 ps), and eco_skewbuf_3 to RVT: setup +3.0 ps, TNS 0, hold +7.0 ps, with both corners loaded.
+
+Sign-off of the second round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bergamot_rdo.toml -j 6 --record`` on 6_final of lanes6_eco2 (c126767 and the configuration before it; 33 minutes). A first run stopped with slack and electrical failing only on their pending rows ("nothing fails under the pending row"); the rows were removed and the run repeated::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS bergamot_rdo: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures (runs/signoff.csv): setup +2.95 ps at SS in func, hold +7.04 ps, 144,262 placed cells (120,830 logic cells), cell area 19,244 um2, wire 798,450 um, power 73.75 mW, IR drop 0.29% (VSS; 0.28% VDD). Slack figures rest on the SRAMs' typical-only views and are estimates.
+
+Own scripts on the same database:
+
+- clock-tree: insertion 377.5 ps and skew 81.0 ps at SS (arrivals 296.5 to 377.5 ps, mean 324.9 ps), both over their targets (350 ps, 80 ps) and listed. The latest registers are u_config's word registers behind their clock gates. A trial in a session of its own that gave the 126 clock cells behind the u_config word gates their SLVT twins (a swap that needs no new wires) read 371.9 ps and 75.3 ps, with setup (+3.0 ps) and hold at SS unchanged or better; it was tried after this database's sign-off and its column had started, and is not applied;
+- slvt-share: 9,611 of 144,262 cells SLVT (6.7%, limit 32%);
+- scan-shift: eight chains of 1,984 flops shift and match the chain list;
+- check-flow: passes; check-floorplan: utilization, pins (264 twins), layers and scan pass, srams fails on 67 pass-through registers outside the gap between the SRAM sets (listed, as on the third pass);
+- compare-views on the views of this database: setup, hold and the latest clock-to-output within 0.00 ps at every corner; the earliest clock-to-output misses as listed (worst rec_valid, 33.5 ps at SS).
+- check-twins on the abstract of this database: 264 north pins have their south twin on the same layer, x and width;
+- flat-timing on this database under the column on its views: three of the four runs pass; func at FF misses hold by 1.1 ps from the column input pt_in_data[113] to u_plane0/u_passthru/out_data[113] (listed; -1.7 ps on the third pass's ECO database), and every other item passes (pass-through hold +24.8 ps at FF, column inputs +11.7 ps in shift at FF, setup +50.7 ps at the column inputs at SS).
+
+Column on the signed-off block
+------------------------------
+
+``make block-views`` (one session a corner) from 6_final of lanes6_eco2, then ``make column-final COLUMN_CORES=6``: the column routed clean (0 markers) with the M7 edge blockage; its routed DEF, read by the same short script outside the repository as in the development run, holds 680 signal VIA67 cuts, none within 1 um of the west or east edge.
+
+``signoff run signoff/rdo_column.toml -j 8 --record`` (48 minutes, 40 of them in drc), after the block's passing run::
+
+    OPEN  parasitics   0 of 3 items passed
+    PASS  slack        24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF OPEN rdo_column (not signed off): 27 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+Setup +10.8 ps, hold +36.5 ps, power 222.6 mW (figures in runs/signoff.csv). drc passes: the three V6.S.1-2-3 markers at the west-edge M6 pins of the third pass's column are gone, so the rdo_column:drc row was removed before this run. levels passes on the block's run in build/signoff/bergamot_rdo, so its row was removed too. parasitics stays open on its tool: row, tried again: the same 528 abutted pass-through nets at SS, TT and FF.
