@@ -6,7 +6,7 @@ mkdir -p build/signoff-run
 # BLOCK_VARIANT names another build of the block; SIGNOFF_PARTS picks some
 # of the three parts (layout, signoff, own) where the others have run.
 variant=${BLOCK_VARIANT:-lanes${LANES:-6}}
-eco=${variant}_eco2
+eco=${variant}_eco3
 parts=" ${SIGNOFF_PARTS:-layout signoff own} "
 results=$PWD/build/flow/results/asap7/bergamot_rdo/$eco
 passed=0
@@ -31,7 +31,7 @@ step() {
 
 # LAYOUT
 if [[ $parts == *" layout "* ]]; then
-step block make eco2 BLOCK_VARIANT="$variant"
+step block make eco3 BLOCK_VARIANT="$variant"
 step views make block-views BLOCK_VIEW_RESULTS="$results"
 step column make column-final BLOCK_VIEW_RESULTS="$results"
 fi

@@ -4,11 +4,12 @@ design = "designs/bergamot_rdo.json"
 # column three copies of it: every tool gets four times its usual time.
 patience = 4
 
-# The database that is signed off: the ECO stage's second round (make
-# eco2). A run on the first round's database gives -D block_stage=lanes6_eco,
+# The database that is signed off: the ECO stage's clock round (make eco3)
+# on its second round. A run on the second round's database gives
+# -D block_stage=lanes6_eco2, on the first round's -D block_stage=lanes6_eco,
 # on the routed database before the ECO -D block_stage=lanes6.
 [vars]
-block_stage = "lanes6_eco2"
+block_stage = "lanes6_eco3"
 
 [files]
 synth = "build/flow/results/asap7/bergamot_rdo/lanes6/1_2_yosys.v"

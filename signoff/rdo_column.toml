@@ -6,7 +6,7 @@ patience = 4
 
 # The block's database whose GDS the column takes (see bergamot_rdo.toml).
 [vars]
-block_stage = "lanes6_eco2"
+block_stage = "lanes6_eco3"
 
 [files]
 synth = "build/column/synth.v"
