@@ -337,5 +337,25 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 0 after routing; drc passes in sign-off (no V6 marker)
      - 
      - 222
+   * - lanes6_eco3, clock round on the second ECO round: SLVT clock cells behind the 33 latest clock gates (fourth_pass.rst)
+     - 1709b4a (eco_clock.tcl)
+     - GDS; full sign-off, SIGNOFF PASS (28 passed)
+     - +2.95 in sign-off
+     - 0.000
+     - +7.04 in sign-off
+     - 
+     - no new wires (flavor swaps only)
+     - 144,262 placed; 130 clock cells to SLVT; clock skew 75.3 ps, insertion 371.9 ps
+     - 19,244
+   * - rdo_column on the views of the signed-off block, 6_final of lanes6_eco3 (fourth_pass.rst)
+     - 1709b4a
+     - GDS; full sign-off, SIGNOFF OPEN (27 passed; parasitics open on its tool: row)
+     - +11.5 in sign-off
+     - 
+     - +36.2 in sign-off
+     - 0
+     - 0 after routing; drc passes in sign-off
+     - 
+     - 223
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.

@@ -216,3 +216,67 @@ Column on the signed-off block
     SIGNOFF OPEN rdo_column (not signed off): 27 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
 Setup +10.8 ps, hold +36.5 ps, power 222.6 mW (figures in runs/signoff.csv). drc passes: the three V6.S.1-2-3 markers at the west-edge M6 pins of the third pass's column are gone, so the rdo_column:drc row was removed before this run. levels passes on the block's run in build/signoff/bergamot_rdo, so its row was removed too. parasitics stays open on its tool: row, tried again: the same 528 abutted pass-through nets at SS, TT and FF.
+
+Clock round (eco3)
+------------------
+
+The signed-off second round missed the clock targets of its own scripts: insertion 377.5 ps and skew 81.0 ps at SS (350 and 80). ``make eco3`` runs a round of its own on that database (flow/bergamot_rdo/eco_clock.tcl, variant lanes6_eco3): every clock gate whose registers arrive after 340 ps (the insertion target less 10 ps) has the clock cells behind it, the gate and the buffers between it and its registers, swapped to their SLVT twins, latest gate first. A gate's swaps stay only while the worst setup slack does not fall below its start value and hold passes at both corners. The flavors share footprint and pins, so no wire changes and the round ends with the flow's final report and GDS steps.
+
+On 6_final of lanes6_eco2, with its extracted SPEF and both corners loaded (log 6_0_eco_clock): 33 gates (31 u_config word gates and two clones of the DCT column gate), 130 cells, none undone; arrivals 296.5 to 371.9 ps, skew 75.3 ps; setup +2.95 ps and hold +7.03 ps, as before. A trial in a session of its own that swapped every clock cell of the tree except the ECO's skew buffers (459 cells; most of the tree was SLVT already, 1,362 of its 2,370 cells being BUFx16f SLVT) read 296.8 to 372.0 ps and setup +2.67 ps, so the flavor has nothing more to give.
+
+Where the insertion goes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock paths at SS on 6_final of lanes6_eco2 (report_checks with the clock expanded, extracted SPEF):
+
+- register tree, to u_input/cfg_data[30] (the earliest pin, 296.5 ps): the clk port net, behind the SDC's driving cell, reaches delaybuf_14 (x = 40 um) at 41.8 ps; delaybuf_14, delaybuf_15 and clkbuf_regs_0_clk (x = 120 um, 40 um of wire ahead of it) take it to 143.8 ps; then clkbuf_0_clk_regs and six more levels, with a fanout of two at the top four, 21 to 34 ps each;
+- gated tree, to u_config/g_word[25].entries[10] (the latest, 377.5 ps): the clk port net reaches clkbuf_0_clk (x = 122 um) at 64.6 ps; clkbuf_1_1_0_clk, then the balancing buffers delaybuf_5 and delaybuf_4 (64 ps together), a leaf, the word gate (its clock pin at about 250 ps), and three levels behind the gate to the 64 registers (about 114 ps from the gate's clock pin).
+
+1,064 of the 15,876 clock pins arrive after 350 ps: 2,048 u_config word registers spread from 340 to 377.5 ps, then the DCT column gate's clones, and five ungated registers at 354.6 to 359.8 ps, the decision registers that the second round's skew buffers delay for setup. A shift of the gated branches alone would move them against the register tree and cost setup (+2.95 ps of room), and the decision registers hold the figure over 350 ps on their own. The tree has to be built again with fewer levels, a wider fanout at its top and fewer levels behind each gate, which waits for a next pass from the tree on; clock_tree.insertion stays listed.
+
+Sign-off of the clock round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bergamot_rdo.toml -j 6 --record`` on 6_final of lanes6_eco3 (1709b4a and its configuration; 33 minutes)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS bergamot_rdo: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures (runs/signoff.csv): setup +2.95 ps at SS in func, hold +7.04 ps, 144,262 placed cells, cell area 19,244 um2, wire 798,450 um, power 73.76 mW (73.75 mW before the round), IR drop 0.29%. Slack figures rest on the SRAMs' typical-only views and are estimates.
+
+Own scripts on the same database:
+
+- clock-tree: 15,876 clock pins, 296.5 to 371.9 ps, mean 324.1 ps; skew 75.3 ps passes, insertion 371.9 ps misses (listed);
+- slvt-share: 9,741 of 144,262 cells SLVT (6.8%, limit 32%);
+- scan-shift: eight chains of 1,984 flops shift and match the chain list;
+- check-flow: sdc, constrained, macros and supply pass in the flow, func and shift modes; check-floorplan: utilization, pins (264 twins), layers and scan pass, srams fails on the same 67 pass-through registers (listed);
+- compare-views on the views of this database (one session a corner): setup, hold, the latest clock-to-output and latency within 0.00 ps at SS, TT and FF; the earliest clock-to-output misses by up to 33.5, 25.4 and 20.3 ps (rec_valid; listed);
+- check-twins on its abstract: 264 north pins have their south twin on the same layer, x and width;
+- flat-timing under the column on its views: three of the four runs pass; func at FF misses hold by 1.4 ps at the column input pt_in_data[113] (listed). Every other item passes: pass-through hold +24.8 ps at FF, column inputs +11.7 ps in shift at FF, setup +51.4 ps at the column inputs at SS.
+
+Column on the clock round's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make block-views`` (one session a corner; mean register arrival 263.7, 216.0 and 191.7 ps at SS, TT and FF), then ``make column-final COLUMN_CORES=6``: routed clean. ``signoff run signoff/rdo_column.toml -j 8 --record`` after the block's passing run (about 40 minutes)::
+
+    OPEN  parasitics   0 of 3 items passed
+    PASS  slack        24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF OPEN rdo_column (not signed off): 27 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+Setup +11.5 ps (res_ready[0] at SS), hold +36.2 ps (res_ready[2] at FF), power 222.6 mW. The parasitics check, tried again with signoff 1.6d on the second round's column (``--only parasitics``) and in this run, reads the same 528 abutted pass-through nets at SS, TT and FF as nets without parasitics (tool: row).
+
+The flat miss against the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The column's sign-off on the views reads the hold of pt_in_data[113] at FF at +77.4 ps; flat timing reads -1.4 ps. An STA of the column at FF on its views and SPEF, and the flat run with the clock expanded, show where the two part:
+
+- the column's clock buffer ahead of u_plane0 drives 39.4 fF on the views, the view's clk pin capacitance among it, and the pin sees 130.5 ps and a 225 ps slew; in flat timing the same buffer drives 7.2 fF and the copy's first buffer sees 56.0 ps, since the copy's side of the net (its 31 fF port wire) is not read;
+- so in flat timing the copies' registers arrive about 32 ps earlier than in the block's own STA (mean 215.6 ps at FF under the column, against 192.0 ps inside a copy plus about 128 ps ahead of its pin on the views), and the budget clock of the column's inputs follows the mean;
+- the data side differs the same way: the column's input buffer drives 0.5 fF in flat timing and 20.2 fF on the views.
+
+Neither model is exact at the edge: flat timing drops the copy's side of each crossing net, and the views lump it at the pin. The figure stays listed until flat timing reads both sides of those nets.
