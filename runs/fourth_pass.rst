@@ -232,7 +232,7 @@ Clock paths at SS on 6_final of lanes6_eco2 (report_checks with the clock expand
 - register tree, to u_input/cfg_data[30] (the earliest pin, 296.5 ps): the clk port net, behind the SDC's driving cell, reaches delaybuf_14 (x = 40 um) at 41.8 ps; delaybuf_14, delaybuf_15 and clkbuf_regs_0_clk (x = 120 um, 40 um of wire ahead of it) take it to 143.8 ps; then clkbuf_0_clk_regs and six more levels, with a fanout of two at the top four, 21 to 34 ps each;
 - gated tree, to u_config/g_word[25].entries[10] (the latest, 377.5 ps): the clk port net reaches clkbuf_0_clk (x = 122 um) at 64.6 ps; clkbuf_1_1_0_clk, then the balancing buffers delaybuf_5 and delaybuf_4 (64 ps together), a leaf, the word gate (its clock pin at about 250 ps), and three levels behind the gate to the 64 registers (about 114 ps from the gate's clock pin).
 
-1,064 of the 15,876 clock pins arrive after 350 ps: 2,048 u_config word registers spread from 340 to 377.5 ps, then the DCT column gate's clones, and five ungated registers at 354.6 to 359.8 ps, the decision registers that the second round's skew buffers delay for setup. A shift of the gated branches alone would move them against the register tree and cost setup (+2.95 ps of room), and the decision registers hold the figure over 350 ps on their own. The tree has to be built again with fewer levels, a wider fanout at its top and fewer levels behind each gate, which waits for a next pass from the tree on; clock_tree.insertion stays listed.
+1,064 of the 15,876 clock pins arrive after 350 ps. Those after 340 ps are u_config word registers behind 31 of the 32 word gates (up to 377.5 ps), registers behind two clones of the DCT column gate (up to 350.2 ps), and five ungated registers at 354.6 to 359.8 ps, the decision registers that the second round's skew buffers delay for setup. A shift of the gated branches alone would move them against the register tree and cost setup (+2.95 ps of room), and the decision registers hold the figure over 350 ps on their own. The tree has to be built again with fewer levels, a wider fanout at its top and fewer levels behind each gate, which waits for a next pass from the tree on; clock_tree.insertion stays listed.
 
 Sign-off of the clock round
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
