@@ -179,8 +179,12 @@ rdo_column_output_delay $south_outputs $port_budget_out
 # RESET
 # rst_n is asynchronous and reaches only the first stage of each copy's
 # reset synchronizer. The bound keeps the pin-to-stage wire short. The input
-# delay only gives the path a start, and the bound replaces its check.
-set_input_delay -clock clk_copies 0.0 [get_ports rst_n]
+# delay only gives the path a start, and the bound replaces its check. The
+# start is clk's edge at the port: -ignore_clock_latency leaves out clk's
+# propagated latency, but not the source latency of clk_copies, which held
+# the copies' mean register arrival (449.3 ps at SS in flat timing with
+# both sides of the crossing nets) and left the bound 107 ps short.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay 455.0 -ignore_clock_latency -from [get_ports rst_n]
 
 # An asynchronous input has no hold relation to clk.

@@ -81,6 +81,23 @@ if {$block_spef eq "" && $column_spef eq ""} {
     }
 }
 
+# ANNOTATION
+# A net that crosses a copy's edge is one net here, with its wire in two
+# files. The column's SPEF must come through scripts/flat_spef.py, which
+# joins the copy's side to it; otherwise the net keeps only the column's
+# side and counts as partially annotated, and the run fails.
+if {$block_spef ne "" || $column_spef ne ""} {
+    set annotation [with_output_to_variable annotation_text { report_parasitic_annotation }]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation_text -> unannotated] ||
+        ![regexp {Found (\d+) partially unannotated drivers} $annotation_text -> partial]} {
+        fail "cannot read report_parasitic_annotation: $annotation_text"
+    }
+    puts "note: $unannotated drivers without parasitics, $partial partially annotated"
+    if {$partial > 0} {
+        fail "$partial drivers are partially annotated: is the column SPEF joined by flat_spef.py?"
+    }
+}
+
 # CONSTRAINTS
 # The column's own SDC, with the clock propagated through both trees. A
 # netlist without trees is timed with an ideal clock.
@@ -128,10 +145,18 @@ foreach side {max min} check {setup hold} {
 
 # INSIDE THE COPIES
 # Shown for comparison with the block's own sign-off, which judges it.
+# find_timing_paths gives one path a path group (clk, the rst_n bound, the
+# asynchronous group): the worst of them is the design's.
 foreach side {max min} check {setup hold} {
-    set ends [find_timing_paths -path_delay $side -group_path_count 1]
-    if {[llength $ends]} {
-        puts [format "note: worst %s slack anywhere %.1f ps" $check [get_property [lindex $ends 0] slack]]
+    set worst ""
+    foreach end [find_timing_paths -path_delay $side -group_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $end endpoint]]]
+        }
+    }
+    if {$worst ne ""} {
+        puts [format "note: worst %s slack anywhere %.1f ps (%s)" $check {*}$worst]
     }
 }
 

@@ -115,13 +115,19 @@ FLAT_ESTIMATE ?= 0
 FLAT_OUT = $(BLOCK_ROOT)/build/flat_timing
 FLAT_RUNS = func-slow func-fast shift-slow shift-fast
 
+# The column's SPEF is read joined with the copies' sides of the nets that
+# cross their edges (scripts/flat_spef.py); a run without SPEF reads none.
+FLAT_JOINED_SPEF = $(FLAT_OUT)/column_joined.spef
+FLAT_READ_SPEF = $(if $(strip $(FLAT_COLUMN_SPEF)),$(FLAT_JOINED_SPEF))
+
 FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_COLUMN_NETLIST=$(FLAT_COLUMN_NETLIST) \
-	FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) FLAT_COLUMN_SPEF=$(FLAT_COLUMN_SPEF) FLAT_ESTIMATE=$(FLAT_ESTIMATE)
+	FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) FLAT_COLUMN_SPEF=$(FLAT_READ_SPEF) FLAT_ESTIMATE=$(FLAT_ESTIMATE)
 
 .PHONY: flat-timing flat-timing-negative
 
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
+	$(if $(FLAT_READ_SPEF),python3 $(BLOCK_ROOT)/scripts/flat_spef.py $(FLAT_BLOCK_SPEF) $(FLAT_COLUMN_SPEF) $(FLAT_COLUMN_NETLIST) $(FLAT_JOINED_SPEF))
 	@failed=""; \
 	for run in $(FLAT_RUNS); do \
 		mode=$${run%-*}; corner=$${run#*-}; \
@@ -143,3 +149,18 @@ flat-timing-negative:
 	@grep -q "^FAIL flat_timing: cannot read '.*missing.spef'" $(FLAT_OUT)/negative.log || \
 		{ echo "flat-timing-negative: the script failed for another reason"; tail -5 $(FLAT_OUT)/negative.log; exit 1; }
 	@echo "flat-timing-negative: missing SPEF detected"
+	@if python3 $(BLOCK_ROOT)/scripts/flat_spef.py $(BLOCK_ROOT)/tests/cases/flat_spef_no_ports.spef $(FLAT_COLUMN_SPEF) \
+		$(FLAT_COLUMN_NETLIST) $(FLAT_OUT)/negative_joined.spef > $(FLAT_OUT)/negative_join.log 2>&1; then \
+		echo "flat-timing-negative: a block SPEF without the copies' port nets was joined"; exit 1; \
+	fi
+	@grep -q "copy ports have no net in" $(FLAT_OUT)/negative_join.log || \
+		{ echo "flat-timing-negative: flat_spef.py failed for another reason"; tail -5 $(FLAT_OUT)/negative_join.log; exit 1; }
+	@echo "flat-timing-negative: a block SPEF without port nets refused"
+	@if $(FLAT_ENV) FLAT_COLUMN_SPEF=$(FLAT_COLUMN_SPEF) FLAT_MODE=func FLAT_CORNER=slow \
+		FLAT_OUT=$(FLAT_OUT)/negative sta -no_splash -exit $(BLOCK_ROOT)/scripts/flat_timing.tcl \
+		> $(FLAT_OUT)/negative_unjoined.log 2>&1; then \
+		echo "flat-timing-negative: the column SPEF without the copies' sides was accepted"; exit 1; \
+	fi
+	@grep -q "^FAIL flat_timing: .* drivers are partially annotated" $(FLAT_OUT)/negative_unjoined.log || \
+		{ echo "flat-timing-negative: the script failed for another reason"; tail -5 $(FLAT_OUT)/negative_unjoined.log; exit 1; }
+	@echo "flat-timing-negative: an unjoined column SPEF refused"

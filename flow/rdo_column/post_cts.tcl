@@ -12,6 +12,50 @@ foreach plane {0 1 2} {
     puts [format "post_cts: u_plane%s/clk arrival %s" $plane [get_property $pin arrival_max_rise]]
 }
 
+# COPY CLOCK PIN BUFFERS
+# The tree builder takes a copy's clk pin as one sink and leaves its leaf
+# buffer where the tree balances, not at the pin. On the column of the
+# clock round's views, clkbuf_1_1_1_clk stood 80 um south of u_plane0's clk
+# pin and reached it over M3 (2.5 kohm), and clknet_1_0_1_clk served both
+# u_plane1 and u_plane2. Flat timing with the copies' side of the clk net
+# (26.5 fF of port wire inside each copy, scripts/flat_spef.py) then read
+# 85 ps of wire delay and 260 ps of slew at the copy's first clock buffer
+# at FF. Each copy's clk pin gets a buffer of its own beside it, so the
+# long wire drives only that buffer's input, and the buffer the port wire.
+set block [ord::get_db_block]
+set pin_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+if {$pin_buffer_master eq "NULL"} {
+    error "post_cts: no BUFx16f_ASAP7_75t_L"
+}
+set pin_buffer_gap [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+foreach plane {0 1 2} {
+    set copy [$block findInst u_plane$plane]
+    set iterm [$copy findITerm clk]
+    set tree_net [$iterm getNet]
+    if {$tree_net eq "NULL"} {
+        error "post_cts: u_plane$plane/clk is not connected"
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+        error "post_cts: u_plane$plane/clk has no pin shape"
+    }
+    set buffer [odb::dbInst_create $block $pin_buffer_master "clkpin_buf_$plane"]
+    set net [odb::dbNet_create $block "clkpin_net_$plane"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tree_net
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {$pin_x - $pin_buffer_gap - [$pin_buffer_master getWidth]}] $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "post_cts: u_plane%s/clk driven by clkpin_buf_%s beside the pin, from %s" $plane $plane [$tree_net getName]]
+}
+global_connect
+estimate_parasitics -placement
+foreach plane {0 1 2} {
+    set pin [get_pins u_plane$plane/clk]
+    puts [format "post_cts: u_plane%s/clk arrival %s behind its pin buffer" $plane [get_property $pin arrival_max_rise]]
+}
+
 # BROADCAST INPUTS
 # A port buffer whose net reaches more than one copy drives a wire along
 # the column's height. rst_n's BUFx4 drove 27 fF with 95 ps of slew and,
