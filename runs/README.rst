@@ -357,5 +357,15 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 0 after routing; drc passes in sign-off
      - 
      - 223
+   * - rdo_column built again: a clock buffer at each copy's clk pin, rst_n's bound from clk's edge (fourth_pass.rst)
+     - 90c33ec (post_cts.tcl, rdo_column.sdc, flat_spef.py)
+     - GDS; full sign-off, SIGNOFF OPEN (27 passed; parasitics open on its tool: row); flat timing passes all four runs
+     - +12.7 in sign-off
+     - 
+     - +37.2 in sign-off
+     - 0
+     - 130 after iteration 0, 0 at the end; drc passes in sign-off
+     - 
+     - 219
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.

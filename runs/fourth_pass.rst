@@ -255,7 +255,7 @@ Own scripts on the same database:
 - check-flow: sdc, constrained, macros and supply pass in the flow, func and shift modes; check-floorplan: utilization, pins (264 twins), layers and scan pass, srams fails on the same 67 pass-through registers (listed);
 - compare-views on the views of this database (one session a corner): setup, hold, the latest clock-to-output and latency within 0.00 ps at SS, TT and FF; the earliest clock-to-output misses by up to 33.5, 25.4 and 20.3 ps (rec_valid; listed);
 - check-twins on its abstract: 264 north pins have their south twin on the same layer, x and width;
-- flat-timing under the column on its views: three of the four runs pass; func at FF misses hold by 1.4 ps at the column input pt_in_data[113] (listed). Every other item passes: pass-through hold +24.8 ps at FF, column inputs +11.7 ps in shift at FF, setup +51.4 ps at the column inputs at SS.
+- flat-timing under the first column on its views, with the column's SPEF read alone: three of the four runs pass; func at FF missed hold by 1.4 ps at the column input pt_in_data[113]. Every other item passed: pass-through hold +24.8 ps at FF, column inputs +11.7 ps in shift at FF, setup +51.4 ps at the column inputs at SS. Flat timing now reads both sides of the crossing nets, and all four runs pass on the column built again (below).
 
 Column on the clock round's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,10 +273,29 @@ Setup +11.5 ps (res_ready[0] at SS), hold +36.2 ps (res_ready[2] at FF), power 2
 The flat miss against the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The column's sign-off on the views reads the hold of pt_in_data[113] at FF at +77.4 ps; flat timing reads -1.4 ps. An STA of the column at FF on its views and SPEF, and the flat run with the clock expanded, show where the two part:
+The column's sign-off on the views reads the hold of pt_in_data[113] at FF at +77.4 ps; flat timing read -1.4 ps. An STA of the column at FF on its views and SPEF, and the flat run with the clock expanded, show where the two part:
 
-- the column's clock buffer ahead of u_plane0 drives 39.4 fF on the views, the view's clk pin capacitance among it, and the pin sees 130.5 ps and a 225 ps slew; in flat timing the same buffer drives 7.2 fF and the copy's first buffer sees 56.0 ps, since the copy's side of the net (its 31 fF port wire) is not read;
-- so in flat timing the copies' registers arrive about 32 ps earlier than in the block's own STA (mean 215.6 ps at FF under the column, against 192.0 ps inside a copy plus about 128 ps ahead of its pin on the views), and the budget clock of the column's inputs follows the mean;
-- the data side differs the same way: the column's input buffer drives 0.5 fF in flat timing and 20.2 fF on the views.
+- the column's clock buffer ahead of u_plane0 drives 39.4 fF on the views, the view's clk pin capacitance among it, and the pin sees 130.5 ps and a 225 ps slew; in flat timing the same buffer drove 7.2 fF and the copy's first buffer saw 56.0 ps, since the copy's side of the net (its 26.5 fF port wire) was not read: OpenSTA keeps one parasitic network a net, and the column's SPEF, read last, held only the column's side;
+- so in flat timing the copies' registers arrived about 32 ps earlier than in the block's own STA, and the budget clock of the column's inputs follows their mean;
+- the data side differed the same way: the column's input buffer drove 0.5 fF in flat timing and 20.2 fF on the views.
 
-Neither model is exact at the edge: flat timing drops the copy's side of each crossing net, and the views lump it at the pin. The figure stays listed until flat timing reads both sides of those nets.
+Flat timing with both sides of the crossing nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+scripts/flat_spef.py now writes the column's SPEF again with each net that meets a copy's port whole: the copy's port net from the block's SPEF (the D_NET that holds that port) is appended under the copy's instance path, its port node joined to the column's node at the pin, its coupling capacitance grounded at its own node (read_spef's default). Nets that join two copies by abutment, which have no wire in the column, get a D_NET that joins both copies' port nets at one node. ``make flat-timing`` joins the files before its runs, and flat_timing.tcl fails when any driver is partially annotated, which an unjoined column SPEF leaves (1,711 such drivers). On the clock round's database and the first column on its views: 3,750 column nets, 1,188 copy port nets joined to them, 528 abutted nets joined across copies (3,686, 1,188 and 528 on the column built again below); no driver partially annotated (2,613 drivers without parasitics, the copies' clock load cells and other outputs with no load, the same with either file). ``make flat-timing-negative`` shows the script refusing a block SPEF without port nets and flat_timing.tcl refusing the unjoined column SPEF.
+
+With both sides read, pt_in_data[113]'s hold at FF read +64.1 ps on that column (views +77.4 ps), and the flat runs showed two faults of the column that the views had hidden:
+
+- the copies' clock: the tree builder had left each copy's leaf buffer where the tree balanced, 80 um south of u_plane0's clk pin, joined to it over M3 (a 2.5 kohm segment), and one leaf buffer served both u_plane1 and u_plane2. With the copy's port wire behind that segment, the copy's first clock buffer saw 85 ps of wire delay and a 260 ps slew at FF. flow/rdo_column/post_cts.tcl now gives each copy's clk pin a BUFx16f of its own, 3 um west of the pin, so the long wire drives only that buffer's input; the estimate after the tree read the pins at 175.3 to 190.8 ps at SS, against 200.6 to 223.4 ps before;
+- the reset bound: rdo_column.sdc started rst_n's input delay from clk_copies, whose source latency holds the copies' mean register arrival, and set_max_delay -ignore_clock_latency leaves out propagated latency but not a source latency; with the copies' clock wire read, the mean rose to 449.3 ps at SS and rst_n missed its 455 ps bound by 107.3 ps in both modes. The bound is meant as a pin-to-stage wire bound without a clock relation (its comment), so the input delay now counts from clk's edge at the port.
+
+The column was built again with both changes (``make column-final COLUMN_CORES=8``: routed clean, 130 markers after the first iteration and 0 at the end). ``signoff run signoff/rdo_column.toml -j 8 --record`` on it, after the block's passing run::
+
+    OPEN  parasitics   0 of 3 items passed
+    PASS  slack        24 of 24 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF OPEN rdo_column (not signed off): 27 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+Setup +12.7 ps, hold +37.2 ps, power 222.7 mW (runs/signoff.csv); the parasitics tool: row reads the same 528 abutted nets. ``make flat-timing`` on the clock round's database under this column: all four runs pass. In func at SS: column inputs setup +340.8 ps (rst_n), hold +84.0 ps; column outputs setup +102.0 ps, hold +96.2 ps; pass-through setup +389.8 ps, hold +125.9 ps. In func at FF: column inputs hold +35.6 ps, outputs +46.0 ps, pass-through hold +59.4 ps. The worst paths anywhere are the copies' own: setup +3.0 ps at SS (u_plane2/u_decide/copy_dct[1]), hold +7.1 ps at FF (u_plane0/u_decide/entry_dct_lower[3][2]), as in the block's sign-off. flat_timing.hold is removed from the pending list.

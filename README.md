@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: the block is signed off; the column is not.** `signoff run signoff/bergamot_rdo.toml` ends in SIGNOFF PASS (28 passed) on the clock round that follows the second ECO round of the fourth pass (6_final of lanes6_eco3, RTL fc9a669): setup +2.95 ps at SS, hold +7.04 ps at FF, no slew or capacitance pin over its limit, power 73.77 mW, IR drop 0.29%, with routing, drc, lvs, equivalence, gate simulation, coverage and mutants passing (runs/fourth_pass.rst). The fourth pass rebuilt the block from synthesis on a new machine and repeated the third pass exactly through routing. Its first ECO round read -26.6 ps and 23 slew pins in sign-off, a loss traced to one 32-load net of the estimator that the round routed again longer; the second round split that net and the other 32-load nets, gave 14 registers a clock buffer of useful skew within the tree's present insertion, routed 5,170 nets in a session of its own, and moved three of those buffers to slower flavors; the clock round then gave the 130 clock cells behind the 33 latest clock gates their SLVT twins, with no new wires, which brought the clock skew from 81.0 to 75.3 ps. `signoff run signoff/rdo_column.toml` on the column built on that database's views ends in SIGNOFF OPEN with 27 passed and only parasitics open: setup +11.5 ps, hold +36.2 ps, drc passes now that the column keeps signal M7 off its west and east edges, and levels passes on the block's run. The parasitics check reads the 528 pass-through nets that the copies' twin pins join by abutment, with no wire by design, as nets without parasitics; that is a limit of the command, listed as a `tool:` row, and `make check-twins` (every north pin against its south twin on the same layer, x and width) stands in for it. Own targets still missed, each listed in `signoff/pending` with its figure: clock insertion 371.9 ps at SS (target 350; it needs a tree with fewer levels), the views' earliest clock-to-output (up to 33.5 ps, one delay per arc), flat-timing hold -1.4 ps at one column input at FF (flat timing leaves out the copies' side of the nets that cross their edges), and 67 pass-through registers outside the gap between the SRAM sets. runs/signoff.csv holds the recorded sign-off figures.
+**Status: the block is signed off; the column is not.** `signoff run signoff/bergamot_rdo.toml` ends in SIGNOFF PASS (28 passed) on the clock round that follows the second ECO round of the fourth pass (6_final of lanes6_eco3, RTL fc9a669): setup +2.95 ps at SS, hold +7.04 ps at FF, no slew or capacitance pin over its limit, power 73.77 mW, IR drop 0.29%, with routing, drc, lvs, equivalence, gate simulation, coverage and mutants passing (runs/fourth_pass.rst). The fourth pass rebuilt the block from synthesis on a new machine and repeated the third pass exactly through routing. Its first ECO round read -26.6 ps and 23 slew pins in sign-off, a loss traced to one 32-load net of the estimator that the round routed again longer; the second round split that net and the other 32-load nets, gave 14 registers a clock buffer of useful skew within the tree's present insertion, routed 5,170 nets in a session of its own, and moved three of those buffers to slower flavors; the clock round then gave the 130 clock cells behind the 33 latest clock gates their SLVT twins, with no new wires, which brought the clock skew from 81.0 to 75.3 ps. `signoff run signoff/rdo_column.toml` on the column built on that database's views, with a clock buffer at each copy's clk pin, ends in SIGNOFF OPEN with 27 passed and only parasitics open: setup +12.7 ps, hold +37.2 ps, drc passes now that the column keeps signal M7 off its west and east edges, and levels passes on the block's run. The parasitics check reads the 528 pass-through nets that the copies' twin pins join by abutment, with no wire by design, as nets without parasitics; that is a limit of the command, listed as a `tool:` row, and `make check-twins` (every north pin against its south twin on the same layer, x and width) stands in for it. Own targets still missed, each listed in `signoff/pending` with its figure: clock insertion 371.9 ps at SS (target 350; it needs a tree with fewer levels), the views' earliest clock-to-output (up to 33.5 ps, one delay per arc), and 67 pass-through registers outside the gap between the SRAM sets. runs/signoff.csv holds the recorded sign-off figures.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test. One has been made since: fc9a669 gives the DCT product stage lane registers that hold the selected group and a copy of the scale per lane, for the setup miss that sign-off reported on the ECO database of the second pass (runs/eco.rst); the outline stays.
 
@@ -31,7 +31,7 @@ The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: 
 | Liberty views within 5 ps of the block's STA | SS, TT, FF | setup, hold, latest clock-to-output and latency within 0.00 ps at every corner; the earliest clock-to-output misses by up to 33.5 ps at SS, since a view holds one delay per arc (listed) | compare-views on the calibrated views of 6_final of lanes6_eco3 (runs/fourth_pass.rst, runs/compare_views.rst) |
 | Four-state run, no control output unknown after reset | every control output | passes | fourstate, in CI |
 | Scan shift through every chain | eight chains | eight chains of 1,984 flops pass | scan-shift on 6_final of lanes6_eco3 |
-| Flat column timing, pass-through and ports | setup and hold, both modes, SS and FF | on the signed-off database under its column: three of four runs pass; func at FF misses hold by 1.4 ps at the column input pt_in_data[113] (listed). Nets that cross a copy's edge are timed without part of their wire, so figures at the edges are not exact (runs/third_pass.rst) | flat-timing on 6_final of lanes6_eco3 and the column on its views (runs/fourth_pass.rst) |
+| Flat column timing, pass-through and ports | setup and hold, both modes, SS and FF | on the signed-off database under its column: all four runs pass, with both sides of every net that crosses a copy's edge read (scripts/flat_spef.py): column inputs hold +35.6 ps at FF, pass-through hold +59.4 ps at FF, column outputs setup +102.0 ps at SS; the worst paths anywhere are the copies' own (setup +3.0 ps, hold +7.1 ps) | flat-timing on 6_final of lanes6_eco3 and the column on its views (runs/fourth_pass.rst) |
 
 Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 26 minutes in a dry run of c126767 on this machine with an empty HOME and no other environment (`env -i`, a fresh clone): 9 passed, 0 failed, 1 open (check_floorplan.srams, listed); the commits after it change records and the pending list. Earlier dry runs took 42 minutes (89fae60, new machine), 46 (0e9b312), 50 (8995b1d), 67 (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
 
@@ -69,7 +69,7 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 | `make compare-views VIEW_DB=...` | every arc of the three views against the block's own STA, within 5 ps, read as a top derates it (`compare-views-negative` edits two arcs and the column's derate and must fail) |
 | `make cts`, `make route`, `make finish`, `make eco`, `make eco2`, `make eco3` | the block's clock tree, routing, final stage, the ECO stage on the routed database, a second ECO round on the first round's database, and a clock round (SLVT clock cells behind the latest clock gates) on the second round's |
 | `make clock-tree CLOCK_STAGE=...` | insertion delay and skew of the block's tree at SS (`clock-tree-negative` slows one leaf and must fail) |
-| `make column-final`, `make flat-timing`, `make check-twins` | the column's flow, flat timing across the three copies, the twin-pin check |
+| `make column-final`, `make flat-timing`, `make check-twins` | the column's flow, flat timing across the three copies (the column's SPEF joined with the copies' sides of the crossing nets by scripts/flat_spef.py), the twin-pin check |
 | `make signoff` | every level from a clean checkout to GDS, the ECO included, then the sign-off command and the own scripts (hours) |
 
 `build/` holds every generated file and may be a link to a cache folder.
