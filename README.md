@@ -33,7 +33,7 @@ The routed layers M2 to M7 of the same GDS, drawn by scripts/layout_picture.py: 
 | Scan shift through every chain | eight chains | eight chains of 1,984 flops pass | scan-shift on 6_final of lanes6_eco3 |
 | Flat column timing, pass-through and ports | setup and hold, both modes, SS and FF | on the signed-off database under its column: all four runs pass, with both sides of every net that crosses a copy's edge read (scripts/flat_spef.py): column inputs hold +35.6 ps at FF, pass-through hold +59.4 ps at FF, column outputs setup +102.0 ps at SS; the worst paths anywhere are the copies' own (setup +3.0 ps, hold +7.1 ps) | flat-timing on 6_final of lanes6_eco3 and the column on its views (runs/fourth_pass.rst) |
 
-Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 26 minutes in a dry run of c126767 on this machine with an empty HOME and no other environment (`env -i`, a fresh clone): 9 passed, 0 failed, 1 open (check_floorplan.srams, listed); the commits after it change records and the pending list. Earlier dry runs took 42 minutes (89fae60, new machine), 46 (0e9b312), 50 (8995b1d), 67 (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
+Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 21 minutes in a dry run of 2747ed5 on this machine with an empty HOME and no other environment (`env -i`, a fresh clone), beside a clock-tree run of 4 threads: 9 passed, 0 failed, 1 open (check_floorplan.srams, listed); the commits after it change records and the pending list. Earlier dry runs took 19 minutes (1136053), 26 (c126767), 42 (89fae60, new machine), 46 (0e9b312), 50 (8995b1d), 67 (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
 
 ## Layout of the repository
 
