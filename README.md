@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: the block is signed off; the column is not.** `signoff run signoff/bergamot_rdo.toml` ends in SIGNOFF PASS (28 passed) on the clock round that follows the second ECO round of the fourth pass (6_final of lanes6_eco3, RTL fc9a669): setup +2.95 ps at SS, hold +7.04 ps at FF, no slew or capacitance pin over its limit, power 73.77 mW, IR drop 0.29%, with routing, drc, lvs, equivalence, gate simulation, coverage and mutants passing (runs/fourth_pass.rst). The fourth pass rebuilt the block from synthesis on a new machine and repeated the third pass exactly through routing. Its first ECO round read -26.6 ps and 23 slew pins in sign-off, a loss traced to one 32-load net of the estimator that the round routed again longer; the second round split that net and the other 32-load nets, gave 14 registers a clock buffer of useful skew within the tree's present insertion, routed 5,170 nets in a session of its own, and moved three of those buffers to slower flavors; the clock round then gave the 130 clock cells behind the 33 latest clock gates their SLVT twins, with no new wires, which brought the clock skew from 81.0 to 75.3 ps. `signoff run signoff/rdo_column.toml` on the column built on that database's views, with a clock buffer at each copy's clk pin, ends in SIGNOFF OPEN with 27 passed and only parasitics open: setup +12.7 ps, hold +37.2 ps, drc passes now that the column keeps signal M7 off its west and east edges, and levels passes on the block's run. The parasitics check reads the 528 pass-through nets that the copies' twin pins join by abutment, with no wire by design, as nets without parasitics; that is a limit of the command, listed as a `tool:` row, and `make check-twins` (every north pin against its south twin on the same layer, x and width) stands in for it. Own targets still missed, each listed in `signoff/pending` with its figure: clock insertion 371.9 ps at SS (target 350; it needs a tree with fewer levels), the views' earliest clock-to-output (up to 33.5 ps, one delay per arc), and 67 pass-through registers outside the gap between the SRAM sets. runs/signoff.csv holds the recorded sign-off figures.
+**Status: the block is signed off; the column is not.** `signoff run signoff/bergamot_rdo.toml` ends in SIGNOFF PASS (28 passed) on the clock round that follows the second ECO round of the fourth pass (6_final of lanes6_eco3, RTL fc9a669): setup +2.95 ps at SS, hold +7.04 ps at FF, no slew or capacitance pin over its limit, power 73.77 mW, IR drop 0.29%, with routing, drc, lvs, equivalence, gate simulation, coverage and mutants passing (runs/fourth_pass.rst). The fourth pass rebuilt the block from synthesis on a new machine and repeated the third pass exactly through routing. Its first ECO round read -26.6 ps and 23 slew pins in sign-off, a loss traced to one 32-load net of the estimator that the round routed again longer; the second round split that net and the other 32-load nets, gave 14 registers a clock buffer of useful skew within the tree's present insertion, routed 5,170 nets in a session of its own, and moved three of those buffers to slower flavors; the clock round then gave the 130 clock cells behind the 33 latest clock gates their SLVT twins, with no new wires, which brought the clock skew from 81.0 to 75.3 ps. `signoff run signoff/rdo_column.toml` on the column built on that database's views, with a clock buffer at each copy's clk pin, ends in SIGNOFF OPEN with 27 passed and only parasitics open: setup +12.7 ps, hold +37.2 ps, drc passes now that the column keeps signal M7 off its west and east edges, and levels passes on the block's run. The parasitics check reads the 528 pass-through nets that the copies' twin pins join by abutment, with no wire by design, as nets without parasitics; that is a limit of the command, listed as a `tool:` row, and `make check-twins` (every north pin against its south twin on the same layer, x and width) stands in for it. Own targets still missed, each listed in `signoff/pending` with its figure: clock insertion 371.9 ps at SS (target 350; it needs a tree with fewer levels), the views' earliest clock-to-output (up to 33.5 ps, one delay per arc), and 67 pass-through registers outside the gap between the SRAM sets. runs/signoff.csv holds the recorded sign-off figures. `make signoff` has not run end to end as one command from a clean checkout: the signed-off databases come from its stages run in turn (the fourth pass rebuilt the block from synthesis; the ECO rounds, the views and the column followed as make targets), and the ECO scripts have changed since the first round ran, so a rebuild need not repeat that round exactly.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test. One has been made since: fc9a669 gives the DCT product stage lane registers that hold the selected group and a copy of the scale per lane, for the setup miss that sign-off reported on the ECO database of the second pass (runs/eco.rst); the outline stays.
 
