@@ -53,11 +53,11 @@ The pin script finds each copy pin by following the port's net through its buffe
 Clock and reset
 ---------------
 
-``clk`` enters unbuffered and the flow builds the column's tree in the west strip, with the three copies' ``clk`` pins as its only sinks. Skew between those three pins adds directly to the hold and setup of the pass-through between copies, since the launching and capturing registers sit in neighboring copies. The tree is built with the wire RC of M5 and M6.
+``clk`` enters unbuffered and the flow builds the column's tree in the west strip, with the three copies' ``clk`` pins as its only sinks. Skew between those three pins adds directly to the hold and setup of the pass-through between copies, since the launching and capturing registers sit in neighboring copies. The tree is built with the wire RC of M5 and M6. After the tree, each copy's ``clk`` pin gets a BUFx16f of its own in the west strip, 3 um from the pin (flow/rdo_column/post_cts.tcl): the tree builder leaves its leaf buffers where the tree balances, and one column had a leaf 80 um from its pin over M3 driving the copy's 26.5 fF port wire, which gave 85 ps of wire delay and 260 ps of slew at the copy's first clock buffer at FF in flat timing.
 
 The tree builder sizes the tree for the load that the block's Liberty gives at ``clk``. A view written before the block's own tree exists gives the whole flop load (3,096 fF at 3_place), and the column's tree then reaches the copies 7.4 to 8.2 ns late. Only a view of a block with its tree built is meaningful for the column's clock.
 
-``rst_n`` is buffered once in the west strip and reaches each copy's reset synchronizer. It is bounded by ``set_max_delay`` of 455 ps and has no hold check.
+``rst_n`` is buffered once in the west strip and reaches each copy's reset synchronizer. It is bounded by ``set_max_delay`` of 455 ps from ``clk``'s edge at the port, with ``-ignore_clock_latency``, and has no hold check. Its input delay counts from ``clk``, not from ``clk_copies``, whose source latency (the copies' mean register arrival) the option does not remove.
 
 Power
 -----
@@ -148,4 +148,4 @@ Every Liberty view is written in a session of its own, from the block's SDC with
 Flat timing
 -----------
 
-``make flat-timing`` reads the block's final netlist three times through the column's netlist, each copy's SPEF under its instance path and the column's own SPEF. It runs each mode (func, shift) at the slow and the fast corner, one corner a session, with the column's SDC and the block's 10% derate on the SRAMs. It reports setup and hold across the pass-through from ``u_plane0`` to ``u_plane1`` and from ``u_plane1`` to ``u_plane2``, from the column's inputs and to its outputs, and fails on a negative slack or a file that it cannot read. The worst slack inside the copies is printed for comparison only, because the block's own sign-off judges it. ``FLAT_ESTIMATE = 1`` allows a run without SPEF and without trees, with ideal clocks, and its figures are estimates.
+``make flat-timing`` reads the block's final netlist three times through the column's netlist, each copy's SPEF under its instance path and the column's own SPEF, joined first by scripts/flat_spef.py with the copies' sides of every net that crosses a copy's edge (OpenSTA keeps one parasitic network a net, so the column's file alone would drop the copy's port wire). A partially annotated driver fails the run. It runs each mode (func, shift) at the slow and the fast corner, one corner a session, with the column's SDC and the block's 10% derate on the SRAMs. It reports setup and hold across the pass-through from ``u_plane0`` to ``u_plane1`` and from ``u_plane1`` to ``u_plane2``, from the column's inputs and to its outputs, and fails on a negative slack or a file that it cannot read. The worst slack inside the copies is printed for comparison only, because the block's own sign-off judges it. ``FLAT_ESTIMATE = 1`` allows a run without SPEF and without trees, with ideal clocks, and its figures are estimates.
