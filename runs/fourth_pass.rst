@@ -232,11 +232,11 @@ Clock paths at SS on 6_final of lanes6_eco2 (report_checks with the clock expand
 - register tree, to u_input/cfg_data[30] (the earliest pin, 296.5 ps): the clk port net, behind the SDC's driving cell, reaches delaybuf_14 (x = 40 um) at 41.8 ps; delaybuf_14, delaybuf_15 and clkbuf_regs_0_clk (x = 120 um, 40 um of wire ahead of it) take it to 143.8 ps; then clkbuf_0_clk_regs and six more levels, with a fanout of two at the top four, 21 to 34 ps each;
 - gated tree, to u_config/g_word[25].entries[10] (the latest, 377.5 ps): the clk port net reaches clkbuf_0_clk (x = 122 um) at 64.6 ps; clkbuf_1_1_0_clk, then the balancing buffers delaybuf_5 and delaybuf_4 (64 ps together), a leaf, the word gate (its clock pin at about 250 ps), and three levels behind the gate to the 64 registers (about 114 ps from the gate's clock pin).
 
-1,064 of the 15,876 clock pins arrive after 350 ps. Those after 340 ps are u_config word registers behind 31 of the 32 word gates (up to 377.5 ps), registers behind two clones of the DCT column gate (up to 350.2 ps), and five ungated registers at 354.6 to 359.8 ps, the decision registers that the second round's skew buffers delay for setup. A shift of the gated branches alone would move them against the register tree and cost setup (+2.95 ps of room), and the decision registers hold the figure over 350 ps on their own. The tree has to be built again with fewer levels, a wider fanout at its top and fewer levels behind each gate, which waits for a next pass from the tree on; clock_tree.insertion stays listed.
+On that database 1,064 of the 15,876 clock pins arrive after 350 ps. Those after 340 ps are u_config word registers behind 31 of the 32 word gates (up to 377.5 ps), registers behind two clones of the DCT column gate (up to 350.2 ps), and five ungated registers at 354.6 to 359.8 ps, the decision registers that the second round's skew buffers delay for setup. A shift of the gated branches alone would move them against the register tree and cost setup (+2.95 ps of room), and the decision registers hold the figure over 350 ps on their own. The tree has to be built again, which waits for a next pass from the tree on; clock_tree.insertion stays listed.
 
 Two runs of the same script at the tree stage show that the tree itself is not what loses the target, and that wider leaves alone do not help:
 
-- on this pass's 4_cts (lanes6, wires estimated from placement with the clock on M5 and M6, as the flow builds it): 276.6 to 335.7 ps, mean 300.6 ps, skew 59.0 ps, both targets met; the routed and extracted tree of the same pass reads 296.5 to 377.5 ps after the ECO rounds, so routing adds about 40 ps at the latest pins and 20 ps at the earliest;
+- on this pass's 4_cts (lanes6, wires estimated from placement with the clock on M5 and M6, as the flow builds it): 276.6 to 335.7 ps, mean 300.6 ps, skew 59.0 ps, both targets met; the routed and extracted tree of the same pass reads 296.5 to 377.5 ps after the ECO rounds, so routing and the ECO rounds add about 40 ps at the latest pins and 20 ps at the earliest;
 - a development variant (lanes6_cts60, same placement, CTS_CLUSTER_SIZE 60 and CTS_CLUSTER_DIAMETER 60 in place of 30 and 40, 19 minutes on 4 threads): the register tree lost a level (4 against 5) but its leaves drive twice the load, and the tree read 281.9 to 335.7 ps, mean 303.3 ps, skew 53.7 ps; post_cts.tcl added 49 gate delay buffers (44 before). Its setup after the stage's repair read -22.9 ps. It was not taken further.
 
 So the next tree needs an estimate that matches the routed clock (the extracted clock wires against M5 and M6 at 19 ohm/um) before it is balanced, rather than other cluster settings.
@@ -267,7 +267,7 @@ Own scripts on the same database:
 Column on the clock round's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make block-views`` (one session a corner; mean register arrival 263.7, 216.0 and 191.7 ps at SS, TT and FF), then ``make column-final COLUMN_CORES=6``: routed clean. ``signoff run signoff/rdo_column.toml -j 8 --record`` after the block's passing run (about 40 minutes)::
+``make block-views`` (one session a corner; mean register arrival 263.7, 216.0 and 191.7 ps at SS, TT and FF), then ``make column-final COLUMN_CORES=6``: routed clean. ``signoff run signoff/rdo_column.toml -j 8 --record`` after the block's passing run (its drc item alone took 35 minutes)::
 
     OPEN  parasitics   0 of 3 items passed
     PASS  slack        24 of 24 items passed
