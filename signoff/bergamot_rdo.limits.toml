@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 260000                 # ceiling: twice the corrected planned size of about 130,000 cells
 
 [limits]
 ir_drop_pct = 0.5
@@ -57,3 +57,7 @@ max = 17.5
 [[goal]]
 figure = "bench_decision_latency_cycles"
 max = 44
+
+[[goal]]
+figure = "die_area_um2"        # outline frozen at RTL freeze: 239.490 x 160.380 um
+max = 38410
