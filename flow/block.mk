@@ -68,8 +68,11 @@ outline-check: $(BLOCK_RESULTS)/1_synth.odb
 		BLOCK_OUTLINE=$(BLOCK_RESULTS)/outline_check.mk
 	@cat $(BLOCK_RESULTS)/outline_check.mk
 
-# Synthesis runs from its own target, with its own list of cells not to use.
-outline: $(BLOCK_RESULTS)/1_synth.odb $(BLOCK_RESULTS)/outline.mk
+# Synthesis runs from its own target, with its own list of cells not to use,
+# ahead of every layout stage. Left to the layout stages, a changed SDC
+# made the flow synthesize again with the layout's list, which offers RVT
+# and SLVT.
+outline: synth $(BLOCK_RESULTS)/outline.mk
 
 floorplan: outline
 	$(ORFS_LAYOUT) floorplan
@@ -212,12 +215,18 @@ check-floorplan-negative:
 		  tail -20 $(BLOCK_LOGS)/check_floorplan_negative.out; exit 1; }
 	@echo "check-floorplan-negative: moved twin pin detected"
 
+# Cells by unit, macros, pins and clock trunk of one database, for example
+# make place-picture PICTURE_DB=path/6_final.odb PICTURE_PNG=path/block.png
 PICTURE_STAGE ?= 3_place
+PICTURE_DB ?= $(BLOCK_RESULTS)/$(PICTURE_STAGE).odb
+PICTURE_PNG ?= $(BLOCK_WORK)/bergamot_rdo_$(BLOCK_VARIANT)_$(PICTURE_STAGE).png
+PICTURE_BOXES = $(basename $(abspath $(PICTURE_PNG))).boxes.tsv
 
 place-picture:
-	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/place_picture.tcl RUN_LOG_NAME_STEM=3_9_picture PICTURE_STAGE=$(PICTURE_STAGE)
-	$(PYTHON) $(BLOCK_ROOT)/scripts/place_picture.py $(BLOCK_RESULTS)/$(PICTURE_STAGE).boxes.tsv \
-		$(BLOCK_WORK)/bergamot_rdo_$(BLOCK_VARIANT)_$(PICTURE_STAGE).png
+	@mkdir -p $(dir $(abspath $(PICTURE_PNG)))
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/place_picture.tcl RUN_LOG_NAME_STEM=3_9_picture \
+		PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_BOXES=$(PICTURE_BOXES)
+	$(PYTHON) $(BLOCK_ROOT)/scripts/place_picture.py $(PICTURE_BOXES) $(abspath $(PICTURE_PNG))
 
 # CI runs the flow through global placement, with the chains stitched, and
 # holds that database to the constraint, supply and floorplan checks.
