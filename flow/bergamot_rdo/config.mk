@@ -69,6 +69,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # improve_placement moves cells across the estimator's fence, which the
 # legality check then rejects, so the detailed placer runs without it.
 export ENABLE_DPO = 0
+# The pass-through registers and their port buffers are fixed in the gap
+# between the SRAM sets before global placement, which inserts the other
+# port buffers itself.
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/passthru_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/post_place.tcl
