@@ -108,6 +108,16 @@ if {$sdc_mode eq "flow"} {
     set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
+# FANOUT IN THE FLOW
+# On the routed second pass, 17 signal nets of 41 to 120 loads, most in the
+# estimator, put 84 pins over the 320 ps slew limit at SS, and the ECO rounds
+# on the routed third pass split such nets again. A fanout limit of 32 makes
+# every repair from placement on split them, ahead of the clock tree.
+# Sign-off's modes set none.
+if {$sdc_mode eq "flow"} {
+    set_max_fanout 32 [current_design]
+}
+
 # RESET
 # rst_n is asynchronous and only feeds the first synchronizer stage, which
 # may go metastable and is resolved by the following stages. The bound keeps

@@ -76,7 +76,7 @@ export PRE_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/passthru_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/post_place.tcl
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 # Repair keeps a fifth of the slew and capacitance limits spare, since routed
 # nets come out longer than estimated: the routed block of fd63276 had 614
@@ -94,6 +94,12 @@ export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 40
+# pre_cts.tcl builds the gated branches and the root buffer, so the tree
+# builder is given the root net alone. CTS_ARGS replaces the settings above,
+# which it repeats.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+	-buf_list {$(CTS_BUF_LIST)} -clk_nets clk_root
 # The tree is routed on M5 to M7, whose resistance the estimate above uses.
 export MIN_CLK_ROUTING_LAYER = M5
 # Repair after the tree works on the worst path alone: at 140,000 cells a

@@ -64,6 +64,57 @@ foreach srams [rdo::sram_sets] {
 }
 global_connect
 
+# PIN BUFFER
+# The tree builder moved clkroot_buf to the center of the tree. Driven from
+# the port, the 120 um between the west-edge pin and that buffer cost 63 ps
+# behind the SDC's driving cell on the first tree of this kind, so a buffer
+# beside the pin drives it, on the trunk rule below.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set root_buffer [$block findInst clkroot_buf]
+if {$root_buffer eq "NULL"} {
+    error "post_cts: no clkroot_buf"
+}
+set trunk_net [odb::dbNet_create $block clk_trunk]
+$trunk_net setSigType CLOCK
+set pin_buffer [odb::dbInst_create $block [$root_buffer getMaster] clkpin_buf]
+[$root_buffer findITerm A] disconnect
+[$root_buffer findITerm A] connect $trunk_net
+[$pin_buffer findITerm A] connect $port_net
+[$pin_buffer findITerm Y] connect $trunk_net
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+$pin_buffer setLocation [$core xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+$pin_buffer setPlacementStatus PLACED
+global_connect
+
+# CLOCK TRUNK
+# Nets of the tree that drive only clock buffers and gates carry the long
+# wires. They take double width and spacing on M5 to M7, which halves their
+# resistance on the clock's layers.
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [rdo::driver_of $net]
+    if {$driver eq "NULL" && $net ne $port_net} continue
+    set loads 0
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^(BUF|ICG)} $master_name]} {
+            set trunk 0
+            break
+        }
+        incr loads
+    }
+    if {!$trunk || !$loads || $net eq $port_net} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+}
+puts "post_cts: $trunk_nets clock trunk nets on the double rule"
+
 # CLOCK GATE DRIVE
 # Where the tree builder left a gate's output without a buffer, an ICGx1
 # drives the register clock pins itself. The routed block of fd63276 had

@@ -18,9 +18,15 @@ foreach group [$region getGroups] {
 odb::dbRegion_destroy $region
 
 # CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
-# and M6, which have far less.
-set_wire_rc -clock -layers {M5 M6}
+# The tree builder and every later estimate take the clock wire's resistance
+# and capacitance from the layers that the routed clock uses, not from M5
+# and M6 alone. The routed third pass (6_final of lanes6) put 21.7% of its
+# clock wire on M2, 30.3% on M3, 13.1% on M4, 20.3% on M5, 13.0% on M6 and
+# 1.7% on M7, since the leaf nets reach their register pins from below.
+# Weighted by length with the platform's layer values that gives 29.4 ohm/um
+# and 0.172 fF/um, and on that pass's tree the estimate then reads 374.7 ps
+# of insertion against 375.4 ps extracted (335.7 ps with M5 and M6).
+set_wire_rc -clock -resistance 0.0294 -capacitance 0.172
 
 # CLOCK GATE CLONES
 # A gate whose registers spread over a whole unit needs a deep subtree of
@@ -28,7 +34,7 @@ set_wire_rc -clock -layers {M5 M6}
 # by location into clones of at most rdo_gate_sinks registers, every clone
 # is moved to the center of its registers, and the tree builder then
 # reaches each clone as a short branch.
-set rdo_gate_sinks 160
+set rdo_gate_sinks 96
 
 proc rdo::sink_center {iterms} {
     set sum_x 0.0
@@ -118,6 +124,112 @@ foreach gate $gates {
     }
 }
 puts "pre_cts: [llength $gates] clock gates, $clones clones added"
+
+# GATED LEAVES
+# The tree builder gives each gate's net an H-tree of its own, three levels
+# deep for 64 registers, and then balances the ungated registers to the
+# slowest gate with delay buffers. Here each gate drives its registers
+# through one level of leaf buffers, in groups of at most rdo_leaf_sinks
+# registers within rdo_leaf_span, and sits at the center of its leaves. The
+# tree builder then sees each gate as a sink with a short, even branch, and
+# is not asked to build the gated nets (CTS_ARGS lists only the root net).
+set rdo_leaf_sinks 24
+set rdo_leaf_span [rdo::dbu 40.0]
+set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+
+proc rdo::spread {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+}
+
+proc rdo::split_leaves {iterms limit span} {
+    if {[llength $iterms] <= $limit && [rdo::spread $iterms] <= $span} {
+        return [list $iterms]
+    }
+    set halves [rdo::split_sinks $iterms [expr {([llength $iterms] + 1) / 2}]]
+    set leaves {}
+    foreach half $halves {
+        lappend leaves {*}[rdo::split_leaves $half $limit $span]
+    }
+    return $leaves
+}
+
+proc rdo::gate_sinks {gate} {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+set leaf_count 0
+set all_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend all_gates $inst
+    }
+}
+foreach gate $all_gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set leaf_centers {}
+    foreach part [rdo::split_leaves [rdo::gate_sinks $gate] $rdo_leaf_sinks $rdo_leaf_span] {
+        set leaf [odb::dbInst_create $block $leaf_master "clkleaf_$leaf_count"]
+        set leaf_net [odb::dbNet_create $block "clkleaf_net_$leaf_count"]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $gated_net
+        [$leaf findITerm Y] connect $leaf_net
+        foreach iterm $part {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        set center [rdo::sink_center $part]
+        rdo::place_at $leaf $center
+        lappend leaf_centers $center
+        incr leaf_count
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach center $leaf_centers {
+        set sum_x [expr {$sum_x + [lindex $center 0]}]
+        set sum_y [expr {$sum_y + [lindex $center 1]}]
+    }
+    set count [llength $leaf_centers]
+    rdo::place_at $gate [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+
+    # Gate size by leaf count
+    set size [expr {$count <= 2 ? 2 : $count <= 4 ? 3 : $count <= 6 ? 4 : 5}]
+    $gate swapMaster [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_SL]
+}
+puts "pre_cts: $leaf_count gated leaf buffers"
+
+# ROOT BUFFER
+# The tree is built from the net of a buffer of its own, which the tree
+# builder moves to the center of the sinks. post_cts.tcl adds the buffer
+# beside the clk pin that drives it.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clkroot_buf]
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm Y] connect $root_net
+set core [$block getCoreArea]
+rdo::place_at $root_buffer [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 global_connect
 
 # SRAM CLOCK PINS

@@ -16,11 +16,3 @@ set_global_routing_layer_adjustment M5-M7 0.10
 # the configuration), on placement parasitics. The repair that follows
 # global routing works on every failing endpoint.
 set ::env(TNS_END_PERCENT) 100
-
-# FANOUT
-# On the routed second pass, 17 signal nets of 41 to 120 loads, most in the
-# estimator, put 84 pins over the 320 ps slew limit at SS, although repair on
-# global-route parasitics had passed them; the ECO stage split them. A fanout
-# limit of 32 makes the repair after global routing split such nets before
-# detailed routing. It holds in the flow only: sign-off's constraints set none.
-set_max_fanout 32 [current_design]
