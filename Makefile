@@ -117,9 +117,10 @@ compare-view-%:
 	$(VIEW_SESSION) CORNER=$(VIEW_LIBERTY_$*) VIEW_CORNER=$* VIEW_FILE=$(VIEW_DIR)/bergamot_rdo_$(VIEW_SUFFIX_$*).lib \
 		RUN_SCRIPT=$(BLOCK_ROOT)/scripts/compare_views.tcl RUN_LOG_NAME_STEM=9_compare_views_$*
 
-# The comparison must reject a slow view with an edited setup value and an
-# arc of a type that it does not read, and a column SDC whose late cell
-# derate is not the one that the views assume.
+# The comparison must reject a slow view with an edited setup value, an
+# arc of a type that it does not read and two clock-to-output arcs that a
+# top merges, and a column SDC whose late cell derate is not the one that
+# the views assume.
 VIEW_NEGATIVE = $(BLOCK_ROOT)/build/compare_views_negative
 
 compare-views-negative:
@@ -132,12 +133,14 @@ compare-views-negative:
 		> $(VIEW_NEGATIVE)/run.out 2>&1; then \
 		echo "compare-views-negative: the edited arcs were not detected"; exit 1; \
 	fi
-	@grep -E '^FAIL (parse|setup: in_valid rise)' $(VIEW_NEGATIVE)/run.out || true
+	@grep -E '^FAIL (parse|setup: in_valid rise|reading: rec_valid)' $(VIEW_NEGATIVE)/run.out || true
 	@grep -q '^FAIL setup: in_valid rise_constraint: view 999.00 ps' $(VIEW_NEGATIVE)/run.out && \
 		grep -q "^FAIL parse: scan_en: timing type 'removal_rising' is not compared" $(VIEW_NEGATIVE)/run.out && \
+		grep -q "^FAIL parse: rec_valid: two rising_edge arcs in the same mode" $(VIEW_NEGATIVE)/run.out && \
+		grep -q "^FAIL reading: rec_valid cell_rise max: OpenSTA" $(VIEW_NEGATIVE)/run.out && \
 		grep -q "^FAIL parse: rdo_column.sdc does not derate every cell late by 1.05" $(VIEW_NEGATIVE)/run.out || \
 		{ echo "compare-views-negative: the check failed for another reason"; tail -20 $(VIEW_NEGATIVE)/run.out; exit 1; }
-	@echo "compare-views-negative: edited value, unread arc and column derate detected"
+	@echo "compare-views-negative: edited value, unread arc, merged arcs and column derate detected"
 
 # SIGN-OFF
 # Every level from the sources to GDS, the ECO included, then the sign-off

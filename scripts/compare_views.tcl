@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] view_session.tcl]
+source [file join [file dirname [info script]] view_sta.tcl]
 
 set corner $::env(VIEW_CORNER)
 if {[info exists ::env(VIEW_FILE)] && $::env(VIEW_FILE) ne ""} {
@@ -210,15 +211,21 @@ proc view_pins {body} {
                     lappend timings [lindex $item 3]
                 }
             }
-            lappend pins [list [lindex $arguments 0] [attribute $group_body direction] $timings]
+            lappend pins [list [lindex $arguments 0] [attribute $group_body direction] $timings \
+                [attribute $group_body capacitance]]
         }
     }
     return $pins
 }
 
+# Arcs are keyed by timing type and mode value. Clock-to-output arcs are
+# also kept by port, every one of them, as a top times them all.
 set arcs {}
+set output_arcs {}
+set pin_caps {}
 foreach pin [view_pins $cell_body] {
-    lassign $pin name direction timings
+    lassign $pin name direction timings capacitance
+    dict set pin_caps $name [expr {[string is double -strict $capacitance] ? $capacitance : 0.0}]
     if {$name in {VDD VSS}} continue
     if {[llength [get_ports -quiet [list $name]]] != 1} {
         fail parse "view pin $name is no port of the block"
@@ -227,9 +234,13 @@ foreach pin [view_pins $cell_body] {
     foreach timing $timings {
         set type [attribute $timing timing_type]
         set related [attribute $timing related_pin]
+        set mode {}
         set tables {}
         foreach statement $timing {
-            lassign $statement kind group_name
+            lassign $statement kind group_name arguments
+            if {$kind eq "complex" && $group_name eq "mode"} {
+                set mode $arguments
+            }
             if {$kind ne "group"} continue
             if {$group_name ni {cell_rise cell_fall rise_transition fall_transition rise_constraint fall_constraint}} {
                 fail parse "$name $type: table $group_name is not compared"
@@ -237,23 +248,27 @@ foreach pin [view_pins $cell_body] {
             }
             dict set tables $group_name [read_table $statement $templates]
         }
+        set key [expr {$mode eq "" ? $type : "${type}_[lindex $mode 1]"}]
         if {$type in {setup_rising hold_rising rising_edge} && $related ne "clk"} {
             fail parse "$name $type: related pin '$related', expected clk"
         } elseif {$type in {min_clock_tree_path max_clock_tree_path} && $name ne "clk"} {
             fail parse "$name $type: clock tree path on a pin other than clk"
         } elseif {$type ni {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path}} {
             fail parse "$name: timing type '$type' is not compared"
-        } elseif {[dict exists $arcs $name $type]} {
-            fail parse "$name: two $type arcs"
+        } elseif {$mode ne "" && ($type ne "rising_edge" || [lindex $mode 0] ne $view_arrival_mode ||
+                  [lindex $mode 1] ni $view_arrival_values)} {
+            fail parse "$name $type: mode '$mode' is not compared"
         } else {
-            dict set arcs $name $type $tables
+            if {[dict exists $arcs $name $key]} {
+                fail parse "$name: two $type arcs in the same mode, of which a top reads only the first"
+            }
+            dict set arcs $name $key $tables
+            if {$type eq "rising_edge"} {
+                dict lappend output_arcs $name $tables
+            }
         }
     }
 }
-
-# BLOCK STA
-# The figures that the views are calibrated to (scripts/view_sta.tcl).
-source [file join [file dirname [info script]] view_sta.tcl]
 
 # TOP DERATES
 # The column must derate cells by the factors that the views assume.
@@ -271,15 +286,20 @@ foreach {side factor} [list early $view_top_derate_early late $view_top_derate_l
 # COMPARISON
 set compared {}
 set worst {}
-proc judge {item name view block} {
-    global tolerance compared worst
+set limits {}
+proc judge {item name view block {limit ""} {sides {view block}}} {
+    global tolerance compared worst limits
+    if {$limit eq ""} {
+        set limit $tolerance
+    }
+    dict set limits $item $limit
     dict incr compared $item
     set off [expr {abs($view - $block)}]
     if {![dict exists $worst $item] || $off > [lindex [dict get $worst $item] 0]} {
         dict set worst $item [list $off $name]
     }
-    if {$off > $tolerance} {
-        fail $item [format "%s: view %.2f ps, block %.2f ps, off %.2f ps" $name $view $block $off]
+    if {$off > $limit} {
+        fail $item [format "%s: %s %.2f ps, %s %.2f ps, off %.2f ps" $name [lindex $sides 0] $view [lindex $sides 1] $block $off]
     }
 }
 
@@ -290,12 +310,33 @@ proc view_value {arcs name type table point} {
     return [evaluate [dict get $arcs $name $type $table] $point]
 }
 
-proc compare_arc {item name type table point block {scale 1.0}} {
-    global arcs
-    set view [view_value $arcs $name $type $table $point]
-    if {$view ne ""} {
-        set view [expr {$view * $scale}]
+# A top reads an output's latest arrival from the latest of its
+# clock-to-output arcs and its earliest from the earliest, each derated as
+# a cell delay (view_sta.tcl).
+proc output_view {name table point side} {
+    global output_arcs view_top_derate_early view_top_derate_late
+    set delays {}
+    if {[dict exists $output_arcs $name]} {
+        foreach tables [dict get $output_arcs $name] {
+            if {[dict exists $tables $table]} {
+                lappend delays [evaluate [dict get $tables $table] $point]
+            }
+        }
     }
+    if {![llength $delays]} {
+        return ""
+    } elseif {$side eq "max"} {
+        return [expr {[tcl::mathfunc::max {*}$delays] * $view_top_derate_late}]
+    }
+    return [expr {[tcl::mathfunc::min {*}$delays] * $view_top_derate_early}]
+}
+
+proc compare_arc {item name type table point block} {
+    global arcs
+    compare_value $item $name $type $table [view_value $arcs $name $type $table $point] $block
+}
+
+proc compare_value {item name type table view block} {
     if {$view eq "" && $block eq ""} {
         return
     }
@@ -309,8 +350,12 @@ proc compare_arc {item name type table point block {scale 1.0}} {
 }
 
 # Delay tables are read at the SDC's load on the port and the slew that STA
-# sees at clk. The constraint tables at the slews at clk and at the input.
+# sees at clk, the load with the view pin's own capacitance, which a top
+# counts into the net. The constraint tables at the slews at clk and at
+# the input.
 set clock_slew [get_property [get_ports clk] slew_max]
+set output_points {}
+set output_loads {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
@@ -325,17 +370,14 @@ foreach port [get_ports *] {
         }
     } elseif {$direction eq "output"} {
         set load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
-        set point [dict create total_output_net_capacitance $load input_net_transition $clock_slew]
+        set pin_cap [expr {[dict exists $pin_caps $name] ? [dict get $pin_caps $name] : 0.0}]
+        set point [dict create total_output_net_capacitance [expr {$load + $pin_cap}] input_net_transition $clock_slew]
+        dict set output_points $name $point
+        dict set output_loads $name $load
         foreach edge {rise fall} {
-            set latest [output_arrival $port $edge max]
-            set earliest [output_arrival $port $edge min]
-            # A top derates the view's clock-to-output arcs as cell delays
-            # (view_sta.tcl), late for setup and early for hold.
-            compare_arc output_max $name rising_edge cell_$edge $point $latest $view_top_derate_late
-            # The view keeps one delay per arc, which a top also uses for hold.
-            if {$earliest ne "" && [dict exists $arcs $name rising_edge cell_$edge]} {
-                judge output_min "$name cell_$edge" \
-                    [expr {[view_value $arcs $name rising_edge cell_$edge $point] * $view_top_derate_early}] $earliest
+            foreach {item side} {output_max max output_min min} {
+                compare_value $item $name rising_edge cell_$edge \
+                    [output_view $name cell_$edge $point $side] [output_arrival $port $edge $side]
             }
         }
     } else {
@@ -349,9 +391,92 @@ foreach {type side} {min_clock_tree_path min max_clock_tree_path max} {
     }
 }
 
+# TOP READING
+# OpenSTA reads the view in a top of one copy, each output at the SDC's
+# load and clk at the block's clock slew, with the top's cell derates. Its
+# arrivals must be those that the reader above takes for a top. They
+# differ where OpenSTA merges arcs that the reader keeps apart. The clock
+# is propagated, as in sign-off: with an ideal clock OpenSTA takes the
+# view's clock tree path off every clock-to-output arc.
+set top_dir [file join $::env(OBJECTS_DIR) [file rootname [file tail $view_file]]_top_$corner]
+file mkdir $top_dir
+set buses {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$direction in {power ground}} continue
+    regexp {^([^\[]+)(\[(\d+)\])?$} $name -> base - bit
+    if {$bit eq ""} {
+        set bit -1
+    }
+    if {![dict exists $buses $base] || $bit > [lindex [dict get $buses $base] 1]} {
+        dict set buses $base [list $direction $bit]
+    }
+}
+set handle [open [file join $top_dir view_top.v] w]
+puts $handle "module view_top ([join [dict keys $buses] {, }]);"
+dict for {base shape} $buses {
+    lassign $shape direction bit
+    puts $handle [expr {$bit < 0 ? "  $direction $base;" : "  $direction \[$bit:0\] $base;"}]
+}
+puts $handle "  bergamot_rdo u_copy ([join [lmap base [dict keys $buses] {format .%s(%s) $base $base}] {, }]);"
+puts $handle "endmodule"
+close $handle
+
+set handle [open [file join $top_dir view_top.tcl] w]
+puts $handle "read_liberty [list [file normalize $view_file]]"
+puts $handle "read_verilog [list [file join $top_dir view_top.v]]"
+puts $handle "link_design view_top"
+puts $handle "set_cmd_units -time ps -capacitance fF"
+puts $handle "create_clock -name clk -period 10000 \[get_ports clk\]"
+puts $handle [format "set_input_transition %.5f \[get_ports clk\]" $clock_slew]
+puts $handle "set_propagated_clock \[get_clocks clk\]"
+dict for {name load} $output_loads {
+    puts $handle [format "set_load %.5f \[get_ports {%s}\]" $load $name]
+}
+puts $handle "set_output_delay 0 -clock clk \[all_outputs\]"
+puts $handle "set_timing_derate -early $view_top_derate_early -cell_delay"
+puts $handle "set_timing_derate -late $view_top_derate_late -cell_delay"
+puts $handle {# Pin arrivals are read only after a report has timed the design.
+report_worst_slack -max
+report_worst_slack -min
+foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    foreach side {max min} {
+        foreach edge {rise fall} {
+            puts "arrival $name $side $edge [get_property [get_pins u_copy/$name] arrival_${side}_$edge]"
+        }
+    }
+}}
+close $handle
+
+set top_read {}
+if {[catch {exec sta -no_splash -exit [file join $top_dir view_top.tcl] 2>@1} top_log]} {
+    fail reading "OpenSTA could not time the view in a top: [lindex [split $top_log \n] end]"
+} else {
+    foreach line [split $top_log "\n"] {
+        if {[regexp {^arrival (\S+) (max|min) (rise|fall) (\S+)$} $line -> name side edge value]} {
+            dict set top_read $name $side $edge $value
+        }
+    }
+}
+dict for {name point} $output_points {
+    foreach side {max min} {
+        foreach edge {rise fall} {
+            set view [output_view $name cell_$edge $point $side]
+            if {$view eq ""} continue
+            if {![dict exists $top_read $name $side $edge] || ![string is double -strict [dict get $top_read $name $side $edge]]} {
+                fail reading "$name $side $edge: no arrival from OpenSTA"
+                continue
+            }
+            judge reading "$name cell_$edge $side" [dict get $top_read $name $side $edge] $view 0.05 {OpenSTA reader}
+        }
+    }
+}
+
 # REPORT
 puts "compare_views: [file tail $view_file] against [file tail $view_db], corner $corner, parasitics $view_parasitics"
-foreach item {parse missing setup hold output_max output_min latency} {
+foreach item {parse missing setup hold output_max output_min latency reading} {
     set count [expr {[dict exists $compared $item] ? [dict get $compared $item] : 0}]
     if {[dict exists $fail_lines $item]} {
         set lines [dict get $fail_lines $item]
@@ -363,11 +488,11 @@ foreach item {parse missing setup hold output_max output_min latency} {
         }
         if {$count > 0} {
             lassign [dict get $worst $item] off name
-            puts [format "FAIL %s: %d of %d values over %.0f ps, worst %.2f ps (%s)" $item [llength $lines] $count $tolerance $off $name]
+            puts [format "FAIL %s: %d of %d values over %g ps, worst %.2f ps (%s)" $item [llength $lines] $count [dict get $limits $item] $off $name]
         }
     } elseif {$count > 0} {
         lassign [dict get $worst $item] off name
-        puts [format "PASS %s: %d values within %.0f ps, worst %.2f ps (%s)" $item $count $tolerance $off $name]
+        puts [format "PASS %s: %d values within %g ps, worst %.2f ps (%s)" $item $count [dict get $limits $item] $off $name]
     } elseif {$item in {parse missing}} {
         puts "PASS $item: every arc of the view read and matched to a block path"
     } else {

@@ -78,9 +78,12 @@ proc clock_latency {edge side} {
 # STA's. A view is therefore rewritten in place: each setup and hold
 # constraint and each clock latency takes the block's figure, and each
 # clock-to-output table is moved by the difference at the SDC's load on
-# the port (to the block's figure taken back by a top's late derate, see
-# below), so that its slope over load stays the model's. Values without
-# a block path are left as written. Returns the number of values changed.
+# the port (to the block's figure taken back by a top's derate, see
+# below), so that its slope over load stays the model's. A top counts the
+# view pin's own capacitance into the net (1.4 fF on rec_valid, 12.3 fF on
+# pt_out_side[7]), so the tables are moved at the SDC's load plus that
+# capacitance. Values without a block path are left as written. Returns
+# the number of values changed.
 proc view_linear {index values point} {
     set count [llength $index]
     if {$count == 1} {
@@ -100,11 +103,22 @@ proc view_linear {index values point} {
 # A top derates a copy's clock-to-output arcs as cell delays, early and
 # late, as rdo_column.sdc does for every cell; sign-off wants 5% on every
 # cell. Timing checks and clock latency arcs it does not derate. So a
-# view's clock-to-output delay is the block's latest arrival taken back by
-# the late derate, and a top that derates it reads the block's figure.
+# view's clock-to-output delay is the block's arrival taken back by the
+# top's derate, and a top that derates it reads the block's figure.
 # compare_views.tcl checks that rdo_column.sdc derates by these factors.
 set view_top_derate_early 0.95
 set view_top_derate_late 1.05
+
+# Each output carries two clock-to-output arcs, the latest arrival in the
+# mode value late and the earliest in early. The block's min analysis reads
+# the lower end of the Liberty pin capacitance ranges all along the clock
+# tree and the output path, so one delay derated by 0.95 lies up to 33 ps
+# after the earliest arrival. OpenSTA keeps arcs of different modes apart
+# and, with no Liberty mode selected, times both, taking the later for
+# setup and the earlier for hold. Arcs alike in type and mode it merges
+# into the first.
+set view_arrival_mode arrival
+set view_arrival_values {early late}
 
 # The block figures of every arc that a view of this block can hold, as a
 # dict keyed by pin, timing type and table. They are collected before
@@ -121,8 +135,11 @@ proc collect_view_figures {} {
                 dict set figures $name hold_rising ${edge}_constraint [input_margin $port $edge min]
             } elseif {$direction eq "output"} {
                 set latest [output_arrival $port $edge max]
-                dict set figures $name rising_edge cell_$edge \
+                set earliest [output_arrival $port $edge min]
+                dict set figures $name rising_edge_late cell_$edge \
                     [expr {$latest eq "" ? "" : $latest / $::view_top_derate_late}]
+                dict set figures $name rising_edge_early cell_$edge \
+                    [expr {$earliest eq "" ? "" : $earliest / $::view_top_derate_early}]
                 dict set figures $name load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
             }
         }
@@ -135,14 +152,59 @@ proc collect_view_figures {} {
     return $figures
 }
 
+# Every clock-to-output group is written twice, once in each mode value,
+# and the cell gets the mode's definition.
+proc split_output_arcs {lines} {
+    set out {}
+    set group {}
+    set depth 0
+    foreach line $lines {
+        if {$depth == 0 && [regexp {^(\s*)cell\s*\(} $line -> indent]} {
+            lappend out $line
+            lappend out "$indent  mode_definition ($::view_arrival_mode) \{"
+            foreach value $::view_arrival_values {
+                lappend out "$indent    mode_value ($value) \{" "$indent    \}"
+            }
+            lappend out "$indent  \}"
+            continue
+        }
+        if {$depth == 0 && ![regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+            lappend out $line
+            continue
+        }
+        lappend group $line
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {$depth > 0} continue
+        set type_line [lsearch -regexp $group {^\s*timing_type\s*:\s*rising_edge;}]
+        if {$type_line < 0} {
+            lappend out {*}$group
+        } elseif {[lsearch -regexp $group {^\s*mode\s*\(}] >= 0} {
+            error "view calibration: a clock-to-output arc already has a mode"
+        } else {
+            regexp {^(\s*)} [lindex $group $type_line] -> indent
+            foreach value $::view_arrival_values {
+                lappend out {*}[linsert $group [expr {$type_line + 1}] \
+                    "${indent}mode ($::view_arrival_mode, \"$value\");"]
+            }
+        }
+        set group {}
+    }
+    if {$depth != 0} {
+        error "view calibration: a timing group has no end"
+    }
+    return $out
+}
+
 proc calibrate_view {file figures} {
     set handle [open $file]
-    set lines [split [read $handle] "\n"]
+    set lines [split_output_arcs [split [read $handle] "\n"]]
     close $handle
     set templates {}
     set template ""
     set pin ""
     set type ""
+    set arc ""
+    set pin_cap 0.0
     set table ""
     set index {}
     set changed 0
@@ -156,7 +218,13 @@ proc calibrate_view {file figures} {
             set template ""
         } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
             set type ""
+            set arc ""
+            set pin_cap 0.0
+        } elseif {[regexp {^\s*capacitance\s*:\s*(\S+);} $line -> pin_cap]} {
         } elseif {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type]} {
+            set arc $type
+        } elseif {[regexp {^\s*mode\s*\(\s*(\S+)\s*,\s*"(\S+)"\s*\);} $line -> definition value]} {
+            set arc ${type}_$value
         } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(([^)]*)\)} $line -> table table_template]} {
             set index {}
             if {$table_template ne "scalar" && $table in {cell_rise cell_fall}} {
@@ -171,10 +239,10 @@ proc calibrate_view {file figures} {
                   $type in {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path} &&
                   $table in {rise_constraint fall_constraint cell_rise cell_fall}} {
             set values [split [string map {" " ""} $numbers] ,]
-            if {![dict exists $figures $pin $type $table]} {
-                error "view calibration: no block figure was collected for $pin $type $table"
+            if {![dict exists $figures $pin $arc $table]} {
+                error "view calibration: no block figure was collected for $pin $arc $table"
             }
-            set block [dict get $figures $pin $type $table]
+            set block [dict get $figures $pin $arc $table]
             if {$block eq ""} {
                 incr kept
             } elseif {[llength $values] == 1} {
@@ -184,7 +252,7 @@ proc calibrate_view {file figures} {
                 if {[llength $index] != [llength $values]} {
                     error "view calibration: $pin $table has [llength $values] values on [llength $index] loads"
                 }
-                set load [dict get $figures $pin load]
+                set load [expr {[dict get $figures $pin load] + $pin_cap}]
                 set shift [expr {$block - [view_linear $index $values $load]}]
                 set line [format {%svalues("%s");} $indent [join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]]
                 incr changed

@@ -8,15 +8,19 @@ BLOCK_VIEW_DB = $(BLOCK_VIEW_RESULTS)/$(BLOCK_VIEW_STAGE)
 VIEWS_DIR = $(BLOCK_ROOT)/build/views
 VIEW_CORNERS = slow typical fast
 
+# VIEW_DIR writes the views elsewhere, for trials, while the column keeps
+# reading VIEWS_DIR.
+VIEW_DIR ?= $(VIEWS_DIR)
+
 .PHONY: block-views
 
 block-views: $(addprefix block-view-,$(VIEW_CORNERS))
 
 block-view-%:
 	@test -f $(BLOCK_VIEW_DB) || { echo "missing $(BLOCK_VIEW_DB)"; exit 1; }
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(VIEW_DIR)
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/rdo_column/views.tcl RUN_LOG_NAME_STEM=7_views_$* \
-		VIEW_CORNER=$* BLOCK_VIEW_DB=$(BLOCK_VIEW_DB) VIEWS_DIR=$(VIEWS_DIR)
+		VIEW_CORNER=$* BLOCK_VIEW_DB=$(BLOCK_VIEW_DB) VIEWS_DIR=$(abspath $(VIEW_DIR))
 
 # TWIN PINS
 .PHONY: check-twins check-twins-negative
