@@ -1,5 +1,6 @@
 include flow/block.mk
 include flow/rdo_column/column.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
