@@ -98,12 +98,65 @@ The chip grid runs over the whole column on M8 (horizontal) and M9 (vertical) an
 
 The via arrays from M6 to M7 use a cut pitch of 0.34 by 0.08 um, and those from M8 to M9 a cut pitch of 0.114 um, because the stock arrays break the kit's cut spacing rules there.
 
-The column is fed at bump feed points on M9. Each bump is a 16 um pad at a pitch of 50 um along the straps and counts as every strap point under its pad, not as one point. The drop analysis in the final report needs two inputs that the kit and the views do not give. M8 and M9 get the extraction rules' sheet resistances (8.4e-3 and 8.9e-3) by ``set_layer_rc``. Each copy draws the power that ``make block-views`` writes (``build/views/bergamot_rdo_power.tcl``), which is a vectorless figure at the typical corner until the block's own power run replaces it. The column's share of the static drop is 1.5% per rail. On the interim views the grid above dropped 6.5% on VDD and 5.5% on VSS at 277 mW a copy, so the strap widths are not settled until the block's own power figure exists.
+The column is fed at bump feed points on M9. Each bump is a 16 um pad at a pitch of 50 um along the straps and counts as every strap point under its pad, not as one point. The drop analysis in the final report needs two inputs that the kit and the views do not give. M8 and M9 get the extraction rules' sheet resistances (8.4e-3 and 8.9e-3) by ``set_layer_rc``. Each copy draws the power that ``make block-views`` writes (``build/views/bergamot_rdo_power.tcl``), which is a vectorless figure at the typical corner (439 mW from 6_final of lanes6_eco3). With it, the final report of the column built again at 90c33ec reads 4.98% on VDD and 2.91% on VSS. It shows that the grid is joined, but it is not the figure held to the share.
+
+The requirements split 2% of static drop per rail between the levels, 0.5% to the block and 1.5% to the column. Sign-off's ir check feeds each rail at the design's own pins, the block's M7 pin shapes and the column's 24 M9 pin shapes, and gives each copy in the column the power of the block's own sign-off run (73.8 mW). The signed-off runs read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block, sign-off of 6_final of lanes6_eco3 (SIGNOFF PASS)
+     - Column, sign-off on the views of c9dc38a (SIGNOFF OPEN, parasitics only)
+     - Both levels
+   * - VDD
+     - 0.28% (1.98 mV)
+     - 0.69% (4.80 mV, worst over ``u_plane1``)
+     - 0.97%
+   * - VSS
+     - 0.29% (2.06 mV)
+     - 0.41% (2.89 mV, worst over ``u_plane0``)
+     - 0.71%
+
+Each level stays inside its own share, so the strap widths above stand.
 
 Port budgets
 ------------
 
-The column has no registers, so its port delays count from the copies' mean register arrival. The column's SDC states that arrival as the source latency of the virtual clock ``clk_copies``, read from ``build/views/bergamot_rdo_arrival_CORNER.tcl``, which ``make block-views`` writes from the block's database at each corner. Sign-off reads the figure of the corner it loads. The column's flow loads two corners at once, so after its clock tree it repairs setup against the slow figure and hold against the fast one.
+The column has no registers, so its port delays count from the copies' mean register arrival. The column's SDC states that arrival as the source latency of the virtual clock ``clk_copies``, which has two parts:
+
+- the insertion inside a copy, from its ``clk`` pin to the mean of its registers. ``make block-views`` writes it from the block's database at each corner (``build/views/bergamot_rdo_arrival_CORNER.tcl``).
+- the column's own distribution, from its ``clk`` port through the tree and the BUFx16f beside each copy's pin to the copies' ``clk`` pins. Once the tree is built, the SDC measures it in the session that reads it, as the mean of the early and late arrivals at the three pins.
+
+Sign-off reads the SDC once for each corner, on the routed column and its extracted parasitics, so each corner takes its own insertion and its own distribution. Flat timing has the copies' registers in its netlist and measures their mean arrival directly. The column's flow loads two corners at once, so after its clock tree it counts the port delays from ``u_plane1``'s ``clk`` pin, which each corner times with its own delays, plus the slow corner's insertion for setup and the fast corner's for hold.
+
+The latencies below come from the column's sign-off on the views of c9dc38a. The column is the one built again at 90c33ec, and its copies are 6_final of lanes6_eco3. The run on the earlier views read the same latencies, and flat timing of the same two databases agrees with them within 2.2 ps. ``u_plane0``'s pin is the earliest of the three, at 137.2 ps at SS against 151.9 ps for the other two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion inside a copy
+     - Column distribution
+     - ``clk_copies`` latency in sign-off
+     - Mean register arrival in flat timing
+   * - SS
+     - 263.7 ps
+     - 146.9 ps
+     - 410.6 ps
+     - 408.4 ps
+   * - TT
+     - 216.0 ps
+     - 110.5 ps
+     - 326.5 ps
+     - not run
+   * - FF
+     - 191.7 ps
+     - 89.9 ps
+     - 281.6 ps
+     - 280.2 ps
+
+The budgets, counted from that latency, are these:
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +177,7 @@ The column has no registers, so its port delays count from the copies' mean regi
      - 455 ps
      - 4.0 ns
 
-Note that the arrival file holds the insertion delay inside a copy only. The column's own distribution up to the copies' ``clk`` pins is not in it yet, so until it is added the column's outputs are timed that much early and its inputs that much late.
+Without the distribution, the column's input setup and output hold would read optimistic by the figures above, and its input hold would fail by 52.7 to 58.4 ps at every corner (run record Column port budgets).
 
 Views and targets
 -----------------
@@ -148,4 +201,4 @@ Every Liberty view is written in a session of its own, from the block's SDC with
 Flat timing
 -----------
 
-``make flat-timing`` reads the block's final netlist three times through the column's netlist, each copy's SPEF under its instance path and the column's own SPEF, joined first by scripts/flat_spef.py with the copies' sides of every net that crosses a copy's edge (OpenSTA keeps one parasitic network a net, so the column's file alone would drop the copy's port wire). A partially annotated driver fails the run. It runs each mode (func, shift) at the slow and the fast corner, one corner a session, with the column's SDC and the block's 10% derate on the SRAMs. It reports setup and hold across the pass-through from ``u_plane0`` to ``u_plane1`` and from ``u_plane1`` to ``u_plane2``, from the column's inputs and to its outputs, and fails on a negative slack or a file that it cannot read. The worst slack inside the copies is printed for comparison only, because the block's own sign-off judges it. ``FLAT_ESTIMATE = 1`` allows a run without SPEF and without trees, with ideal clocks, and its figures are estimates.
+``make flat-timing`` reads the block's final netlist three times through the column's netlist, each copy's SPEF under its instance path and the column's own SPEF, joined first by scripts/flat_spef.py with the copies' sides of every net that crosses a copy's edge (OpenSTA keeps one parasitic network a net, so the column's file alone would drop the copy's port wire). A partially annotated driver fails the run. It runs each mode (func, shift) at the slow and the fast corner, one corner a session, with the column's SDC and the block's 10% derate on the SRAMs. It reports setup and hold across the pass-through from ``u_plane0`` to ``u_plane1`` and from ``u_plane1`` to ``u_plane2``, from the column's inputs and to its outputs, each as the worst path of all its path groups (``clk``, ``clk_copies`` and the bound on ``rst_n``), and fails on a negative slack or a file that it cannot read. The worst slack inside the copies is printed for comparison only, because the block's own sign-off judges it. ``FLAT_ESTIMATE = 1`` allows a run without SPEF and without trees, with ideal clocks, and its figures are estimates.

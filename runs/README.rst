@@ -367,5 +367,15 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 130 after iteration 0, 0 at the end; drc passes in sign-off
      - 
      - 219
+   * - rdo_column on the views of c9dc38a: budget clock checked at SS, TT and FF, flat timing judged over all path groups (column_budgets.rst)
+     - c9dc38a (views), flat_timing.tcl after e0318f6
+     - column not built again; full sign-off, SIGNOFF OPEN (27 passed; parasitics open on its tool: row); flat timing passes all four runs
+     - +12.7 in sign-off; flat column inputs +17.5 (read +340.8 before, the rst_n bound's group)
+     - 
+     - +37.2 in sign-off; flat column inputs +35.6 at FF
+     - 
+     - 
+     - 
+     - 
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.

@@ -113,17 +113,32 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
+# WORST PATH
+# find_timing_paths gives one path a path group (clk, clk_copies, the rst_n
+# bound) in the order of the groups, not of their slack. Every group's path
+# is compared here: the first alone judged the column inputs by the rst_n
+# bound and left res_ready's setup in the clk group unread.
+proc worst_end {side args} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] {
+        if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+            set worst $end
+        }
+    }
+    return $worst
+}
+
 # CHECKS
 set failures 0
 proc judge {name side args} {
     global failures out_dir mode corner
-    set ends [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
-    if {![llength $ends]} {
+    set worst [worst_end $side {*}$args]
+    if {$worst eq ""} {
         puts "FAIL $name: no path found"
         incr failures
         return
     }
-    set slack [get_property [lindex $ends 0] slack]
+    set slack [get_property $worst slack]
     set file [file join $out_dir [string map {" " _} $name].rpt]
     report_checks -path_delay $side -fields {slew cap input_pins} -digits 1 {*}$args > $file
     if {$slack < 0} {
@@ -145,18 +160,11 @@ foreach side {max min} check {setup hold} {
 
 # INSIDE THE COPIES
 # Shown for comparison with the block's own sign-off, which judges it.
-# find_timing_paths gives one path a path group (clk, the rst_n bound, the
-# asynchronous group): the worst of them is the design's.
 foreach side {max min} check {setup hold} {
-    set worst ""
-    foreach end [find_timing_paths -path_delay $side -group_path_count 1] {
-        set slack [get_property $end slack]
-        if {$worst eq "" || $slack < [lindex $worst 0]} {
-            set worst [list $slack [get_full_name [get_property $end endpoint]]]
-        }
-    }
+    set worst [worst_end $side]
     if {$worst ne ""} {
-        puts [format "note: worst %s slack anywhere %.1f ps (%s)" $check {*}$worst]
+        puts [format "note: worst %s slack anywhere %.1f ps (%s)" $check \
+            [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
     }
 }
 
