@@ -136,3 +136,52 @@ Each attempt ran the flow's tree stage (cts.tcl with pre_cts.tcl and post_cts.tc
 Attempts a and b showed where the time goes. The tree builder moved the root buffer from the pin to the center of the sinks, so the port net (23.2 fF over 120 um) cost 63.4 ps behind the SDC's driving cell. The 16 um limit split the u_config word gates into up to 16 leaves of four registers, so a gate drove 58 fF at 138 ps of slew, and its leaves took 74.5 ps. No delay buffers were inserted in either attempt, since the gated branches are now as short as the register tree.
 
 In attempt c the clk port sees 2.6 fF (4.5 ps), the gates drive four leaves or fewer, and the latest pins are the tile buffer's registers behind the drain gate in the east. Their path crosses the block from the west-edge pin, and the estimate charges the calibrated leaf resistance to the 120 um trunk from the pin buffer to the root buffer (64.0 ps) and to the long macro-tree nets. Those nets route on M5 to M7 at double width, so the estimate at this stage reads high there, and the figure after global and detailed routing decides. Attempt c went into the fifth pass.
+
+Fifth pass, first run
+---------------------
+
+The pass (variant lanes6t) started from synthesis, which gave the netlist of the third pass again, line for line apart from the source paths. A first start had made the layout stages synthesize again with their own cell list, RVT and SLVT included, because the SDC had changed; it was stopped in global placement, and synthesis now runs ahead of every layout stage from its own target.
+
+After the tree stage and its repair the estimate read setup -27.2 ps (third pass -41.6 ps) and hold +9.7 ps, and the clock at SS read 269.2 to 351.5 ps on the calibrated estimate. A trial global route of that database in a session of its own (pin access, global route, ``estimate_parasitics -global_routing``) read 277.5 to 491.0 ps, median 303.0 ps, with the u_config word registers last::
+
+   clkbuf_leaf_12_clk_root/Y (BUFx16f_ASAP7_75t_SL)          38.6   1109.8
+   u_config/g_word[28].u_word_gate/u_icg/GCLK (ICGx4)  81.1 fF  227.5 slew  51.8   1161.7
+
+A word's 64 registers lie across the block, and the clones were cut by count alone, so the word gate drove five leaves far apart. The flow's own global route was stopped during its repair (hold -93.6 ps on those registers). Clones are now cut by span as well, at most 40 um, and the run went again from the tree stage.
+
+Fifth pass, second run
+----------------------
+
+From the same placement, with clones cut at 96 registers within 40 um (214 gates and clones, 585 gated leaves, 81 gate delay buffers): setup -28.6 ps and hold +9.7 ps after the tree stage's repair. The clock at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock parasitics on 4_cts of lanes6t
+     - Earliest (ps)
+     - Median (ps)
+     - 99% (ps)
+     - Latest (ps)
+   * - placement estimate, calibrated clock wire
+     - 269.2
+     - 293.3
+     - 363.7
+     - 365.2
+   * - trial global route, ``estimate_parasitics -global_routing``
+     - 241.3
+     - 262.5
+     - 301.4
+     - 305.8
+
+The placement estimate now reads 60 ps higher than the global route, although it matched the routed third pass within 1 ps. The difference is in the long nets of the tree, which the calibration charges at the leaf nets' 29.4 ohm/um. With global-route parasitics the 120 um from the pin buffer to the root buffer takes 33.4 ps (55.3 ps estimated), and the macro tree's leaf nets toward the east 43.9 ps (74.2 ps). The latest pins at global route are DCT column registers behind a clone of the column gate::
+
+   clkpin_buf/Y                    19.8    932.2
+   clkroot_buf/Y                   33.4    965.6
+   clkbuf_0_clk_root/Y             19.1    984.7
+   clkbuf_1_0_0_clk_root/Y         25.9   1010.6
+   clkbuf_2_0_0_clk_root/Y         26.0   1036.6
+   load_slew30281/Y   48.6 fF      28.0   1064.6
+   clkbuf_leaf_3_clk_root/Y        43.9   1108.5
+   u_dct_path/u_column_gate/u_icg_clone4/GCLK   33.7   1142.2
+
+So the tree is judged at global route, where the layers are those that the router will use.

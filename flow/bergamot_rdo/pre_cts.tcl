@@ -31,10 +31,14 @@ set_wire_rc -clock -resistance 0.0294 -capacitance 0.172
 # CLOCK GATE CLONES
 # A gate whose registers spread over a whole unit needs a deep subtree of
 # its own, which sets the insertion delay of the block. Each gate is split
-# by location into clones of at most rdo_gate_sinks registers, every clone
-# is moved to the center of its registers, and the tree builder then
-# reaches each clone as a short branch.
+# by location into clones of at most rdo_gate_sinks registers within
+# rdo_gate_span, every clone is moved to the center of its registers, and
+# the tree builder then reaches each clone as a short branch. Without the
+# span limit a u_config word gate, whose 64 registers lie across the block,
+# drove five leaves over 81 fF at 228 ps of slew after global routing on
+# the first tree of this kind.
 set rdo_gate_sinks 96
+set rdo_gate_span [rdo::dbu 40.0]
 
 proc rdo::sink_center {iterms} {
     set sum_x 0.0
@@ -76,6 +80,31 @@ proc rdo::split_sinks {iterms limit} {
                    [rdo::split_sinks [lrange $sorted $half end] $limit]]
 }
 
+proc rdo::spread {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+}
+
+proc rdo::split_leaves {iterms limit span} {
+    if {[llength $iterms] <= $limit && [rdo::spread $iterms] <= $span} {
+        return [list $iterms]
+    }
+    set halves [rdo::split_sinks $iterms [expr {([llength $iterms] + 1) / 2}]]
+    set leaves {}
+    foreach half $halves {
+        lappend leaves {*}[rdo::split_leaves $half $limit $span]
+    }
+    return $leaves
+}
+
 proc rdo::place_at {inst center} {
     set master [$inst getMaster]
     lassign $center x y
@@ -103,7 +132,7 @@ foreach gate $gates {
     if {![llength $sinks]} {
         error "pre_cts: clock gate [$gate getName] drives nothing"
     }
-    set parts [rdo::split_sinks $sinks $rdo_gate_sinks]
+    set parts [rdo::split_leaves $sinks $rdo_gate_sinks $rdo_gate_span]
     rdo::place_at $gate [rdo::sink_center [lindex $parts 0]]
     set index 0
     foreach part [lrange $parts 1 end] {
@@ -136,31 +165,6 @@ puts "pre_cts: [llength $gates] clock gates, $clones clones added"
 set rdo_leaf_sinks 24
 set rdo_leaf_span [rdo::dbu 40.0]
 set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-
-proc rdo::spread {iterms} {
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    return [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
-}
-
-proc rdo::split_leaves {iterms limit span} {
-    if {[llength $iterms] <= $limit && [rdo::spread $iterms] <= $span} {
-        return [list $iterms]
-    }
-    set halves [rdo::split_sinks $iterms [expr {([llength $iterms] + 1) / 2}]]
-    set leaves {}
-    foreach half $halves {
-        lappend leaves {*}[rdo::split_leaves $half $limit $span]
-    }
-    return $leaves
-}
 
 proc rdo::gate_sinks {gate} {
     set sinks {}
