@@ -285,6 +285,9 @@ Budgets
    * - West inputs and outputs
      - 455 ps
      - signoff
+   * - East input (res_ready)
+     - 455 ps
+     - signoff
    * - East outputs
      - 410 ps
      - signoff
