@@ -20,7 +20,7 @@ Earlier pictures of the routed layers, drawn by scripts/layout_picture.py from t
 | Bench on the RTL, block and column | every run passes | 14 of 14 block items, 10 of 10 column items (fc9a669) | signoff `bench` |
 | Coverage of the RTL | 90% of lines and branches | 99.88% of lines, 99.83% of branches (block); the column's bench also passes the bar | signoff `coverage`, 1f904ec (runs/coverage.rst) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff `mutants`, fc9a669 (runs/mutants.rst) |
-| Cells | at most 260,000 (twice the corrected planned size of about 130,000) | 130,754 in synthesis of fc9a669 (repeated line for line by the fifth pass), 144,262 on the signed-off database | synthesis (runs/third_pass.rst, runs/fifth_pass.rst); signoff `size` |
+| Cells | at most 260,000 (twice the corrected planned size of about 130,000) | 130,758 in synthesis of fc9a669 (repeated line for line by the fifth pass), 144,262 on the signed-off database | synthesis (runs/third_pass.rst, runs/fifth_pass.rst); signoff `size` |
 | Outline, 1.5:1 at 52% with scan flops | from the netlist, fixed at RTL freeze; die area at most 38,410 um2 (goal) | die 239.490 x 160.380 um (38,409 um2), core 237.330 x 158.220 um at 52.01% | outline rule on the synthesis of ffcd367, frozen in flow/bergamot_rdo/outline.mk |
 | Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | passes: +2.95 ps after the second ECO round of the fourth pass and its clock round (-26.6 ps on 12 endpoints after its first round, -58.6 ps on 89 before the ECO) | signoff `slack` on 6_final of lanes6_eco3, fc9a669 (runs/fourth_pass.rst) |
 | Hold at SS and FF | 0 ps slack | passes at SS, TT and FF in both modes (worst +7.04 ps at FF) | signoff `slack` on 6_final of lanes6_eco3 |
