@@ -377,5 +377,25 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 
      - 
      - 
+   * - lanes6t, fifth pass, first run: new clock tree, pass-through placed by script (fifth_pass.rst)
+     - 7ca1fd9
+     - tree stage; a trial global route read the clock at up to 491.0 ps, so the run was stopped in its global route
+     - -27.2 after the tree
+     - 
+     - +9.7
+     - 
+     - 
+     - 
+     - 
+   * - lanes6t, fifth pass, second run: clock gate clones cut by span (fifth_pass.rst)
+     - 85a94f5
+     - global route; clock 241.3 to 305.8 ps on a trial global route
+     - -22.6
+     - 
+     - +10 margin met (772 hold buffers)
+     - 0
+     - 
+     - 140,166
+     - 
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.

@@ -185,3 +185,16 @@ The placement estimate now reads 60 ps higher than the global route, although it
    u_dct_path/u_column_gate/u_icg_clone4/GCLK   33.7   1142.2
 
 So the tree is judged at global route, where the layers are those that the router will use.
+
+Global route of the second run
+------------------------------
+
+``make grt BLOCK_VARIANT=lanes6t`` (8 threads, 34 minutes): no overflow (M2 58.6%, M3 50.9%, M4 33.7%, M5 22.0%, M6 9.8%, M7 5.0%), 1,042,980 um of wire. The repair on every failing endpoint with a 10 ps setup margin ended with 759 hold endpoints mended by 772 buffers (1,410 on the third pass) and setup -22.6 ps at the decision unit's entry_dct_lower registers, which close through a mux, a three-operand add and a 33-bit compare in one cycle (third pass -47.9 ps on 7 endpoints)::
+
+   [INFO RSZ-0045] Inserted 188 buffers, 3 to split loads.
+   [INFO RSZ-0051] Resized 3067 instances: 846 up, 0 up match, 0 down, 2221 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 772 hold buffers.
+   [INFO FLW-0009] Clock clk slack -22.620
+
+Detailed routing started from this database with 10 threads.
