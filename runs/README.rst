@@ -392,7 +392,7 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - global route; clock 241.3 to 305.8 ps on a trial global route
      - -22.6
      - 
-     - +10 margin met (772 hold buffers)
+     - 772 hold buffers (figure not reported)
      - 0
      - 
      - 140,166
