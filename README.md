@@ -33,7 +33,7 @@ Earlier pictures of the routed layers, drawn by scripts/layout_picture.py from t
 | Scan shift through every chain | eight chains | eight chains of 1,984 flops pass | scan-shift on 6_final of lanes6_eco3 |
 | Flat column timing, pass-through and ports | setup and hold, both modes, SS and FF | on the signed-off database under its column, with both sides of every crossing net read and every path group judged: all four runs pass; column inputs setup +17.5 ps at SS and hold +35.6 ps at FF, column outputs hold +46.0 ps at FF, pass-through hold +59.4 ps at FF | flat-timing on 6_final of lanes6_eco3 and the column on its views (runs/column_budgets.rst) |
 
-Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 21 minutes in a dry run of 2747ed5 on this machine with an empty HOME and no other environment (`env -i`, a fresh clone), beside a clock-tree run of 4 threads: 9 passed, 0 failed, 1 open (check_floorplan.srams, listed); the commits after it change records and the pending list. Earlier dry runs took 19 minutes (1136053), 26 (c126767), 42 (89fae60, new machine), 46 (0e9b312), 50 (8995b1d), 67 (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
+Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 20 minutes 49 seconds in a dry run of 46adc44 on this machine with an empty HOME and no other environment (`env -i`, a fresh clone), beside the fifth pass's global route: 9 passed, 0 failed, 1 open (check_floorplan.srams, listed: five u_decide cells in a north keep-out at global placement, which detailed placement clears); the commits after it change records, docs and the pending list. Earlier dry runs took 21 minutes (2747ed5), 19 (1136053), 26 (c126767), 42 (89fae60, new machine), 46 (0e9b312), 50 (8995b1d), 67 (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
 
 ## Layout of the repository
 
