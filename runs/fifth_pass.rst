@@ -198,3 +198,38 @@ Global route of the second run
    [INFO FLW-0009] Clock clk slack -22.620
 
 Detailed routing started from this database with 10 threads.
+
+Detailed route of the second run
+--------------------------------
+
+``make finish BLOCK_VARIANT=lanes6t BLOCK_CORES=10`` from that global route, peak 41.1 GB. The markers fell more slowly than on the third pass, and the rest after the fourth iteration were almost all one kind on M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Markers, fifth pass
+     - 48,068
+     - 11,913
+     - 10,788
+     - 3,343
+     - 2,423
+   * - Markers, third pass
+     - 42,754
+     - 7,696
+     - 6,134
+     - 303
+     - 19
+
+::
+
+   Viol/Layer          M2     M3     V3     M5     M6     V6     M7
+   Metal Spacing        1     10      0     21      8      0      0
+   Rect Only            0      0      0   2343     28      0      2
+
+The trunk rule asked for double width on M5 to M7, and the kit's width tables allow none there: M5 takes 0.024 um and then 0.12 um, M6 and M7 0.032 um and then 0.16 um. Every wide trunk segment therefore broke a width rule that the router cannot mend, and the route was stopped in its fifth iteration. The trunk rule now keeps the default width and doubles the spacing on M5 to M7, as the tree builder's own rule does, and the run went again from the tree stage. The trunk's lower resistance that the double width was meant to give is not available in this kit short of five times the width.

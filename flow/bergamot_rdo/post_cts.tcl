@@ -90,9 +90,11 @@ global_connect
 
 # CLOCK TRUNK
 # Nets of the tree that drive only clock buffers and gates carry the long
-# wires. They take double width and spacing on M5 to M7, which halves their
-# resistance on the clock's layers.
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+# wires, and take double spacing on M5 to M7 against coupling. The kit's
+# width tables allow no double width there (M5 0.024 then 0.12 um, M6 and
+# M7 0.032 then 0.16 um): double-width trunks left 2,343 rect-only markers
+# on M5 after four routing iterations of the fifth pass.
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
 set trunk_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
