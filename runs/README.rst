@@ -389,7 +389,7 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 
    * - lanes6t, fifth pass, second run: clock gate clones cut by span (fifth_pass.rst)
      - 85a94f5
-     - global route; clock 241.3 to 305.8 ps on a trial global route
+     - detailed route, stopped in its fifth iteration with 2,423 markers (2,343 rect-only on M5 from double-width trunks); clock 241.3 to 305.8 ps on a trial global route
      - -22.6
      - 
      - 772 hold buffers (figure not reported)
