@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: the block is signed off; the column is open only on a `tool:` row.** `signoff run signoff/bergamot_rdo.toml` ends in SIGNOFF PASS (28 passed) on the clock round that follows the second ECO round of the fourth pass (6_final of lanes6_eco3, RTL fc9a669): setup +2.95 ps at SS, hold +7.04 ps at FF, no slew or capacitance pin over its limit, power 73.77 mW, IR drop 0.28% on VDD and 0.29% on VSS, with routing, drc, lvs, equivalence, gate simulation, coverage and mutants passing (runs/fourth_pass.rst). `signoff run signoff/rdo_column.toml` on the column built on that database's views ends in SIGNOFF OPEN with 27 passed and only parasitics open: setup +12.7 ps, hold +37.2 ps, IR drop 0.69% on VDD and 0.41% on VSS (runs/column_budgets.rst). The parasitics check reads the 528 pass-through nets that the copies' twin pins join by abutment, with no wire by design, as nets without parasitics; that is a limit of the command, listed as a `tool:` row, and `make check-twins` stands in for it. The views now carry an early and a late clock-to-output arc for each output and match the block's STA within 0.00 ps at SS, TT and FF (runs/compare_views.rst). Own targets still missed on the signed-off database, each listed in `signoff/pending` with its figure: clock insertion 371.9 ps at SS (target 350) and 67 pass-through registers outside the gap between the SRAM sets. A fifth pass (variant lanes6t, runs/fifth_pass.rst) builds the block again with a new clock tree and the pass-through placed by script; it has not been signed off. `make signoff` has not run end to end as one command from a clean checkout. runs/signoff.csv holds the recorded sign-off figures.
+**Status: the block is signed off; the column is open only on a `tool:` row.** `signoff run signoff/bergamot_rdo.toml` ends in SIGNOFF PASS (28 passed) on the clock round that follows the second ECO round of the fourth pass (6_final of lanes6_eco3, RTL fc9a669): setup +2.95 ps at SS, hold +7.04 ps at FF, no slew or capacitance pin over its limit, power 73.77 mW, IR drop 0.28% on VDD and 0.29% on VSS, with routing, drc, lvs, equivalence, gate simulation, coverage and mutants passing (runs/fourth_pass.rst). `signoff run signoff/rdo_column.toml` on the column built on that database's views ends in SIGNOFF OPEN with 27 passed and only parasitics open: setup +12.7 ps, hold +37.2 ps, IR drop 0.69% on VDD and 0.41% on VSS (runs/column_budgets.rst). The parasitics check reads the 528 pass-through nets that the copies' twin pins join by abutment, with no wire by design, as nets without parasitics; that is a limit of the command, listed as a `tool:` row, and `make check-twins` stands in for it. The views now carry an early and a late clock-to-output arc for each output and match the block's STA within 0.00 ps at SS, TT and FF (runs/compare_views.rst). Own targets still missed on the signed-off database, each listed in `signoff/pending` with its figure: clock insertion 371.9 ps at SS (target 350) and 67 pass-through registers outside the gap between the SRAM sets. A fifth pass (variant lanes6t, runs/fifth_pass.rst) builds the block again with a new clock tree and the pass-through placed by script. Its tree reads 241.3 to 305.8 ps at SS on a trial global route, its first detailed route was stopped on markers from double-width trunk wires, which the kit's width tables do not allow on M5 to M7, and it runs again from the tree stage with double spacing only. It has not been routed clean or signed off. `make signoff` has not run end to end as one command from a clean checkout. runs/signoff.csv holds the recorded sign-off figures.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test. One has been made since: fc9a669 gives the DCT product stage lane registers that hold the selected group and a copy of the scale per lane, for the setup miss that sign-off reported on the ECO database of the second pass (runs/eco.rst); the outline stays.
 
