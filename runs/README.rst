@@ -397,5 +397,15 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 
      - 140,166
      - 
+   * - lanes6t, fifth pass, third run: trunk rule on double spacing only (fifth_pass.rst)
+     - fcd07eb
+     - global route, no overflow; detailed route not run
+     - -23.2
+     - 
+     - 358 hold buffers (figure not reported)
+     - 0
+     - 
+     - 
+     - 
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.

@@ -233,3 +233,15 @@ Detailed route of the second run
    Rect Only            0      0      0   2343     28      0      2
 
 The trunk rule asked for double width on M5 to M7, and the kit's width tables allow none there: M5 takes 0.024 um and then 0.12 um, M6 and M7 0.032 um and then 0.16 um. Every wide trunk segment therefore broke a width rule that the router cannot mend, and the route was stopped in its fifth iteration. The trunk rule now keeps the default width and doubles the spacing on M5 to M7, as the tree builder's own rule does, and the run went again from the tree stage. The trunk's lower resistance that the double width was meant to give is not available in this kit short of five times the width.
+
+Third run
+---------
+
+From the same placement with the trunk rule on double spacing only (304 trunk nets), ``make grt BLOCK_VARIANT=lanes6t BLOCK_CORES=12``: the tree stage's repair read setup -28.6 ps and hold +9.7 ps as before, and global route had no overflow (M2 58.6%, M3 50.9%). Its repair ended at setup -23.2 ps, again at the decision unit's entry_dct_lower registers, and inserted 358 hold buffers for 1,049 endpoints::
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 1049 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 358 hold buffers.
+   [INFO FLW-0009] Clock clk slack -23.226
+
+Detailed routing, the ECO round and sign-off of this database have not run. The routed clock figure of the new tree is therefore still open.
