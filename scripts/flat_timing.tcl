@@ -107,6 +107,14 @@ if {[catch {read_sdc [file join [file dirname [info script]] .. constraints rdo_
     fail "cannot read the column SDC: $message"
 }
 
+# FLAT_CASE names a test case (tests/cases) read after the SDC, for the
+# negative runs of make flat-timing-negative.
+if {[info exists ::env(FLAT_CASE)]} {
+    if {[catch {source $::env(FLAT_CASE)} message]} {
+        fail "cannot read $::env(FLAT_CASE): $message"
+    }
+}
+
 # The block's SRAM views are typical only, so their arcs get 10% each way,
 # as in the block's own constraints.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]

@@ -142,7 +142,9 @@ flat-timing:
 	done; \
 	if [ -n "$$failed" ]; then echo "flat-timing failed:$$failed"; exit 1; fi
 
-# The script must refuse a run whose block SPEF is missing.
+# The script must refuse a run whose block SPEF is missing, a block SPEF
+# without port nets, a column SPEF not joined to the copies' sides, and
+# a res_ready that arrives 45 ps after its budget.
 flat-timing-negative:
 	@mkdir -p $(FLAT_OUT)
 	@if $(FLAT_ENV) FLAT_BLOCK_SPEF=$(BLOCK_ROOT)/build/missing.spef FLAT_MODE=func FLAT_CORNER=slow \
@@ -168,3 +170,12 @@ flat-timing-negative:
 	@grep -q "^FAIL flat_timing: .* drivers are partially annotated" $(FLAT_OUT)/negative_unjoined.log || \
 		{ echo "flat-timing-negative: the script failed for another reason"; tail -5 $(FLAT_OUT)/negative_unjoined.log; exit 1; }
 	@echo "flat-timing-negative: an unjoined column SPEF refused"
+	@test -f $(FLAT_JOINED_SPEF) || { echo "flat-timing-negative: no joined SPEF: run make flat-timing first"; exit 1; }
+	@if $(FLAT_ENV) FLAT_CASE=$(BLOCK_ROOT)/tests/cases/flat_res_ready_late.tcl FLAT_MODE=func FLAT_CORNER=slow \
+		FLAT_OUT=$(FLAT_OUT)/negative sta -no_splash -exit $(BLOCK_ROOT)/scripts/flat_timing.tcl \
+		> $(FLAT_OUT)/negative_res_ready.log 2>&1; then \
+		echo "flat-timing-negative: res_ready 45 ps over its budget was accepted"; exit 1; \
+	fi
+	@grep -q "^FAIL setup func slow column inputs: slack -" $(FLAT_OUT)/negative_res_ready.log || \
+		{ echo "flat-timing-negative: the script failed for another reason"; tail -5 $(FLAT_OUT)/negative_res_ready.log; exit 1; }
+	@echo "flat-timing-negative: res_ready over its budget fails the column inputs"
