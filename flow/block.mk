@@ -125,6 +125,11 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # (eco.tcl, USEFUL SKEW).
 ECO2_SETTINGS = ECO_SKEW_FIRST=1 ECO_SKEW_LIMIT=tree ECO_SKEW_HOLD_ROOM=0 ECO_ROUTE_APART=1
 
+# The first round routes in a session of its own too: the repair session
+# holds both corners' parasitics of the routed block, and the two together
+# went over the machine's memory on the fourth pass's second round.
+ECO1_SETTINGS = ECO_ROUTE_APART=1
+
 # The repair session, and with ECO_ROUTE_APART=1 among the settings the
 # routing session of its own: $(call eco_session,SOURCE_RESULTS,VARIANT,STEM,SETTINGS)
 # eco_route.sh runs the routing session again where the router stops on a
@@ -143,7 +148,7 @@ define eco_round
 endef
 
 eco: finish
-	$(call eco_round,$(BLOCK_RESULTS),$(ECO_VARIANT))
+	$(call eco_round,$(BLOCK_RESULTS),$(ECO_VARIANT),$(ECO1_SETTINGS))
 
 # A second round on the first round's database (eco2), for what its
 # routing left. The rounds' databases are files, so that a second round
@@ -152,7 +157,7 @@ $(BLOCK_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finish
 
 $(ECO_RESULTS)/6_final.odb: $(BLOCK_RESULTS)/6_final.odb $(ECO_SCRIPTS)
-	$(call eco_round,$(BLOCK_RESULTS),$(ECO_VARIANT))
+	$(call eco_round,$(BLOCK_RESULTS),$(ECO_VARIANT),$(ECO1_SETTINGS))
 
 $(ECO2_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	$(call eco_round,$(ECO_RESULTS),$(ECO2_VARIANT),$(ECO2_SETTINGS))
