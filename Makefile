@@ -72,7 +72,7 @@ dct-assert-negative:
 	echo "dct-assert-negative: overlapping parts detected at rtl/rdo_dct_path.sv:$$line, none without them"
 
 # SCAN SHIFT
-SCAN_DB ?= $(ECO3_RESULTS)/6_final.odb
+SCAN_DB ?= $(FINAL_RESULTS)/6_final.odb
 SCAN_NEGATIVE = $(BLOCK_ROOT)/build/scan_shift_negative
 
 scan-shift:
@@ -94,7 +94,7 @@ scan-shift-negative:
 # LIBERTY VIEWS
 # The hand-off views come from block-views (flow/rdo_column/column.mk), one
 # openroad session a corner. Each comparison reads one corner too.
-VIEW_DB ?= $(ECO3_RESULTS)/6_final.odb
+VIEW_DB ?= $(FINAL_RESULTS)/6_final.odb
 VIEW_DIR ?= $(BLOCK_ROOT)/build/views
 VIEW_CORNERS = slow typical fast
 VIEW_LIBERTY_slow = WC

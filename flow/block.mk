@@ -175,6 +175,14 @@ $(ECO3_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_final.odb $(BLOCK_ROOT)/flow/berg
 
 eco3: $(ECO3_RESULTS)/6_final.odb
 
+# FINAL DATABASE
+# The database that make signoff builds and judges, and that the views, the
+# column, the hand-off and the own scripts read by default: the second ECO
+# round's. The fifth pass's tree needs no clock round (eco3), which served
+# the fourth pass's.
+FINAL_VARIANT = $(ECO2_VARIANT)
+FINAL_RESULTS = $(ECO2_RESULTS)
+
 # CHECKS
 check-flow:
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(BLOCK_ROOT)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=3_9_check_flow_flow CHECK_MODE=flow
@@ -233,11 +241,14 @@ place-picture:
 		PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_BOXES=$(PICTURE_BOXES)
 	$(PYTHON) $(BLOCK_ROOT)/scripts/place_picture.py $(PICTURE_BOXES) $(abspath $(PICTURE_PNG))
 
-# CI runs the flow through global placement, with the chains stitched, and
-# holds that database to the constraint, supply and floorplan checks.
-CI_STAGE = 3_3_place_gp
+# CI runs the flow through detailed placement, with the chains stitched, and
+# holds that database to the constraint, supply and floorplan checks. At
+# global placement, which does not legalize, five u_decide cells stood in
+# an SRAM's keep-out that detailed placement clears, so the keep-out rule
+# is judged on the legal placement.
+CI_STAGE = 3_place
 
-flow-ci: place-gp
+flow-ci: place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flow check-floorplan check-floorplan-negative slvt-share \
 		CHECK_STAGE=$(CI_STAGE) PLACED_STAGE=$(CI_STAGE) SLVT_STAGE=$(CI_STAGE)
 

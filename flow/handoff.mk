@@ -1,7 +1,7 @@
 # HAND-OFF SET
 # Another database takes HANDOFF_RESULTS and a sign-off run of the block on
 # it in HANDOFF_SIGNOFF, since the SPEF and SDC come from that run.
-HANDOFF_RESULTS ?= $(ECO3_RESULTS)
+HANDOFF_RESULTS ?= $(FINAL_RESULTS)
 HANDOFF_DB = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_DIR ?= $(BLOCK_ROOT)/build/handoff/bergamot_rdo
 HANDOFF_SIGNOFF ?= $(BLOCK_ROOT)/build/signoff/bergamot_rdo

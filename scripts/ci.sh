@@ -55,14 +55,14 @@ own_check() {
     grep -E "^(PASS|FAIL) " "build/ci/$name.log" | sed 's/^/   /' || true
 }
 
-CHECK_ARGS="BLOCK_VARIANT=ci CHECK_STAGE=3_3_place_gp PLACED_STAGE=3_3_place_gp SLVT_STAGE=3_3_place_gp"
+CHECK_ARGS="BLOCK_VARIANT=ci CHECK_STAGE=3_place PLACED_STAGE=3_place SLVT_STAGE=3_place"
 
 # The benches and mutants need only the sources and one core each, so they
 # run beside the flow, which is mostly single-threaded until placement.
 ( step bench make bench-ci > build/ci/bench.summary 2>&1; echo "$passed $failed" > build/ci/bench.count ) &
 bench_job=$!
 
-step place make place-gp BLOCK_VARIANT=ci CI_PLACEMENT=1
+step place make place BLOCK_VARIANT=ci CI_PLACEMENT=1
 own_check check-flow check_flow make check-flow $CHECK_ARGS
 own_check check-floorplan check_floorplan make check-floorplan $CHECK_ARGS
 step check-floorplan-negative make check-floorplan-negative $CHECK_ARGS

@@ -3,7 +3,7 @@
 # BLOCK_VIEW_STAGE at an earlier stage of the block, such as 3_place.odb.
 # By default the views come from the ECO stage, whose database is signed off.
 BLOCK_VIEW_STAGE ?= 6_final.odb
-BLOCK_VIEW_RESULTS ?= $(ECO3_RESULTS)
+BLOCK_VIEW_RESULTS ?= $(FINAL_RESULTS)
 BLOCK_VIEW_DB = $(BLOCK_VIEW_RESULTS)/$(BLOCK_VIEW_STAGE)
 VIEWS_DIR = $(BLOCK_ROOT)/build/views
 VIEW_CORNERS = slow typical fast
