@@ -538,4 +538,4 @@ Open items
      - Sign-off's parasitics check reads the 528 abutted pass-through nets between the copies as nets without parasitics at SS, TT and FF, while its routing check finds them connected. ``make check-twins`` stands in.
      - The nets have no wire by design, and a parasitics check at the chip will read them as this one does. Flat timing joins both copies' port nets at one node.
 
-A fifth block pass (variant lanes6t) is being built to close the first two rows (runs/fifth_pass.rst). It places the pass-through registers and their port buffers under the twin pins by script and builds the tree again on a clock wire estimate calibrated to the routed clock. None of its figures is signed off, and none is used here. Until the fifth pass is signed off, the figures in these notes are those of the signed-off database, 6_final of lanes6_eco3. Once it is, ``make block-views``, ``make check-twins``, the column's flow and the column's sign-off run again on its database, and these notes take their figures from those runs.
+A fifth block pass (variant lanes6t, runs/fifth_pass.rst) places the pass-through registers and their port buffers under the twin pins by script and builds the tree again on a clock wire estimate calibrated to the routed clock. Routed and extracted, it meets both rows' targets (insertion 306.7 ps and skew 67.1 ps at SS, no pass-through register outside the gap), but after two ECO rounds it misses setup by 10.5 ps at one decision-unit register, and sign-off on it ends in SIGNOFF FAIL. None of its figures is signed off, and none is used here. Until the fifth pass is signed off, the figures in these notes are those of the signed-off database, 6_final of lanes6_eco3. Once it is, ``make block-views``, ``make check-twins``, the column's flow and the column's sign-off run again on its database, and these notes take their figures from those runs.

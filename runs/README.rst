@@ -399,13 +399,33 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 
    * - lanes6t, fifth pass, third run: trunk rule on double spacing only (fifth_pass.rst)
      - fcd07eb
-     - global route, no overflow; detailed route not run
-     - -23.2
-     - 
-     - 358 hold buffers (figure not reported)
+     - detailed route, clean in seven iterations (1 h 19 min, 10 threads); clock 306.6 ps insertion, 66.9 ps skew routed and extracted; 0 pass-through registers outside the gap
+     - -23.2 at global route, -41.8 routed
+     - -1.22 routed
+     - +1.1 routed (358 hold buffers at global route)
+     - 0
      - 0
      - 
      - 
+   * - lanes6t_eco, first ECO round of the fifth pass (fifth_pass.rst)
+     - a058223
+     - 28 slew nets split, 226 hold buffers, 6,933 nets routed again (one router restart on DRT-1231), 128 cells to SLVT; clock 306.7 ps, 66.9 ps
+     - -8.3 (five u_decide registers on one leaf)
+     - -0.04
+     - +5.5
      - 
+     - 0
+     - 
+     - 
+   * - lanes6t_eco2, second ECO round of the fifth pass (fifth_pass.rst)
+     - a058223
+     - one skew buffer for four entry_dct_lower registers, 117 hold buffers, 2,954 nets routed again (one router restart); clock 306.7 ps, 67.1 ps; full sign-off: SIGNOFF FAIL, 27 passed, failed slack and record
+     - -10.5 (u_decide/copy_dct[1], SLVT throughout)
+     - -0.01
+     - +9.22 at FF
+     - 
+     - 0
+     - 141,770
+     - 18,893
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.

@@ -244,4 +244,76 @@ From the same placement with the trunk rule on double spacing only (304 trunk ne
    [INFO RSZ-0032] Inserted 358 hold buffers.
    [INFO FLW-0009] Clock clk slack -23.226
 
-Detailed routing, the ECO round and sign-off of this database have not run. The routed clock figure of the new tree is therefore still open.
+Detailed route of the third run
+-------------------------------
+
+``make finish BLOCK_VARIANT=lanes6t BLOCK_CORES=10`` from that global route: clean in seven iterations, 1 h 19 min, peak 44.3 GB. The markers fell as on the third pass, now that no trunk wire breaks a width rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Markers
+     - 41,576
+     - 6,672
+     - 5,046
+     - 173
+     - 9
+     - 1
+     - 0
+
+On the routed and extracted database (6_final of lanes6t, SPEF from the flow's final stage):
+
+- ``make clock-tree BLOCK_VARIANT=lanes6t CLOCK_STAGE=6_final``: insertion 306.6 ps and skew 66.9 ps at SS, both within their limits (350 ps and 80 ps) and under the 330 ps aimed at. The third pass's tree read 375.4 ps at the same point, so the new tree saves 68.8 ps routed, and the trial global route's 305.8 ps was kept within 1 ps.
+- ``make check-floorplan BLOCK_VARIANT=lanes6t PLACED_STAGE=6_final``: all five items pass, with 0 of the 264 pass-through registers outside the gap between the SRAM sets.
+- Setup -41.8 ps (TNS -1.22 ns), hold +1.1 ps and 34 slew pins over 320 ps (worst 345.4 ps on u_rate_est loads), as the first ECO round read the extracted wires before its repair.
+
+First ECO round
+---------------
+
+``make eco BLOCK_VARIANT=lanes6t BLOCK_CORES=12`` (variant lanes6t_eco), routing in a session of its own:
+
+- repair: 28 slew nets split by 66 buffers, 58 cells resized, 226 hold buffers, no useful-skew buffer (no endpoint failed on the estimate when the skew step ran); 341 cells changed, and 6,933 nets routed again with the neighbours within 0.3 um;
+- routing: the first session stopped after its first iteration on DRT-1231 at u_dct_path/square_half[0][2]/SI, and eco_route.sh ran it again with that cell's surroundings routed again: 19,065 markers to 0 in eight iterations. The two sessions took 1 h 27 min in all;
+- after routing: setup -15.5 ps, hold +5.5 ps; eco_vt.tcl gave 128 cells SLVT twins: setup -8.3 ps (TNS -37.0 ps);
+- ``make clock-tree BLOCK_VARIANT=lanes6t_eco``: insertion 306.7 ps, skew 66.9 ps.
+
+The five endpoints left (u_decide/copy_dct[1] and entry_dct_lower[0..3][2], -6.3 to -8.3 ps) share one leaf buffer, clkbuf_leaf_153_clk_root_regs, and their paths run 25 SLVT stages from the decision unit's g_select[1] registers. Slowing that leaf would cost its other registers more than it gains: two of them launch paths with 5.0 and 5.4 ps to spare. The second round (``make eco2``) gives useful skew first, so the entry_dct_lower registers can take a buffer of their own; copy_dct[1] launches a path with 29.4 ps and is left to the setup repair.
+
+Second ECO round
+----------------
+
+``make eco2 BLOCK_VARIANT=lanes6t BLOCK_CORES=12`` (variant lanes6t_eco2), useful skew first, limited by the tree's latest register arrival (306.7 ps), so registers arriving up to 315.0 ps may take a buffer:
+
+- repair: 3 slew nets split by 5 buffers; eco_skewbuf_0 takes the four entry_dct_lower registers from clkbuf_leaf_153; copy_dct[1] is kept, since it launches a path with 29.4 ps and a buffer is reckoned at 30 ps; 10 cells resized, 117 hold buffers; setup +1.9 ps on the estimate; 132 cells changed and 2,954 nets routed again;
+- routing: the first session stopped after its first iteration on DRT-1231 at u_config/g_word[31].entries[14]/SE, and the second routed clean (9,194 markers to 0 in seven iterations); both took 1 h 03 min;
+- after routing: setup -10.5 ps on one endpoint, u_decide/copy_dct[1], hold +9.2 ps; eco_vt.tcl found nothing left to swap, since the path is SLVT throughout;
+- ``make clock-tree BLOCK_VARIANT=lanes6t_eco2``: insertion 306.7 ps, skew 67.1 ps, both passing;
+- ``make check-floorplan`` on 6_final of lanes6t_eco2: all five items pass, 0 pass-through registers outside the gap.
+
+The path left is the decision unit's, from u_decide/g_select[1].u_select/q[12] to copy_dct[1] through 25 SLVT stages (a select mux, a three-operand add and a 33-bit compare in one cycle), with the launch clock at 252.1 ps and the capture clock at 215.2 ps in the early analysis, of which 17.0 ps come back as common-path pessimism. The estimate had it at +1.9 ps before routing; the routed wires of the cells around it, routed again with them, cost 12.4 ps. Neither round could move it: its capture register launches a path with 29.4 ps, so a skew buffer at the round's 30 ps reckoning breaks that path, and every cell on it is already SLVT.
+
+What the two rounds show for the stages before routing:
+
+- the decision unit's registers need their useful skew where the tree is built, where the paths that they launch can still be repaired, rather than on the routed database;
+- each round's router stopped once on a scan flop's pin without access (DRT-1231) after its first iteration, next to a cell that the round changed, and eco_route.sh ran it again; the restart cost 20 to 45 minutes a round;
+- each round's routing takes about an hour at 12 threads, since the router's first iteration covers the whole die whatever the number of changed nets.
+
+A ``make signoff`` from a clean checkout runs this whole chain: about 2 h 40 min to the routed database (synthesis 10 min, placement 14, tree 14, global route 36, detailed route 79, final stage 8), 1 h 55 min for the first ECO round and 1 h 35 min for the second on this machine (each with one router restart), before the sign-off runs, the views and the column (about 1 h 15 min side by side). That is about seven and a half hours in all. The clean run waits until the chain closes in one round without a router restart, which would bring it to about five hours.
+
+Sign-off of the second round
+----------------------------
+
+``signoff run signoff/bergamot_rdo.toml -j 6 -D block_stage=lanes6t_eco2 --out build/signoff/bergamot_rdo_lanes6t_eco2`` (28 minutes): SIGNOFF FAIL, 27 passed, failed slack and record.
+
+- slack: setup -10.546 ps at SS in func, 1 of 32,190 endpoints (g_select[1].u_select/q[12] to copy_dct[1]), as the ECO read it; hold +9.22 ps at FF; setup at TT +148.6 ps, shift at SS +145.7 ps;
+- record: power 71.06 mW and wire 767,448 um against the recorded 73.77 mW and 798,450 um of the signed-off database, both lower, and outside the record's tolerance because they belong to another pass;
+- clocks: skew 59.6 ps, port skew 34.5 ps at SS (limit 45.5 ps), clock slew 48.6 ps at TT; electrical: no pin over its slew or capacitance limit (worst slew 287.7 ps at SS); ir: 0.26% on VDD and 0.28% on VSS; routing, drc, lvs, equiv, gatesim, coverage, mutants and goals pass;
+- 141,770 placed cells (144,262 on the signed-off database), cell area 18,893 um2, utilization 56.3%.
