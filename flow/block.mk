@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_SYNTH = $(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
-.PHONY: synth outline outline-check floorplan place-gp place place-repair cts grt route finish eco eco2 eco3 clock-tree clock-tree-negative flow-ci lanes-count \
+.PHONY: synth outline outline-check floorplan place-gp place place-repair cts grt route finish eco eco2 clock-tree clock-tree-negative flow-ci lanes-count \
 	check-floorplan check-floorplan-negative check-flow slvt-share place-picture clean-flow flow-script
 
 # STAGES
@@ -110,8 +110,6 @@ ECO_VARIANT = $(BLOCK_VARIANT)_eco
 ECO_RESULTS = $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(ECO_VARIANT)
 ECO2_VARIANT = $(BLOCK_VARIANT)_eco2
 ECO2_RESULTS = $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(ECO2_VARIANT)
-ECO3_VARIANT = $(BLOCK_VARIANT)_eco3
-ECO3_RESULTS = $(BLOCK_WORK)/results/asap7/bergamot_rdo/$(ECO3_VARIANT)
 ECO_SCRIPTS = $(addprefix $(BLOCK_ROOT)/flow/bergamot_rdo/,eco_extract.tcl eco.tcl eco_route.tcl eco_route.sh eco_wires.tcl eco_vt.tcl)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(BLOCK_ROOT)/flow/bergamot_rdo/config.mk \
@@ -164,22 +162,11 @@ $(ECO2_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 
 eco2: $(ECO2_RESULTS)/6_final.odb
 
-# A clock round on the second round's database (eco3): eco_clock.tcl gives
-# the clock cells behind the latest clock gates their SLVT twins, with no
-# new wires, then the final report and GDS steps.
-$(ECO3_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_final.odb $(BLOCK_ROOT)/flow/bergamot_rdo/eco_clock.tcl
-	@mkdir -p $(ECO3_RESULTS)
-	cp $(BLOCK_RESULTS)/1_2_yosys.v $(BLOCK_RESULTS)/1_synth.sdc $(BLOCK_RESULTS)/scan_chains.txt $(ECO3_RESULTS)/
-	$(call ORFS_ECO,$(ECO3_VARIANT)) run RUN_SCRIPT=$(BLOCK_ROOT)/flow/bergamot_rdo/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock ECO_SOURCE_DIR=$(ECO2_RESULTS)
-	$(call ORFS_ECO,$(ECO3_VARIANT)) do-6_report do-gds
-
-eco3: $(ECO3_RESULTS)/6_final.odb
-
 # FINAL DATABASE
 # The database that make signoff builds and judges, and that the views, the
 # column, the hand-off and the own scripts read by default: the second ECO
-# round's. The fifth pass's tree needs no clock round (eco3), which served
-# the fourth pass's.
+# round's. The clock round of the fourth pass (flow/bergamot_rdo/eco_clock.tcl)
+# is outside the build; it runs at commit e560ca6 as make eco3.
 FINAL_VARIANT = $(ECO2_VARIANT)
 FINAL_RESULTS = $(ECO2_RESULTS)
 

@@ -16,9 +16,14 @@ status=build/signoff-run/status
 start=$(date +%s)
 
 # THREADS
-# Pinned, so that a run repeats: the block's layout stages on 10 threads
-# (detailed route peaks at about 44 GB there), each sign-off run on 6.
-layout_cores=10
+# Pinned per stage, so that a run repeats: the counts that built the
+# fifth pass (runs/fifth_pass.rst). Placement on 8, the tree and global
+# route on 12, detailed route on 10 (it peaks at about 44 GB there), each
+# ECO round on 12, each sign-off run on 6.
+place_cores=8
+tree_cores=12
+route_cores=10
+eco_cores=12
 signoff_cores=6
 
 # One step: its log in build/signoff-run, its verdict in the status file.
@@ -40,9 +45,23 @@ step() {
 }
 
 # LAYOUT
-# The block to its signed-off database. Everything after it reads that.
+# The block to its final database (FINAL_RESULTS in flow/block.mk), which
+# everything after it reads.
+# A stage runs only while the ones before it passed: a failed stage leaves
+# no database, and each later target would start the chain again at
+# another thread count.
+layout_step() {
+    grep -q '^failed block' "$status" || step "$@"
+}
 if [[ $parts == *" layout "* ]]; then
-    step block make eco2 BLOCK_VARIANT="$variant" BLOCK_CORES=$layout_cores
+    layout_step block-place make place BLOCK_VARIANT="$variant" BLOCK_CORES=$place_cores
+    layout_step block-grt make grt BLOCK_VARIANT="$variant" BLOCK_CORES=$tree_cores
+    layout_step block-route make finish BLOCK_VARIANT="$variant" BLOCK_CORES=$route_cores
+    layout_step block-eco make eco2 BLOCK_VARIANT="$variant" BLOCK_CORES=$eco_cores
+    if grep -q '^failed block' "$status"; then
+        echo "signoff: the layout failed at $(grep '^failed block' "$status" | head -1 | cut -d' ' -f2); nothing after it ran"
+        exit 1
+    fi
 fi
 
 # THREE GROUPS SIDE BY SIDE

@@ -4,12 +4,12 @@ design = "designs/bergamot_rdo.json"
 # column three copies of it: every tool gets four times its usual time.
 patience = 4
 
-# The database that is signed off: the ECO stage's clock round (make eco3)
-# on its second round. A run on the second round's database gives
-# -D block_stage=lanes6_eco2, on the first round's -D block_stage=lanes6_eco,
-# on the routed database before the ECO -D block_stage=lanes6.
+# The database that make signoff builds and judges: the second ECO round
+# (make eco2, FINAL_VARIANT in flow/block.mk). Another database is named
+# with -D, for example -D block_stage=lanes6_eco for the first round or
+# -D block_stage=lanes6 for the routed database before the ECO.
 [vars]
-block_stage = "lanes6_eco3"
+block_stage = "lanes6_eco2"
 
 [files]
 synth = "build/flow/results/asap7/bergamot_rdo/lanes6/1_2_yosys.v"

@@ -4,9 +4,11 @@ design = "design.json"
 # column three copies of it: every tool gets four times its usual time.
 patience = 4
 
-# The block's database whose GDS the column takes (see bergamot_rdo.toml).
+# The block's database whose GDS the column takes: the one that make signoff
+# builds, as in bergamot_rdo.toml; its LEF and Liberty views (build/views)
+# are written from the same database by make block-views.
 [vars]
-block_stage = "lanes6_eco3"
+block_stage = "lanes6_eco2"
 
 [files]
 synth = "build/column/synth.v"

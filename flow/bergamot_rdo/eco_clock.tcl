@@ -2,8 +2,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # CLOCK ECO ON THE ROUTED DATABASE
-# A round of its own after the second ECO round (eco3). The latest clock
-# pins of the block are the u_config word registers behind their word
+# Outside the build: no make target runs this script. It runs at commit
+# e560ca6 as make eco3, a round of its own after the second ECO round.
+# The latest clock pins of the block are the u_config word registers behind their word
 # gates (up to 377.5 ps at SS on the second round's database, against the
 # earliest at 296.5 ps, a skew of 81.0 ps against 80). Here the clock cells
 # behind each gate whose registers arrive late (the gate and the buffers
