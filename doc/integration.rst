@@ -40,7 +40,7 @@ Pins
 
 We read the block's pins from the abstract of 6_final of lanes6_eco3 (``build/views/bergamot_rdo.lef``, the same file as the hand-off LEF) and the column's pins from the routed column's DEF. An offset is the pin's center, measured from the south-west corner of the block or the column, along y on the west and east edges and along x on the north and south edges. Pins on M4 and M5 are 0.024 um wide, pins on M6 and M7 0.032 um, and every pin reaches 0.192 um into the die. Within a bus the even bits take the first layer named and the odd bits the second.
 
-The column's pins face the copy pins that they serve, on the same layer. ``clk``, ``rst_n`` and ``scan_en`` feed all three copies and face ``u_plane1``. Column bit ``8p + i`` of ``scan_in`` and ``scan_out`` belongs to chain ``i`` of ``u_planep``, and the wide buses are split the same way (``in_data[287:192]`` serves ``u_plane2``). The column's west and east pins lie on its base tracks, and sit slightly off the center of the copy pin they face: 24 nm on M4 and 8 nm on M6 for ``u_plane0``, 12 nm and 4 nm for ``u_plane1``, none for ``u_plane2``.
+The column's pins face the copy pins that they serve, on the same layer. ``clk``, ``rst_n`` and ``scan_en`` feed all three copies and face ``u_plane1``. Column bit ``8p + i`` of ``scan_in`` and ``scan_out`` belongs to chain ``i`` of ``u_planep``, and the wide buses are split the same way (``in_data[287:192]`` serves ``u_plane2``). Bit ``p`` of ``in_valid``, ``in_ready``, ``rec_valid``, ``res_valid`` and ``res_ready`` serves ``u_planep``. The column's west and east pins lie on its base tracks, and sit slightly off the center of the copy pin they face: 24 nm on M4 and 8 nm on M6 for ``u_plane0``, 12 nm and 4 nm for ``u_plane1``, none for ``u_plane2``.
 
 West edge:
 

@@ -180,16 +180,16 @@ The block keeps an expected position: prediction, region and beat index of the n
      - Taken, hunting ends
    * - Packet-start beat at a CU boundary (hunting or not)
      - Held until every earlier candidate's record has been sent, then applied
-   * - Continuation beat directly after an applied configuration beat
+   * - Continuation beat after an applied configuration beat (idle cycles between are allowed)
      - Applied
    * - Any other configuration beat
      - Dropped, configuration flag set
 
-Every dropped beat is still accepted on the link (``in_ready`` high), so the sender never waits for a beat that will be dropped. A configuration beat that is dropped never changes a register. Configuration beats apply in arrival order, one per cycle, and each is in effect for every candidate whose first beat arrives after it.
+A dropped beat is accepted on the link like a taken one: ``in_ready`` does not look at the beat, so a beat that will be dropped waits only where any beat would, while the input buffer is full. A configuration beat that is dropped never changes a register. Configuration beats apply in arrival order, one per cycle, and each is in effect for every candidate whose first beat arrives after it.
 
 Because a packet is held until the pipeline is empty, no register changes under a candidate in flight, and all candidates of one CU are judged under the same configuration. The hold costs one pipeline drain (about 50 cycles) per packet.
 
-The flags go into the record of the next candidate that is taken. A record's framing flag reports every framing event from the beat after the previous candidate's last beat up to this candidate's last beat, and the configuration flag does the same for dropped configuration beats. Both are cleared by reset and after each record is built.
+The flags go into the record of the next candidate that is taken. A record's framing flag reports every framing event from the beat after the previous candidate's last beat up to this candidate's last beat, and the configuration flag does the same for dropped configuration beats. Both are cleared by reset and when a candidate's last beat is taken.
 
 Configuration registers
 -----------------------
@@ -253,7 +253,7 @@ Addresses not listed are ignored. All registers reset to the values given, so a 
    * - 0x05
      - ``TEST``
      - [0]
-     - Parity injection: writing 1 arms it, and the next tile-buffer word written gets all eight parity bits inverted; it then clears
+     - Parity injection: writing 1 arms it and writing 0 disarms it; once armed, the next tile-buffer word written gets all eight parity bits inverted, and it then clears
      - 0
    * - 0x80 to 0x9F
      - ``TABLE``
@@ -304,7 +304,7 @@ A record is due at most 44 cycles after the candidate's last beat is taken when 
 Winner residual beats
 ---------------------
 
-When every CU of a tile-buffer set has its winner, the set sends the winner's 256 residuals of each of its CUs, in CU order, as 64 beats per CU: region 0 to 3, then row 0 to 7, then columns 0 to 3 before columns 4 to 7.
+When every CU of a tile-buffer set has its winner, the set sends the winner's 256 residuals of each of its CUs, in CU order, as 64 beats per CU: region 0 to 3, then row 0 to 7, then columns 0 to 3 before columns 4 to 7. Sets drain one at a time in the order they were filled.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +367,7 @@ Reset
 - every other register is reset at edge ``k + 3``, so ``rec_valid`` and ``res_valid`` are low after it;
 - every candidate without a sent record, every CU without a sent winner and every buffered residual is discarded, the sticky flags are cleared, the configuration registers return to their reset values and the input starts hunting for the first beat of a CU.
 
-Let edge ``r`` be the first rising edge that samples ``rst_n`` high again. The registers leave reset at edge ``r + 3``, and ``in_ready`` can rise after edge ``r + 2``, so the first beat that can be taken is taken at ``r + 3`` by logic that is out of reset. No beat is ever taken while the logic behind ``in_ready`` is in reset.
+Let edge ``r`` be the first rising edge that samples ``rst_n`` high again. The registers leave reset at edge ``r + 3``, and ``in_ready`` rises after edge ``r + 2``, so the first beat that can be taken is taken at ``r + 3`` by logic that is out of reset. No beat is ever taken while the logic behind ``in_ready`` is in reset.
 
 The minimum reset pulse is three clock periods of ``rst_n`` low. The pass-through register has no reset and keeps running through a reset. A beat taken at edge ``k + 2`` or earlier belongs to the traffic that the reset discards.
 

@@ -10,7 +10,7 @@ Sizing
 
 The clock follows from the plane rate. A 4K120 4:4:4 plane is 995 Msamples/s, and four prediction candidates make 3.98 Gsamples/s. At four samples per cycle that is 995 MHz, so 1.1 GHz leaves about 10% for tile turnarounds and configuration drains.
 
-A candidate is 16 beats, so 16 cycles is the floor. The estimator takes ``LANES`` levels per cycle from one path, so a candidate costs ``ceil(TS levels / LANES) + ceil(DCT levels / LANES)`` estimator cycles and holds the input for the larger of that and 16. At six lanes one path takes 11 cycles (hidden under 16) and both take 22. With a share ``s`` of both-path candidates the average is ``16 + 6s`` cycles, so 17.5 holds while ``s`` is at most 25%. At five lanes the bound is 15% and at four 9%. Seven lanes are excluded: a per-cycle grant that never mixes paths gives ``2 * ceil(64/7) = 20`` cycles where the requirement allows ``ceil(128/7) = 19``.
+A candidate is 16 beats, so 16 cycles is the floor. The estimator takes ``LANES`` levels per cycle from one path, so a candidate costs ``ceil(TS levels / LANES) + ceil(DCT levels / LANES)`` estimator cycles and holds the input for at most the larger of that and 16. At six lanes one path takes 11 cycles (hidden under 16) and both take 22. With a share ``s`` of both-path candidates the average is ``16 + 6s`` cycles, so 17.5 holds while ``s`` is at most 25%. At five lanes the bound is 15% and at four 9%. Seven lanes are excluded: a per-cycle grant that never mixes paths gives ``2 * ceil(64/7) = 20`` cycles where the requirement allows ``ceil(128/7) = 19``.
 
 The workload has about 15% both-path candidates (the mixed regions of the three non-BDPCM predictions), which gives about 16.9 cycles at six lanes before turnarounds.
 
@@ -86,7 +86,7 @@ The DCT is the VVC integer DCT-II. The 4-point matrix has rows ``[64 64 64 64]``
 
 The rows are transformed first: ``Y(k, y) = round(sum_x C(k, x) * r(x, y), s1)`` with ``s1 = 3`` for 4-point and ``s1 = 5`` for 8-point. Then the columns: ``X(k, m) = round(sum_y C(m, y) * Y(k, y), 8)``. ``X(k, m)`` is the coefficient of horizontal frequency ``k`` and vertical frequency ``m``, stored at position ``(x, y) = (k, m)``.
 
-Row results fit 16 bits with these shifts: the worst 8-point row is ``564 * 1024 / 32 = 18048`` and the worst 4-point row is ``-32768``. Coefficients need 17 bits (worst ``39762`` for 8x8). The 2-D gain against an orthonormal transform is 8 for 4x4 and 4 for 8x8, so the reset quant scales give the same step (4) in the residual domain on both paths.
+Row results fit 16 bits with these shifts. No row of the 8-point matrix has an absolute sum above 512 (rows 0 and 4; the others 464 and 476). Over residuals in -1024 to 1023, 8-point row results lie in -16384 to 16376, 4-point row results in -32768 to 32752, and the coefficients of both sizes in -32768 to 32752 (all residuals at -1024 give -32768). The 2-D gain against an orthonormal transform is 8 for 4x4 and 4 for 8x8, so the reset quant scales give the same step (4) in the residual domain on both paths.
 
 The DCT distortion of a TB is ``D_DCT = round(sum min(|e|, 16383)^2, k)`` with ``k = 6`` for 4x4 and ``k = 4`` for 8x8, which undoes the energy gain.
 
@@ -224,7 +224,7 @@ Memories
      - Flops: ``min(|v|, 15)`` of each coded value, all the estimator needs
    * - Bit-cost tables
      - 2 x 8 x 16 x 8 bits
-     - Flops beside the estimator, written by configuration packets
+     - Flops of the configuration unit, written by configuration packets; the placer puts them around the estimator's fence, most of them on its west side
 
 A tile-buffer word is one row of a candidate, eight residuals with their parity bits (96 bits). Residual ``i`` has bits 7:0 in the low word at ``[8i+7:8i]`` and ``{parity, bits 10:8}`` in the high word at ``[4i+3:4i]``. The address is ``{CU in set, prediction, region, row}`` (1 + 2 + 2 + 3 bits). A set fills in 512 to 704 cycles and drains in 128 beats of four residuals.
 
@@ -239,7 +239,7 @@ One clock, ``clk``, in two modes. Mode ``func`` runs it at 909 ps with ``scan_en
 
 Clock gates (``rdo_clock_gate``) sit on the units that idle: the column transform and its quantization, each path's distortion accumulators, the estimator lanes' state, the bit-cost tables (configuration writes only), the transpose buffer and the tile buffer's drain side. Every gate is enabled while the internal reset is asserted, so the reset reaches the registers behind it. The port valid flags sit on the free-running clock. The gates' test enable is ``scan_en``.
 
-The clock tree is planned from the data flow. The clock enters on the west edge, and the tree reaches 41 gates and about 6,300 ungated registers. The large gates (the column transform with 2,450 registers and the transpose buffer with 2,016) would each need a deep subtree, so before the tree is built every gate is cloned by location into clones of at most 160 registers, and each clone is placed at the center of its registers. The tree is then built in SLVT buffers (BUFx16f to BUFx4), with leaves of at most 30 registers within 40 um, and its wires are estimated and routed on M5 to M7. The SRAM clock pins are taken off the net before the tree, because the tree builder would give them a macro tree of their own, and each gets a leaf buffer of its own afterwards: a copy of the ungated tree's leaf buffer nearest to its pin, fed from the same branch and placed a quarter of the way toward the pin, so that the SRAM is clocked as the registers of a leaf are and its wire carries no other sink. The targets are 350 ps of insertion and 80 ps of skew at SS, measured by our own script over every register and SRAM clock pin. After the tree the constraints are read again, since the port budgets count from the mean register arrival.
+The clock tree is planned from the data flow. The clock enters on the west edge, and the tree reaches 41 gates and about 6,300 ungated registers. Before the tree is built (flow/bergamot_rdo/pre_cts.tcl), every gate is split by location into clones of at most 96 registers within 40 um. Each gate and clone then drives its registers through one level of gated leaf buffers (BUFx16f, each with at most 24 registers within 40 um), sits at the center of its leaves, and takes the SLVT gate cell sized by its leaf count (ICGx2 to ICGx5). The tree builder is given only the net of a root buffer, so it sees each gate as one sink. It builds the tree in SLVT buffers (BUFx16f to BUFx4), with leaves of at most 30 registers within 40 um. Its clock wire is estimated at 29.4 ohm/um and 0.172 fF/um, the values of the layers that the routed clock uses: clock nets are routed from M5 up, but leaf nets reach their register pins from below, so much of the leaf wire lies on M2 to M4. The SRAM clock pins are taken off the net before the tree, because the tree builder would give them a macro tree of their own. After the tree (flow/bergamot_rdo/post_cts.tcl) each SRAM clock pin gets a leaf buffer of its own: a copy of the register leaf buffer nearest to its pin, fed from the same branch and placed 0.85 of the way toward the pin, so that the SRAM is clocked as the registers of a leaf are and its wire carries no other sink. A buffer beside the ``clk`` pin drives the root buffer, which the tree builder moves to the center of the tree. Trunk nets, those that drive only clock buffers and gates, are routed on M5 to M7 with double spacing and the default width. A gate that drives register pins without a buffer takes its x4 cell. Each gate whose registers arrive more than half a buffer ahead of the median ungated register gets a delay buffer (BUFx4) on its clock input, one a round, for up to eight rounds. The targets are 350 ps of insertion and 80 ps of skew at SS, measured by our own script over every register and SRAM clock pin. After the tree the constraints are read again, since the port budgets count from the mean register arrival.
 
 Every flop is a scan flop, in eight chains of about equal length, ordered by placement. The ASAP7 scan flop has only an inverted output and no asynchronous reset, so the swap and the stitching are the flow's own odb scripts and chains may invert. The synchronizer's first stage is directly followed by its second stage in its chain, and never ends a chain.
 
@@ -250,8 +250,8 @@ The outline is a rectangle 1.5 times as wide as tall, sized for 52% utilization 
 
 RTL freeze is declared at commit ffcd367. The outline is fixed there by the same rule, from the synthesis of ffcd367 (129,042 cells, 18,332 um2 in synthesis): a core of 237.330 x 158.220 um at 52.01%, in a die of **239.490 x 160.380 um** (four rows of margin on every side). The flow reads the frozen outline from flow/bergamot_rdo/outline.mk; ``make outline-check`` applies the rule again to the current netlist. Later RTL changes need a reason from a report, a review or a failing test. Changes since: fc9a669, the DCT product stage (lane registers load the selected group, one copy of the quantization scale per lane), because sign-off on the ECO database of the second pass read -44.8 ps of setup at SS on the product-third registers behind the lane select; latency and throughput are unchanged.
 
-- Data flows west to east. Input, configuration and statistics sit along the west edge. The TS path lies north of the center, and the DCT path with its transpose buffer south of it.
-- The estimator and its tables take the center, with nothing else placed there.
+- Data flows west to east. Input and statistics sit along the west edge. The configuration unit, which holds the bit-cost tables, is not fenced; the placer puts it around the estimator's fence, most of it on the fence's west side. The TS path lies north of the center, and the DCT path with its transpose buffer south of it.
+- The estimator takes the center, in an exclusive fence, with nothing else placed there.
 - The decision unit lies east of the center. The four SRAMs fill the east third, set 0 in the north-east and set 1 in the south-east corner, flush with the edges, with pins facing west toward the tile-buffer control.
 - The residual link and the records leave between the two sets, on M4 and M6.
 - The pass-through crosses over the SRAM column on M5 and M7, which the SRAMs leave free. Its registers sit in the gap between the two sets, so both halves of the bus are about 50 um long and the bus stays out of the center.

@@ -100,7 +100,9 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
 	-buf_list {$(CTS_BUF_LIST)} -clk_nets clk_root
-# The tree is routed on M5 to M7, whose resistance the estimate above uses.
+# Clock nets are routed from M5 up; leaf nets reach their register pins from
+# below, and pre_cts.tcl takes the clock wire's values from the layers that
+# the routed clock uses.
 export MIN_CLK_ROUTING_LAYER = M5
 # Repair after the tree works on the worst path alone: at 140,000 cells a
 # full TNS pass and the last gasp take hours a stage. The ECO stage on the
