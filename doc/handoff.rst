@@ -1,7 +1,7 @@
 Bergamot-RDO hand-off set
 =========================
 
-``bergamot_rdo`` leaves the project as one folder, ``build/handoff/bergamot_rdo``, from which chip integration places, connects and times the three copies of the column. Every file in it comes from one final database, the results folder that ``HANDOFF_RESULTS`` names. By default this is ``ECO3_RESULTS``, the clock round of the ECO stage (variant ``lanes6_eco3``), which is the database that the block's sign-off judges. ``make handoff`` builds the folder and ``make handoff-check`` holds it to its sources and to the checks behind each file.
+``bergamot_rdo`` leaves the project as one folder, ``build/handoff/bergamot_rdo``, from which chip integration places, connects and times the three copies of the column. Every file in it comes from one final database, the results folder that ``HANDOFF_RESULTS`` names. By default this is ``FINAL_RESULTS`` (flow/block.mk), the second ECO round (variant ``lanes6_eco2``), which is the database that ``make signoff`` builds and judges. ``make handoff`` builds the folder and ``make handoff-check`` holds it to its sources and to the checks behind each file.
 
 Files
 -----
@@ -52,11 +52,11 @@ The GDS and the netlist are copied from the results folder as they are.
 
 The abstract and the Liberty views are written by ``make block-views``, pointed at the same database and at a folder of that database's own under ``build/handoff_views``. ``build/views``, which the column's flow and sign-off read, stays as it is. The views are written again only when the contents of the database, of the view scripts or of the block's SDC change, and not when a fresh checkout makes every script newer than the database. On ``lanes6_eco3`` at e217a01 the hand-off views equaled those in ``build/views`` byte for byte.
 
-The SPEF files are the ones that the block's sign-off extracts from its export of the database, with the platform's RC rules and the kit's via resistance. ASAP7 has one set of RC rules, so the three files are identical, and sign-off says so in a note on its corners check. We compared them with the flow's ``6_final.spef``, on which the Liberty views are calibrated. The values are the same. Only the hierarchy divider (``|`` against ``/``) and the spelling of 2,030 names of clock nets and clock buffers in the name map differ, because the sign-off export removes the escaped slashes that the tree builder writes into them.
+The SPEF files are the ones that the block's sign-off extracts from its export of the database, with the platform's RC rules and the kit's via resistance. ASAP7 has one set of RC rules, so the three files are identical, and sign-off says so in a note on its corners check. Compared with the flow's ``6_final.spef`` of lanes6_eco3, on which the Liberty views were calibrated, the values are the same. Only the hierarchy divider (``|`` against ``/``) and the spelling of 2,030 names of clock nets and clock buffers in the name map differ, because the sign-off export removes the escaped slashes that the tree builder writes into them.
 
 Both modes read ``constraints/bergamot_rdo.sdc``, and sign-off sets ``SIGNOFF_MODE`` to the mode's name. That file needs the sign-off command's own Tcl for its port budgets, so the set carries instead the SDC that each sign-off session wrote back after reading it, with no command outside SDC. Port delays count from the clock pin of the register whose arrival lies nearest the mean register arrival, and that register changes with the corner, so there is one file for each mode and corner.
 
-Times in these SDC files are in ns and capacitances in fF, and the files have no ``set_units`` line. The kit's Liberty files, and so the block's views, are in ps. OpenSTA and OpenROAD read numbers in the libraries' units unless told otherwise, and then take the functional period of 0.909 as 0.909 ps. We read the SDC after ``set_cmd_units -time ns -capacitance fF``, and the MANIFEST states the units too.
+Times in these SDC files are in ns and capacitances in fF, and the files have no ``set_units`` line. The kit's Liberty files, and so the block's views, are in ps. OpenSTA and OpenROAD read numbers in the libraries' units unless told otherwise, and then take the functional period of 0.909 as 0.909 ps. The checks read the SDC after ``set_cmd_units -time ns -capacitance fF``, and the MANIFEST states the units too.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ Targets
    * - ``make handoff-check-negative``
      - the tampered set above
    * - ``HANDOFF_RESULTS``
-     - the results folder of the database, by default ``ECO3_RESULTS``
+     - the results folder of the database, by default ``FINAL_RESULTS``
    * - ``HANDOFF_SIGNOFF``, ``HANDOFF_COLUMN_SIGNOFF``
      - the block's and the column's sign-off folders, by default ``build/signoff/bergamot_rdo`` and ``build/signoff/rdo_column``
    * - ``HANDOFF_DIR``
@@ -129,37 +129,10 @@ Targets
 
 Pointing ``HANDOFF_RESULTS`` at a new database needs a sign-off run of the block on it first, since the SPEF and SDC come from that run. handoff-check also needs the column's sign-off on the new views, which in turn needs ``make block-views`` into ``build/views`` and the column's flow.
 
-Results on lanes6_eco3
-----------------------
+Current set
+-----------
 
-We ran ``make handoff``, ``make handoff-check`` and ``make handoff-check-negative`` from a clean checkout of e217a01, with the results, sign-off folders and ``build/views`` of ``lanes6_eco3`` in ``build``. The first ``make handoff`` wrote the views in 8.5 minutes with ``-j3`` and ``BLOCK_CORES=1``, the three sessions at once. A second checkout found the views' record unchanged, wrote no view and built the set in seconds. The 15 files take about 940 MB, of which the GDS is 208 MB and each SPEF 235 MB.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Check
-     - Result
-   * - files, MANIFEST, sign-off runs
-     - pass. The block's sign-off says PASS and read this database and this SDC, and the column's says OPEN on its listed parasitics item.
-   * - netlist
-     - pass. Equal to the proved ``layout/final.v``.
-   * - GDS
-     - pass. Equal to the GDS that ``drc`` and ``lvs`` judged.
-   * - abstract and Liberty against the column's run
-     - pass. The LEF and the three views equal those in ``build/views`` then, and the three ``macros`` items pass.
-   * - ``check-twins``
-     - pass. 264 north pins have their south twin on the same layer, x and width.
-   * - timing of the set
-     - pass. All twelve figures equal sign-off's to 0.01 ps, for example setup 2.95 ps and hold 25.27 ps in func at SS, setup 209.87 ps and hold 7.03 ps in shift at FF.
-   * - ``compare-views``
-     - open. Setup, hold, the latest clock-to-output and latency lie within 0.00 ps at every corner. ``output_min`` is off by up to 33.48 ps at SS, 25.37 ps at TT and 20.30 ps at FF (``rec_valid``), then a listed miss.
-
-handoff-check ended open, on ``compare_views.output_min`` alone, and took about 28 minutes, of which the three comparison sessions took 21. handoff-check-negative reported the cut netlist against its source and against the proved netlist, and the missing SS SPEF. A set that was missing altogether failed every part of handoff-check.
-
-On c9dc38a the views carry an early and a late clock-to-output arc, and ``make handoff`` wrote them in 8.5 minutes. It then refused to build the set, because ``constraints/bergamot_rdo.sdc`` gained the flow mode's fanout limit after the block's sign-off run. The change leaves func and shift as they were, but the check compares the whole file. The set needs a sign-off run of the block on ``lanes6_eco3`` with the committed SDC, and handoff-check needs the column's sign-off on the new views. Neither was run here, and handoff-check has not run on these views.
-
-We did not run the column's flow on the hand-off files. The set has not been read by a tool outside OpenROAD and OpenSTA.
+No set is current. The database that ``make signoff`` builds misses setup at SS (signoff/pending, ``bergamot_rdo:slack``), and ``make handoff`` refuses a database whose block sign-off run does not end in PASS or OPEN. The set built at e217a01 from an earlier database, 6_final of lanes6_eco3, is superseded and not signed off: its Liberty files carry one clock-to-output arc per output, whose earliest arrival lay up to 33.5 ps late at SS, so a top's hold check on them is optimistic. The checks' results on that set are in runs/handoff.rst.
 
 Open points
 -----------

@@ -1,9 +1,9 @@
 Bergamot-RDO integration notes
 ==============================
 
-The column ``rdo_column`` stacks three hardened copies of ``bergamot_rdo``, one per color plane, with no gap between them. ``u_plane0`` is the northernmost copy and ``u_plane2`` the southernmost. The copies are placed R0. Each ``pt_out`` pin of a copy lies on the ``pt_in`` pin of the copy below it, and the 264-bit pass-through connects by abutment, without a wire. The column adds only port buffers, the clock and reset distribution and the M8 and M9 chip grid. Each copy has about 144,000 placed cells and four SRAMs and runs at 909 ps (1.1 GHz).
+The column ``rdo_column`` stacks three hardened copies of ``bergamot_rdo``, one per color plane, with no gap between them. ``u_plane0`` is the northernmost copy and ``u_plane2`` the southernmost. The copies are placed R0. Each ``pt_out`` pin of a copy lies on the ``pt_in`` pin of the copy below it, and the 264-bit pass-through connects by abutment, without a wire. The column adds only port buffers, the clock and reset distribution and the M8 and M9 chip grid. Each copy has about 142,000 placed cells and four SRAMs and runs at 909 ps (1.1 GHz).
 
-Unless a figure names another run, it comes from the signed-off block database, 6_final of lanes6_eco3, from the views that ``make block-views`` wrote from it at c9dc38a (``build/views``), and from the routed column built at 90c33ec on those copies (6_final of ``rdo_column/base``). The SRAMs have typical-only Liberty views, so every slack and latency below is an estimate to that extent.
+Nothing in these notes is signed off. The block database that ``make signoff`` builds and judges, 6_final of lanes6_eco2, misses setup by 10.5 ps at SS (6_final of lanes6t_eco2, the same chain built stage by stage; see Open items), and no views, column or hand-off set have been built from it. Unless a figure names another run, it comes from an earlier block database, 6_final of lanes6_eco3, which the current flow does not build, from the views that ``make block-views`` wrote from it at c9dc38a, and from the routed column built at 90c33ec on those copies (6_final of ``rdo_column/base``). The pins, the outline, the power grid and the budgets are those of the current flow; the clock figures, the views and the slacks will change with the current chain's database. The SRAMs have typical-only Liberty views, so every slack and latency below is an estimate to that extent.
 
 Floorplan
 ---------
@@ -38,7 +38,7 @@ The copy height of 160.38 um is not a multiple of the M4 and M6 pitches, so the 
 Pins
 ----
 
-We read the block's pins from the abstract of 6_final of lanes6_eco3 (``build/views/bergamot_rdo.lef``, the same file as the hand-off LEF) and the column's pins from the routed column's DEF. An offset is the pin's center, measured from the south-west corner of the block or the column, along y on the west and east edges and along x on the north and south edges. Pins on M4 and M5 are 0.024 um wide, pins on M6 and M7 0.032 um, and every pin reaches 0.192 um into the die. Within a bus the even bits take the first layer named and the odd bits the second.
+The block's pins are read from the abstract of 6_final of lanes6_eco3 (``build/views/bergamot_rdo.lef``), and the column's pins from the routed column's DEF; the current flow places the block's pins with the same script. An offset is the pin's center, measured from the south-west corner of the block or the column, along y on the west and east edges and along x on the north and south edges. Pins on M4 and M5 are 0.024 um wide, pins on M6 and M7 0.032 um, and every pin reaches 0.192 um into the die. Within a bus the even bits take the first layer named and the odd bits the second.
 
 The column's pins face the copy pins that they serve, on the same layer. ``clk``, ``rst_n`` and ``scan_en`` feed all three copies and face ``u_plane1``. Column bit ``8p + i`` of ``scan_in`` and ``scan_out`` belongs to chain ``i`` of ``u_planep``, and the wide buses are split the same way (``in_data[287:192]`` serves ``u_plane2``). Bit ``p`` of ``in_valid``, ``in_ready``, ``rec_valid``, ``res_valid`` and ``res_ready`` serves ``u_planep``. The column's west and east pins lie on its base tracks, and sit slightly off the center of the copy pin they face: 24 nm on M4 and 8 nm on M6 for ``u_plane0``, 12 nm and 4 nm for ``u_plane1``, none for ``u_plane2``.
 
@@ -266,13 +266,13 @@ The via arrays from M6 to M7 use a cut pitch of 0.34 by 0.08 um, and those from 
 
 The chip feeds the column through bumps on M9. The column's final report models each bump as a 16 um pad at a pitch of 50 um along the straps, counted as all the strap points under its pad (flow/rdo_column/pre_final_report.tcl). That report gives M8 and M9 the extraction rules' sheet resistances (8.4e-3 and 8.9e-3) by ``set_layer_rc``, since the platform gives them none. It draws the vectorless typical figure of the views for each copy (439 mW from 6_final of lanes6_eco3), and on the column built at 90c33ec it reads 4.98% on VDD and 2.91% on VSS. It shows that the grid is joined, but it is not the figure held to the share.
 
-The requirements split 2% of static drop per rail between the levels, 0.5% to the block and 1.5% to the column. Sign-off's ir check feeds each rail at the design's pins, the block's M7 straps and the column's 24 M9 straps, with ideal supplies, and gives each copy in the column the power of the block's sign-off run (73.8 mW). The signed-off runs read:
+The requirements split 2% of static drop per rail between the levels, 0.5% to the block and 1.5% to the column. Sign-off's ir check feeds each rail at the design's pins, the block's M7 straps and the column's 24 M9 straps, with ideal supplies, and gives each copy in the column the power of the block's sign-off run (73.8 mW). The runs on lanes6_eco3 read:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block, sign-off of 6_final of lanes6_eco3 (SIGNOFF PASS)
+     - Block, sign-off run on 6_final of lanes6_eco3
      - Column, sign-off on the views of c9dc38a (SIGNOFF OPEN, parasitics only)
      - Both levels
    * - VDD
@@ -284,7 +284,7 @@ The requirements split 2% of static drop per rail between the levels, 0.5% to th
      - 0.41% (2.89 mV, worst over ``u_plane0``)
      - 0.71%
 
-Each level stays inside its share, so the strap widths above stand. The column's share is judged with ideal supplies at its M9 straps. The bumps and the chip grid above them are not part of it.
+Each level stays inside its share, so the strap widths above stand. The block's sign-off run on 6_final of lanes6t_eco2 reads 0.26% on VDD and 0.28% on VSS; the column has not been run on it. The column's share is judged with ideal supplies at its M9 straps. The bumps and the chip grid above them are not part of it.
 
 Clock
 -----
@@ -345,7 +345,7 @@ The insertion inside a copy is the mean register arrival that ``make block-views
      - 244.4 / 264.6 ps
      - 32.2 fF
 
-These figures count from the copy's ``clk`` pin with no driving cell and no source latency. The block's clock-tree check reads the latest pin at 371.9 ps at SS on the same database, with the block SDC's BUFx4 driving cell on ``clk`` (see Open items).
+These figures count from the copy's ``clk`` pin with no driving cell and no source latency. The block's clock-tree check reads the latest pin at 371.9 ps at SS on the same database, with the block SDC's BUFx4 driving cell on ``clk``. The current flow builds another tree (Bergamot-RDO specification, section Clocks, reset and test), which reads 306.7 ps of insertion and 67.1 ps of skew at SS on 6_final of lanes6t_eco2, so the latency arcs, the ``clk`` pin load and the column's tree change with it.
 
 The tree builder sizes the column's tree for the load that the block's Liberty gives at ``clk``. A view written before the block's tree exists gives the whole flop load (3,096 fF at 3_place), and the column's tree then reaches the copies 7.4 to 8.2 ns late. Only a view of a block with its tree built is meaningful for the column's clock.
 
@@ -373,7 +373,7 @@ The column has no registers. Its port delays count from the copies' mean registe
      - 455 ps
      - 4.0 ns
 
-We take the column's slack from its sign-off on the views of c9dc38a (``build/signoff/rdo_column``, SIGNOFF OPEN with 27 items passed and only the parasitics row open). Its worst setup is ``res_ready[0]`` at SS and its worst hold ``res_ready[1]`` at FF. By port group in functional mode (runs/column_budgets.rst):
+The column's slack comes from its sign-off on the views of c9dc38a (``build/signoff/rdo_column``, SIGNOFF OPEN with 27 items passed and only the parasitics row open). Its worst setup is ``res_ready[0]`` at SS and its worst hold ``res_ready[1]`` at FF. By port group in functional mode (runs/column_budgets.rst):
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +429,7 @@ The worst output setup at SS is ``scan_out[22]``. In shift mode the same run rea
      - +125.9 ps
      - +59.4 ps
 
-Inside the copies the worst paths are those of the block's sign-off, setup +3.0 ps at SS (``u_plane2/u_decide/copy_dct[1]``) and hold +7.1 ps at FF. The block's sign-off of 6_final of lanes6_eco3 reads setup +2.95 ps at SS and hold +7.04 ps at FF. ``FLAT_ESTIMATE = 1`` allows a run without SPEF and without trees, whose figures are estimates.
+Inside the copies the worst paths are those of the block's sign-off run on the same database, setup +3.0 ps at SS (``u_plane2/u_decide/copy_dct[1]``) and hold +7.1 ps at FF. The block's sign-off of 6_final of lanes6_eco3 reads setup +2.95 ps at SS and hold +7.04 ps at FF. ``FLAT_ESTIMATE = 1`` allows a run without SPEF and without trees, whose figures are estimates.
 
 Reset and scan
 --------------
@@ -498,7 +498,7 @@ Views and targets
    * - Target
      - Result
    * - ``make block-views``
-     - ``build/views/bergamot_rdo.lef``, ``_ss.lib``, ``_tt.lib``, ``_ff.lib``, the netlist, the clock arrival and the power figure, from ``BLOCK_VIEW_STAGE`` (default ``6_final.odb``) in ``BLOCK_VIEW_RESULTS`` (default lanes6_eco3)
+     - ``build/views/bergamot_rdo.lef``, ``_ss.lib``, ``_tt.lib``, ``_ff.lib``, the netlist, the clock arrival and the power figure, from ``BLOCK_VIEW_STAGE`` (default ``6_final.odb``) in ``BLOCK_VIEW_RESULTS`` (default ``FINAL_RESULTS``, 6_final of lanes6_eco2)
    * - ``make compare-views``, ``compare-views-negative``
      - the views against the block's STA at each corner, and the negative case
    * - ``make check-twins``, ``check-twins-negative``
@@ -514,7 +514,10 @@ Views and targets
    * - ``make handoff-check``, ``handoff-check-negative``
      - each file of the set held to its source and its check, and a tampered set (Bergamot-RDO hand-off set, section Checks)
 
-The set now in ``build/handoff/bergamot_rdo`` is the one built at e217a01 (Bergamot-RDO hand-off set, section Results on lanes6_eco3). Its Liberty files carry one clock-to-output arc an output. The views with both arcs, which the column's sign-off read, are those in ``build/views``. ``make handoff`` at c9dc38a refused to build a new set, because the committed block SDC has changed since the block's sign-off run. A new set needs a sign-off run of the block with the committed SDC, and ``make handoff-check`` has not run on the new views.
+Current views and hand-off set
+------------------------------
+
+No views and no hand-off set are current. ``make block-views`` writes the views of the database that ``make signoff`` builds (6_final of lanes6_eco2), and they have not been written or compared on it. ``make handoff`` builds a set only from a database whose block sign-off run ends in PASS or OPEN, and that database's does not (Open items), so there is none. The views and the set written earlier from lanes6_eco3 are superseded and not signed off: that set's Liberty files carry one clock-to-output arc per output, whose earliest arrival lay up to 33.5 ps late at SS, so a top's hold check on them is optimistic.
 
 Open items
 ----------
@@ -528,14 +531,12 @@ Open items
    * - Row
      - What it records
      - What it means for integration
-   * - ``check_floorplan.srams``
-     - 67 of the 264 pass-through registers lie outside the gap between the SRAM sets on 6_final of lanes6_eco3. The flow had no placement guide for them.
-     - The pins and the budgets are as signed off, and the pass-through between copies passes at both corners in flat timing. The fifth pass moves the registers, and the pass-through's arcs in the views change with them.
-   * - ``clock_tree.insertion``
-     - The latest clock pin of a copy arrives at 371.9 ps at SS against 350 ps. Skew (75.3 ps) meets its 80 ps.
-     - The clock figures above hold for lanes6_eco3 only. A new tree changes the insertion, the latency arcs and the ``clk`` pin load (the tree taken into the fifth pass gave the ``clk`` port 2.6 fF at the tree stage, against 31.2 fF in the SS view now), and the column's tree and budget clock follow it.
+   * - ``bergamot_rdo:slack``
+     - The database that ``make signoff`` builds misses setup by 10.5 ps at SS at one register, ``u_decide/copy_dct[1]`` (6_final of lanes6t_eco2, the same chain built stage by stage). Hold passes.
+     - The block is not signed off. Closing the path changes the block's database, and with it the views, the column and the hand-off set.
+   * - ``bergamot_rdo:record``
+     - The recorded sign-off figures are those of lanes6_eco3.
+     - None until the block passes; a passing run records the current database's figures.
    * - ``rdo_column:parasitics`` (a ``tool:`` row)
      - Sign-off's parasitics check reads the 528 abutted pass-through nets between the copies as nets without parasitics at SS, TT and FF, while its routing check finds them connected. ``make check-twins`` stands in.
      - The nets have no wire by design, and a parasitics check at the chip will read them as this one does. Flat timing joins both copies' port nets at one node.
-
-A fifth block pass (variant lanes6t, runs/fifth_pass.rst) places the pass-through registers and their port buffers under the twin pins by script and builds the tree again on a clock wire estimate calibrated to the routed clock. Routed and extracted, it meets both rows' targets (insertion 306.7 ps and skew 67.1 ps at SS, no pass-through register outside the gap), but after two ECO rounds it misses setup by 10.5 ps at one decision-unit register, and sign-off on it ends in SIGNOFF FAIL. None of its figures is signed off, and none is used here. Until the fifth pass is signed off, the figures in these notes are those of the signed-off database, 6_final of lanes6_eco3. Once it is, ``make block-views``, ``make check-twins``, the column's flow and the column's sign-off run again on its database, and these notes take their figures from those runs.

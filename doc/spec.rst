@@ -239,7 +239,7 @@ One clock, ``clk``, in two modes. Mode ``func`` runs it at 909 ps with ``scan_en
 
 Clock gates (``rdo_clock_gate``) sit on the units that idle: the column transform and its quantization, each path's distortion accumulators, the estimator lanes' state, the bit-cost tables (configuration writes only), the transpose buffer and the tile buffer's drain side. Every gate is enabled while the internal reset is asserted, so the reset reaches the registers behind it. The port valid flags sit on the free-running clock. The gates' test enable is ``scan_en``.
 
-The clock tree is planned from the data flow. The clock enters on the west edge, and the tree reaches 41 gates and about 6,300 ungated registers. Before the tree is built (flow/bergamot_rdo/pre_cts.tcl), every gate is split by location into clones of at most 96 registers within 40 um. Each gate and clone then drives its registers through one level of gated leaf buffers (BUFx16f, each with at most 24 registers within 40 um), sits at the center of its leaves, and takes the SLVT gate cell sized by its leaf count (ICGx2 to ICGx5). The tree builder is given only the net of a root buffer, so it sees each gate as one sink. It builds the tree in SLVT buffers (BUFx16f to BUFx4), with leaves of at most 30 registers within 40 um. Its clock wire is estimated at 29.4 ohm/um and 0.172 fF/um, the values of the layers that the routed clock uses: clock nets are routed from M5 up, but leaf nets reach their register pins from below, so much of the leaf wire lies on M2 to M4. The SRAM clock pins are taken off the net before the tree, because the tree builder would give them a macro tree of their own. After the tree (flow/bergamot_rdo/post_cts.tcl) each SRAM clock pin gets a leaf buffer of its own: a copy of the register leaf buffer nearest to its pin, fed from the same branch and placed 0.85 of the way toward the pin, so that the SRAM is clocked as the registers of a leaf are and its wire carries no other sink. A buffer beside the ``clk`` pin drives the root buffer, which the tree builder moves to the center of the tree. Trunk nets, those that drive only clock buffers and gates, are routed on M5 to M7 with double spacing and the default width. A gate that drives register pins without a buffer takes its x4 cell. Each gate whose registers arrive more than half a buffer ahead of the median ungated register gets a delay buffer (BUFx4) on its clock input, one a round, for up to eight rounds. The targets are 350 ps of insertion and 80 ps of skew at SS, measured by our own script over every register and SRAM clock pin. After the tree the constraints are read again, since the port budgets count from the mean register arrival.
+The clock tree is planned from the data flow. The clock enters on the west edge, and the tree reaches 41 gates and about 6,300 ungated registers. Before the tree is built (flow/bergamot_rdo/pre_cts.tcl), every gate is split by location into clones of at most 96 registers within 40 um. Each gate and clone then drives its registers through one level of gated leaf buffers (BUFx16f, each with at most 24 registers within 40 um), sits at the center of its leaves, and takes the SLVT gate cell sized by its leaf count (ICGx2 to ICGx5). The tree builder is given only the net of a root buffer, so it sees each gate as one sink. It builds the tree in SLVT buffers (BUFx16f to BUFx4), with leaves of at most 30 registers within 40 um. Its clock wire is estimated at 29.4 ohm/um and 0.172 fF/um, the values of the layers that the routed clock uses: clock nets are routed from M5 up, but leaf nets reach their register pins from below, so much of the leaf wire lies on M2 to M4. The SRAM clock pins are taken off the net before the tree, because the tree builder would give them a macro tree of their own. After the tree (flow/bergamot_rdo/post_cts.tcl) each SRAM clock pin gets a leaf buffer of its own: a copy of the register leaf buffer nearest to its pin, fed from the same branch and placed 0.85 of the way toward the pin, so that the SRAM is clocked as the registers of a leaf are and its wire carries no other sink. A buffer beside the ``clk`` pin drives the root buffer, which the tree builder moves to the center of the tree. Trunk nets, those that drive only clock buffers and gates, are routed on M5 to M7 with double spacing and the default width. A gate that drives register pins without a buffer takes its x4 cell. Each gate whose registers arrive more than half a buffer ahead of the median ungated register gets a delay buffer (BUFx4) on its clock input, one a round, for up to eight rounds. The targets are 350 ps of insertion and 80 ps of skew at SS, measured by the project's own script (make clock-tree) over every register and SRAM clock pin. After the tree the constraints are read again, since the port budgets count from the mean register arrival.
 
 Every flop is a scan flop, in eight chains of about equal length, ordered by placement. The ASAP7 scan flop has only an inverted output and no asynchronous reset, so the swap and the stitching are the flow's own odb scripts and chains may invert. The synchronizer's first stage is directly followed by its second stage in its chain, and never ends a chain.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps setup uncertainty unless noted. A dash is a stage the run did not reach. The SRAM timing rests on typical-only views, so every slack here is an estimate.
+Every run that decided something, in order. A verdict here is the one the sign-off command printed on that database. No database has yet come from a clean ``make signoff`` that passed, which is what the requirements call signed off. Figures at SS with 5% OCV and 27 ps setup uncertainty unless noted. A dash is a stage the run did not reach. The SRAM timing rests on typical-only views, so every slack here is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +327,7 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - 16,523 after iteration 0, then 1,433, 90, 8, 7, 7 and 0 (5,170 nets rerouted; two earlier sessions stopped on DRT-1231)
      - 144,262 placed; 241 cells changed (57 slew buffers, 6 skew buffers)
      - 19,244
-   * - rdo_column on the views of the signed-off block, 6_final of lanes6_eco2 (fourth_pass.rst)
+   * - rdo_column on the views of the block, 6_final of lanes6_eco2 (fourth_pass.rst)
      - c126767
      - GDS; full sign-off, SIGNOFF OPEN (27 passed; parasitics open on its tool: row)
      - +10.8 in sign-off
@@ -347,7 +347,7 @@ Every run that decided something, in order. Figures at SS with 5% OCV and 27 ps 
      - no new wires (flavor swaps only)
      - 144,262 placed; 130 clock cells to SLVT; clock skew 75.3 ps, insertion 371.9 ps
      - 19,244
-   * - rdo_column on the views of the signed-off block, 6_final of lanes6_eco3 (fourth_pass.rst)
+   * - rdo_column on the views of the block, 6_final of lanes6_eco3 (fourth_pass.rst)
      - 1709b4a
      - GDS; full sign-off, SIGNOFF OPEN (27 passed; parasitics open on its tool: row)
      - +11.5 in sign-off
