@@ -8,7 +8,7 @@ Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-co
 
 Outside the build: flow/bergamot_rdo/eco_clock.tcl, the clock round of an earlier pass, runs at commit e560ca6 as `make eco3`.
 
-![An earlier database, 6_final of lanes6_eco3, which the current flow does not build: cells by unit, the four SRAMs, the pins by edge and the clock tree from the clk pin (make place-picture)](runs/block.png)
+![The routed block before its ECO rounds, 6_final of lanes6 from the make signoff of 4ea4690 (141,355 cells): cells by unit, the four SRAMs, the pins by edge and the clock tree from the clk pin (make place-picture)](runs/block.png)
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ Outside the build: flow/bergamot_rdo/eco_clock.tcl, the clock round of an earlie
 | Scan shift through every chain | eight chains | not run on this chain | scan-shift |
 | Flat column timing, pass-through and ports | setup and hold, both modes, SS and FF | not run on this chain | flat-timing |
 
-Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 24 minutes 20 seconds in a dry run of 4ea0ab4 on this machine with an empty HOME and no other environment (`env -i`, a fresh clone), beside a sign-off run: 10 passed, 0 failed, 0 open, with the floorplan now judged on detailed placement; the commits after it change records, docs and the pending list. Earlier dry runs took 21 minutes (46adc44), 21 (2747ed5), 19 (1136053), 26 (c126767), 42 (89fae60, new machine), 46 (0e9b312), 50 (8995b1d), 67 (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
+Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 22 minutes 28 seconds in a dry run of 4ea4690 on a new machine with an empty HOME and no other environment (`env -i`, a fresh clone), beside the placement stages of a `make signoff`: 10 passed, 0 failed, 0 open; the commits after it change docs, run records, the pending list and one comment. Earlier dry runs took 24 minutes (4ea0ab4), 21 minutes (46adc44), 21 (2747ed5), 19 (1136053), 26 (c126767), 42 (89fae60, new machine), 46 (0e9b312), 50 (8995b1d), 67 (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
 
 ## Layout of the repository
 
