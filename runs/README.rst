@@ -427,5 +427,15 @@ Every run that decided something, in order. A verdict here is the one the sign-o
      - 0
      - 141,770
      - 18,893
+   * - lanes6, make signoff from a fresh clone, stopped in the second ECO round (make_signoff.rst)
+     - 4ea4690
+     - first ECO round; every figure of the tree stage, global route, detailed route and first ECO round equals the fifth pass's (lanes6t, lanes6t_eco); clock 306.7 ps, 66.9 ps
+     - -23.2 at global route, -8.3 after the first ECO round
+     - -0.04 after the first ECO round
+     - +5.5 after the first ECO round
+     - 0
+     - 0
+     - 141,355 routed
+     - 
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.
