@@ -1,7 +1,8 @@
 # BLOCK VIEWS
 # The column places and times the copies from these. Development runs point
 # BLOCK_VIEW_STAGE at an earlier stage of the block, such as 3_place.odb.
-# By default the views come from the ECO stage, whose database is signed off.
+# By default the views come from the final database (FINAL_RESULTS), the one
+# that make signoff builds and judges.
 BLOCK_VIEW_STAGE ?= 6_final.odb
 BLOCK_VIEW_RESULTS ?= $(FINAL_RESULTS)
 BLOCK_VIEW_DB = $(BLOCK_VIEW_RESULTS)/$(BLOCK_VIEW_STAGE)
