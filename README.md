@@ -2,7 +2,7 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** `make signoff` builds the block from synthesis to its second ECO round (6_final of lanes6_eco2), then signs off both levels and builds the hand-off set; it has not run end to end from a clean checkout. The committed flow built the same chain stage by stage, at the thread counts that `make signoff` pins, as variant lanes6t (runs/fifth_pass.rst), and a `make signoff` of 4ea4690 from a fresh clone repeated every figure of it up to the second ECO round, where it was stopped (runs/make_signoff.rst); the whole run takes about seven hours on this machine. On its second round (6_final of lanes6t_eco2) `signoff run signoff/bergamot_rdo.toml` ends in SIGNOFF FAIL with 27 passed: **setup -10.5 ps at SS** on one of 32,190 endpoints, u_decide/copy_dct[1], on a path that is SLVT throughout, and the record, which holds another database's figures. Hold is +9.22 ps at FF, power 71.06 mW, IR drop 0.26% on VDD and 0.28% on VSS; the clock tree and the pass-through placement meet their targets. The column, the views and the hand-off set have not been built on this chain (doc/integration.rst, doc/handoff.rst). `signoff/pending` lists each miss with its figure; a verdict that is OPEN on those rows is not a sign-off.
+**Status: not signed off.** `make signoff` builds the block from synthesis to its second ECO round (6_final of lanes6_eco2), then signs off both levels and builds the hand-off set; it has not run end to end from a clean checkout. The committed flow built the same chain stage by stage, at the thread counts that `make signoff` pins, as variant lanes6t (runs/fifth_pass.rst), and a `make signoff` of 4ea4690 from a fresh clone repeated every figure of it up to the second ECO round's routing, where it was stopped (runs/make_signoff.rst); the whole run takes about seven hours on this machine. On its second round (6_final of lanes6t_eco2) `signoff run signoff/bergamot_rdo.toml` ends in SIGNOFF FAIL with 27 passed: **setup -10.5 ps at SS** on one of 32,190 endpoints, u_decide/copy_dct[1], on a path that is SLVT throughout, and the record, which holds another database's figures. Hold is +9.22 ps at FF, power 71.06 mW, IR drop 0.26% on VDD and 0.28% on VSS; the clock tree and the pass-through placement meet their targets. The column, the views and the hand-off set have not been built on this chain (doc/integration.rst, doc/handoff.rst). `signoff/pending` lists each miss with its figure; a verdict that is OPEN on those rows is not a sign-off.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test. One has been made since: fc9a669 gives the DCT product stage lane registers that hold the selected group and a copy of the scale per lane, for the setup miss that sign-off reported on the ECO database of the second pass (runs/eco.rst); the outline stays.
 
