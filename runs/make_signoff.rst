@@ -39,9 +39,9 @@ The question it answers: does the chain that ``make signoff`` builds repeat the 
      - 306.7 ps, 66.9 ps
    * - second ECO round, ``make eco2`` (12 threads), repair session
      - 
-     - one skew buffer, 132 cells changed, 2,954 nets to route again
-     - one skew buffer, 132 cells, 2,954 nets
+     - one skew buffer, 132 cells changed, 2,954 nets to route again; the router stopped on DRT-1231 at u_config/g_word[31].entries[14]/SE, and the second routing session started from 9,194 markers
+     - one skew buffer, 132 cells, 2,954 nets; the same pin and restart, 9,194 markers
 
-Every figure compared above is the same in both runs, to the last digit printed, from the tree stage to the second ECO round's repair session, the first round's router restart included. The second ECO round started at 23:17 UTC; its repair session repeated the fifth pass's, and the run was stopped while its router ran, so its routed figure, the sign-off, the column, the own scripts and the hand-off set did not run. Since the chain repeats up to the second round's routing, the second round's figures are taken from lanes6t_eco2 (runs/fifth_pass.rst): setup -10.546 ps at SS on u_decide/copy_dct[1], SIGNOFF FAIL with 27 passed, failed slack and record. That figure is the one in the README and in signoff/pending.
+Every figure compared above is the same in both runs, to the last digit printed, from the tree stage to the second ECO round's restarted routing, both rounds' router restarts included. The second ECO round started at 23:17 UTC; its repair session and the first iteration of its restarted routing repeated the fifth pass's, and the run was stopped while that routing ran, so its routed figure, the sign-off, the column, the own scripts and the hand-off set did not run. Since the chain repeats up to the second round's routing, the second round's figures are taken from lanes6t_eco2 (runs/fifth_pass.rst): setup -10.546 ps at SS on u_decide/copy_dct[1], SIGNOFF FAIL with 27 passed, failed slack and record. That figure is the one in the README and in signoff/pending.
 
 Timing of the chain on this machine: 2 h 28 min to the routed database and 1 h 44 min for the first ECO round, both with a fixed thread count. With the fifth pass's 1 h 35 min for the second round and about 1 h 15 min for the sign-off runs, the views, the column and the checks side by side, a whole ``make signoff`` takes about seven hours.
