@@ -250,7 +250,7 @@ The outline is a rectangle 1.5 times as wide as tall, sized for 52% utilization 
 
 RTL freeze is declared at commit ffcd367. The outline is fixed there by the same rule, from the synthesis of ffcd367 (129,042 cells, 18,332 um2 in synthesis): a core of 237.330 x 158.220 um at 52.01%, in a die of **239.490 x 160.380 um** (four rows of margin on every side). The flow reads the frozen outline from flow/bergamot_rdo/outline.mk; ``make outline-check`` applies the rule again to the current netlist. Later RTL changes need a reason from a report, a review or a failing test. Changes since: fc9a669, the DCT product stage (lane registers load the selected group, one copy of the quantization scale per lane), because sign-off on the ECO database of the second pass read -44.8 ps of setup at SS on the product-third registers behind the lane select; latency and throughput are unchanged.
 
-- Data flows west to east. Input and statistics sit along the west edge. The configuration unit, which holds the bit-cost tables, is not fenced; the placer puts it around the estimator's fence, most of it on the fence's west side. The TS path lies north of the center, and the DCT path with its transpose buffer south of it.
+- Data flows west to east. Input and statistics sit along the west edge. The configuration unit, which holds the bit-cost tables, is not fenced; the placer puts it around the estimator's fence, most of it on the fence's west side. The TS path and the DCT path are not fenced either. The placer puts the DCT path, the largest unit, with its transpose buffer, across the west half north and south of the estimator, and the TS path south-east of the center, beside the decision unit.
 - The estimator takes the center, in an exclusive fence, with nothing else placed there.
 - The decision unit lies east of the center. The four SRAMs fill the east third, set 0 in the north-east and set 1 in the south-east corner, flush with the edges, with pins facing west toward the tile-buffer control.
 - The residual link and the records leave between the two sets, on M4 and M6.
