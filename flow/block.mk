@@ -119,9 +119,9 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # One round: $(call eco_round,SOURCE_RESULTS,VARIANT,SETTINGS). The second
 # round gives the useful skew first, lets it reach the tree's latest
-# register arrival, and leaves hold to the hold repair that follows it
-# (eco.tcl, USEFUL SKEW).
-ECO2_SETTINGS = ECO_SKEW_FIRST=1 ECO_SKEW_LIMIT=tree ECO_SKEW_HOLD_ROOM=0 ECO_ROUTE_APART=1
+# register arrival, sizes each skew buffer by its measured delay, and
+# leaves hold to the hold repair that follows it (eco.tcl, USEFUL SKEW).
+ECO2_SETTINGS = ECO_SKEW_FIRST=1 ECO_SKEW_LIMIT=tree ECO_SKEW_HOLD_ROOM=0 ECO_SKEW_MEASURED=1 ECO_ROUTE_APART=1
 
 # The first round routes in a session of its own too: the repair session
 # holds both corners' parasitics of the routed block, and the two together

@@ -344,10 +344,50 @@ puts [format "eco: skew: registers arriving up to %.1f ps may take a buffer" $sk
 set skew_room_ps 40.0
 set skew_hold_room_ps [expr {[info exists ::env(ECO_SKEW_HOLD_ROOM)] ? $::env(ECO_SKEW_HOLD_ROOM) : $skew_room_ps}]
 set skew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+# With ECO_SKEW_MEASURED=1 the buffer's delay is measured, not reckoned.
+# On the fifth pass's first ECO database u_decide/copy_dct[1] failed by
+# 8.3 ps and launched a path with 29.4 ps, so the 30 ps reckoning and the
+# 40 ps of room kept it from any buffer, and the second round left it at
+# -10.5 ps routed. Each failing register whose clock arrives within the
+# limit and whose hold at D has its need gets a buffer; then, on the
+# estimated wires, each buffer is given in turn every master of
+# skew_masters, and keeps the one under which the worse of its registers'
+# setup slack at D and the slack of the paths that they launch is best.
+# That centres each register between the path that it captures and the
+# path that it launches. A buffer under which that figure is no better
+# than without it, or under which a register arrives later than 5 ps
+# before the limit, is taken out again and its registers go back to their
+# leaf. Hold is left to the hold repair that follows, as with
+# ECO_SKEW_HOLD_ROOM=0. A buffer kept in SLVT leaves eco_vt.tcl room to
+# slow it after routing, where its registers still fail.
+set skew_measured [expr {[info exists ::env(ECO_SKEW_MEASURED)] && $::env(ECO_SKEW_MEASURED) == 1}]
+set skew_masters {}
+foreach size {2 3 4} {
+    foreach vt {R L SL} {
+        lappend skew_masters BUFx${size}_ASAP7_75t_$vt
+    }
+}
+proc eco::skew_figures {iterms} {
+    set setup Inf
+    set launched Inf
+    set arrival -Inf
+    foreach iterm $iterms {
+        set name [[$iterm getInst] getName]
+        set setup [expr {min($setup, [get_property [get_pins $name/D] slack_max])}]
+        set launched [expr {min($launched, [get_property [get_pins $name/QN] slack_max])}]
+        set arrival [expr {max($arrival, [get_property [get_pins $name/CLK] arrival_max_rise])}]
+    }
+    return [list $setup $launched $arrival]
+}
 proc eco::useful_skew {} {
     upvar #0 block block skew_arrival_limit_ps skew_arrival_limit_ps skew_room_ps skew_room_ps \
-        skew_hold_room_ps skew_hold_room_ps skew_master skew_master
+        skew_hold_room_ps skew_hold_room_ps skew_master skew_master skew_measured skew_measured \
+        skew_limit_ps skew_limit_ps skew_masters skew_masters
     set skew_buffers 0
+    set arrival_limit [expr {$skew_measured ? $skew_limit_ps - 5.0 : $skew_arrival_limit_ps}]
+    if {$skew_measured} {
+        puts [format "eco: skew: measured: registers arriving up to %.1f ps, before and after their buffer, may take one" $arrival_limit]
+    }
     set report_file [file join $::env(REPORTS_DIR) eco_setup_endpoints.rpt]
     report_checks -path_delay max -format end -group_path_count 500 -endpoint_path_count 1 -slack_max 0 -digits 1 > $report_file
     set groups {}
@@ -363,7 +403,8 @@ proc eco::useful_skew {} {
         set launched [get_property $out_pin slack_max]
         set arrival [get_property $clock_pin arrival_max_rise]
         set need [expr {-$slack}]
-        if {$arrival > $skew_arrival_limit_ps || $hold < $need + $skew_hold_room_ps || $launched < $need + $skew_room_ps} {
+        if {$arrival > $arrival_limit || $hold < $need + $skew_hold_room_ps
+            || (!$skew_measured && $launched < $need + $skew_room_ps)} {
             puts [format "eco: skew: %s (%.1f ps) kept: clock at %.1f ps, hold %.1f ps, launched %.1f ps" \
                 $cell_name $slack $arrival $hold $launched]
             continue
@@ -379,7 +420,9 @@ proc eco::useful_skew {} {
         dict lappend groups [[$iterm getNet] getName] $iterm
     }
     close $handle
+    set made {}
     foreach {net_name iterms} $groups {
+        set before [eco::skew_figures $iterms]
         set leaf_net [$block findNet $net_name]
         lassign [eco::create $block $skew_master eco_skewbuf eco_skew_clk] buffer net
         set name [$buffer getName]
@@ -394,11 +437,49 @@ proc eco::useful_skew {} {
         $buffer setLocation $cx $cy
         $buffer setPlacementStatus PLACED
         puts [format "eco: skew: %s takes %d registers from %s" $name [llength $iterms] $net_name]
+        lappend made [list $buffer $net $leaf_net $iterms $before]
         incr skew_buffers
+    }
+    global_connect
+    eco::estimate_new_wires "after useful skew"
+    if {!$skew_measured} {
+        puts "eco: skew: $skew_buffers buffers"
+        return
+    }
+    foreach item $made {
+        lassign $item buffer net leaf_net iterms before
+        lassign $before setup0 launched0 arrival0
+        set name [$buffer getName]
+        set best ""
+        set best_score [expr {min($setup0, $launched0)}]
+        foreach master $skew_masters {
+            replace_cell $name $master
+            lassign [eco::skew_figures $iterms] setup launched arrival
+            set score [expr {min($setup, $launched)}]
+            puts [format "eco: skew: %s as %s: setup %.1f ps, launched %.1f ps, clock at %.1f ps (before: %.1f, %.1f, %.1f)" \
+                $name $master $setup $launched $arrival $setup0 $launched0 $arrival0]
+            if {$arrival <= $arrival_limit && $score > $best_score} {
+                set best $master
+                set best_score $score
+            }
+        }
+        if {$best ne ""} {
+            replace_cell $name $best
+            puts [format "eco: skew: %s kept as %s (%.1f ps)" $name $best $best_score]
+            continue
+        }
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        puts "eco: skew: $name taken out; its registers go back to [$leaf_net getName]"
+        incr skew_buffers -1
     }
     puts "eco: skew: $skew_buffers buffers"
     global_connect
-    eco::estimate_new_wires "after useful skew"
+    eco::report "after the measured useful skew"
 }
 
 # REPAIR
