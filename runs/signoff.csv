@@ -2,19 +2,19 @@ name,figure,value
 bergamot_rdo,bench_both_path_share,0.149
 bergamot_rdo,bench_cycles_per_64_samples,16.204
 bergamot_rdo,bench_decision_latency_cycles,43
-bergamot_rdo,cell_area_um2,19243.7
+bergamot_rdo,cell_area_um2,18893.2
 bergamot_rdo,core_area_um2,37550.4
 bergamot_rdo,die_area_um2,38409.4
 bergamot_rdo,excepted_endpoints,4
 bergamot_rdo,exceptions,4
-bergamot_rdo,hold_slack_ns,0.007035
+bergamot_rdo,hold_slack_ns,0.008879
 bergamot_rdo,max_delays_ns,0.455
 bergamot_rdo,period_ns,0.909
-bergamot_rdo,power_mw,73.7649
-bergamot_rdo,setup_slack_ns,0.002954
+bergamot_rdo,power_mw,71.0633
+bergamot_rdo,setup_slack_ns,0.007617
 bergamot_rdo,synth_cells,130754
-bergamot_rdo,timed_endpoints,64884
-bergamot_rdo,wire_length_um,798450
+bergamot_rdo,timed_endpoints,65130
+bergamot_rdo,wire_length_um,767485
 rdo_column,cell_area_um2,218.977
 rdo_column,core_area_um2,127841
 rdo_column,die_area_um2,127979
