@@ -3,7 +3,7 @@ Bergamot-RDO integration notes
 
 The column ``rdo_column`` stacks three hardened copies of ``bergamot_rdo``, one per color plane, with no gap between them. ``u_plane0`` is the northernmost copy and ``u_plane2`` the southernmost. The copies are placed R0. Each ``pt_out`` pin of a copy lies on the ``pt_in`` pin of the copy below it, and the 264-bit pass-through connects by abutment, without a wire. The column adds only port buffers, the clock and reset distribution and the M8 and M9 chip grid. Each copy has about 142,000 placed cells and four SRAMs and runs at 909 ps (1.1 GHz).
 
-Nothing in these notes is signed off. The block database that ``make signoff`` builds and judges, 6_final of lanes6_eco2, misses setup by 10.5 ps at SS (6_final of lanes6t_eco2, the same chain built stage by stage; see Open items), and no views, column or hand-off set have been built from it. Unless a figure names another run, it comes from an earlier block database, 6_final of lanes6_eco3, which the current flow does not build, from the views that ``make block-views`` wrote from it at c9dc38a, and from the routed column built at 90c33ec on those copies (6_final of ``rdo_column/base``). The pins, the outline, the power grid and the budgets are those of the current flow; the clock figures, the views and the slacks will change with the current chain's database. The SRAMs have typical-only Liberty views, so every slack and latency below is an estimate to that extent.
+The block is signed off on 6_final of lanes6_eco2, the database that ``make signoff`` builds (SIGNOFF PASS; README, Status). The column built from it is open only on the parasitics of the pass-through nets that abutment joins (Open items). The views, the column and the hand-off set named below as current come from that database. Figures that name 6_final of lanes6_eco3, an earlier database that the current flow does not build, and the routed column built at 90c33ec on its copies, have not been measured again on the current one. The SRAMs have typical-only Liberty views, so every slack and latency below is an estimate to that extent.
 
 Floorplan
 ---------
@@ -284,7 +284,7 @@ The requirements split 2% of static drop per rail between the levels, 0.5% to th
      - 0.41% (2.89 mV, worst over ``u_plane0``)
      - 0.71%
 
-Each level stays inside its share, so the strap widths above stand. The block's sign-off run on 6_final of lanes6t_eco2 reads 0.26% on VDD and 0.28% on VSS; the column has not been run on it. The column's share is judged with ideal supplies at its M9 straps. The bumps and the chip grid above them are not part of it.
+Each level stays inside its share, so the strap widths above stand. On 6_final of lanes6_eco2 the block's sign-off run reads 0.26% on VDD and 0.28% on VSS, and the column's, on the column built from it, 0.66% on VDD and 0.40% on VSS. The column's share is judged with ideal supplies at its M9 straps. The bumps and the chip grid above them are not part of it.
 
 Clock
 -----
@@ -345,7 +345,7 @@ The insertion inside a copy is the mean register arrival that ``make block-views
      - 244.4 / 264.6 ps
      - 32.2 fF
 
-These figures count from the copy's ``clk`` pin with no driving cell and no source latency. The block's clock-tree check reads the latest pin at 371.9 ps at SS on the same database, with the block SDC's BUFx4 driving cell on ``clk``. The current flow builds another tree (Bergamot-RDO specification, section Clocks, reset and test), which reads 306.7 ps of insertion and 67.1 ps of skew at SS on 6_final of lanes6t_eco2, so the latency arcs, the ``clk`` pin load and the column's tree change with it.
+These figures count from the copy's ``clk`` pin with no driving cell and no source latency. The block's clock-tree check reads the latest pin at 371.9 ps at SS on the same database, with the block SDC's BUFx4 driving cell on ``clk``. The current flow builds another tree (Bergamot-RDO specification, section Clocks, reset and test), which reads 306.7 ps of insertion and 67.1 ps of skew at SS on 6_final of lanes6_eco2; the current views carry that tree's latency arcs and ``clk`` pin load.
 
 The tree builder sizes the column's tree for the load that the block's Liberty gives at ``clk``. A view written before the block's tree exists gives the whole flop load (3,096 fF at 3_place), and the column's tree then reaches the copies 7.4 to 8.2 ns late. Only a view of a block with its tree built is meaningful for the column's clock.
 
@@ -373,7 +373,7 @@ The column has no registers. Its port delays count from the copies' mean registe
      - 455 ps
      - 4.0 ns
 
-The column's slack comes from its sign-off on the views of c9dc38a (``build/signoff/rdo_column``, SIGNOFF OPEN with 27 items passed and only the parasitics row open). Its worst setup is ``res_ready[0]`` at SS and its worst hold ``res_ready[1]`` at FF. By port group in functional mode (runs/column_budgets.rst):
+On the views of 6_final of lanes6_eco2 the column's sign-off reads setup +10.9 ps at SS, +138.0 ps at TT and +204.8 ps at FF, and hold +115.7, +78.6 and +53.3 ps, in functional mode (runs/make_signoff.rst); its worst hold is ``res_ready[1]`` at FF. By port group, on the views of c9dc38a (SIGNOFF OPEN with 27 items passed and only the parasitics row open; runs/column_budgets.rst), where the worst setup was ``res_ready[0]`` at SS:
 
 .. list-table::
    :header-rows: 1
@@ -391,9 +391,9 @@ The column's slack comes from its sign-off on the views of c9dc38a (``build/sign
      - +191.5 / +37.2 ps
      - +237.2 / +46.7 ps
 
-The worst output setup at SS is ``scan_out[22]``. In shift mode the same run reads setup +595.0, +576.1 and +566.9 ps at SS, TT and FF, and the same hold as in functional mode.
+The worst output setup at SS was ``scan_out[22]``. In shift mode that run read setup +595.0, +576.1 and +566.9 ps at SS, TT and FF, and the same hold as in functional mode.
 
-``make flat-timing`` times the block's final netlist three times under the column, with each copy's SPEF and the column's SPEF joined at each net that crosses a copy's edge (scripts/flat_spef.py). It runs func and shift at SS and FF, one corner a session, and judges the worst path over all path groups. A partially annotated driver fails the run. The worst slack inside the copies is printed for comparison only, since the block's sign-off judges it. On 6_final of lanes6_eco3 under the column of 90c33ec all four runs pass (runs/column_budgets.rst):
+``make flat-timing`` times the block's final netlist three times under the column, with each copy's SPEF and the column's SPEF joined at each net that crosses a copy's edge (scripts/flat_spef.py). It runs func and shift at SS and FF, one corner a session, and judges the worst path over all path groups. A partially annotated driver fails the run. The worst slack inside the copies is printed for comparison only, since the block's sign-off judges it. On 6_final of lanes6_eco2 under the column built from it all four runs pass (runs/make_signoff.rst):
 
 .. list-table::
    :header-rows: 1
@@ -404,37 +404,37 @@ The worst output setup at SS is ``scan_out[22]``. In shift mode the same run rea
      - shift, SS
      - shift, FF
    * - column inputs, setup
-     - +17.5 ps
-     - +193.8 ps
-     - +340.8 ps
-     - +381.3 ps
+     - +14.0 ps
+     - +206.1 ps
+     - +341.6 ps
+     - +381.5 ps
    * - column inputs, hold
-     - +84.0 ps
-     - +35.6 ps
-     - +77.5 ps
-     - +31.9 ps
+     - +120.9 ps
+     - +51.8 ps
+     - +111.0 ps
+     - +45.6 ps
    * - column outputs, setup / hold
-     - +102.0 / +96.2 ps
-     - +237.0 / +46.0 ps
-     - +5,601.4 / +102.6 ps
-     - +5,779.3 / +49.7 ps
-   * - pass-through between copies, setup
-     - +389.8 ps
-     - +617.8 ps
-     - +9,480.8 ps
-     - +9,708.8 ps
-   * - pass-through between copies, hold
-     - +125.9 ps
-     - +59.4 ps
-     - +125.9 ps
-     - +59.4 ps
+     - +62.7 / +114.8 ps
+     - +219.6 / +59.2 ps
+     - +5,675.1 / +132.3 ps
+     - +5,804.7 / +65.4 ps
+   * - pass-through u_plane0 to u_plane1, setup / hold
+     - +452.3 / +150.4 ps
+     - +638.7 / +65.4 ps
+     - +9,543.3 / +150.4 ps
+     - +9,729.7 / +65.4 ps
+   * - pass-through u_plane1 to u_plane2, setup / hold
+     - +444.5 / +172.6 ps
+     - +635.2 / +77.3 ps
+     - +9,535.5 / +172.6 ps
+     - +9,726.2 / +77.3 ps
 
-Inside the copies the worst paths are those of the block's sign-off run on the same database, setup +3.0 ps at SS (``u_plane2/u_decide/copy_dct[1]``) and hold +7.1 ps at FF. The block's sign-off of 6_final of lanes6_eco3 reads setup +2.95 ps at SS and hold +7.04 ps at FF. ``FLAT_ESTIMATE = 1`` allows a run without SPEF and without trees, whose figures are estimates.
+Inside the copies the worst paths are those of the block's sign-off run on the same database: setup +7.6 ps at SS (``u_plane2/u_decide/sum_low[30]``) and hold +8.9 ps at FF. ``FLAT_ESTIMATE = 1`` allows a run without SPEF and without trees, whose figures are estimates.
 
 Reset and scan
 --------------
 
-``rst_n`` is asserted and released asynchronously and is sampled in each copy by a three-stage synchronizer. Its edges and the minimum pulse of three clock periods are given in the interface notes (Bergamot-RDO interface, section Reset). The column buffers it once in the west strip, with a BUFx12f because the net runs the column's height, and reaches each copy's ``rst_n`` pin. Both levels bound it by ``set_max_delay`` of 455 ps with ``-ignore_clock_latency`` and give it no hold check. In the column the bound counts from ``clk``'s edge at the port. In flat timing it holds with +340.8 ps at SS and +381.3 ps at FF, the column inputs' setup in shift mode above. After a shift the state is arbitrary, and a reset must follow before functional use.
+``rst_n`` is asserted and released asynchronously and is sampled in each copy by a three-stage synchronizer. Its edges and the minimum pulse of three clock periods are given in the interface notes (Bergamot-RDO interface, section Reset). The column buffers it once in the west strip, with a BUFx12f because the net runs the column's height, and reaches each copy's ``rst_n`` pin. Both levels bound it by ``set_max_delay`` of 455 ps with ``-ignore_clock_latency`` and give it no hold check. In the column the bound counts from ``clk``'s edge at the port. In flat timing it holds with +341.6 ps at SS and +381.5 ps at FF, the column inputs' setup in shift mode above. After a shift the state is arbitrary, and a reset must follow before functional use.
 
 All flops of a copy are scan flops. The chains are these:
 
@@ -487,7 +487,7 @@ The Liberty views are written one corner a session, from the block's SDC in flow
    * - Units
      - The Liberty files are in ps and fF. The hand-off SDC files are in ns and fF, have no ``set_units`` line, and must be read after ``set_cmd_units -time ns -capacitance fF`` (Bergamot-RDO hand-off set, section Where the files come from).
 
-``make compare-views`` on the views of c9dc38a passes all items at SS, TT and FF within 0.00 ps: setup, hold, the latest and the earliest clock-to-output, the latency, and OpenSTA's reading of each view in a top of one copy. The earliest clock-to-output, which lay up to 33.5 ps late at SS in the earlier views, is fixed by the early arcs. The block's SDC puts a BUFx4 driving cell on ``clk``, which the hand-off SDC files carry and the views do not. Timing the copies in shift mode with the kit's Liberty files, rather than sign-off's, hides the D pin checks of the scan flops (Bergamot-RDO hand-off set, section Checks). The set has not been read by a tool other than OpenROAD and OpenSTA.
+``make compare-views`` on the views of 6_final of lanes6_eco2 passes all items at SS, TT and FF within 0.00 ps, as it did on the views of c9dc38a: setup, hold, the latest and the earliest clock-to-output, the latency, and OpenSTA's reading of each view in a top of one copy. The earliest clock-to-output, which lay up to 33.5 ps late at SS in the earlier views, is fixed by the early arcs. The block's SDC puts a BUFx4 driving cell on ``clk``, which the hand-off SDC files carry and the views do not. Timing the copies in shift mode with the kit's Liberty files, rather than sign-off's, hides the D pin checks of the scan flops (Bergamot-RDO hand-off set, section Checks). The set has not been read by a tool other than OpenROAD and OpenSTA.
 
 Views and targets
 -----------------
@@ -522,7 +522,7 @@ No views and no hand-off set are current. ``make block-views`` writes the views 
 Open items
 ----------
 
-``signoff/pending`` lists three open rows:
+``signoff/pending`` lists one open row:
 
 .. list-table::
    :header-rows: 1
@@ -531,12 +531,6 @@ Open items
    * - Row
      - What it records
      - What it means for integration
-   * - ``bergamot_rdo:slack``
-     - The database that ``make signoff`` builds misses setup by 10.5 ps at SS at one register, ``u_decide/copy_dct[1]`` (6_final of lanes6t_eco2, the same chain built stage by stage). Hold passes.
-     - The block is not signed off. Closing the path changes the block's database, and with it the views, the column and the hand-off set.
-   * - ``bergamot_rdo:record``
-     - The recorded sign-off figures are those of lanes6_eco3.
-     - None until the block passes; a passing run records the current database's figures.
    * - ``rdo_column:parasitics`` (a ``tool:`` row)
      - Sign-off's parasitics check reads the 528 abutted pass-through nets between the copies as nets without parasitics at SS, TT and FF, while its routing check finds them connected. ``make check-twins`` stands in.
      - The nets have no wire by design, and a parasitics check at the chip will read them as this one does. Flat timing joins both copies' port nets at one node.

@@ -437,5 +437,15 @@ Every run that decided something, in order. A verdict here is the one the sign-o
      - 0
      - 141,355 routed
      - 
+   * - lanes6_eco2, second ECO round of the make signoff chain, skew buffers sized by measured delay (make_signoff.rst)
+     - 216bc22
+     - one BUFx3 SLVT skew buffer for copy_dct[1] and four entry_dct_lower registers, 117 hold buffers, 2,786 nets routed again (one router restart); clock 306.7 ps, 67.1 ps; full sign-off: SIGNOFF PASS, 27 passed (--record)
+     - +10.7 before routing (estimate), +7.6 routed and in sign-off (u_decide/copy_dct[1] to sum_low[30])
+     - 0.000
+     - +8.9 at FF
+     - 
+     - 0
+     - 141,770
+     - 18,893
 
 Bench runs on the RTL are recorded in bench.rst, the coverage and mutants runs in coverage.rst and mutants.rst, and unit timing estimates in rtl_timing.rst. Own checks are recorded in scan_shift.rst, fourstate.rst, compare_views.rst and clock_tree.rst.

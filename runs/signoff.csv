@@ -15,16 +15,16 @@ bergamot_rdo,setup_slack_ns,0.007617
 bergamot_rdo,synth_cells,130754
 bergamot_rdo,timed_endpoints,65130
 bergamot_rdo,wire_length_um,767485
-rdo_column,cell_area_um2,218.977
+rdo_column,cell_area_um2,205.709
 rdo_column,core_area_um2,127841
 rdo_column,die_area_um2,127979
 rdo_column,excepted_endpoints,12
 rdo_column,exceptions,4
-rdo_column,hold_slack_ns,0.037203
+rdo_column,hold_slack_ns,0.053289
 rdo_column,max_delays_ns,0.455
 rdo_column,period_ns,0.909
-rdo_column,power_mw,222.668
-rdo_column,setup_slack_ns,0.012684
+rdo_column,power_mw,214.665
+rdo_column,setup_slack_ns,0.01088
 rdo_column,synth_cells,1181
 rdo_column,timed_endpoints,3420
-rdo_column,wire_length_um,11164.7
+rdo_column,wire_length_um,11192.2

@@ -2,13 +2,13 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: not signed off.** `make signoff` builds the block from synthesis to its second ECO round (6_final of lanes6_eco2), then signs off both levels and builds the hand-off set; it has not run end to end from a clean checkout. The committed flow built the same chain stage by stage, at the thread counts that `make signoff` pins, as variant lanes6t (runs/fifth_pass.rst), and a `make signoff` of 4ea4690 from a fresh clone repeated every figure of it up to the second ECO round's routing, where it was stopped (runs/make_signoff.rst); the whole run takes about seven hours on this machine. On its second round (6_final of lanes6t_eco2) `signoff run signoff/bergamot_rdo.toml` ends in SIGNOFF FAIL with 27 passed: **setup -10.5 ps at SS** on one of 32,190 endpoints, u_decide/copy_dct[1], on a path that is SLVT throughout, and the record, which holds another database's figures. Hold is +9.22 ps at FF, power 71.06 mW, IR drop 0.26% on VDD and 0.28% on VSS; the clock tree and the pass-through placement meet their targets. The column, the views and the hand-off set have not been built on this chain (doc/integration.rst, doc/handoff.rst). `signoff/pending` lists each miss with its figure; a verdict that is OPEN on those rows is not a sign-off.
+**Status: the block is signed off; the column is open on one tool: row.** `signoff run signoff/bergamot_rdo.toml` ends in **SIGNOFF PASS** (27 passed) on 6_final of lanes6_eco2, the database that `make signoff` builds: setup +7.6 ps at SS, hold +8.9 ps at FF (runs/make_signoff.rst). That database comes from a `make signoff` of 4ea4690 in a fresh clone (`env -i`, empty HOME) through the first ECO round, and from the second round of 216bc22 in the same folder, which sizes the skew buffer of the decision unit's failing registers by its measured delay; `make signoff` at that commit then found its layout stages built and ran the sign-off, the views, the column, the own scripts and the hand-off set. No single `make signoff` has run from an empty folder to the end: the whole chain takes about seven hours on this machine. `signoff run signoff/rdo_column.toml` ends in SIGNOFF OPEN (26 passed; setup +10.9 ps at SS, hold +53.3 ps at FF) on the column built from that database, with only the parasitics check open on the pass-through nets that abutment joins (signoff/pending, a tool: row), for which `make check-twins` stands in.
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test. One has been made since: fc9a669 gives the DCT product stage lane registers that hold the selected group and a copy of the scale per lane, for the setup miss that sign-off reported on the ECO database of the second pass (runs/eco.rst); the outline stays.
 
 Outside the build: flow/bergamot_rdo/eco_clock.tcl, the clock round of an earlier pass, runs at commit e560ca6 as `make eco3`.
 
-![The routed block before its ECO rounds, 6_final of lanes6 from the make signoff of 4ea4690 (141,355 cells): cells by unit, the four SRAMs, the pins by edge and the clock tree from the clk pin (make place-picture)](runs/block.png)
+![The signed-off block, 6_final of lanes6_eco2 (141,770 cells): cells by unit, the four SRAMs, the pins by edge and the clock tree from the clk pin (make place-picture)](runs/block.png)
 
 ## Targets and results
 
@@ -20,20 +20,20 @@ Outside the build: flow/bergamot_rdo/eco_clock.tcl, the clock round of an earlie
 | Bench on the RTL, block and column | every run passes | 14 of 14 block items, 10 of 10 column items (fc9a669) | signoff `bench` |
 | Coverage of the RTL | 90% of lines and branches | 99.88% of lines, 99.83% of branches (block); the column's bench also passes the bar | signoff `coverage`, 1f904ec (runs/coverage.rst) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff `mutants`, fc9a669 (runs/mutants.rst) |
-| Cells | at most 260,000 (twice the corrected planned size of about 130,000) | 130,758 in synthesis of fc9a669 (repeated line for line by the fifth pass), 141,770 on 6_final of lanes6t_eco2 | synthesis (runs/third_pass.rst, runs/fifth_pass.rst); signoff `size` on 6_final of lanes6t_eco2 |
+| Cells | at most 260,000 (twice the corrected planned size of about 130,000) | 130,758 in synthesis of fc9a669 (repeated line for line by the fifth pass), 141,770 on 6_final of lanes6_eco2 | synthesis (runs/third_pass.rst, runs/fifth_pass.rst); signoff `size` on 6_final of lanes6_eco2 |
 | Outline, 1.5:1 at 52% with scan flops | from the netlist, fixed at RTL freeze; die area at most 38,410 um2 (goal) | die 239.490 x 160.380 um (38,409 um2), core 237.330 x 158.220 um at 52.01% | outline rule on the synthesis of ffcd367, frozen in flow/bergamot_rdo/outline.mk |
-| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | **miss**, listed: -10.546 ps on 1 of 32,190 endpoints (u_decide/copy_dct[1]) after the second ECO round; -8.3 ps after the first, -41.8 ps before the ECO | signoff `slack` on 6_final of lanes6t_eco2 (runs/fifth_pass.rst) |
-| Hold at SS and FF | 0 ps slack | passes: worst +9.22 ps at FF | signoff `slack` on 6_final of lanes6t_eco2 |
-| Clock insertion, skew at SS | 350 ps, 80 ps | 306.7 ps, 67.1 ps (routed and extracted) | clock-tree on 6_final of lanes6t_eco2 (runs/fifth_pass.rst) |
-| SLVT share of cells | at most 32% | not run on this chain | slvt-share |
-| Static IR drop | 0.5% block, 1.5% column | block 0.26% VDD, 0.28% VSS; column not run on this chain | signoff `ir` on 6_final of lanes6t_eco2 |
-| North and south twin pins | every pin | 264 twins aligned on the placed and the routed database; the abstract's check-twins not run on this chain | check-floorplan in CI and on 6_final of lanes6t_eco2 |
-| Liberty views within 5 ps of the block's STA | SS, TT, FF | views not written on this chain | compare-views |
+| Setup at SS, 909 ps, 5% OCV, 27 ps | 0 ps slack | passes: +7.6 ps (u_decide/copy_dct[1] to sum_low[30]) after the second ECO round; -8.3 ps after the first, -41.8 ps before the ECO | signoff `slack` on 6_final of lanes6_eco2 (runs/make_signoff.rst) |
+| Hold at SS and FF | 0 ps slack | passes: worst +8.9 ps at FF | signoff `slack` on 6_final of lanes6_eco2 |
+| Clock insertion, skew at SS | 350 ps, 80 ps | 306.7 ps, 67.1 ps (routed and extracted) | clock-tree on 6_final of lanes6_eco2 (runs/make_signoff.rst) |
+| SLVT share of cells | at most 32% | 6.7% (9,568 of 141,770) | slvt-share on 6_final of lanes6_eco2 |
+| Static IR drop | 0.5% block, 1.5% column | block 0.26% VDD, 0.28% VSS; column 0.66% VDD, 0.40% VSS | signoff `ir` on 6_final of lanes6_eco2 and on the column built from it |
+| North and south twin pins | every pin | 264 twins aligned on the placed and the routed database and in the abstract | check-floorplan in CI and on 6_final of lanes6_eco2; check-twins on its abstract |
+| Liberty views within 5 ps of the block's STA | SS, TT, FF | every arc within 0.00 ps at SS, TT and FF (setup, hold, latest and earliest clock-to-output, latency, a top's reading) | compare-views on 6_final of lanes6_eco2 |
 | Four-state run, no control output unknown after reset | every control output | passes | fourstate, in CI |
-| Scan shift through every chain | eight chains | not run on this chain | scan-shift |
-| Flat column timing, pass-through and ports | setup and hold, both modes, SS and FF | not run on this chain | flat-timing |
+| Scan shift through every chain | eight chains | 8 of 8 chains shift 2,000 bits through 1,984 flops | scan-shift on 6_final of lanes6_eco2 |
+| Flat column timing, pass-through and ports | setup and hold, both modes, SS and FF | all four runs pass; worst column-port figure +14.0 ps (input setup, func, SS); pass-through setup +444.5 ps, hold +65.4 ps | flat-timing on 6_final of lanes6_eco2 under its column |
 
-Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 22 minutes 28 seconds in a dry run of 4ea4690 on a new machine with an empty HOME and no other environment (`env -i`, a fresh clone), beside the placement stages of a `make signoff`: 10 passed, 0 failed, 0 open; the commits after it change docs, run records, the pending list and one comment. Earlier dry runs took 24 minutes (4ea0ab4), 21 minutes (46adc44), 21 (2747ed5), 19 (1136053), 26 (c126767), 42 (89fae60, new machine), 46 (0e9b312), 50 (8995b1d), 67 (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
+Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 36 minutes 25 seconds in a dry run of 3742e9b with an empty HOME and no other environment (`env -i`, a fresh clone), beside the sign-off runs of both levels: 10 passed, 0 failed, 0 open; the commits after it change docs, run records and the recorded figures. Earlier dry runs took 22 minutes (4ea4690, new machine), 24 (4ea0ab4), 21 minutes (46adc44), 21 (2747ed5), 19 (1136053), 26 (c126767), 42 (89fae60, new machine), 46 (0e9b312), 50 (8995b1d), 67 (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
 
 ## Layout of the repository
 
@@ -67,10 +67,10 @@ The project needs the `signoff` command, which is the project's sign-off: only `
 | `make scan-shift SCAN_DB=...` | traces and shifts every scan chain of a database's gate netlist, 6_final.odb by default (`scan-shift-negative` crosses two chains and must fail) |
 | `make block-views BLOCK_VIEW_RESULTS=...` | the block's LEF abstract, netlist and Liberty views at slow, typical and fast, one openroad session a corner, in `build/views`; each view is calibrated to the block's STA (scripts/view_sta.tcl) |
 | `make compare-views VIEW_DB=...` | every arc of the three views against the block's own STA, within 5 ps, read as a top derates it (`compare-views-negative` edits two arcs and the column's derate and must fail) |
-| `make cts`, `make route`, `make finish`, `make eco`, `make eco2` | the block's clock tree, routing, final stage, the ECO stage on the routed database, and a second ECO round on the first round's database (useful skew first), which is the database that `make signoff` judges |
+| `make cts`, `make route`, `make finish`, `make eco`, `make eco2` | the block's clock tree, routing, final stage, the ECO stage on the routed database, and a second ECO round on the first round's database (useful skew first, each skew buffer sized by its measured delay), which is the database that `make signoff` judges |
 | `make clock-tree CLOCK_STAGE=...` | insertion delay and skew of the block's tree at SS (`clock-tree-negative` slows one leaf and must fail) |
 | `make column-final`, `make flat-timing`, `make check-twins` | the column's flow, flat timing across the three copies (the column's SPEF joined with the copies' sides of the crossing nets by scripts/flat_spef.py), the twin-pin check |
-| `make signoff` | every level from a clean checkout to GDS, both ECO rounds included, then the sign-off command on both levels, the own scripts and the hand-off set, with each stage's threads pinned (about seven hours on this machine; not yet run end to end) |
+| `make signoff` | every level from a clean checkout to GDS, both ECO rounds included, then the sign-off command on both levels, the own scripts and the hand-off set, with each stage's threads pinned (about seven hours on this machine; not yet run from an empty folder to the end in one run) |
 | `make handoff`, `make handoff-check` | the hand-off set of the final database in `build/handoff/bergamot_rdo`, built only where the block's sign-off run on it ends in PASS or OPEN, and each file held to its source and its check (doc/handoff.rst; `handoff-check-negative` tampers with a set and must fail) |
 | `make place-picture PICTURE_DB=...` | the picture of a database: cells by unit, SRAMs, pins by edge, clock tree |
 
