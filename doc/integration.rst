@@ -517,7 +517,7 @@ Views and targets
 Current views and hand-off set
 ------------------------------
 
-No views and no hand-off set are current. ``make block-views`` writes the views of the database that ``make signoff`` builds (6_final of lanes6_eco2), and they have not been written or compared on it. ``make handoff`` builds a set only from a database whose block sign-off run ends in PASS or OPEN, and that database's does not (Open items), so there is none. The views and the set written earlier from lanes6_eco3 are superseded and not signed off: that set's Liberty files carry one clock-to-output arc per output, whose earliest arrival lay up to 33.5 ps late at SS, so a top's hold check on them is optimistic.
+The views and the hand-off set are current for 6_final of lanes6_eco2, the signed-off database: ``make block-views`` wrote the views that the column and the comparison above read, and ``make handoff`` built the set from the same database and sign-off runs (Bergamot-RDO hand-off set, section Current set). The views and the set written earlier from lanes6_eco3 are superseded: that set's Liberty files carry one clock-to-output arc per output, whose earliest arrival lay up to 33.5 ps late at SS, so a top's hold check on them is optimistic.
 
 Open items
 ----------

@@ -42,7 +42,7 @@ The question it answers: does the chain that ``make signoff`` builds repeat the 
      - one skew buffer, 132 cells changed, 2,954 nets to route again; the router stopped on DRT-1231 at u_config/g_word[31].entries[14]/SE, and the second routing session started from 9,194 markers
      - one skew buffer, 132 cells, 2,954 nets; the same pin and restart, 9,194 markers
 
-Every figure compared above is the same in both runs, to the last digit printed, from the tree stage to the second ECO round's restarted routing, both rounds' router restarts included. The second ECO round started at 23:17 UTC; its repair session and the first iteration of its restarted routing repeated the fifth pass's, and the run was stopped while that routing ran, so its routed figure, the sign-off, the column, the own scripts and the hand-off set did not run. Since the chain repeats up to the second round's routing, the second round's figures are taken from lanes6t_eco2 (runs/fifth_pass.rst): setup -10.546 ps at SS on u_decide/copy_dct[1], SIGNOFF FAIL with 27 passed, failed slack and record. That figure is the one in the README and in signoff/pending.
+Every figure compared above is the same in both runs, to the last digit printed, from the tree stage to the second ECO round's restarted routing, both rounds' router restarts included. The second ECO round started at 23:17 UTC; its repair session and the first iteration of its restarted routing repeated the fifth pass's, and the run was stopped while that routing ran, so its routed figure, the sign-off, the column, the own scripts and the hand-off set did not run. Since the chain repeats up to the second round's routing, the second round's figures are taken from lanes6t_eco2 (runs/fifth_pass.rst): setup -10.546 ps at SS on u_decide/copy_dct[1], SIGNOFF FAIL with 27 passed, failed slack and record. The second round below, at 216bc22, replaces it.
 
 Timing of the chain on this machine: 2 h 28 min to the routed database and 1 h 44 min for the first ECO round, both with a fixed thread count. With the fifth pass's 1 h 35 min for the second round and about 1 h 15 min for the sign-off runs, the views, the column and the checks side by side, a whole ``make signoff`` takes about seven hours.
 
@@ -93,4 +93,11 @@ Results on 6_final of lanes6_eco2:
      - SIGNOFF FAIL, 25 passed: levels failed because the block's report beside it was the run with the stale row; record failed on the column's moved figures (cell area 205.71 against 218.98 um2, power 214.67 against 222.67 mW); parasitics open
    * - ``signoff run signoff/rdo_column.toml -j 6 -D block_stage=lanes6_eco2 --record``, with the block's passing run in build/signoff/bergamot_rdo
      - SIGNOFF OPEN, 26 passed; open: parasitics, the tool: row, on the same 528 abutted pass-through nets (signoff 1.6d); not applicable: lock, frozen, antenna, rebuilt, goals, faults, record (written). Setup +10.9 ps at SS, hold +53.3 ps at FF; IR 0.66% on VDD and 0.40% on VSS
-HANDOFF_ROWS
+   * - ``make handoff``
+     - 15 files and MANIFEST in build/handoff/bergamot_rdo
+   * - ``make handoff-check`` in the make signoff
+     - failed: it read the sign-off runs' files under the folders that they were written to (build/signoff/bergamot_rdo_record, build/signoff/rdo_column_record), which had been renamed to the default folders so that the column's levels check read the passing block run
+   * - ``make handoff-check`` again, with links from the runs' own folder names
+     - 31 items passed and none failed (files, netlist, GDS, and setup and hold of both modes at SS, TT and FF equal to sign-off's within 0.00 ps) when it was stopped, before its last items, as the session ended; ``handoff-check-negative`` did not run after it. Not passed as a whole
+
+Still open on this chain: no single ``make signoff`` has run from an empty folder to the end (about seven hours); the second round's router still stops once on DRT-1231 at u_config/g_word[31].entries[14]/SE (about 30 minutes); ``make handoff-check`` has not passed as a whole on the current set; the column's parasitics row is a tool: row.
