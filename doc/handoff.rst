@@ -132,7 +132,7 @@ Pointing ``HANDOFF_RESULTS`` at a new database needs a sign-off run of the block
 Current set
 -----------
 
-The current set is built from 6_final of lanes6_eco2, the database that ``make signoff`` builds, with the block's passing sign-off run (SIGNOFF PASS) and the column's sign-off on that database's views (SIGNOFF OPEN on the tool: row alone); ``make handoff-check`` on it had passed 31 items with no failure (the files against their sources, the netlist the equivalence run proved, the GDS the run judged, and setup and hold of both modes at SS, TT and FF equal to sign-off's) when its run was stopped before its last items; it has not passed as a whole (runs/make_signoff.rst). The set built at e217a01 from an earlier database, 6_final of lanes6_eco3, is superseded: its Liberty files carry one clock-to-output arc per output, whose earliest arrival lay up to 33.5 ps late at SS. The checks' results on that set are in runs/handoff.rst.
+The current set is built from 6_final of lanes6_eco2, the best routed database and the one that ``make signoff`` builds, which is not signed off (README, Status). It is built with a separate sign-off run of the block on that database (SIGNOFF PASS, not part of a whole ``make signoff``) and the column's sign-off on that database's views (SIGNOFF OPEN on the tool: row alone); ``make handoff-check`` on it had passed 31 items with no failure (the files against their sources, the netlist the equivalence run proved, the GDS the run judged, and setup and hold of both modes at SS, TT and FF equal to sign-off's) when its run was stopped before its last items; it has not passed as a whole (runs/make_signoff.rst). The set built at e217a01 from an earlier database, 6_final of lanes6_eco3, is superseded: its Liberty files carry one clock-to-output arc per output, whose earliest arrival lay up to 33.5 ps late at SS. The checks' results on that set are in runs/handoff.rst.
 
 Open points
 -----------

@@ -3,7 +3,7 @@ Bergamot-RDO integration notes
 
 The column ``rdo_column`` stacks three hardened copies of ``bergamot_rdo``, one per color plane, with no gap between them. ``u_plane0`` is the northernmost copy and ``u_plane2`` the southernmost. The copies are placed R0. Each ``pt_out`` pin of a copy lies on the ``pt_in`` pin of the copy below it, and the 264-bit pass-through connects by abutment, without a wire. The column adds only port buffers, the clock and reset distribution and the M8 and M9 chip grid. Each copy has about 142,000 placed cells and four SRAMs and runs at 909 ps (1.1 GHz).
 
-The block is signed off on 6_final of lanes6_eco2, the database that ``make signoff`` builds (SIGNOFF PASS; README, Status). The column built from it is open only on the parasitics of the pass-through nets that abutment joins (Open items). The views, the column and the hand-off set named below as current come from that database. Figures that name 6_final of lanes6_eco3, an earlier database that the current flow does not build, and the routed column built at 90c33ec on its copies, have not been measured again on the current one. The SRAMs have typical-only Liberty views, so every slack and latency below is an estimate to that extent.
+The design is not signed off (README, Status): the column's sign-off is open on the parasitics of the pass-through nets that abutment joins, a fault of the sign-off command (Open items); no ``make signoff`` has run from a clean checkout to the end; and ``make handoff-check`` has not passed as a whole on the current set. The best routed database of the block is 6_final of lanes6_eco2, the database that ``make signoff`` builds, on which a separate block sign-off run ends in SIGNOFF PASS. The views, the column and the hand-off set named below as current come from that database. Figures that name 6_final of lanes6_eco3, an earlier database that the current flow does not build, and the routed column built at 90c33ec on its copies, have not been measured again on the current one. The SRAMs have typical-only Liberty views, so every slack and latency below is an estimate to that extent.
 
 Floorplan
 ---------
@@ -517,7 +517,7 @@ Views and targets
 Current views and hand-off set
 ------------------------------
 
-The views and the hand-off set are current for 6_final of lanes6_eco2, the signed-off database: ``make block-views`` wrote the views that the column and the comparison above read, and ``make handoff`` built the set from the same database and sign-off runs (Bergamot-RDO hand-off set, section Current set). The views and the set written earlier from lanes6_eco3 are superseded: that set's Liberty files carry one clock-to-output arc per output, whose earliest arrival lay up to 33.5 ps late at SS, so a top's hold check on them is optimistic.
+The views and the hand-off set are current for 6_final of lanes6_eco2, the best routed database: ``make block-views`` wrote the views that the column and the comparison above read, and ``make handoff`` built the set from the same database and sign-off runs (Bergamot-RDO hand-off set, section Current set). The views and the set written earlier from lanes6_eco3 are superseded: that set's Liberty files carry one clock-to-output arc per output, whose earliest arrival lay up to 33.5 ps late at SS, so a top's hold check on them is optimistic.
 
 Open items
 ----------

@@ -56,8 +56,8 @@ To show what a missing distribution would cost, the same sessions on the views o
    * - Corner
      - Item
      - Insertion only (trial)
-     - Signed off, views of 1709b4a
-     - Signed off, views of c9dc38a
+     - Passing block run, views of 1709b4a
+     - Passing block run, views of c9dc38a
    * - SS
      - input setup / hold
      - +159.6 / -58.4 ps

@@ -33,7 +33,7 @@ The calibration and the comparison share the definitions of the block figures (`
 Earliest clock-to-output
 ------------------------
 
-With one delay per arc, a top read the early delay as the latest arrival times 0.95 / 1.05, and the views of the signed-off database (6_final of lanes6_eco3) lay after the block's earliest arrival by up to 33.5 ps at SS, 25.4 ps at TT and 20.3 ps at FF, on all 750 output values at every corner.
+With one delay per arc, a top read the early delay as the latest arrival times 0.95 / 1.05, and the views of the database then recorded, 6_final of lanes6_eco3, lay after the block's earliest arrival by up to 33.5 ps at SS, 25.4 ps at TT and 20.3 ps at FF, on all 750 output values at every corner.
 
 Cause
 ~~~~~
@@ -86,7 +86,7 @@ The top reading found a second fault in the views. OpenSTA counts the view pin's
 Results
 ~~~~~~~
 
-Worst difference of the top's reading from the block's STA, in ps. Before is ``make compare-views`` on the hand-off views of the signed-off database, with one arc per output and the tables read at the SDC's load alone. After is the same target on views written by ``make block-views VIEW_DIR=build/views_s11`` from the same database.
+Worst difference of the top's reading from the block's STA, in ps. Before is ``make compare-views`` on the hand-off views of that database, with one arc per output and the tables read at the SDC's load alone. After is the same target on views written by ``make block-views VIEW_DIR=build/views_s11`` from the same database.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Fifth pass: the clock tree built again
 ======================================
 
-The signed-off block (6_final of lanes6_eco3) misses the clock insertion target of 350 ps at SS by 21.9 ps. On the third pass's tree the tree stage read 335.7 ps and the routed, extracted block 375.4 ps, so the tree was built against an estimate that routing did not keep. This pass calibrates the clock wire estimate first, then builds the tree again from the floorplan, and places the pass-through registers by script.
+The block of the then recorded passing run (6_final of lanes6_eco3) misses the clock insertion target of 350 ps at SS by 21.9 ps. On the third pass's tree the tree stage read 335.7 ps and the routed, extracted block 375.4 ps, so the tree was built against an estimate that routing did not keep. This pass calibrates the clock wire estimate first, then builds the tree again from the floorplan, and places the pass-through registers by script.
 
 Clock wire estimate
 -------------------
@@ -314,6 +314,6 @@ Sign-off of the second round
 ``signoff run signoff/bergamot_rdo.toml -j 6 -D block_stage=lanes6t_eco2 --out build/signoff/bergamot_rdo_lanes6t_eco2`` (28 minutes): SIGNOFF FAIL, 27 passed, failed slack and record.
 
 - slack: setup -10.546 ps at SS in func, 1 of 32,190 endpoints (g_select[1].u_select/q[12] to copy_dct[1]), as the ECO read it; hold +9.22 ps at FF; setup at TT +148.6 ps, shift at SS +145.7 ps;
-- record: power 71.06 mW and wire 767,448 um against the recorded 73.77 mW and 798,450 um of the signed-off database, both lower, and outside the record's tolerance because they belong to another pass;
+- record: power 71.06 mW and wire 767,448 um against the recorded 73.77 mW and 798,450 um of the recorded database (lanes6_eco3), both lower, and outside the record's tolerance because they belong to another pass;
 - clocks: skew 59.6 ps, port skew 34.5 ps at SS (limit 45.5 ps), clock slew 48.6 ps at TT; electrical: no pin over its slew or capacitance limit (worst slew 287.7 ps at SS); ir: 0.26% on VDD and 0.28% on VSS; routing, drc, lvs, equiv, gatesim, coverage, mutants and goals pass;
-- 141,770 placed cells (144,262 on the signed-off database), cell area 18,893 um2, utilization 56.3%.
+- 141,770 placed cells (144,262 on lanes6_eco3), cell area 18,893 um2, utilization 56.3%.

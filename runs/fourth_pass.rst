@@ -202,8 +202,8 @@ Own scripts on the same database:
 - check-twins on the abstract of this database: 264 north pins have their south twin on the same layer, x and width;
 - flat-timing on this database under the column on its views: three of the four runs pass; func at FF misses hold by 1.1 ps from the column input pt_in_data[113] to u_plane0/u_passthru/out_data[113] (listed; -1.7 ps on the third pass's ECO database), and every other item passes (pass-through hold +24.8 ps at FF, column inputs +11.7 ps in shift at FF, setup +50.7 ps at the column inputs at SS).
 
-Column on the signed-off block
-------------------------------
+Column on the block with the passing run
+----------------------------------------
 
 ``make block-views`` (one session a corner) from 6_final of lanes6_eco2, then ``make column-final COLUMN_CORES=6``: the column routed clean (0 markers) with the M7 edge blockage; its routed DEF, read by the same short script outside the repository as in the development run, holds 680 signal VIA67 cuts, none within 1 um of the west or east edge.
 
@@ -220,7 +220,7 @@ Setup +10.8 ps, hold +36.5 ps, power 222.6 mW (figures in runs/signoff.csv). drc
 Clock round (eco3)
 ------------------
 
-The signed-off second round missed the clock targets of its own scripts: insertion 377.5 ps and skew 81.0 ps at SS (350 and 80). ``make eco3`` runs a round of its own on that database (flow/bergamot_rdo/eco_clock.tcl, variant lanes6_eco3): every clock gate whose registers arrive after 340 ps (the insertion target less 10 ps) has the clock cells behind it, the gate and the buffers between it and its registers, swapped to their SLVT twins, latest gate first. A gate's swaps stay only while the worst setup slack does not fall below its start value and hold passes at both corners. The flavors share footprint and pins, so no wire changes and the round ends with the flow's final report and GDS steps.
+The second round, whose block run passed, missed the clock targets of its own scripts: insertion 377.5 ps and skew 81.0 ps at SS (350 and 80). ``make eco3`` runs a round of its own on that database (flow/bergamot_rdo/eco_clock.tcl, variant lanes6_eco3): every clock gate whose registers arrive after 340 ps (the insertion target less 10 ps) has the clock cells behind it, the gate and the buffers between it and its registers, swapped to their SLVT twins, latest gate first. A gate's swaps stay only while the worst setup slack does not fall below its start value and hold passes at both corners. The flavors share footprint and pins, so no wire changes and the round ends with the flow's final report and GDS steps.
 
 On 6_final of lanes6_eco2, with its extracted SPEF and both corners loaded (log 6_0_eco_clock): 33 gates (31 u_config word gates and two clones of the DCT column gate), 130 cells, none undone; arrivals 296.5 to 371.9 ps, skew 75.3 ps; setup +2.95 ps and hold +7.03 ps, as before. A trial in a session of its own that swapped every clock cell of the tree except the ECO's skew buffers (459 cells; most of the tree was SLVT already, 1,362 of its 2,370 cells being BUFx16f SLVT) read 296.8 to 372.0 ps and setup +2.67 ps, so the flavor has nothing more to give.
 

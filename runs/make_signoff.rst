@@ -100,4 +100,6 @@ Results on 6_final of lanes6_eco2:
    * - ``make handoff-check`` again, with links from the runs' own folder names
      - 31 items passed and none failed (files, netlist, GDS, and setup and hold of both modes at SS, TT and FF equal to sign-off's within 0.00 ps) when it was stopped, before its last items, as the session ended; ``handoff-check-negative`` did not run after it. Not passed as a whole
 
+Verdict: the design is not signed off. The block's SIGNOFF PASS and the column's SIGNOFF OPEN come from separate ``signoff run`` calls after the make signoff's own runs failed (the stale pending row; levels and record), the second round ran by hand with dates set back, and the column's parasitics row is a fault of the command.
+
 Still open on this chain: no single ``make signoff`` has run from an empty folder to the end (about seven hours); the second round's router still stops once on DRT-1231 at u_config/g_word[31].entries[14]/SE (about 30 minutes); ``make handoff-check`` has not passed as a whole on the current set; the column's parasitics row is a tool: row.

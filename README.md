@@ -2,13 +2,13 @@
 
 Bergamot-RDO is the transform-skip versus DCT residual classifier of a screen-content VVC encoder. For every 64-sample candidate it decides, per transform block, whether transform skip or the VVC DCT codes the residual at the lower rate-distortion cost, and it picks each coding unit's winning prediction. It keeps every candidate's residuals in a ping-pong tile buffer of four SRAMs and streams the winner east. It is hardened on ASAP7 at 909 ps (1.1 GHz) as an arrayable macro, and a core stacks three abutted copies in a column, one per color plane, with a 264-bit bus crossing each copy from north to south in one register stage.
 
-**Status: the block is signed off; the column is open on one tool: row.** `signoff run signoff/bergamot_rdo.toml` ends in **SIGNOFF PASS** (27 passed) on 6_final of lanes6_eco2, the database that `make signoff` builds: setup +7.6 ps at SS, hold +8.9 ps at FF (runs/make_signoff.rst). That database comes from a `make signoff` of 4ea4690 in a fresh clone (`env -i`, empty HOME) through the first ECO round, and from the second round of 216bc22 in the same folder, which sizes the skew buffer of the decision unit's failing registers by its measured delay; `make signoff` at that commit then found its layout stages built and ran the sign-off, the views, the column, the own scripts and `make handoff`; `make handoff-check` on the set had passed 31 items with no failure when it was stopped before its last items, so it has not passed as a whole. No single `make signoff` has run from an empty folder to the end: the whole chain takes about seven hours on this machine. `signoff run signoff/rdo_column.toml` ends in SIGNOFF OPEN (26 passed; setup +10.9 ps at SS, hold +53.3 ps at FF) on the column built from that database, with only the parasitics check open on the pass-through nets that abutment joins (signoff/pending, a tool: row), for which `make check-twins` stands in.
+**Status: not signed off.** The column's sign-off, `signoff run signoff/rdo_column.toml`, ends in SIGNOFF OPEN (26 passed) on one `tool:` row: the parasitics check reads the pass-through nets that abutment joins as unextracted (signoff/pending), and `make check-twins` stands in. No `make signoff` has run from a clean checkout to the end (the chain takes about seven hours on this machine), and `make handoff-check` has not passed as a whole on the current hand-off set. The best routed database is 6_final of lanes6_eco2, the database that `make signoff` builds. A separate `signoff run signoff/bergamot_rdo.toml` on it ends in **SIGNOFF PASS** (27 passed): setup +7.6 ps at SS, hold +8.9 ps at FF. The column built from it reads setup +10.9 ps at SS and hold +53.3 ps at FF (runs/make_signoff.rst).
 
 **RTL freeze** is declared at commit ffcd367, with the block's outline fixed at a die of 239.490 x 160.380 um (core 237.330 x 158.220 um, 52.01% by the plan's rule; doc/spec.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing test. One has been made since: fc9a669 gives the DCT product stage lane registers that hold the selected group and a copy of the scale per lane, for the setup miss that sign-off reported on the ECO database of the second pass (runs/eco.rst); the outline stays.
 
 Outside the build: flow/bergamot_rdo/eco_clock.tcl, the clock round of an earlier pass, runs at commit e560ca6 as `make eco3`.
 
-![The signed-off block, 6_final of lanes6_eco2 (141,770 cells): cells by unit, the four SRAMs, the pins by edge and the clock tree from the clk pin (make place-picture)](runs/block.png)
+![The best routed block, 6_final of lanes6_eco2 (141,770 cells): cells by unit, the four SRAMs, the pins by edge and the clock tree from the clk pin (make place-picture)](runs/block.png)
 
 ## Targets and results
 
@@ -51,7 +51,7 @@ Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 3
 
 ## Tools
 
-The project needs the `signoff` command, which is the project's sign-off: only `SIGNOFF PASS` from it counts as signed off. Where it cannot serve the design, the item stays open in a pending row whose reason starts with `tool:`, and a check of the project's own stands in: the column's parasitics check reads the abutted pass-through nets as unextracted, and `make check-twins` stands in. It also needs OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator and Icarus Verilog.
+The project needs the `signoff` command, which is the project's sign-off: the design is signed off when one `make signoff` from a clean checkout gives `SIGNOFF PASS` at both levels and the own scripts pass. Where it cannot serve the design, the item stays open in a pending row whose reason starts with `tool:`, and a check of the project's own stands in: the column's parasitics check reads the abutted pass-through nets as unextracted, and `make check-twins` stands in. It also needs OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator and Icarus Verilog.
 
 ## Use
 
