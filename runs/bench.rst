@@ -43,7 +43,7 @@ The estimator held each level slot until the rates left its cost stage, three cy
 Third TS level buffer
 ~~~~~~~~~~~~~~~~~~~~~
 
-We instrumented the workload run in a scratch copy of the bench (build folder only) to count, per cycle, why the first beat of a candidate was not admitted. On d23c083 the run took 37,889 cycles, of which 5,003 were admission stalls, every one of them on the TS level slot and none on the transpose buffer, the in-flight limit or the tile buffer. The estimator was busy 25,894 cycles (12.6 per candidate), so it had room. Per-candidate traces showed the cause: the TS job of candidate s is ready at about cycle 19, the DCT job of candidate s - 1 arrives at about cycle 25, takes the grant as the older job for 11 cycles, and the TS job ends at about cycle 41. Candidate s + 2 needs that slot at cycle 32, so it waited about 10 cycles after every DCT candidate followed by a TS candidate.
+The workload run was instrumented in a scratch copy of the bench (build folder only) to count, per cycle, why the first beat of a candidate was not admitted. On d23c083 the run took 37,889 cycles, of which 5,003 were admission stalls, every one of them on the TS level slot and none on the transpose buffer, the in-flight limit or the tile buffer. The estimator was busy 25,894 cycles (12.6 per candidate), so it had room. Per-candidate traces showed the cause: the TS job of candidate s is ready at about cycle 19, the DCT job of candidate s - 1 arrives at about cycle 25, takes the grant as the older job for 11 cycles, and the TS job ends at about cycle 41. Candidate s + 2 needs that slot at cycle 32, so it waited about 10 cycles after every DCT candidate followed by a TS candidate.
 
 Three fixes were tried in scratch copies of the RTL on the same run:
 
@@ -66,11 +66,11 @@ Three fixes were tried in scratch copies of the RTL on the same run:
      - 16.146
      - 181
 
-The deadline order only moves the wait to the transpose buffer, because the delayed DCT job holds the column stage of candidate s + 1. A third TS slot removes the wait and keeps the grant rule, so we took that (4096911). The candidates take the three slots in turn, and a slot is next needed by the candidate three places later. TS jobs are now taken from registers a cycle after gate and last write, which keeps the slot selects out of the estimator loop. The buffer grows by 256 flops. The outline of 232.9 x 155.3 um was sized without them and has to be checked again at the next synthesis.
+The deadline order only moves the wait to the transpose buffer, because the delayed DCT job holds the column stage of candidate s + 1. A third TS slot removes the wait and keeps the grant rule, so the design took that (4096911). The candidates take the three slots in turn, and a slot is next needed by the candidate three places later. TS jobs are now taken from registers a cycle after gate and last write, which keeps the slot selects out of the estimator loop. The buffer grows by 256 flops. The outline of 232.9 x 155.3 um was sized without them and has to be checked again at the next synthesis.
 
 Two further commits shorten paths and latency. The first carry-save step of the rate sums moved into the cost stage (5ff450a). A DCT job now starts with the 16th level write of its slot instead of a cycle later on ``dct_done_valid``, which an assertion holds to the same cycle and sequence number (f8b8829).
 
-To leave margin for a DCT path that delivers its levels later, we delayed every DCT output by two cycles in a scratch copy of the top on a750eab, with the statistics fault below repaired in the same copy. The workload run then gave 16.280 cycles and the latency run 45 cycles, one over the limit. With one cycle of delay the latency is 44.
+To leave margin for a DCT path that delivers its levels later, every DCT output was delayed by two cycles in a scratch copy of the top on a750eab, with the statistics fault below repaired in the same copy. The workload run then gave 16.280 cycles and the latency run 45 cycles, one over the limit. With one cycle of delay the latency is 44.
 
 The estimator loop and its neighbors were checked by ``scripts/estimator_timing.sh``: Yosys with ``read_slang``, ``synth -flatten`` and ABC with the flow's speed script at 909 ps on the ASAP7 LVT libraries at SS (NLDM), then OpenSTA with a 909 ps clock and 27 ps of uncertainty. The script prints the worst endpoints. The loop row below is the worst path into the read registers of the same netlists. The worst path stays in the rate-sum stage and is above the 650 ps that placement leaves room for in the last estimate, so it remains open. The estimate has no wires, and ABC moved single paths by up to about 75 ps between runs of small unrelated changes, so the table also gives the range over the last three estimates (5ff450a, f8b8829, a750eab).
 

@@ -12,7 +12,7 @@ The tree builder split the clock into a tree for the 41 clock gates, which it tr
    clkbuf_leaf_187_clk_regs/Y     377.3
    u_tile_buf/u_set0_high/u_macro/clk   410.7
 
-Our check (``make clock-tree CLOCK_STAGE=4_cts``, slow corner alone, clock wires as M5 and M6) read::
+The project's check (``make clock-tree CLOCK_STAGE=4_cts``, slow corner alone, clock wires as M5 and M6) read::
 
    clock_tree: 13883 clock pins, arrival 333.5 to 429.7 ps, mean 372.8 ps
    FAIL insertion: 429.7 ps, over 350 ps
@@ -21,7 +21,7 @@ Our check (``make clock-tree CLOCK_STAGE=4_cts``, slow corner alone, clock wires
 Changes
 -------
 
-We tried three trees on the same placed database with a development script that stops after the tree, in place of the flow's stage:
+Three trees were tried on the same placed database with a development script that stops after the tree, in place of the flow's stage:
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Column port budgets
 ===================
 
-The column's port budgets count from the virtual clock ``clk_copies``. The integration notes (section Port budgets) said that its source latency held only the insertion inside a copy, and that the column's own clock distribution had not been added yet. That distribution runs from the ``clk`` port through the tree and the BUFx16f beside each copy's ``clk`` pin. If it were missing, the column's input setup and output hold would be timed optimistic by that much. We checked what the latency holds at each corner, compared it with flat timing, and signed the column off again on the views of c9dc38a, which had replaced the earlier views of the same block database in the meantime.
+The column's port budgets count from the virtual clock ``clk_copies``. The integration notes (section Port budgets) said that its source latency held only the insertion inside a copy, and that the column's own clock distribution had not been added yet. That distribution runs from the ``clk`` port through the tree and the BUFx16f beside each copy's ``clk`` pin. If it were missing, the column's input setup and output hold would be timed optimistic by that much. This record checks what the latency holds at each corner, compares it with flat timing, and runs the column's sign-off again on the views of c9dc38a, which had replaced the earlier views of the same block database in the meantime.
 
 The column is the one built again at 90c33ec, whose copies are 6_final of lanes6_eco3. It was not built again for this record. The earlier views, called here the views of 1709b4a, were written from the same database for that commit, and the column's previous sign-off read them. The views of c9dc38a carry an early and a late clock-to-output arc for each output.
 
@@ -16,7 +16,7 @@ The sentence in the notes was stale. Since 5c487ab, rdo_column.sdc adds the mean
     timing/func/TT/effective.sdc: set_clock_latency -source 0.326476 [get_clocks {clk_copies}]
     timing/func/FF/effective.sdc: set_clock_latency -source 0.281639 [get_clocks {clk_copies}]
 
-We read sign-off's own layout, parasitics and libraries in an openroad session for each corner, using a short script outside the repository. Each session sourced the SDC the way sign-off does and printed the pins' arrivals. Each pin's figure is midway between its early and late arrival. Flat timing has the copies' registers in its netlist and measures their mean arrival directly. It lands within 2.2 ps of sign-off's latency.
+Sign-off's own layout, parasitics and libraries were read in an openroad session for each corner, using a short script outside the repository. Each session sourced the SDC the way sign-off does and printed the pins' arrivals. Each pin's figure is midway between its early and late arrival. Flat timing has the copies' registers in its netlist and measures their mean arrival directly. It lands within 2.2 ps of sign-off's latency.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ We read sign-off's own layout, parasitics and libraries in an openroad session f
      - 281.6 ps
      - 280.2 ps (275.2 / 282.7 / 282.6)
 
-We left the SDC as it is, because adding the distribution again would count it twice. The column's flow reads nothing that has changed, so the column was not built again.
+The SDC stays as it is, because adding the distribution again would count it twice. The column's flow reads nothing that has changed, so the column was not built again.
 
 To show what a missing distribution would cost, the same sessions on the views of c9dc38a set the latency back to the insertion alone and timed the column's ports again. Input setup and output hold then read optimistic by the distribution, and input hold fails at every corner:
 
@@ -101,7 +101,7 @@ Sign-off
     PASS  drc          3 of 3 items passed, 2633 s
     SIGNOFF OPEN rdo_column (not signed off): 27 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
-The run gave setup +12.7 ps (``res_ready[0]`` at SS), hold +37.2 ps (``res_ready[1]`` at FF) and power 222.7 mW. These are the previous run's figures, because the input ports bind both. ``--record`` wrote its 13 figures to runs/signoff.csv, which did not change. We tried the parasitics tool: row again in this run. It reads the same 528 abutted pass-through nets at SS, TT and FF, and its row says so. The previous run's report and timing reports are kept in build/signoff/rdo_column_s10b.
+The run gave setup +12.7 ps (``res_ready[0]`` at SS), hold +37.2 ps (``res_ready[1]`` at FF) and power 222.7 mW. These are the previous run's figures, because the input ports bind both. ``--record`` wrote its 13 figures to runs/signoff.csv, which did not change. The parasitics tool: row was tried again in this run. It reads the same 528 abutted pass-through nets at SS, TT and FF, and its row says so. The previous run's report and timing reports are kept in build/signoff/rdo_column_s10b.
 
 Flat timing judged one path group
 ---------------------------------
@@ -115,7 +115,7 @@ Flat timing read the column inputs' setup at +340.8 ps at SS, and sign-off read 
                    408.4  408.4   clock network delay (ideal)
                            17.5   slack (MET)
 
-Each item of flat_timing.tcl now takes the worst path of all groups. The note of the worst slack inside the copies already did, and it now shares the same procedure. We ran the old and the new script once each on a bad input, in func at SS. The input was the column's SDC with ``res_ready``'s largest input delay raised to 500 ps, 45 ps over its budget:
+Each item of flat_timing.tcl now takes the worst path of all groups. The note of the worst slack inside the copies already did, and it now shares the same procedure. The old and the new script ran once each on a bad input, in func at SS. The input was the column's SDC with ``res_ready``'s largest input delay raised to 500 ps, 45 ps over its budget:
 
 ::
 
@@ -203,6 +203,6 @@ What was run and what was not
 - Run: the STA sessions on sign-off's layout at SS, TT and FF on both views, and the trial with the insertion alone on each. The flat mean arrival at SS and FF.
 - Run: ``make flat-timing`` before and after the change to flat_timing.tcl, about 23 minutes each on one thread, and ``make flat-timing-negative`` after it. The bad-input case, once with each script.
 - Run: the column's sign-off on the views of c9dc38a.
-- Not run: ``make column-final``. The flow reads the views for its repairs, and it repaired the column against the views of 1709b4a. Sign-off on the new views passes the slack check with the same input figures, so we did not build the column again.
+- Not run: ``make column-final``. The flow reads the views for its repairs, and it repaired the column against the views of 1709b4a. Sign-off on the new views passes the slack check with the same input figures, so the column was not built again.
 - Not run: flat timing at TT, which the target does not run.
 - The worst slacks inside the copies rest on the SRAMs' typical-only views with a 10% derate, and they are estimates.

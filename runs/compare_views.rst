@@ -38,7 +38,7 @@ With one delay per arc, a top read the early delay as the latest arrival times 0
 Cause
 ~~~~~
 
-We read the earliest and latest path to every output and edge on that database, one openroad session a corner with its SPEF, as compare_views.tcl loads it. At all three corners both paths of each of the 750 values start at the same register and run through the same cells and edges, so neither reconvergence, a second start register, a repair chain nor the SDC's output delays is the cause. The early analysis reads the lower end of the Liberty pin capacitance ranges (``rise_capacitance_range`` and ``fall_capacitance_range``, for instance 1.74 to 2.34 fF on the input of ``BUFx16f_ASAP7_75t_SL``), so every net carries less load and every edge is faster than the 0.95 derate alone would make it. The effect adds up over the nine clock buffers down to the launching register and over the output path. ``rec_valid`` at SS, falling:
+The earliest and latest path to every output and edge were read and edge on that database, one openroad session a corner with its SPEF, as compare_views.tcl loads it. At all three corners both paths of each of the 750 values start at the same register and run through the same cells and edges, so neither reconvergence, a second start register, a repair chain nor the SDC's output delays is the cause. The early analysis reads the lower end of the Liberty pin capacitance ranges (``rise_capacitance_range`` and ``fall_capacitance_range``, for instance 1.74 to 2.34 fF on the input of ``BUFx16f_ASAP7_75t_SL``), so every net carries less load and every edge is faster than the 0.95 derate alone would make it. The effect adds up over the nine clock buffers down to the launching register and over the output path. ``rec_valid`` at SS, falling:
 
 .. list-table::
    :header-rows: 1
@@ -72,12 +72,12 @@ We read the earliest and latest path to every output and edge on that database, 
      - 490.69
      - -33.5
 
-The wire, which has no pin capacitance of its own, keeps exactly the derates' ratio. On ``pt_out_data[255]``, a pass-through register with one inverter and the port buffer behind it, the clock alone accounts for 12.5 of 18.1 ps. A change to the block's flow that drives each output from one register beside its pin would therefore keep 12 to 13 ps at SS from the clock tree, more than the 5 ps allowed, so we fixed the views instead and wrote no hook for the block's flow.
+The wire, which has no pin capacitance of its own, keeps exactly the derates' ratio. On ``pt_out_data[255]``, a pass-through register with one inverter and the port buffer behind it, the clock alone accounts for 12.5 of 18.1 ps. A change to the block's flow that drives each output from one register beside its pin would therefore keep 12 to 13 ps at SS from the clock tree, more than the 5 ps allowed, so the views were fixed instead and no hook was written for the block's flow.
 
 Fix
 ~~~
 
-Each output now carries two ``rising_edge`` arcs, one with mode value ``late`` (the latest arrival divided by 1.05, as before) and one with mode value ``early`` (the earliest arrival divided by 0.95), both of the cell's ``mode_definition (arrival)``. We checked on a small library that OpenSTA keeps arcs of different modes apart and times both, since neither the column's flow nor sign-off selects a Liberty mode. It takes the later arc for setup and the earlier for hold. It merges two arcs alike in type and mode into the first. The early arc is never the later one, because both tables have the model's slope and the earliest arrival is at most 0.905 of the latest. The column reads the same files, so no configuration changes.
+Each output now carries two ``rising_edge`` arcs, one with mode value ``late`` (the latest arrival divided by 1.05, as before) and one with mode value ``early`` (the earliest arrival divided by 0.95), both of the cell's ``mode_definition (arrival)``. A small library showed that OpenSTA keeps arcs of different modes apart and times both, since neither the column's flow nor sign-off selects a Liberty mode. It takes the later arc for setup and the earlier for hold. It merges two arcs alike in type and mode into the first. The early arc is never the later one, because both tables have the model's slope and the earliest arrival is at most 0.905 of the latest. The column reads the same files, so no configuration changes.
 
 The comparison takes an output's latest arrival from its latest arc and its earliest from its earliest, and fails on two arcs that share type and mode. It also has OpenSTA read the view in a top of one copy (``reading``), with a propagated clock, the SDC's loads and the column's cell derates. With an ideal clock, OpenSTA takes the view's clock tree path off every clock-to-output arc, so the check propagates the clock as sign-off does.
 
@@ -142,7 +142,7 @@ The "before" figures for the latest arrival leave out the pin capacitance, which
    PASS reading: 1500 values within 0.05 ps, worst 0.00 ps (rec_valid cell_fall max)
    compare_views: every arc within 5.0 ps at slow
 
-At the column the copies' outputs now arrive earlier. Read from the tables at 10 fF plus the pin's capacitance, the earliest arrival at FF moves 11.8 to 39.7 ps earlier on the pass-through outputs and 11.5 to 21.9 ps on the east outputs (19.1 to 80.6 ps and 18.1 to 36.3 ps at SS), and the latest moves up to 31.2 ps earlier at FF and 68.8 ps at SS on the pass-through outputs. We timed the routed column (6_final of rdo_column/base with its SPEF, func mode, the corner's role) in openroad on the previous and on the new views:
+At the column the copies' outputs now arrive earlier. Read from the tables at 10 fF plus the pin's capacitance, the earliest arrival at FF moves 11.8 to 39.7 ps earlier on the pass-through outputs and 11.5 to 21.9 ps on the east outputs (19.1 to 80.6 ps and 18.1 to 36.3 ps at SS), and the latest moves up to 31.2 ps earlier at FF and 68.8 ps at SS on the pass-through outputs. The routed column was timed (6_final of rdo_column/base with its SPEF, func mode, the corner's role) in openroad on the previous and on the new views:
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ The SRAMs have typical views only, so the block's figures at SS and FF, and the 
 Interim runs
 ------------
 
-No routed database or hand-off view exists yet. We wrote our own views from a copy of the main build's ``4_cts.odb`` (``make views``, parasitics estimated from the placement) and compared them with the same database. Every figure here is an estimate and rests on the SRAMs' typical-only views.
+No routed database or hand-off view exists yet. Views of the project's own were written from a copy of the main build's ``4_cts.odb`` (``make views``, parasitics estimated from the placement) and compared them with the same database. Every figure here is an estimate and rests on the SRAMs' typical-only views.
 
 .. list-table::
    :header-rows: 1

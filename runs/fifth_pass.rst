@@ -6,7 +6,7 @@ The block of the then recorded passing run (6_final of lanes6_eco3) misses the c
 Clock wire estimate
 -------------------
 
-We read the routed clock of the third pass (6_final of lanes6, 1,494 clock nets, 35.7 mm of wire) from its DEF by layer:
+The routed clock of the third pass was read (6_final of lanes6, 1,494 clock nets, 35.7 mm of wire) from its DEF by layer:
 
 .. list-table::
    :header-rows: 1

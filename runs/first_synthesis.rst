@@ -1,7 +1,7 @@
 First synthesis of the block
 ============================
 
-We synthesized the first full RTL (commit a59bc7c with the edits that followed it in the working tree) on ASAP7 at the slow corner, with the flow's settings: LVT only, no adder map, ``-noabc`` in the coarse script, hierarchy kept down to the smallest module. The four lane counts were taken in one run from one state of the RTL (``make lanes-count``).
+The first full RTL was synthesized (commit a59bc7c with the edits that followed it in the working tree) on ASAP7 at the slow corner, with the flow's settings: LVT only, no adder map, ``-noabc`` in the coarse script, hierarchy kept down to the smallest module. The four lane counts were taken in one run from one state of the RTL (``make lanes-count``).
 
 .. list-table:: Cells by lane count
    :header-rows: 1

@@ -1,7 +1,7 @@
 Flow bring-up through placement
 ===============================
 
-Before the RTL existed we ran the flow on a placeholder netlist with the block's ports, the four SRAMs behind their wrappers, the 264-bit pass-through register, three clock gates and about 40,000 cells (4,090 flops). It served only to find faults in the scripts. The placeholder is not kept, and none of its timing figures carry over to the design.
+Before the RTL existed the flow ran on a placeholder netlist with the block's ports, the four SRAMs behind their wrappers, the 264-bit pass-through register, three clock gates and about 40,000 cells (4,090 flops). It served only to find faults in the scripts. The placeholder is not kept, and none of its timing figures carry over to the design.
 
 Channel blockage
 ----------------
@@ -12,12 +12,12 @@ The first placement stopped in detailed placement::
    [INFO DPL-0035]  u_tile_buf/g_set\[0\].u_high/place3060
    [ERROR DPL-0036] Detailed placement failed.
 
-The 69 cells were repair buffers of the 256x32 pins and pass-through port buffers, all in the channel between the two SRAMs of a set. The channel carried a partial blockage (30% density). Global placement took it as partial, while the detailed placer took it as hard, so the buffers had no legal row. We made the channel blockage soft: global placement keeps logic out of the channel, and repair buffers may still be legalized there.
+The 69 cells were repair buffers of the 256x32 pins and pass-through port buffers, all in the channel between the two SRAMs of a set. The channel carried a partial blockage (30% density). Global placement took it as partial, while the detailed placer took it as hard, so the buffers had no legal row. The channel blockage was made soft: global placement keeps logic out of the channel, and repair buffers may still be legalized there.
 
 Pass-through region
 -------------------
 
-An inclusive region for the pass-through registers in the gap between the SRAM sets made global placement diverge (``GPL-0305``), as an exclusive one did. Without the region the placer put the registers in the gap anyway, since their pins sit north and south of the SRAM column. We dropped that region, and the floorplan check now holds the registers to the gap.
+An inclusive region for the pass-through registers in the gap between the SRAM sets made global placement diverge (``GPL-0305``), as an exclusive one did. Without the region the placer put the registers in the gap anyway, since their pins sit north and south of the SRAM column. That region was dropped, and the floorplan check now holds the registers to the gap.
 
 Estimator fence
 ---------------

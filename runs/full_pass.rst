@@ -6,7 +6,7 @@ The pass takes the RTL of ffcd367 (RTL freeze), the third placement (runs/third_
 Clock tree
 ----------
 
-Two trees were built on the same placement. The first (655b678) cloned the 41 clock gates into 91 by location and gave each SRAM clock pin a copy of the nearest leaf buffer. Repair after the tree (setup on the worst path only, then hold) and our check (``make clock-tree CLOCK_STAGE=4_cts``, SS alone, placement parasitics, clock wires as M5 and M6) read:
+Two trees were built on the same placement. The first (655b678) cloned the 41 clock gates into 91 by location and gave each SRAM clock pin a copy of the nearest leaf buffer. Repair after the tree (setup on the worst path only, then hold) and the project's check (``make clock-tree CLOCK_STAGE=4_cts``, SS alone, placement parasitics, clock wires as M5 and M6) read:
 
 .. list-table::
    :header-rows: 1

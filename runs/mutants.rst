@@ -13,9 +13,9 @@ On d23c083 the baseline failed two runs that pass on the hierarchical RTL::
      expected residuals=10,8,7,-1 parity=0000 winner=2 first=0 last=0
      got      residuals=10,8,7,-1 parity=0000 winner=0 first=0 last=0
 
-The latency run failed the same way at edge 1836. The residuals were right and only the winner field was wrong, from the second word of the output queue on. We had suspected the tile buffer's drain clock gate, since the output queue sits behind it and samples registers of the free-running clock.
+The latency run failed the same way at edge 1836. The residuals were right and only the winner field was wrong, from the second word of the output queue on. The tile buffer's drain clock gate was the first suspect, since the output queue sits behind it and samples registers of the free-running clock.
 
-The clock gate is not the cause. We wrote the Yosys netlist out with its names and built the bench on it with the flattened netlist and the Liberty clock-gate model, in our own build folder. Probes on both clocks showed that every drain register loads on the same edge as the free-running registers it samples. The queue data words (unpacked arrays, kept as memories) were written correctly. The queue's prediction field was not. It was a packed vector written with an indexed part-select (``queue_pred[2 * queue_write +: 2] <= read_pred``), and the winner register was written the same way. Yosys turns such a write into a shift by minus the index, and writes it out as a part-select with a negative signed base::
+The clock gate is not the cause. The Yosys netlist was written out with its names and the bench built on it with the flattened netlist and the Liberty clock-gate model, in a build folder of its own. Probes on both clocks showed that every drain register loads on the same edge as the free-running registers it samples. The queue data words (unpacked arrays, kept as memories) were written correctly. The queue's prediction field was not. It was a packed vector written with an indexed part-select (``queue_pred[2 * queue_write +: 2] <= read_pred``), and the winner register was written the same way. Yosys turns such a write into a shift by minus the index, and writes it out as a part-select with a negative signed base::
 
    assign _04598_ = - { \u_tile_buf.queue_write , 1'h0 };
    assign _04599_ = _21930_[$signed(_04598_) +: 4];
@@ -48,7 +48,7 @@ The mutants check still stops at its baseline on 5ea6ccb, because the workload r
 Draw without the workload run
 -----------------------------
 
-To see the draw before then, we ran mutants once from a local copy of the design description that leaves out the workload run. The design, the bench and the draw were not changed, and the copy is not in the repository. Without that run a kill can only be missed, so these figures are a lower bound for the full bench.
+To see the draw before then, mutants ran once from a local copy of the design description that leaves out the workload run. The design, the bench and the draw were not changed, and the copy is not in the repository. Without that run a kill can only be missed, so these figures are a lower bound for the full bench.
 
 .. list-table::
    :header-rows: 1

@@ -63,7 +63,7 @@ What is open
 
 - The target of about 620 ps per register path is not met in this estimate by any of the four units. The cost update, the head copy and the record stage of ``rdo_decide`` and the column sums, quantization and distortion of ``rdo_dct_path`` each hold one or more carry chains of 25 to 35 bits, so each needs another stage or a carry-save split to get there.
 - The record stage cannot take a stage without giving back latency, and the DCT path has no more cycles to give before the gate. Stages in the DCT distortion chain are free, because the DCT distortion reaches the decision 7 cycles before the DCT rate in the latency run.
-- No synthesis or placement of the whole block was run on these changes, so the placed slack is not known. Reading ``3_place.odb`` of the first placement with our own script, without the flow's wire settings, gave -79 ps. We did not look into the difference from the flow's -217 ps.
+- No synthesis or placement of the whole block was run on these changes, so the placed slack is not known. Reading ``3_place.odb`` of the first placement with a script of the project's own, without the flow's wire settings, gave -79 ps. The difference from the flow's -217 ps was not looked into.
 - The workload run still fails at 18.32 cycles per 64 samples against 17.5.
 
 Fanout of the update and read selects
@@ -78,7 +78,7 @@ The placement of 59b2838 (run of 93285c2, ``3_place.odb``, before any repair aft
    pair   870  u_decide -> u_decide
    pair   837  u_dct_path -> u_dct_path
 
-We read the worst paths with ``report_checks -fields {fanout cap slew}`` on the same database. Of the failing endpoints, 855 start at ``update_path`` alone. In its worst path ``update_path`` reaches the first gate of the update through a buffer tree of 28, 35 and 29 loads, which takes 360 ps, and the 33-bit compare behind it takes the rest. The worst path from ``dist_value[0][60]`` crosses the unit through six placement buffers and spends 330 ps in the path select before its adders. In the DCT path the gate from ``rdo_stats`` sets the half select of the column read, which drives every read mux through buffers of up to 36 loads (250 ps), and the column index alone selects one of eight columns for all 256 read bits of both halves. Most of the other DCT endpoints start at the row sums, whose 20-bit add ABC had mapped as a ripple of 17 ``MAJx2`` cells into the transpose buffer.
+The worst paths were read with ``report_checks -fields {fanout cap slew}`` on the same database. Of the failing endpoints, 855 start at ``update_path`` alone. In its worst path ``update_path`` reaches the first gate of the update through a buffer tree of 28, 35 and 29 loads, which takes 360 ps, and the 33-bit compare behind it takes the rest. The worst path from ``dist_value[0][60]`` crosses the unit through six placement buffers and spends 330 ps in the path select before its adders. In the DCT path the gate from ``rdo_stats`` sets the half select of the column read, which drives every read mux through buffers of up to 36 loads (250 ps), and the column index alone selects one of eight columns for all 256 read bits of both halves. Most of the other DCT endpoints start at the row sums, whose 20-bit add ABC had mapped as a ripple of 17 ``MAJx2`` cells into the transpose buffer.
 
 Changes
 ~~~~~~~
@@ -150,6 +150,6 @@ What is open
 ~~~~~~~~~~~~
 
 - Global placement still misses by 141 ps. The remaining paths are the compare in the decision update (entry read, 33-bit sum), the row partial sums and row results of the DCT path, its quantization sums into ``level`` and the TS path, which grew from 47 to 131 endpoints without a change to its RTL. The floorplan estimate before repair grew worse although the endpoint count fell, and it moves by tens of picoseconds with unrelated changes, because ABC maps each module anew.
-- In the full netlist ABC maps adds that are not the module's worst path as ripple chains (17 ``MAJx2`` cells in the 20-bit row sum), while a test module of one registered 30-bit add, synthesized alone with the same ABC script and timed in OpenSTA, maps to 385 ps. We did not look into this further.
-- Detailed placement, the repair after placement and the later stages were not run on this RTL. The timing-driven passes of global placement report -455 ps before their own repair in both runs, and we did not find the path behind that figure.
+- In the full netlist ABC maps adds that are not the module's worst path as ripple chains (17 ``MAJx2`` cells in the 20-bit row sum), while a test module of one registered 30-bit add, synthesized alone with the same ABC script and timed in OpenSTA, maps to 385 ps. This was not looked into further.
+- Detailed placement, the repair after placement and the later stages were not run on this RTL. The timing-driven passes of global placement report -455 ps before their own repair in both runs, and the path behind that figure was not found.
 - The ``rdo_config`` to ``rdo_ts_path`` paths (45 endpoints) start at the quantization setting, which has no local copy in the TS path.

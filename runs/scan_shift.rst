@@ -13,7 +13,7 @@ The script prints PASS or FAIL for each chain and exits non-zero on any failure.
 Runs
 ----
 
-No ``6_final.odb`` exists yet, so the runs used the placed and the clock-tree databases of the main build, copied at the time of the run.
+When these runs were made no ``6_final.odb`` existed, so they used the placed and the clock-tree databases of the main build, copied at the time of the run. The run on 6_final of lanes6_eco2 is in runs/make_signoff.rst (8 of 8 chains, 2,000 bits through 1,984 flops).
 
 .. list-table::
    :header-rows: 1

@@ -56,7 +56,7 @@ The chain's last flop drives logic as well as the port buffer, and repair_design
 Drop estimates at placement
 ---------------------------
 
-The SRAM straps of this pass were sized without a drop figure, so we estimated the drop on its placed database (``3_place``) with OpenROAD's own analysis: TT, activity 0.2 on every input (286 mW in all), each SRAM at 5.6 mW as in the first pass's power run, fed over the M7 straps (``analyze_power_grid -source_type STRAPS``). For each grid the strap pattern was regenerated on the same placement (``pdngen -ripup`` and the changed grid script); the unchanged grid regenerated this way gave the same figures as the database itself.
+The SRAM straps of this pass were sized without a drop figure, so the drop was estimated on its placed database (``3_place``) with OpenROAD's own analysis: TT, activity 0.2 on every input (286 mW in all), each SRAM at 5.6 mW as in the first pass's power run, fed over the M7 straps (``analyze_power_grid -source_type STRAPS``). For each grid the strap pattern was regenerated on the same placement (``pdngen -ripup`` and the changed grid script); the unchanged grid regenerated this way gave the same figures as the database itself.
 
 .. list-table::
    :header-rows: 1
