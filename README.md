@@ -33,7 +33,7 @@ Outside the build: flow/bergamot_rdo/eco_clock.tcl, the clock round of an earlie
 | Scan shift through every chain | eight chains | 8 of 8 chains shift 2,000 bits through 1,984 flops | scan-shift on 6_final of lanes6_eco2 |
 | Flat column timing, pass-through and ports | setup and hold, both modes, SS and FF | all four runs pass; worst column-port figure +14.0 ps (input setup, func, SS); pass-through setup +444.5 ps, hold +65.4 ps | flat-timing on 6_final of lanes6_eco2 under its column |
 
-Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 36 minutes 25 seconds in a dry run of 3742e9b with an empty HOME and no other environment (`env -i`, a fresh clone), beside the sign-off runs of both levels: 10 passed, 0 failed, 0 open; the commits after it change docs, run records and the recorded figures. Earlier dry runs took 22 minutes (4ea4690, new machine), 24 (4ea0ab4), 21 minutes (46adc44), 21 (2747ed5), 19 (1136053), 26 (c126767), 42 (89fae60, new machine), 46 (0e9b312), 50 (8995b1d), 67 (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
+Slack figures rest on the SRAMs' typical-only views and are estimates. CI took 32 minutes 39 seconds in a dry run of dab4089 with an empty HOME and no other environment (`env -i`, a fresh clone): 10 passed, 0 failed, 0 open; the commit after it changes only this line. Earlier dry runs took 36 minutes (3742e9b, beside the sign-off runs of both levels), 22 (4ea4690, new machine), 24 (4ea0ab4), 21 minutes (46adc44), 21 (2747ed5), 19 (1136053), 26 (c126767), 42 (89fae60, new machine), 46 (0e9b312), 50 (8995b1d), 67 (b681f10) and 65 (1f904ec), against an aim of 20; synthesis alone takes about a quarter of an hour.
 
 ## Layout of the repository
 
